@@ -199,7 +199,10 @@ decision with the bit that the state predicts. A mismatch reloads the state
 from the last 12 decisions and clears the match count. After 64 consecutive
 matches the lane is locked and runs the generator on its own from then on. The
 position becomes valid, and ``ctl_marker`` pulses, on the first marker after
-lock. Adaptation starts on that marker symbol. Lock is held until restart.
+lock, that is, on a marker symbol that comes after the symbol of the 64th
+match. Adaptation starts on that marker symbol. Lock is held until restart.
+Until the position is valid the frame flag is 0. Before lock the training error
+is taken against the lane's own decision, so it serves only the class.
 
 Switch to data
 --------------
@@ -211,7 +214,8 @@ of that frame in its own received stream. The partner starts its data on the
 same frame. Firmware chooses a target at least one frame ahead of the lane that
 is furthest on; with skew at most 96 symbols, a target two frames ahead of
 ``SEQ_STATUS.frame`` always serves. The freeze of the DFE uses a target frame
-in the same way (``FREEZE``).
+in the same way (``FREEZE``). A lane whose position is not yet valid waits for
+it before it looks for the target frame.
 
 ``FORCE_DATA`` switches the lanes at once, with no lock, for a partner whose
 taps are already known. The switch point then depends on the cycle of the
@@ -243,7 +247,7 @@ Deskew control
 --------------
 
 The deskew control of each port stamps the ``ctl_marker`` pulse of each of its
-lanes with a 12-bit symbol count. North lanes see each stream two cycles later
+lanes with a 12-bit count of valid symbols. North lanes see each stream two cycles later
 than south lanes (`Row offset`_), so their stamps are taken from a count that
 runs two cycles behind. With stamps ``S_L`` taken modulo 4096, the relative
 arrival of lane L against pair A is ``r_L = (S_L - S_A)`` wrapped to 12 bits.
@@ -451,7 +455,7 @@ A sequencer restart (``RESTART``, or an ``afe_rx_rst_n``) is not a reset of the
 lanes. It clears only the receive training state (lock, position, DFE taps,
 data mode, deskew stamps and delays). The FFE coefficients and the whole
 transmit path, the precoder taps included, are untouched, so transmit credit
-stays exact through a restart.
+stays exact through a restart. The FFE's sample history keeps flowing.
 
 Startup sequencer
 =================
