@@ -30,8 +30,9 @@ that covers the case; a test not yet written is marked as such.
        only, since a read and a write of one address on one edge are not
        allowed; 120 ns at 800 MBd is 96 symbols.
      - serious
-     - Range 0 to 96 with a second read register, so a word is read up to
-       three symbols before use and the addresses never meet.
+     - Range 0 to 96. The word being filled is served from its write
+       register and written one cycle after the read of its last slot, so the
+       addresses never meet.
      - bench runs ``startup_skew96`` and ``registers`` (manual delay 96); the
        deskew SRAM model stops on a same-address read and write
    * - R3

@@ -231,11 +231,11 @@ port. The output in valid slot ``j`` is the symbol that entered in valid slot
 
 The buffer is the 1R1W ``fakeregfile_32x46``. Each word holds three symbols of
 15 bits (bits 11:0 soft symbol, 13:12 class, 14 frame flag) in bits 44:0, and
-an even parity bit in bit 45. Symbols younger than three slots are served from
-registers. A second read register lets a word be read up to three symbols
-before its use, so that **the read address never equals the write address on
-one edge** over the whole range of 0 to 96. The simulation model of the macro
-stops the run with an error if they do. A parity error sets
+an even parity bit in bit 45. The word being filled is served from its write
+register, and each completed word is written one cycle after the read of its
+last slot, so that **the read address never equals the write address on one
+edge** over the whole range of 0 to 96 and while ``D`` changes. The simulation
+model of the macro stops the run with an error if they do. A parity error sets
 ``LANE_STATUS.parity_err``.
 
 An output symbol is valid (``rx_sym_valid``) when the stream slot is valid, the
