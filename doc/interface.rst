@@ -150,7 +150,8 @@ Transfers
 ``pcs_rx_valid[p]`` is 1 in a cycle in which port p's four lanes present a
 data symbol. Its pattern follows the RX FIFO's valid cycles, about 94% of them.
 It is 0 while the port trains, and while ``dsp_rst_n`` or ``afe_rx_rst_n`` is
-asserted.
+asserted, from at most 10 cycles after the assertion (the reset crosses into
+``dsp_clk`` and the lane pipelines drain).
 
 A transmit transfer on port p takes all four symbols of the port at once.
 ``pcs_tx_mark[p]`` is read only with a transfer.
@@ -311,8 +312,8 @@ Where requests meet
      - cannot happen: the read-ahead rule keeps the addresses apart on every
        edge for every delay from 0 to 96
    * - APB access during ``dsp_rst_n``
-     - every register but ``ID`` completes at once with ``apb_pslverr`` = 1;
-       an access already waiting completes so too
+     - every register but ``ID`` completes with ``apb_pslverr`` = 1 after
+       four wait states; an access already waiting completes so too
    * - APB access during ``apb_presetn``
      - not taken: ``apb_pready`` is 0
    * - APB access during ``afe_rx_rst_n`` or ``afe_tx_rst_n``
@@ -320,8 +321,8 @@ Where requests meet
    * - APB write to ``FIFO_STATUS`` or ``SEQ_STATUS`` in the cycle that sets a
        sticky bit
      - the bit stays set
-   * - ``PRE_TAPk`` write while the port's apply is armed, or while the lane is
-       applying its taps
+   * - ``PRE_TAPk`` write while the port's apply is armed, or from the marked
+       transfer until the lanes have applied their last tap
      - completes with ``apb_pslverr`` = 1 and changes nothing
    * - ``FFE_TAPk`` write while the FFE adapts
      - the value is loaded; the symbol from which it applies is not specified

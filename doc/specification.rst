@@ -433,10 +433,13 @@ No port accepts a transfer while the logic behind it is in reset.
      - Resets lanes, sequencers, deskew controls, the register bank's dsp side
        and the dsp sides of all FIFOs (the FIFOs are cleared). ``pcs_rx_valid``
        and ``pcs_tx_ready`` are 0. An APB access to any register but ``ID``
-       completes at once with ``apb_pslverr`` = 1; one that was waiting
+       completes with ``apb_pslverr`` = 1 after four wait states, the time the
+       reset takes to cross into the APB domain; one that was waiting
        completes so too. Lane configuration returns to its reset values.
    * - ``afe_rx_rst_n``
-     - Clears the RX FIFO, so ``pcs_rx_valid`` is 0. The samples lost break the
+     - Clears the RX FIFO. ``pcs_rx_valid`` falls within 10 ``dsp_clk``
+       cycles of the assertion, once the reset has crossed and the words in
+       flight have left the lanes. The samples lost break the
        frame position, so each sequencer that is not idle restarts: its lanes
        drop lock and return to acquisition, and ``pcs_rx_valid`` stays 0 until
        the port has trained and switched to data again. Transmit and register
