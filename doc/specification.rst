@@ -42,7 +42,7 @@ in column ``L/2``, in the north row when ``L`` is even and in the south row
 when it is odd.
 
 The parameter ``PRECODER_TAPS`` (N below) sets the length of both the
-auxiliary DFE and the precoder. It is 12 (see `Size`_).
+auxiliary DFE and the precoder. It is 16 (see `Size`_).
 
 Numeric formats
 ===============
@@ -575,9 +575,12 @@ every figure that rests on them is an estimate.
 Size
 ====
 
-The lane is planned at 25,000 cells with ``PRECODER_TAPS`` = 12, the top at
-14,000 of its own, 214,000 as placed. The counts of the first synthesis and the
-choice of ``PRECODER_TAPS`` are recorded in the run records.
+The lane is planned at 25,000 cells, the top at 14,000 of its own, 214,000 as
+placed. The precoder length, shared by the DFE and the precoder, was planned at
+12 taps with 8 to 16 allowed after trial synthesis. The first synthesis of the
+lane gave 21,704 cells at 12 taps and 24,915 at 16 (ASAP7 cells, before scan),
+so ``PRECODER_TAPS`` is 16, the nearest to 25,000. Each tap costs about 800
+cells, mostly in the precoder's transposed chain and the DFE.
 
 Floorplan
 =========

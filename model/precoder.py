@@ -1,6 +1,6 @@
 from numeric import wrap
 
-PRECODER_TAPS = 12
+PRECODER_TAPS = 16
 
 
 def level(symbol):

@@ -1,5 +1,5 @@
 module eq_lane #(
-  parameter int PRECODER_TAPS = 12
+  parameter int PRECODER_TAPS = 16
 ) (
   input  logic        dsp_clk,
   input  logic        dsp_rst_n,

@@ -1,5 +1,5 @@
 module lane_registers #(
-  parameter int TAPS = 12
+  parameter int TAPS = 16
 ) (
   input  logic              clk,
   input  logic              rst_n,

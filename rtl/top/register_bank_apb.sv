@@ -1,5 +1,5 @@
 module register_bank_apb #(
-  parameter int PRECODER_TAPS = 12
+  parameter int PRECODER_TAPS = 16
 ) (
   input  logic        apb_clock,
   input  logic        apb_reset_n,

@@ -1,5 +1,5 @@
 module startup_sequencer #(
-  parameter int PRECODER_TAPS = 12
+  parameter int PRECODER_TAPS = 16
 ) (
   input  logic        clock,
   input  logic        reset_n,

@@ -34,7 +34,7 @@ module visor_eq (
   output logic [11:0]  scan_out
 );
 
-  localparam int PRECODER_TAPS = 12;
+  localparam int PRECODER_TAPS = 16;
 
   // the marker stamps count valid slots as the south lanes' slicers see them,
   // which is exact for a ctl_marker raised 8 or 9 edges after the edge that
