@@ -27,3 +27,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+
+# partition budgets: every data port is registered beside its pin, so one set holds at all
+# eight positions; the derivation is in the partition's constraints
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 9.445]
+output_ns = [0.0, 9.445]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,30 @@
+source flow/lib/init.tcl
+load_stage 2_floorplan 0
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layers
+foreach layer $grid_rails {
+  add_pdn_stripe -grid core -layer $layer -width 0.018 -followpins
+}
+foreach strap $grid_straps {
+  add_pdn_stripe -grid core {*}$strap
+}
+foreach layers $grid_connects {
+  add_pdn_connect -grid core -layers $layers
+}
+
+# macro supply pins are joined from the first strap layer above them
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [lrepeat 4 $macro_halo]
+foreach layers $macro_grid_connects {
+  add_pdn_connect -grid macros -layers $layers
+}
+
+pdngen
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+save_stage 3_pdn
