@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/eq_lane/setup.tcl",
     "sdc": [
-      "constraints/eq_lane_func.sdc",
-      "constraints/eq_lane_shift.sdc"
+      "constraints/eq_lane_func.sdc"
     ]
   },
   "goal": {

@@ -114,8 +114,7 @@
   "flow": {
     "config": "flow/visor_eq/setup.tcl",
     "sdc": [
-      "constraints/visor_eq_func.sdc",
-      "constraints/visor_eq_shift.sdc"
+      "constraints/visor_eq_func.sdc"
     ]
   },
   "goal": {
