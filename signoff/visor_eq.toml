@@ -19,7 +19,7 @@ sdc = ["constraints/visor_eq_shift.sdc"]
 name = "eq_lane"
 lef = "build/visor_eq/lane/eq_lane.lef"
 gds = "build/eq_lane/6_final.gds"
-lib = { slow = "build/visor_eq/lane/eq_lane_slow.lib", fast = "build/visor_eq/lane/eq_lane_fast.lib" }
+lib = { slow = "build/visor_eq/lane/eq_lane_slow.lib", typical = "build/visor_eq/lane/eq_lane_typical.lib", fast = "build/visor_eq/lane/eq_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -34,3 +34,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties the top's own scan_out bits low"
+
+# scan ports idle in functional mode: they are held to half a period of the chain's clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]

@@ -13,14 +13,15 @@ foreach layer $grid_rails {
 foreach strap $grid_straps {
   add_pdn_stripe -grid core {*}$strap
 }
+# an entry is a layer pair, optionally followed by add_pdn_connect options such as -cut_pitch
 foreach layers $grid_connects {
-  add_pdn_connect -grid core -layers $layers
+  add_pdn_connect -grid core -layers [lrange $layers 0 1] {*}[lrange $layers 2 end]
 }
 
 # macro supply pins are joined from the first strap layer above them
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [lrepeat 4 $macro_halo]
 foreach layers $macro_grid_connects {
-  add_pdn_connect -grid macros -layers $layers
+  add_pdn_connect -grid macros -layers [lrange $layers 0 1] {*}[lrange $layers 2 end]
 }
 
 pdngen

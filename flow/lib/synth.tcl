@@ -54,7 +54,7 @@ techmap
 
 # No opt runs until the clock gates are in, since opt_dff folds the resets back into the flops.
 # The test enable is tied low until scan stitching connects it to scan_en.
-dfflegalize -cell {$_DFF_P_} x -cell {$_DFFE_PP_} x
+dfflegalize -cell {$_DFF_P_} x -cell {$_DFFE_PP_} x -cell {$_DFF_PN0_} x
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 
 # flops take the names of their RTL registers, bit by bit

@@ -1,0 +1,156 @@
+proc snap_down {value grid} {
+  expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-6) * $grid}
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# lanes and their size
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "eq_lane"} {
+    lappend lanes $inst
+  }
+}
+if {[llength $lanes] != 8} {
+  error "expected 8 eq_lane instances, found [llength $lanes]"
+}
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_w [expr {[$lane_master getWidth] / double($dbu)}]
+set lane_h [expr {[$lane_master getHeight] / double($dbu)}]
+
+# The core stays one row and four sites inside the die, so that edge rails keep their vias, and
+# lanes sit on its sites and rows.
+set core_x [expr {4 * $site_width}]
+set core_y $row_height
+
+# outline: margins, two rows of four lanes and the channels between them
+set west_x [expr {$core_x + [snap_up [expr {$west_margin - $core_x}] $site_width]}]
+set south_strip [expr {$core_y + [snap_up [expr {$south_strip_min - $core_y}] $row_height]}]
+set column_channel [snap_down $channel_max $site_width]
+set column_pitch [snap_up [expr {$lane_w + $column_channel}] $site_width]
+set north_y [expr {$core_y + [snap_down [expr {$south_strip + $lane_h + $channel_max - $core_y}] $row_height]}]
+set row_channel [expr {$north_y - $south_strip - $lane_h}]
+set die_w [snap_up [expr {$west_x + 3 * $column_pitch + $lane_w + $east_margin}] $site_width]
+set die_h [snap_up [expr {$north_y + $lane_h + $north_margin}] $row_height]
+puts "lane [format {%.3f x %.3f} $lane_w $lane_h] um, outline [format {%.3f x %.3f} $die_w $die_h] um,\
+  ratio [format %.2f [expr {$die_w / $die_h}]], channels [format {%.3f and %.3f} $column_channel $row_channel] um"
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_w $die_h] \
+  -core_area [list $core_x $core_y [expr {$die_w - $core_x}] [expr {$die_h - $core_y}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# column c holds lane 2c in the north row and lane 2c+1 in the south row
+foreach inst $lanes {
+  if {![regexp {u_lane(\d+)$} [$inst getName] -> lane]} {
+    error "no lane number in [$inst getName]"
+  }
+  set x [expr {$west_x + ($lane / 2) * $column_pitch}]
+  set y [expr {$lane % 2 ? $south_strip : $north_y}]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# pll keep-out: a placement blockage and an obstruction on every layer, which pdngen also avoids
+set keepout_x1 [snap_down $lane_w $site_width]
+set keepout_x2 [snap_up [expr {$keepout_x1 + [lindex $keepout_size 0]}] $site_width]
+set keepout_y2 [lindex $keepout_size 1]
+set keepout [lmap value [list $keepout_x1 0 $keepout_x2 $keepout_y2] { expr {round($value * $dbu)} }]
+odb::dbBlockage_create $block {*}$keepout
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getRoutingLevel] > 0} {
+    odb::dbObstruction_create $block $layer {*}$keepout
+  }
+}
+
+# tapcell cuts rows around macros only, so rows are cut at the keep-out here
+lassign $keepout cut_x1 cut_y1 cut_x2 cut_y2
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $cut_y2 || [$box yMax] <= $cut_y1 || [$box xMin] >= $cut_x2 || [$box xMax] <= $cut_x1} {
+    continue
+  }
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set row_x1 [$box xMin]
+  set row_x2 [$box xMax]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($cut_x1 - $row_x1) / $spacing}]
+  set east_x [expr {$row_x1 + (($cut_x2 - $row_x1 + $spacing - 1) / $spacing) * $spacing}]
+  set east_sites [expr {($row_x2 - $east_x) / $spacing}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $row_site $row_x1 $row_y $orient HORIZONTAL $west_sites $spacing
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $row_site $east_x $row_y $orient HORIZONTAL $east_sites $spacing
+  }
+}
+
+# pins
+proc lane_bits {lane buses} {
+  set names {}
+  foreach {bus width} $buses {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend names $bus\[[expr {$lane * $width + $bit}]\]
+    }
+  }
+  return $names
+}
+
+proc pin_region {edge x1 x2} {
+  format %s:%.3f-%.3f $edge $x1 $x2
+}
+
+proc constrain_pins {names region} {
+  foreach name $names {
+    if {[get_ports -quiet $name] eq ""} {
+      error "no port $name"
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region $region
+}
+
+# north pins above their lane's column, south pins under it but never over the keep-out
+for {set lane 0} {$lane < 8} {incr lane} {
+  set x1 [expr {$west_x + ($lane / 2) * $column_pitch}]
+  set x2 [expr {$x1 + $lane_w}]
+  constrain_pins [lane_bits $lane {pcs_rx_sym 12 pcs_rx_info 3 pcs_tx_sym 4}] [pin_region top $x1 $x2]
+  if {$x1 < $keepout_x2 && $x2 > $keepout_x1} {
+    if {$keepout_x1 - $x1 > $x2 - $keepout_x2} {
+      set x2 $keepout_x1
+    } else {
+      set x1 $keepout_x2
+    }
+  }
+  constrain_pins [lane_bits $lane {afe_rx_data 20 afe_tx_data 10}] [pin_region bottom $x1 $x2]
+}
+for {set port 0} {$port < 2} {incr port} {
+  set x1 [expr {$west_x + 2 * $port * $column_pitch}]
+  set x2 [expr {$x1 + $column_pitch + $lane_w}]
+  constrain_pins [lane_bits $port {pcs_rx_valid 1 pcs_tx_valid 1 pcs_tx_ready 1 pcs_tx_mark 1}] \
+    [pin_region top $x1 $x2]
+}
+
+set middle [expr {$die_w / 2}]
+constrain_pins {afe_rx_clk afe_rx_rst_n afe_tx_clk afe_tx_rst_n} \
+  [pin_region bottom [expr {$middle - 10}] [expr {$middle + 10}]]
+
+# west edge: apb_ pins beside the strip, dsp_clk at the row channel where its trunk runs
+constrain_pins [lmap port [get_ports apb_*] { get_full_name $port }] [pin_region left 0 $south_strip]
+constrain_pins dsp_clk [pin_region left [expr {$south_strip + $lane_h}] $north_y]
+set west_pins {dsp_rst_n scan_en test_mode}
+foreach port [get_ports {scan_in* scan_out*}] {
+  lappend west_pins [get_full_name $port]
+}
+constrain_pins $west_pins [pin_region left 0 $die_h]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -min_distance $pin_pitch_tracks -min_distance_in_tracks

@@ -1,0 +1,92 @@
+set design visor_eq
+set rtl_files [concat [lsort [glob -nocomplain rtl/common/*.sv]] [lsort [glob rtl/top/*.sv]]]
+set macros {eq_lane}
+set sdc_file constraints/visor_eq_func.sdc
+set threads 4
+
+# The lanes are one hardened block. Its abstract and a Liberty model for each corner come from the
+# routed lane's own flow, and until then from lane_views.tcl, which names its source in every log.
+# macro_lib gives each corner being read its own lane model.
+set lane_views $out/lane
+if {[info procs platform_macro_lef] eq ""} {
+  rename macro_lef platform_macro_lef
+  rename macro_lib platform_macro_lib
+}
+
+proc macro_lef {name} {
+  if {$name ne "eq_lane"} {
+    return [platform_macro_lef $name]
+  }
+  return $::lane_views/eq_lane.lef
+}
+
+proc macro_lib {name} {
+  if {$name ne "eq_lane"} {
+    return [platform_macro_lib $name]
+  }
+  set corner slow
+  if {[info exists ::corner]} {
+    set corner $::corner
+  }
+  return $::lane_views/eq_lane_$corner.lib
+}
+
+if {[file exists $lane_views/source_slow.txt]} {
+  set record [open $lane_views/source_slow.txt]
+  puts "eq_lane views: [string trim [read $record]]"
+  close $record
+}
+
+# synthesis
+set clock_period 1176.5
+set clock_gate_min_flops 8
+
+# floorplan, in um
+set west_margin 6.0
+set east_margin 6.0
+set south_strip_min 45.0
+set north_margin 10.0
+set channel_max 12.0
+set keepout_size {45.0 35.0}
+set macro_halo 1.08
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_pitch_tracks 3
+
+# power grid: M7 straps reach the lanes' M6 supply pins, M8 and M9 carry the mesh to the bumps
+set grid_pin_layers {M9}
+set grid_rails {M1 M2}
+set grid_straps {
+  {-layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.5}
+  {-layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5}
+  {-layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0}
+  {-layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 3.0}
+  {-layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 3.0}
+}
+# pdngen's own via arrays between M6 and M7 stand closer than the V6 spacing rule, and those
+# between M8 and M9 break the GDS wire check, so both get an explicit cut pitch
+set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch {0.34 0.08}} {M7 M8} {M8 M9 -cut_pitch 0.114}}
+set macro_grid_connects {{M6 M7 -cut_pitch {0.34 0.08}}}
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# placement
+set place_density 0.60
+
+# scan: the enable, a chain for the top's own flops of each clock, and a chain through each lane,
+# which the RTL joins to its ports
+set scan_enable scan_en
+set scan_chains {
+  {scan_in[0] scan_out[0] dsp_clk}
+  {scan_in[1] scan_out[1] afe_rx_clk}
+  {scan_in[2] scan_out[2] afe_tx_clk}
+  {scan_in[3] scan_out[3] apb_clk}
+}
+set scan_block_chains {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  set chain [expr {4 + $lane}]
+  lappend scan_block_chains [list scan_in\[$chain\] scan_out\[$chain\] u_lane$lane/scan_in u_lane$lane/scan_out]
+}
