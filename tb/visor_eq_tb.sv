@@ -1,0 +1,1820 @@
+`timescale 1ns/1ps
+
+module visor_eq_tb;
+
+  localparam int TAPS = 16;
+  localparam logic [31:0] ID_VALUE = 32'h5645_0000 + TAPS;
+  localparam logic [31:0] LANE_CTRL_RESET = 32'h0000_0440;
+  localparam int XFERS = 1 << 15;
+
+  // register map
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] FIFO_STATUS = 16'h0004;
+  localparam int SEQ_CTRL = 'h00;
+  localparam int SEQ_STATUS = 'h04;
+  localparam int DSK_CTRL = 'h08;
+  localparam int DSK_DELAY = 'h0C;
+  localparam int DSK_STATUS = 'h10;
+  localparam int LANE_CTRL = 'h00;
+  localparam int LANE_STATUS = 'h04;
+  localparam int FFE_TAP = 'h20;
+  localparam int DFE_TAP = 'h40;
+  localparam int PRE_TAP = 'h80;
+  localparam int CAP_ADDR = 'hC0;
+  localparam int CAP_DATA_LO = 'hC4;
+  localparam int CAP_DATA_HI = 'hC8;
+
+  // SEQ_CTRL commands
+  localparam logic [31:0] START = 32'h01;
+  localparam logic [31:0] FREEZE = 32'h02;
+  localparam logic [31:0] ARM_DATA = 32'h04;
+  localparam logic [31:0] FORCE_DATA = 32'h08;
+  localparam logic [31:0] RESTART = 32'h10;
+  localparam logic [31:0] ARM_APPLY = 32'h20;
+  localparam logic [31:0] CAPTURE = 32'h40;
+
+  // SEQ_STATUS and LANE_STATUS fields
+  localparam int IDLE = 0;
+  localparam int TRAIN = 1;
+  localparam int FROZEN = 2;
+  localparam int DATA = 3;
+  localparam logic [31:0] CMD_ERR = 32'h0000_0008;
+  localparam logic [31:0] DESKEW_VALID = 32'h0001_0000;
+  localparam logic [31:0] APPLY_ARMED = 32'h0004_0000;
+  localparam logic [31:0] CAPTURE_BUSY = 32'h0008_0000;
+  localparam logic [31:0] SEQ_MASK = 32'hf0ff_ffff;
+  localparam logic [31:0] LANE_MASK = 32'hffff_f0ff;
+  localparam logic [31:0] LOCKED = 32'h01;
+  localparam logic [31:0] POSITION = 32'h02;
+  localparam logic [31:0] LANE_FROZEN = 32'h04;
+  localparam logic [31:0] LANE_DATA = 32'h08;
+  localparam logic [31:0] LANE_CAPTURING = 32'h10;
+  localparam logic [31:0] LANE_CAPTURED = 32'h20;
+
+  // what the receive monitor expects of pcs_rx_valid
+  localparam int RX_OFF = 0;
+  localparam int RX_ANY = 1;
+  localparam int RX_FIRST = 2;
+  localparam int RX_FOLLOW = 3;
+
+  // addresses that must answer pslverr
+  localparam logic [15:0] UNMAPPED [16] = '{
+    16'h0008, 16'h00fc, 16'h0114, 16'h013c, 16'h0154, 16'h0180, 16'h0200, 16'h0ffc,
+    16'h1008, 16'h101c, 16'h12cc, 16'h17fc, 16'h1800, 16'h2000, 16'h8104, 16'hfffc
+  };
+
+  // field widths and sign extension: address, value written, value read
+  localparam logic [15:0] FIELD_ADDRESS [8] = '{
+    16'h1300, 16'h1324, 16'h1324, 16'h1680, 16'h16bc, 16'h12c0, 16'h0148, 16'h0000
+  };
+  localparam logic [31:0] FIELD_WRITTEN [8] = '{
+    32'hffff_ffff, 32'h0000_0800, 32'h1234_57ff, 32'h0000_0080, 32'hffff_ff7f, 32'hffff_fff3,
+    32'hffff_fffe, 32'h1234_5678
+  };
+  localparam logic [31:0] FIELD_READ [8] = '{
+    32'h0000_0773, 32'hffff_f800, 32'h0000_07ff, 32'hffff_ff80, 32'h0000_007f, 32'h0000_00f3,
+    32'h0000_0000, ID_VALUE
+  };
+
+  logic dsp_clk;
+  logic afe_rx_clk;
+  logic afe_tx_clk;
+  logic apb_clk;
+  logic dsp_rst_n;
+  logic afe_rx_rst_n;
+  logic afe_tx_rst_n;
+  logic apb_presetn;
+
+  logic [159:0] afe_rx_data;
+  logic [79:0] afe_tx_data;
+  logic [95:0] pcs_rx_sym;
+  logic [23:0] pcs_rx_info;
+  logic [1:0] pcs_rx_valid;
+  logic [31:0] pcs_tx_sym;
+  logic [1:0] pcs_tx_mark;
+  logic [1:0] pcs_tx_valid;
+  logic [1:0] pcs_tx_ready;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [15:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [11:0] scan_out;
+
+  int rx_line;
+
+  visor_eq dut (
+    .dsp_clk      (dsp_clk),
+    .dsp_rst_n    (dsp_rst_n),
+    .afe_rx_clk   (afe_rx_clk),
+    .afe_rx_rst_n (afe_rx_rst_n),
+    .afe_tx_clk   (afe_tx_clk),
+    .afe_tx_rst_n (afe_tx_rst_n),
+    .apb_clk      (apb_clk),
+    .apb_presetn  (apb_presetn),
+    .afe_rx_data  (afe_rx_data),
+    .afe_tx_data  (afe_tx_data),
+    .pcs_rx_sym   (pcs_rx_sym),
+    .pcs_rx_info  (pcs_rx_info),
+    .pcs_rx_valid (pcs_rx_valid),
+    .pcs_tx_sym   (pcs_tx_sym),
+    .pcs_tx_mark  (pcs_tx_mark),
+    .pcs_tx_valid (pcs_tx_valid),
+    .pcs_tx_ready (pcs_tx_ready),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (12'h000),
+    .scan_out     (scan_out)
+  );
+
+  apb_master apb (
+    .apb_clk     (apb_clk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  afe_rx_driver rx_driver (
+    .afe_rx_clk  (afe_rx_clk),
+    .afe_rx_data (afe_rx_data),
+    .line        (rx_line)
+  );
+
+  pcs_tx_driver tx_driver (
+    .dsp_clk      (dsp_clk),
+    .pcs_tx_ready (pcs_tx_ready),
+    .pcs_tx_sym   (pcs_tx_sym),
+    .pcs_tx_mark  (pcs_tx_mark),
+    .pcs_tx_valid (pcs_tx_valid)
+  );
+
+  pcs_rx_monitor rx_monitor (
+    .dsp_clk      (dsp_clk),
+    .afe_rx_clk   (afe_rx_clk),
+    .afe_rx_data  (afe_rx_data),
+    .rx_line      (rx_line),
+    .pcs_rx_sym   (pcs_rx_sym),
+    .pcs_rx_info  (pcs_rx_info),
+    .pcs_rx_valid (pcs_rx_valid)
+  );
+
+  pcs_tx_monitor #(
+    .TAPS (TAPS)
+  ) tx_monitor (
+    .dsp_clk      (dsp_clk),
+    .afe_tx_clk   (afe_tx_clk),
+    .pcs_tx_sym   (pcs_tx_sym),
+    .pcs_tx_mark  (pcs_tx_mark),
+    .pcs_tx_valid (pcs_tx_valid),
+    .pcs_tx_ready (pcs_tx_ready),
+    .afe_tx_data  (afe_tx_data)
+  );
+
+  // Clocks. dsp_clk edges fall on multiples of 4 ps and every other edge on
+  // odd picoseconds, and the three odd clocks keep fixed distinct phases
+  // modulo 1250 ps, so no two clocks ever share an edge. The AFE clocks run
+  // 624/626 ps high/low to keep their falling edges odd as well.
+  int dsp_half_ps;
+
+  initial begin
+    dsp_half_ps = 588;
+    dsp_clk = 1'b0;
+    #1.000;
+    forever begin
+      dsp_clk = 1'b1;
+      #(real'(dsp_half_ps) / 1000.0);
+      dsp_clk = 1'b0;
+      #(real'(dsp_half_ps) / 1000.0);
+    end
+  end
+
+  initial begin
+    afe_rx_clk = 1'b0;
+    #1.201;
+    forever begin
+      afe_rx_clk = 1'b1;
+      #0.624;
+      afe_rx_clk = 1'b0;
+      #0.626;
+    end
+  end
+
+  initial begin
+    afe_tx_clk = 1'b0;
+    #1.513;
+    forever begin
+      afe_tx_clk = 1'b1;
+      #0.624;
+      afe_tx_clk = 1'b0;
+      #0.626;
+    end
+  end
+
+  initial begin
+    apb_clk = 1'b0;
+    #1.901;
+    forever begin
+      apb_clk = 1'b1;
+      #5.000;
+      apb_clk = 1'b0;
+      #5.000;
+    end
+  end
+
+  initial begin
+    dsp_rst_n = 1'b0;
+    afe_rx_rst_n = 1'b0;
+    afe_tx_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+  end
+
+  // results
+
+  int failures;
+  int printed;
+  string test;
+  int minimum_checks;
+  real watchdog_us;
+
+  task automatic fail(input string message);
+    failures++;
+    if (printed < 60) begin
+      printed++;
+      $display("BENCH FAIL [%0t] %s: %s", $time, test, message);
+    end
+  endtask
+
+  task automatic info(input string message);
+    $display("[%0t] %s", $time, message);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = failures + apb.failures + rx_monitor.failures + tx_monitor.failures;
+    info($sformatf("%0d APB accesses, longest wait %0d cycles", apb.accesses, apb.longest_wait));
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed", total);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    watchdog_us = 400.0;
+    forever begin
+      #1000;
+      if ($realtime / 1000.0 > watchdog_us) begin
+        fail($sformatf("watchdog at %0.0f us", watchdog_us));
+        finish_run();
+      end
+    end
+  end
+
+  // waits
+
+  task automatic wait_dsp(input int cycles);
+    repeat (cycles) @(negedge dsp_clk);
+  endtask
+
+  task automatic wait_line(input int line);
+    while (rx_line < line) begin
+      @(negedge afe_rx_clk);
+    end
+  endtask
+
+  task automatic wait_accepted(input int port, input int count);
+    int limit;
+    limit = 0;
+    while (tx_monitor.accepted[port] < count && limit < 200000) begin
+      @(negedge dsp_clk);
+      limit++;
+    end
+    if (tx_monitor.accepted[port] < count) begin
+      fail($sformatf("port %0d never took transfer %0d", port, count - 1));
+    end
+  endtask
+
+  task automatic wait_drained(input int port);
+    int limit;
+    limit = 0;
+    while (!tx_monitor.drained(port) && limit < 20000) begin
+      @(negedge dsp_clk);
+      limit++;
+    end
+    if (!tx_monitor.drained(port)) begin
+      fail($sformatf("port %0d: transmit path never drained", port));
+    end
+  endtask
+
+  task automatic wait_ready(input string what);
+    int limit;
+    limit = 0;
+    while (pcs_tx_ready != 2'b11 && limit < 400) begin
+      @(negedge dsp_clk);
+      limit++;
+    end
+    if (pcs_tx_ready != 2'b11) begin
+      fail($sformatf("pcs_tx_ready is %b %s", pcs_tx_ready, what));
+    end
+  endtask
+
+  int reset_phase_ps;
+
+  initial begin
+    if (!$value$plusargs("reset_phase_ps=%d", reset_phase_ps)) begin
+      reset_phase_ps = 700;
+    end
+  end
+
+  // Reset pins change 2 ps after a falling edge of their own clock, which is
+  // never an edge of another clock.
+  task automatic set_reset(input string which, input logic level);
+    case (which)
+      "dsp": begin
+        @(negedge dsp_clk);
+        #0.002;
+        dsp_rst_n = level;
+      end
+      "afe_rx": begin
+        // at a chosen phase after a dsp_clk edge, by default the one at which the
+        // reset takes longest to reach pcs_rx_valid
+        forever begin
+          real now;
+          real phase;
+          @(negedge afe_rx_clk);
+          now = $realtime;
+          phase = now * 1000.0 - real'(rx_monitor.dsp_ps[rx_monitor.dsp_count]);
+          if (phase >= real'(reset_phase_ps) && phase < real'(reset_phase_ps) + 100.0) begin
+            break;
+          end
+        end
+        #0.002;
+        afe_rx_rst_n = level;
+      end
+      "afe_tx": begin
+        @(negedge afe_tx_clk);
+        #0.002;
+        afe_tx_rst_n = level;
+      end
+      default: begin
+        @(negedge apb_clk);
+        #0.002;
+        apb_presetn = level;
+      end
+    endcase
+  endtask
+
+  // registers
+
+  function automatic logic [15:0] port_reg(input int port, input int offset);
+    return 16'(32'h0100 + 32'h40 * port + offset);
+  endfunction
+
+  function automatic logic [15:0] lane_reg(input int lane, input int offset);
+    return 16'(32'h1000 + 32'h100 * lane + offset);
+  endfunction
+
+  function automatic logic [31:0] seq_state(input int state, input int lanes_data);
+    return 32'(state) | 32'(lanes_data << 12);
+  endfunction
+
+  // Writes to the FFE and precoder taps are passed to the monitors' reference
+  // filters, so that every check follows what the registers hold.
+  task automatic snoop(input logic [15:0] address, input logic [31:0] data);
+    int lane;
+    int offset;
+    if (address >= 16'h1000 && address < 16'h1800) begin
+      lane = int'(address[10:8]);
+      offset = int'({address[7:2], 2'b00});
+      if (offset >= FFE_TAP && offset < FFE_TAP + 32) begin
+        rx_monitor.set_ffe(lane, (offset - FFE_TAP) / 4, int'(data));
+      end
+      if (offset >= PRE_TAP && offset < PRE_TAP + 4 * TAPS) begin
+        tx_monitor.set_shadow(lane, (offset - PRE_TAP) / 4 + 1, int'(data));
+      end
+    end
+  endtask
+
+  // Register accesses are carried out by one process, so that each call in
+  // the tests stays a few assignments long.
+  localparam int DO_WRITE = 0;
+  localparam int DO_READ = 1;
+  localparam int DO_CHECK = 2;
+  localparam int DO_POLL = 3;
+
+  bit register_request;
+  bit register_response;
+  int register_kind;
+  logic [15:0] register_address;
+  logic [31:0] register_value;
+  logic [31:0] register_mask;
+  bit register_error;
+  int register_line;
+  string register_what;
+  logic [31:0] register_result;
+
+  task automatic register_access(input int kind, input logic [15:0] address, input logic [31:0] value,
+                                 input logic [31:0] mask, input bit error, input int line,
+                                 input string what, output logic [31:0] result);
+    register_kind = kind;
+    register_address = address;
+    register_value = value;
+    register_mask = mask;
+    register_error = error;
+    register_line = line;
+    register_what = what;
+    register_response = 0;
+    register_request = 1;
+    wait (register_response);
+    register_response = 0;
+    result = register_result;
+  endtask
+
+  task automatic write(input logic [15:0] address, input logic [31:0] data, input bit error = 0);
+    logic [31:0] result;
+    register_access(DO_WRITE, address, data, 32'hffff_ffff, error, 0, "", result);
+  endtask
+
+  task automatic read(input logic [15:0] address, output logic [31:0] data, input bit error = 0);
+    register_access(DO_READ, address, 32'h0, 32'hffff_ffff, error, 0, "", data);
+  endtask
+
+  task automatic check(input logic [15:0] address, input logic [31:0] expected,
+                       input logic [31:0] mask, input string what);
+    logic [31:0] result;
+    register_access(DO_CHECK, address, expected, mask, 0, 0, what, result);
+  endtask
+
+  // polls until the field under mask equals the value, up to a stream line
+  task automatic poll(input logic [15:0] address, input logic [31:0] value, input logic [31:0] mask,
+                      input int last_line, input string what);
+    logic [31:0] result;
+    register_access(DO_POLL, address, value, mask, 0, last_line, what, result);
+  endtask
+
+  task automatic command(input int port, input logic [31:0] bits, input int frame = 0);
+    write(port_reg(port, SEQ_CTRL), bits | 32'(frame << 8));
+  endtask
+
+  initial begin
+    register_request = 0;
+    register_response = 0;
+    register_kind = 0;
+    register_address = '0;
+    register_value = '0;
+    register_mask = '0;
+    register_error = 0;
+    register_line = 0;
+    register_what = "";
+    register_result = '0;
+    forever begin
+      logic [31:0] data;
+      logic got_error;
+      bit done;
+      bit write_access;
+      wait (register_request);
+      write_access = register_kind == DO_WRITE;
+      forever begin
+        apb.access(write_access, register_address, write_access ? register_value : 32'h0, data, got_error,
+                   done);
+        if (!done) begin
+          fail($sformatf("%s of 0x%04h did not complete", write_access ? "write" : "read",
+                         register_address));
+          break;
+        end
+        if (got_error !== register_error) begin
+          fail($sformatf("%s of 0x%04h answered pslverr %0b, expected %0b", write_access ? "write" : "read",
+                         register_address, got_error, register_error));
+          break;
+        end
+        if (write_access && !got_error) begin
+          snoop(register_address, register_value);
+        end
+        if (register_kind == DO_CHECK && (data & register_mask) !== (register_value & register_mask)) begin
+          fail($sformatf("%s: 0x%04h reads %08h, expected %08h under mask %08h", register_what,
+                         register_address, data, register_value, register_mask));
+        end
+        if (register_kind != DO_POLL || (data & register_mask) == (register_value & register_mask)) begin
+          break;
+        end
+        if (rx_line > register_line) begin
+          fail($sformatf("%s: 0x%04h reads %08h at line %0d, waited for %08h under mask %08h",
+                         register_what, register_address, data, rx_line, register_value, register_mask));
+          break;
+        end
+      end
+      register_result = data;
+      register_request = 0;
+      register_response = 1;
+    end
+  end
+
+  // Every status register of both ports and all lanes; the lanes of a port
+  // share one expected value, with the deskew delay in force added.
+  task automatic sweep(input logic [31:0] seq0, input logic [31:0] seq1, input logic [31:0] lanes0,
+                       input logic [31:0] lanes1, input string what);
+    logic [31:0] delays;
+    check(FIFO_STATUS, 32'h0, 32'hffff_ffff, {what, ", FIFO_STATUS"});
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 2; p++) begin
+      delays = '0;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        int lane;
+        lane = 4 * p + i;
+        delays[8*i +: 8] = 8'(rx_monitor.delay[lane]);
+        check(lane_reg(lane, LANE_STATUS), (p == 0 ? lanes0 : lanes1) | 32'(rx_monitor.delay[lane] << 16),
+              LANE_MASK, {what, ", LANE_STATUS"});
+      end
+      check(port_reg(p, SEQ_STATUS), p == 0 ? seq0 : seq1, SEQ_MASK, {what, ", SEQ_STATUS"});
+      check(port_reg(p, DSK_STATUS), delays, 32'hffff_ffff, {what, ", DSK_STATUS"});
+    end
+  endtask
+
+  // case
+
+  int params [64];
+  logic [7:0] pre_taps [4096];
+  logic [7:0] dfe_expect [256];
+  int lines;
+  int transfers;
+  int tap_sets;
+
+  function automatic int count_lines(input string path);
+    int file;
+    int count;
+    string text;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      return -1;
+    end
+    count = 0;
+    while ($fgets(text, file) > 0) begin
+      if (text.len() > 1 && text.substr(0, 1) != "//") begin
+        count++;
+      end
+    end
+    $fclose(file);
+    return count;
+  endfunction
+
+  task automatic need_lines(input string path, input int count);
+    int found;
+    found = count_lines(path);
+    if (found < 0) begin
+      fail($sformatf("cannot open %s", path));
+    end else if (found != count) begin
+      fail($sformatf("%s has %0d lines, %0d expected", path, found, count));
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    string dir;
+    int found;
+    if (!$value$plusargs("cases=%s", dir)) begin
+      dir = "tests/cases";
+    end
+    dir = {dir, "/", name, "/"};
+    for (int i = 0; i < 64; i++) begin
+      params[i] = 0;
+    end
+    for (int i = 0; i < 4096; i++) begin
+      pre_taps[i] = '0;
+    end
+    for (int i = 0; i < 256; i++) begin
+      dfe_expect[i] = '0;
+    end
+    found = count_lines({dir, "params.hex"});
+    if (found < 27 || found > 64) begin
+      fail($sformatf("case %s: params.hex missing or malformed", name));
+      finish_run();
+    end
+    $readmemh({dir, "params.hex"}, params, 0, found - 1);
+    lines = params[0];
+    transfers = params[1];
+    tap_sets = params[18];
+    if (params[17] != TAPS) begin
+      fail($sformatf("case %s was made for %0d precoder taps", name, params[17]));
+    end
+    need_lines({dir, "params.hex"}, 27 + tap_sets);
+    need_lines({dir, "rx_samples.hex"}, lines);
+    need_lines({dir, "rx_expect.hex"}, lines);
+    need_lines({dir, "tx_symbols.hex"}, transfers);
+    need_lines({dir, "tx_expect.hex"}, transfers);
+    need_lines({dir, "dfe_expect.hex"}, 8 * TAPS);
+    need_lines({dir, "pre_taps.hex"}, 128 * tap_sets);
+    if (failures > 0) begin
+      finish_run();
+    end
+    rx_driver.load({dir, "rx_samples.hex"}, lines);
+    rx_monitor.load({dir, "rx_expect.hex"}, lines, params[11] != 0);
+    tx_driver.load({dir, "tx_symbols.hex"}, transfers);
+    tx_monitor.load({dir, "tx_expect.hex"}, transfers);
+    $readmemh({dir, "dfe_expect.hex"}, dfe_expect, 0, 8 * TAPS - 1);
+    if (tap_sets > 0) begin
+      $readmemh({dir, "pre_taps.hex"}, pre_taps, 0, 128 * tap_sets - 1);
+    end
+    info($sformatf("case %s: %0d lines, %0d transfers, %0d tap sets", name, lines, transfers, tap_sets));
+  endtask
+
+  // common steps
+
+  task automatic power_up(input int isolated);
+    #300;
+    set_reset("apb", 1'b1);
+    set_reset("afe_rx", 1'b1);
+    set_reset("afe_tx", 1'b1);
+    set_reset("dsp", 1'b1);
+    wait_dsp(64);
+    rx_monitor.resume();
+    rx_monitor.enable();
+    tx_monitor.enable();
+    tx_monitor.calibrate(0, isolated);
+    tx_monitor.calibrate(1, isolated);
+    wait_ready("after reset with nothing to send");
+    check(ID, ID_VALUE, 32'hffff_ffff, "ID");
+    sweep(32'h0, 32'h0, 32'h0, 32'h0, "after reset");
+  endtask
+
+  // LANE_CTRL and FFE taps of the case; writes of reset values are left out
+  task automatic configure_lanes();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      if (params[2] != LANE_CTRL_RESET) begin
+        write(lane_reg(l, LANE_CTRL), params[2]);
+      end
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 8; k++) begin
+        logic [11:0] reset_value;
+        reset_value = k == 2 ? 12'h400 : 12'h000;
+        if (params[3+k][11:0] != reset_value) begin
+          write(lane_reg(l, FFE_TAP + 4 * k), params[3+k]);
+        end
+      end
+    end
+  endtask
+
+  // A light tap set writes taps 1, 6 and N only, so the case's DAC words no
+  // longer apply and the bench precoder alone is the reference.
+  task automatic write_tap_set(input int set, input bit light);
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      /*verilator unroll_disable*/
+      for (int k = 1; k <= TAPS; k++) begin
+        logic [7:0] value;
+        value = pre_taps[(8 * set + l) * 16 + k - 1];
+        if (!light || k == 1 || k == 6 || k == TAPS) begin
+          write(lane_reg(l, PRE_TAP + 4 * (k - 1)), {{24{value[7]}}, value});
+        end
+      end
+    end
+    if (light) begin
+      tx_monitor.leave_case(0);
+      tx_monitor.leave_case(1);
+    end
+  endtask
+
+  task automatic arm_apply(input int port);
+    command(port, ARM_APPLY);
+    tx_monitor.arm(port);
+  endtask
+
+  task automatic force_data(input int port);
+    rx_monitor.set_state(port, RX_FIRST, 2000);
+    command(port, FORCE_DATA);
+  endtask
+
+  // Workload stimulus with a light tap set, the ports in force_mask forced to
+  // data and both ports streaming, for the tests of resets and commands.
+  task automatic traffic_start(input int force_mask);
+    configure_lanes();
+    rx_monitor.use_reference(1);
+    write_tap_set(0, 1);
+    arm_apply(0);
+    arm_apply(1);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 2; p++) begin
+      if (force_mask[p]) begin
+        force_data(p);
+      end
+    end
+    rx_driver.start();
+    tx_driver.run(0, 12, XFERS, 0);
+    tx_driver.run(1, 12, XFERS, 0);
+    wait_accepted(0, 400);
+    wait_accepted(1, 400);
+  endtask
+
+  task automatic stop_traffic();
+    tx_driver.halt(0);
+    tx_driver.halt(1);
+    wait_drained(0);
+    wait_drained(1);
+  endtask
+
+  task automatic final_checks();
+    check(FIFO_STATUS, 32'h0, 32'hffff_ffff, "FIFO_STATUS at the end");
+    check(port_reg(0, SEQ_STATUS), DATA, 32'h0000_000f, "SEQ_STATUS of port 0 at the end");
+    check(port_reg(1, SEQ_STATUS), DATA, 32'h0000_000f, "SEQ_STATUS of port 1 at the end");
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      check(lane_reg(l, LANE_STATUS), 32'h0, 32'h40, "parity_err at the end");
+    end
+    wait_ready("with both ports drained");
+  endtask
+
+  task automatic finish_monitors(input int minimum);
+    rx_monitor.finish_minimum = minimum;
+    rx_monitor.finish_request = 1;
+    tx_monitor.finish_request = 1;
+    wait (rx_monitor.finish_done && tx_monitor.finish_done);
+  endtask
+
+  // 1: sustained workload, figures for the goals
+
+  task automatic test_workload();
+    logic [31:0] data_mode;
+    data_mode = seq_state(DATA, 15);
+    configure_lanes();
+    rx_monitor.use_reference(1);
+    force_data(0);
+    force_data(1);
+    rx_driver.start();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 2; p++) begin
+      tx_driver.hold_at[p] = tap_sets > 0 ? params[27] : XFERS;
+      tx_driver.run(p, 24, transfers, 0);
+    end
+    sweep(data_mode, data_mode, LANE_DATA, LANE_DATA, "after FORCE_DATA");
+    if (tap_sets > 0) begin
+      write_tap_set(0, 0);
+      arm_apply(0);
+      arm_apply(1);
+      check(port_reg(0, SEQ_STATUS), data_mode | APPLY_ARMED, SEQ_MASK, "SEQ_STATUS when armed");
+      check(port_reg(1, SEQ_STATUS), data_mode | APPLY_ARMED, SEQ_MASK, "SEQ_STATUS when armed");
+      tx_driver.hold_at[0] = XFERS;
+      tx_driver.hold_at[1] = XFERS;
+      wait_accepted(0, params[27] + TAPS + 1);
+      wait_accepted(1, params[27] + TAPS + 1);
+    end
+    wait_accepted(0, 500);
+    wait_accepted(1, 500);
+    tx_monitor.window_reset();
+    while (rx_line < lines + 64 || tx_monitor.accepted[0] < transfers
+           || tx_monitor.accepted[1] < transfers) begin
+      sweep(data_mode, data_mode, LANE_DATA, LANE_DATA, "in traffic");
+      #1000;
+      if ($realtime / 1000.0 > watchdog_us - 20.0) begin
+        fail("workload did not finish");
+        break;
+      end
+    end
+    tx_monitor.check_credit("in the workload");
+    stop_traffic();
+    minimum_checks = lines - 200;
+  endtask
+
+  // figures of the workload for the sign-off goals
+  task automatic report_figures();
+    real rate0;
+    real rate1;
+    real window0;
+    real window1;
+    int rx_max;
+    int rx_min;
+    int tx_max;
+    int tx_min;
+
+    rx_monitor.rate(0, 200, lines - 200, rate0, window0);
+    rx_monitor.rate(1, 200, lines - 200, rate1, window1);
+    rx_max = 0;
+    rx_min = 1000;
+    tx_max = 0;
+    tx_min = 1000;
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      rx_max = rx_monitor.lane_latency[l] > rx_max ? rx_monitor.lane_latency[l] : rx_max;
+      rx_min = rx_monitor.lane_latency[l] < rx_min ? rx_monitor.lane_latency[l] : rx_min;
+      tx_max = tx_monitor.lane_latency[l] > tx_max ? tx_monitor.lane_latency[l] : tx_max;
+      tx_min = tx_monitor.lane_latency[l] < tx_min ? tx_monitor.lane_latency[l] : tx_min;
+    end
+    if (window0 < 10.0 || window1 < 10.0) begin
+      fail($sformatf("throughput window of %0.2f us is shorter than 10 us", window0 < window1 ? window0 : window1));
+    end else if (rx_min == 0 || tx_min == 0) begin
+      fail("latencies not measured");
+    end else begin
+      info($sformatf("receive window %0.2f us", window0 < window1 ? window0 : window1));
+      $display("FIGURE rx_msym_per_s %0.2f", rate0 < rate1 ? rate0 : rate1);
+      $display("FIGURE rx_latency_cycles %0d", rx_max);
+      $display("FIGURE tx_latency_cycles %0d", tx_max);
+      $display("FIGURE rx_latency_spread_cycles %0d", rx_max - rx_min);
+      $display("FIGURE tx_latency_spread_cycles %0d", tx_max - tx_min);
+    end
+  endtask
+
+  // 2, 3: training, freeze, switch to data, deskew
+
+  // Frame fields against the stream. The slicer holds a slot some cycles
+  // after its pop, so a field is judged only when every slot that the read
+  // may have seen lies in one frame.
+  task automatic check_frames();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      logic [31:0] data;
+      int first;
+      int last;
+      first = rx_monitor.slot_before(rx_monitor.dsp_count - 24);
+      if (l % 4 == 0) begin
+        read(port_reg(l / 4, SEQ_STATUS), data);
+        last = rx_monitor.slot_before(rx_monitor.dsp_count);
+        if (rx_monitor.frame_at(l, first) >= 0 && rx_monitor.frame_at(l, first) == rx_monitor.frame_at(l, last)
+            && int'(data[27:24]) != rx_monitor.frame_at(l, first)) begin
+          fail($sformatf("SEQ_STATUS of port %0d shows frame %0d, pair A is in frame %0d", l / 4, data[27:24],
+                         rx_monitor.frame_at(l, first)));
+        end
+        first = rx_monitor.slot_before(rx_monitor.dsp_count - 24);
+      end
+      read(lane_reg(l, LANE_STATUS), data);
+      last = rx_monitor.slot_before(rx_monitor.dsp_count);
+      if (rx_monitor.frame_at(l, first) >= 0 && rx_monitor.frame_at(l, first) == rx_monitor.frame_at(l, last)
+          && int'(data[11:8]) != rx_monitor.frame_at(l, first)) begin
+        fail($sformatf("LANE_STATUS of lane %0d shows frame %0d, the lane is in frame %0d", l, data[11:8],
+                       rx_monitor.frame_at(l, first)));
+      end
+    end
+  endtask
+
+  task automatic test_startup(input bit early_freeze);
+    logic [31:0] trained;
+    int frozen_line;
+
+    configure_lanes();
+    rx_monitor.use_reference(0);
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      rx_monitor.set_delay(l, params[19+l]);
+    end
+    rx_monitor.delay_settled();
+    rx_monitor.set_state(0, RX_FOLLOW, 0);
+    rx_monitor.set_state(1, RX_FOLLOW, 0);
+
+    command(0, START);
+    command(1, START);
+    check(port_reg(0, SEQ_STATUS), seq_state(TRAIN, 0), SEQ_MASK, "SEQ_STATUS after START");
+    check(port_reg(1, SEQ_STATUS), seq_state(TRAIN, 0), SEQ_MASK, "SEQ_STATUS after START");
+    // a FREEZE before lock waits for the position
+    if (early_freeze) begin
+      command(0, FREEZE, params[13]);
+      command(1, FREEZE, params[13]);
+    end
+    rx_driver.start();
+    tx_driver.run(0, 12, transfers, 0);
+    tx_driver.run(1, 12, transfers, 0);
+
+    // lock and deskew
+    trained = 32'h0000_00f0 | DESKEW_VALID;
+    poll(port_reg(0, SEQ_STATUS), trained, trained, params[12], "lock and deskew of port 0");
+    poll(port_reg(1, SEQ_STATUS), trained, trained, params[12], "lock and deskew of port 1");
+    sweep(trained | TRAIN, trained | TRAIN, LOCKED | POSITION, LOCKED | POSITION, "after lock");
+
+    // freeze
+    if (!early_freeze) begin
+      command(0, FREEZE, params[13]);
+      command(1, FREEZE, params[13]);
+      if (rx_line > params[12]) begin
+        fail($sformatf("FREEZE issued at line %0d, after line %0d", rx_line, params[12]));
+      end
+    end
+    trained |= 32'h0000_0f00;
+    poll(port_reg(0, SEQ_STATUS), trained | FROZEN, SEQ_MASK, params[14], "freeze of port 0");
+    poll(port_reg(1, SEQ_STATUS), trained | FROZEN, SEQ_MASK, params[14], "freeze of port 1");
+    frozen_line = rx_line;
+
+    // switch to data
+    command(0, ARM_DATA, params[15]);
+    command(1, ARM_DATA, params[15]);
+    if (rx_line > params[14]) begin
+      fail($sformatf("ARM_DATA issued at line %0d, after line %0d", rx_line, params[14]));
+    end
+    info($sformatf("frozen by line %0d, ARM_DATA done at line %0d", frozen_line, rx_line));
+    check(port_reg(1, SEQ_STATUS), trained | FROZEN, SEQ_MASK, "SEQ_STATUS when armed for data");
+    trained |= 32'h0000_f000;
+    poll(port_reg(0, SEQ_STATUS), trained | DATA, SEQ_MASK, lines, "switch of port 0");
+    poll(port_reg(1, SEQ_STATUS), trained | DATA, SEQ_MASK, lines, "switch of port 1");
+    sweep(trained | DATA, trained | DATA, LOCKED | POSITION | LANE_FROZEN | LANE_DATA,
+          LOCKED | POSITION | LANE_FROZEN | LANE_DATA, "in data");
+
+    // frozen DFE taps for the partner
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      /*verilator unroll_disable*/
+      for (int k = 1; k <= 16; k++) begin
+        logic [7:0] tap;
+        tap = k <= TAPS ? dfe_expect[l * TAPS + k - 1] : 8'h00;
+        check(lane_reg(l, DFE_TAP + 4 * (k - 1)), {{24{tap[7]}}, tap}, 32'hffff_ffff, "DFE tap");
+      end
+    end
+
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      check_frames();
+      #317;
+    end
+    wait_line(lines + 300);
+    stop_traffic();
+    minimum_checks = 1500;
+  endtask
+
+  // 4: two tap sets, the second in mid-traffic
+
+  task automatic test_tapchange();
+    logic [31:0] data_mode;
+    int mark0;
+    int mark1;
+    logic [7:0] tap;
+
+    data_mode = seq_state(DATA, 15);
+    mark0 = params[27];
+    mark1 = tap_sets > 1 ? params[28] : XFERS;
+    configure_lanes();
+    rx_monitor.use_reference(1);
+    force_data(0);
+    force_data(1);
+    rx_driver.start();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 2; p++) begin
+      // marks with no apply armed change nothing
+      tx_driver.extra_mark[p][mark0 + 3] = 1;
+      tx_driver.extra_mark[p][mark0 + 40] = 1;
+      if (mark1 + TAPS + 20 < transfers) begin
+        tx_driver.extra_mark[p][mark1 + TAPS + 20] = 1;
+      end
+      tx_driver.hold_at[p] = mark0;
+      tx_driver.run(p, 12, transfers, 0);
+    end
+    write_tap_set(0, 0);
+    arm_apply(0);
+    arm_apply(1);
+
+    // hold the stream right after the mark, so that the lanes are applying
+    tx_driver.hold_at[0] = mark0 + 1;
+    tx_driver.hold_at[1] = mark0 + 1;
+    wait_accepted(0, mark0 + 1);
+    wait_accepted(1, mark0 + 1);
+    wait_dsp(40);
+    tap = pre_taps[(8 * 0 + 2) * 16 + 4];
+    write(lane_reg(2, PRE_TAP + 4 * 4), 32'h0000_0055, 1);
+    check(lane_reg(2, PRE_TAP + 4 * 4), {{24{tap[7]}}, tap}, 32'hffff_ffff, "PRE_TAP5 after a refused write");
+    check(port_reg(0, SEQ_STATUS), data_mode, SEQ_MASK, "SEQ_STATUS while applying");
+    command(1, ARM_APPLY);
+    check(port_reg(1, SEQ_STATUS), data_mode | CMD_ERR, SEQ_MASK, "SEQ_STATUS after ARM_APPLY while applying");
+    write(port_reg(1, SEQ_STATUS), CMD_ERR);
+    check(port_reg(1, SEQ_STATUS), data_mode, SEQ_MASK, "SEQ_STATUS with cmd_err cleared");
+
+    tx_driver.hold_at[0] = mark1 > mark0 + 100 ? mark1 - 64 : XFERS;
+    tx_driver.hold_at[1] = tx_driver.hold_at[0];
+    wait_accepted(0, mark0 + 41);
+    wait_accepted(1, mark0 + 41);
+    if (tap_sets > 1) begin
+      write_tap_set(1, 0);
+      arm_apply(0);
+      arm_apply(1);
+      tap = pre_taps[(8 * 1 + 5) * 16 + 0];
+      write(lane_reg(5, PRE_TAP), 32'h0000_0033, 1);
+      check(lane_reg(5, PRE_TAP), {{24{tap[7]}}, tap}, 32'hffff_ffff, "PRE_TAP1 after a refused write");
+      command(0, ARM_APPLY);
+      check(port_reg(0, SEQ_STATUS), data_mode | APPLY_ARMED | CMD_ERR, SEQ_MASK,
+            "SEQ_STATUS after ARM_APPLY while armed");
+      write(port_reg(0, SEQ_STATUS), 32'hffff_fff7);
+      check(port_reg(0, SEQ_STATUS), data_mode | APPLY_ARMED | CMD_ERR, SEQ_MASK,
+            "SEQ_STATUS after a write of 0 to cmd_err");
+      write(port_reg(0, SEQ_STATUS), CMD_ERR);
+      check(port_reg(0, SEQ_STATUS), data_mode | APPLY_ARMED, SEQ_MASK, "SEQ_STATUS when armed");
+      tx_driver.hold_at[0] = XFERS;
+      tx_driver.hold_at[1] = XFERS;
+      wait_accepted(0, mark1 + TAPS + 1);
+      wait_accepted(1, mark1 + TAPS + 1);
+      sweep(data_mode, data_mode, LANE_DATA, LANE_DATA, "after the second apply");
+    end
+    wait_accepted(0, transfers);
+    wait_accepted(1, transfers);
+    wait_line(lines + 64);
+    stop_traffic();
+    minimum_checks = lines - 100;
+  endtask
+
+  // 5: one port sends while the other is idle
+
+  task automatic test_one_port();
+    configure_lanes();
+    rx_monitor.use_reference(1);
+    write_tap_set(0, 1);
+    arm_apply(0);
+    arm_apply(1);
+    force_data(0);
+    force_data(1);
+    rx_driver.start();
+
+    tx_driver.run(0, 12, XFERS, 0);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3000; i++) begin
+      @(negedge dsp_clk);
+      if (pcs_tx_ready[1] !== 1'b1) begin
+        fail("pcs_tx_ready[1] fell while port 1 was idle");
+        break;
+      end
+    end
+    if (tx_monitor.accepted[0] < 1500 || tx_monitor.accepted[1] != 0) begin
+      fail($sformatf("ports took %0d and %0d transfers", tx_monitor.accepted[0], tx_monitor.accepted[1]));
+    end
+
+    tx_driver.run(1, 12, XFERS, 25);
+    wait_accepted(1, 1000);
+    tx_driver.gap_percent[0] = 40;
+    wait_accepted(1, 2500);
+    tx_driver.halt(0);
+    wait_drained(0);
+    wait_dsp(2000);
+    if (pcs_tx_ready[0] !== 1'b1) begin
+      fail("pcs_tx_ready[0] stays 0 after port 0 stopped");
+    end
+    tx_driver.run(0, 0, XFERS, 0);
+    wait_dsp(1500);
+    stop_traffic();
+    minimum_checks = 3000;
+  endtask
+
+  // 6 to 9: each reset alone in mid-traffic
+
+  task automatic test_reset_dsp();
+    logic [31:0] data;
+    logic error;
+    bit done;
+
+    traffic_start(3);
+    write(port_reg(0, DSK_DELAY), 32'h0403_0201);
+
+    // a lane read is waiting when the reset arrives
+    fork
+      begin
+        apb.access(1'b0, lane_reg(2, LANE_CTRL), 32'h0, data, error, done);
+      end
+      begin
+        @(negedge apb_clk);
+        @(negedge apb_clk);
+        set_reset("dsp", 1'b0);
+        tx_monitor.disturb(0, 4);
+        tx_monitor.disturb(1, 4);
+        rx_monitor.suspend();
+        rx_monitor.set_state(0, RX_ANY, 0);
+        rx_monitor.set_state(1, RX_ANY, 0);
+        repeat (2) @(posedge dsp_clk);
+        tx_monitor.ready_low[0] = 1;
+        tx_monitor.ready_low[1] = 1;
+      end
+    join
+    if (!done) begin
+      fail("lane read waiting at dsp_rst_n did not complete");
+    end else if (!error && data !== params[2]) begin
+      fail($sformatf("lane read waiting at dsp_rst_n returned %08h without pslverr", data));
+    end
+    // pcs_rx_valid may stay 1 up to the tenth rising edge after the assertion
+    repeat (9) @(posedge dsp_clk);
+    rx_monitor.set_state(0, RX_OFF, 0);
+    rx_monitor.set_state(1, RX_OFF, 0);
+
+    // during the reset
+    apb.access(1'b0, lane_reg(1, LANE_CTRL), 32'h0, data, error, done);
+    if (!done || !error || apb.response_waits > 4) begin
+      fail($sformatf("lane read in dsp_rst_n: done %0b pslverr %0b after %0d wait states", done, error,
+                     apb.response_waits));
+    end
+    check(ID, ID_VALUE, 32'hffff_ffff, "ID in dsp_rst_n");
+    write(port_reg(1, DSK_DELAY), 32'h1111_1111, 1);
+    read(port_reg(0, SEQ_STATUS), data, 1);
+    read(FIFO_STATUS, data, 1);
+    read(lane_reg(6, PRE_TAP), data, 1);
+    wait_dsp(100);
+
+    // release, with an access in the first APB cycle after it
+    @(negedge apb_clk);
+    #0.002;
+    dsp_rst_n = 1'b1;
+    tx_monitor.precoder_reset();
+    tx_monitor.ready_low[0] = 0;
+    tx_monitor.ready_low[1] = 0;
+    apb.access(1'b0, port_reg(0, DSK_DELAY), 32'h0, data, error, done, 1);
+    if (!done || (!error && data !== 32'h0)) begin
+      fail($sformatf("first read after dsp_rst_n: done %0b pslverr %0b data %08h", done, error, data));
+    end
+    wait_ready("after dsp_rst_n");
+    tx_monitor.settle(0);
+    tx_monitor.settle(1);
+    wait_dsp(60);
+    rx_monitor.ffe_reset();
+    rx_monitor.leave_case();
+    rx_monitor.resume();
+
+    // configuration is back at its reset values
+    sweep(32'h0, 32'h0, 32'h0, 32'h0, "after dsp_rst_n");
+    check(lane_reg(2, LANE_CTRL), LANE_CTRL_RESET, 32'hffff_ffff, "LANE_CTRL after dsp_rst_n");
+    check(lane_reg(7, FFE_TAP + 8), 32'h400, 32'hffff_ffff, "FFE_TAP2 after dsp_rst_n");
+    check(lane_reg(4, FFE_TAP), 32'h0, 32'hffff_ffff, "FFE_TAP0 after dsp_rst_n");
+    check(lane_reg(0, PRE_TAP), 32'h0, 32'hffff_ffff, "PRE_TAP1 after dsp_rst_n");
+    check(port_reg(0, DSK_DELAY), 32'h0, 32'hffff_ffff, "DSK_DELAY after dsp_rst_n");
+    force_data(0);
+    force_data(1);
+    wait_dsp(3000);
+    stop_traffic();
+    minimum_checks = 1000;
+  endtask
+
+  task automatic test_reset_afe_rx();
+    logic [31:0] data;
+    logic error;
+    bit done;
+
+    // port 1 stays IDLE, so the reset must restart port 0 only
+    traffic_start(1);
+    wait_dsp(1000);
+    set_reset("afe_rx", 1'b0);
+    rx_monitor.suspend();
+    rx_monitor.set_state(0, RX_ANY, 0);
+    // pcs_rx_valid may stay 1 up to the tenth rising edge after the assertion
+    repeat (11) @(posedge dsp_clk);
+    rx_monitor.set_state(0, RX_OFF, 0);
+    sweep(seq_state(TRAIN, 0), seq_state(IDLE, 0), 32'h0, 32'h0, "in afe_rx_rst_n");
+    check(lane_reg(3, LANE_CTRL), params[2], 32'hffff_ffff, "LANE_CTRL in afe_rx_rst_n");
+    check(lane_reg(4, FFE_TAP + 4), params[4], 32'h0000_0fff, "FFE_TAP1 in afe_rx_rst_n");
+
+    @(negedge apb_clk);
+    #0.002;
+    afe_rx_rst_n = 1'b1;
+    apb.access(1'b0, port_reg(1, SEQ_STATUS), 32'h0, data, error, done, 1);
+    if (!done || error || (data & SEQ_MASK) != 0) begin
+      fail($sformatf("first read after afe_rx_rst_n: done %0b pslverr %0b SEQ_STATUS %08h", done, error,
+                     data));
+    end
+    wait_dsp(64);
+    rx_monitor.resume();
+
+    // no lock on data, so port 0 stays quiet until forced again
+    wait_dsp(2500);
+    sweep(seq_state(TRAIN, 0), seq_state(IDLE, 0), 32'h0, 32'h0, "after afe_rx_rst_n");
+    force_data(0);
+    force_data(1);
+    wait_dsp(2500);
+    stop_traffic();
+    minimum_checks = 1000;
+  endtask
+
+  task automatic test_reset_afe_tx();
+    logic [31:0] data_mode;
+    int before0;
+    int before1;
+
+    data_mode = seq_state(DATA, 15);
+    traffic_start(3);
+    tx_monitor.window_reset();
+    wait_dsp(2500);
+    before0 = tx_monitor.outstanding_max[0];
+    before1 = tx_monitor.outstanding_max[1];
+    set_reset("afe_tx", 1'b0);
+    tx_monitor.disturb(0, 2);
+    tx_monitor.disturb(1, 2);
+    wait_dsp(6);
+    tx_monitor.ready_low[0] = 1;
+    tx_monitor.ready_low[1] = 1;
+    sweep(data_mode, data_mode, LANE_DATA, LANE_DATA, "in afe_tx_rst_n");
+
+    // ready stays 0 while the clear lasts and 16 cycles more
+    set_reset("afe_tx", 1'b1);
+    repeat (18) @(posedge dsp_clk);
+    tx_monitor.ready_low[0] = 0;
+    tx_monitor.ready_low[1] = 0;
+    wait_ready("after afe_tx_rst_n");
+    tx_monitor.settle(0);
+    tx_monitor.settle(1);
+    wait_dsp(200);
+    tx_monitor.window_reset();
+    wait_dsp(2500);
+    info($sformatf("most transfers outstanding before the reset %0d/%0d, after %0d/%0d", before0, before1,
+                   tx_monitor.outstanding_max[0], tx_monitor.outstanding_max[1]));
+    if (tx_monitor.outstanding_max[0] != before0 || tx_monitor.outstanding_max[1] != before1) begin
+      fail("transmit credit changed across afe_tx_rst_n");
+    end
+    tx_monitor.check_credit("after afe_tx_rst_n");
+    stop_traffic();
+    minimum_checks = 3000;
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data_mode;
+    logic [31:0] data;
+    logic error;
+    bit done;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+
+    data_mode = seq_state(DATA, 15);
+    traffic_start(3);
+    old_value = 32'h0102_0304;
+    new_value = 32'h5e5d_5c5b;
+    write(port_reg(1, DSK_DELAY), old_value);
+
+    // a write in flight when the reset arrives
+    fork
+      begin
+        apb.access(1'b1, port_reg(1, DSK_DELAY), new_value, data, error, done);
+      end
+      begin
+        @(negedge apb_clk);
+        @(negedge apb_clk);
+        #1.002;
+        apb_presetn = 1'b0;
+      end
+    join
+
+    // an access offered during the reset is not taken
+    apb.access(1'b0, ID, 32'h0, data, error, done, 1, 20);
+    if (done) begin
+      fail("an access completed during apb_presetn");
+    end
+
+    // release, with an access in the first cycle after it
+    fork
+      begin
+        #0.002;
+        apb_presetn = 1'b1;
+      end
+      begin
+        apb.access(1'b0, port_reg(1, DSK_DELAY), 32'h0, data, error, done, 1);
+      end
+    join
+    if (!done || error || (data !== old_value && data !== new_value)) begin
+      fail($sformatf("DSK_DELAY after a write cut by apb_presetn: done %0b pslverr %0b data %08h", done,
+                     error, data));
+    end
+    check(ID, ID_VALUE, 32'hffff_ffff, "ID after apb_presetn");
+    check(lane_reg(1, LANE_CTRL), params[2], 32'hffff_ffff, "LANE_CTRL after apb_presetn");
+    check(lane_reg(7, FFE_TAP + 12), params[6], 32'h0000_0fff, "FFE_TAP3 after apb_presetn");
+    sweep(data_mode, data_mode, LANE_DATA, LANE_DATA, "after apb_presetn");
+    wait_dsp(2500);
+    stop_traffic();
+    minimum_checks = 3000;
+  endtask
+
+  // 10: capture during traffic, reads meeting writes, full readback
+
+  function automatic logic [63:0] capture_word(input int lane, input int start, input int address);
+    logic [63:0] value;
+    for (int i = 0; i < 3; i++) begin
+      value[20*i +: 20] = rx_monitor.slot_data[start + 3 * address + i][20*lane +: 20];
+    end
+    value[63:60] = 4'(address);
+    return value;
+  endfunction
+
+  // start slot of a capture: the slot whose three pairs and tag make word 0
+  function automatic int find_start(input int lane, input logic [63:0] word0, input int from, input int to);
+    int found;
+    found = -1;
+    for (int s = from; s <= to && s + 2 < rx_monitor.slot_count; s++) begin
+      if (s >= rx_monitor.epoch_first && capture_word(lane, s, 0) == word0) begin
+        if (found >= 0) begin
+          return -2;
+        end
+        found = s;
+      end
+    end
+    return found;
+  endfunction
+
+  task automatic read_capture_word(input int lane, output logic [63:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    read(lane_reg(lane, CAP_DATA_LO), low);
+    read(lane_reg(lane, CAP_DATA_HI), high);
+    value = {high, low};
+  endtask
+
+  task automatic test_capture();
+    logic [31:0] data_mode;
+    int issued [2];
+    int start [2];
+    logic [63:0] first_capture [8];
+    logic [31:0] contention [16];
+    logic [63:0] value;
+
+    data_mode = seq_state(DATA, 15);
+    traffic_start(3);
+
+    // first capture on both ports, located by word 0 of each lane
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 2; p++) begin
+      issued[p] = rx_monitor.slot_count;
+      command(p, CAPTURE);
+      check(port_reg(p, SEQ_STATUS), data_mode | CAPTURE_BUSY, SEQ_MASK, "SEQ_STATUS while capturing");
+      check(lane_reg(4 * p + 1, LANE_STATUS), LANE_DATA | LANE_CAPTURING, LANE_MASK,
+            "LANE_STATUS while capturing");
+    end
+    poll(port_reg(0, SEQ_STATUS), 32'h0, CAPTURE_BUSY, rx_line + 2000, "capture of port 0");
+    poll(port_reg(1, SEQ_STATUS), 32'h0, CAPTURE_BUSY, rx_line + 2000, "capture of port 1");
+    sweep(data_mode, data_mode, LANE_DATA | LANE_CAPTURED, LANE_DATA | LANE_CAPTURED, "after a capture");
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 2; p++) begin
+      start[p] = -1;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        int lane;
+        int found;
+        lane = 4 * p + i;
+        write(lane_reg(lane, CAP_ADDR), 32'h0);
+        read_capture_word(lane, value);
+        found = find_start(lane, value, issued[p] - 4, issued[p] + 200);
+        if (found < 0) begin
+          fail($sformatf("lane %0d: capture word 0 %016h matches no streamed pairs", lane, value));
+        end else if (start[p] < 0) begin
+          start[p] = found;
+        end else if (found != start[p]) begin
+          fail($sformatf("lane %0d captured from slot %0d, lane %0d from slot %0d", lane, found,
+                         4 * p, start[p]));
+        end
+      end
+    end
+    check(lane_reg(0, CAP_ADDR), 32'h1, 32'hffff_ffff, "CAP_ADDR after one read");
+
+    // second capture on port 0; firmware reads lanes 0 and 1 while it runs
+    /*verilator unroll_disable*/
+    for (int a = 0; a < 8; a++) begin
+      first_capture[a] = start[0] >= 0 ? capture_word(a % 2, start[0], a % 2 == 0 ? a / 2 : 64 + a / 2) : '0;
+    end
+    write(lane_reg(0, CAP_ADDR), 32'h0);
+    write(lane_reg(1, CAP_ADDR), 32'h40);
+    issued[0] = rx_monitor.slot_count;
+    command(0, CAPTURE);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      read(lane_reg(i % 2, CAP_DATA_LO), contention[i]);
+    end
+    issued[1] = rx_monitor.slot_count;
+    command(1, CAPTURE);
+    poll(port_reg(0, SEQ_STATUS), 32'h0, CAPTURE_BUSY, rx_line + 2000, "capture of port 0");
+    poll(port_reg(1, SEQ_STATUS), 32'h0, CAPTURE_BUSY, rx_line + 2000, "capture of port 1");
+
+    // full readback of every lane
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 2; p++) begin
+      int first;
+      first = -1;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        int lane;
+        int wrong;
+        lane = 4 * p + i;
+        write(lane_reg(lane, CAP_ADDR), 32'h0);
+        wrong = 0;
+        /*verilator unroll_disable*/
+        for (int a = 0; a < 256; a++) begin
+          read_capture_word(lane, value);
+          if (a == 0) begin
+            start[p] = find_start(lane, value, issued[p] - 4, issued[p] + 200);
+            if (start[p] < 0) begin
+              fail($sformatf("lane %0d: capture word 0 %016h matches no streamed pairs", lane, value));
+              break;
+            end
+            if (first < 0) begin
+              first = start[p];
+            end else if (start[p] != first) begin
+              fail($sformatf("lane %0d captured from slot %0d, lane %0d from slot %0d", lane, start[p],
+                             4 * p, first));
+            end
+          end
+          if (value !== capture_word(lane, start[p], a)) begin
+            wrong++;
+            if (wrong <= 3) begin
+              fail($sformatf("lane %0d capture word %0d reads %016h, expected %016h", lane, a, value,
+                             capture_word(lane, start[p], a)));
+            end
+          end
+        end
+        if (wrong > 3) begin
+          fail($sformatf("lane %0d: %0d capture words wrong", lane, wrong));
+        end
+        check(lane_reg(lane, CAP_ADDR), 32'h0, 32'hffff_ffff, "CAP_ADDR after 256 reads");
+      end
+    end
+
+    // a read that met the capture returns the old or the new word
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      int lane;
+      int address;
+      logic [31:0] new_word;
+      lane = i % 2;
+      address = lane == 0 ? i / 2 : 64 + i / 2;
+      new_word = start[0] >= 0 ? capture_word(lane, start[0], address)[31:0] : '0;
+      if (i < 8 && contention[i] !== new_word && contention[i] !== first_capture[i][31:0]) begin
+        fail($sformatf("lane %0d word %0d read during the capture as %08h, neither old %08h nor new %08h",
+                       lane, address, contention[i], first_capture[i][31:0], new_word));
+      end
+    end
+    stop_traffic();
+    minimum_checks = 3000;
+  endtask
+
+  // 11: sequencer restart of one port in mid-traffic
+
+  task automatic test_restart();
+    logic [31:0] data_mode;
+    int before0;
+    int before1;
+    logic [7:0] tap;
+
+    data_mode = seq_state(DATA, 15);
+    traffic_start(3);
+    tx_monitor.window_reset();
+    wait_dsp(2500);
+    before0 = tx_monitor.outstanding_max[0];
+    before1 = tx_monitor.outstanding_max[1];
+    tx_monitor.window_reset();
+
+    rx_monitor.set_state(1, RX_ANY, 0);
+    command(1, RESTART);
+    wait_dsp(40);
+    rx_monitor.set_state(1, RX_OFF, 0);
+    sweep(data_mode, seq_state(TRAIN, 0), LANE_DATA, 32'h0, "after RESTART");
+    check(lane_reg(5, FFE_TAP), params[3], 32'h0000_0fff, "FFE_TAP0 after RESTART");
+    check(lane_reg(6, FFE_TAP + 8), params[5], 32'h0000_0fff, "FFE_TAP2 after RESTART");
+    tap = pre_taps[6 * 16];
+    check(lane_reg(6, PRE_TAP), {{24{tap[7]}}, tap}, 32'hffff_ffff, "PRE_TAP1 after RESTART");
+    wait_dsp(2500);
+    info($sformatf("most transfers outstanding before RESTART %0d/%0d, after %0d/%0d", before0, before1,
+                   tx_monitor.outstanding_max[0], tx_monitor.outstanding_max[1]));
+    if (tx_monitor.outstanding_max[0] != before0 || tx_monitor.outstanding_max[1] != before1) begin
+      fail("transmit credit changed across RESTART");
+    end
+    tx_monitor.check_credit("after RESTART");
+    force_data(1);
+    wait_dsp(2000);
+    stop_traffic();
+    minimum_checks = 3000;
+  endtask
+
+  // 12: register map, commands, manual deskew
+
+  task automatic expect_command(input int port, input logic [31:0] bits, input int state, input bit error);
+    command(port, bits);
+    check(port_reg(port, SEQ_STATUS), 32'(state) | (error ? CMD_ERR : 32'h0), 32'h0000_000f,
+          $sformatf("SEQ_STATUS after command %02h", bits));
+    if (error) begin
+      write(port_reg(port, SEQ_STATUS), CMD_ERR);
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic error;
+    bit done;
+    logic [31:0] delays [2];
+
+    // reset values, in full on lanes 0 and 5
+    check(16'h0003, ID_VALUE, 32'hffff_ffff, "ID with address bits 1:0 set");
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 2; p++) begin
+      check(port_reg(p, SEQ_CTRL), 32'h0, 32'hffff_ffff, "SEQ_CTRL reset");
+      check(port_reg(p, DSK_CTRL), 32'h0, 32'hffff_ffff, "DSK_CTRL reset");
+      check(port_reg(p, DSK_DELAY), 32'h0, 32'hffff_ffff, "DSK_DELAY reset");
+    end
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      bit full;
+      full = l == 0 || l == 5;
+      check(lane_reg(l, LANE_CTRL), LANE_CTRL_RESET, 32'hffff_ffff, "LANE_CTRL reset");
+      check(lane_reg(l, CAP_ADDR), 32'h0, 32'hffff_ffff, "CAP_ADDR reset");
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 8; k++) begin
+        if (full || k == 2) begin
+          check(lane_reg(l, FFE_TAP + 4 * k), k == 2 ? 32'h400 : 32'h0, 32'hffff_ffff, "FFE_TAP reset");
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int k = 1; k <= 16; k++) begin
+        if (full || k == 1) begin
+          check(lane_reg(l, DFE_TAP + 4 * (k - 1)), 32'h0, 32'hffff_ffff, "DFE_TAP reset");
+          check(lane_reg(l, PRE_TAP + 4 * (k - 1)), 32'h0, 32'hffff_ffff, "PRE_TAP reset");
+        end
+      end
+    end
+
+    // unmapped addresses
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      read(UNMAPPED[i], data, 1);
+      write(UNMAPPED[i], 32'h0000_0001, 1);
+    end
+
+    // field widths, sign extension, read-only and write-1-to-clear bits
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      apb.access(1'b1, FIELD_ADDRESS[i], FIELD_WRITTEN[i], data, error, done);
+      snoop(FIELD_ADDRESS[i], FIELD_WRITTEN[i]);
+      check(FIELD_ADDRESS[i], FIELD_READ[i], 32'hffff_ffff, "field after a write");
+    end
+    write(lane_reg(2, CAP_ADDR), 32'h0);
+    write(port_reg(1, DSK_DELAY), 32'hffff_ffff);
+    read(port_reg(1, DSK_DELAY), data);
+    if (data !== 32'h7f7f_7f7f && data !== 32'h6060_6060) begin
+      fail($sformatf("DSK_DELAY reads %08h after a write of all ones", data));
+    end
+    write(port_reg(1, DSK_DELAY), 32'h0);
+    check(port_reg(1, DSK_STATUS), 32'h0, 32'hffff_ffff, "DSK_STATUS without manual");
+    apb.access(1'b1, lane_reg(4, DFE_TAP), 32'h0000_0011, data, error, done);
+    check(lane_reg(4, DFE_TAP), 32'h0, 32'hffff_ffff, "DFE_TAP1 after a write");
+    apb.access(1'b1, port_reg(0, DSK_STATUS), 32'h1111_1111, data, error, done);
+    write(lane_reg(4, LANE_STATUS), 32'hffff_ffff);
+    write(FIFO_STATUS, 32'hffff_ffff);
+    write(port_reg(0, SEQ_STATUS), 32'hffff_ffff);
+    sweep(32'h0, 32'h0, 32'h0, 32'h0, "after writes to status registers");
+
+    // each lane and port decodes its own registers
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      write(lane_reg(l, LANE_CTRL), 32'h0000_0400 | 32'(l << 4) | 32'(l % 2));
+      write(lane_reg(l, FFE_TAP), 32'(12'h111 * (l + 1)));
+      write(lane_reg(l, PRE_TAP + 4), 32'(8'h11 * (l + 1)));
+    end
+    write(port_reg(0, DSK_DELAY), 32'h0102_0304);
+    write(port_reg(1, DSK_DELAY), 32'h1112_1314);
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      logic [7:0] tap;
+      logic [11:0] coefficient;
+      tap = 8'(8'h11 * (l + 1));
+      coefficient = 12'(12'h111 * (l + 1));
+      check(lane_reg(l, LANE_CTRL), 32'h0000_0400 | 32'(l << 4) | 32'(l % 2), 32'hffff_ffff,
+            "LANE_CTRL of each lane");
+      check(lane_reg(l, FFE_TAP), {{20{coefficient[11]}}, coefficient}, 32'hffff_ffff, "FFE_TAP0 of each lane");
+      check(lane_reg(l, PRE_TAP + 4), {{24{tap[7]}}, tap}, 32'hffff_ffff, "PRE_TAP2 of each lane");
+    end
+    check(port_reg(0, DSK_DELAY), 32'h0102_0304, 32'hffff_ffff, "DSK_DELAY of port 0");
+    check(port_reg(1, DSK_DELAY), 32'h1112_1314, 32'hffff_ffff, "DSK_DELAY of port 1");
+
+    // sequencer commands; the lanes run on zeros meanwhile
+    rx_monitor.set_state(0, RX_ANY, 0);
+    rx_monitor.set_state(1, RX_ANY, 0);
+    expect_command(0, FREEZE, IDLE, 1);
+    expect_command(0, ARM_DATA, IDLE, 1);
+    command(0, FREEZE);
+    write(port_reg(0, SEQ_STATUS), 32'hffff_fff7);
+    check(port_reg(0, SEQ_STATUS), CMD_ERR, SEQ_MASK, "cmd_err kept without bit 3");
+    write(port_reg(0, SEQ_STATUS), CMD_ERR);
+    check(port_reg(0, SEQ_STATUS), 32'h0, SEQ_MASK, "cmd_err cleared");
+    expect_command(0, START, TRAIN, 0);
+    expect_command(0, START, TRAIN, 1);
+    expect_command(0, ARM_DATA, TRAIN, 1);
+    expect_command(0, FORCE_DATA, DATA, 0);
+    check(port_reg(0, SEQ_STATUS), seq_state(DATA, 15), SEQ_MASK, "SEQ_STATUS after FORCE_DATA");
+    expect_command(0, FREEZE, DATA, 1);
+    expect_command(0, START, DATA, 1);
+    expect_command(0, ARM_DATA, DATA, 1);
+    expect_command(0, RESTART, TRAIN, 0);
+    check(port_reg(0, SEQ_STATUS), seq_state(TRAIN, 0), SEQ_MASK, "SEQ_STATUS after RESTART");
+    command(0, START | FORCE_DATA);
+    check(port_reg(0, SEQ_STATUS), DATA, 32'h0000_0007, "START and FORCE_DATA in TRAIN");
+    command(0, RESTART | FORCE_DATA);
+    check(port_reg(0, SEQ_STATUS), TRAIN, 32'h0000_0007, "RESTART and FORCE_DATA in DATA");
+    command(1, FREEZE | START);
+    check(port_reg(1, SEQ_STATUS), TRAIN, 32'h0000_0007, "FREEZE and START in IDLE");
+    command(1, RESTART | START);
+    check(port_reg(1, SEQ_STATUS), TRAIN, 32'h0000_0007, "RESTART and START in TRAIN");
+    write(port_reg(0, SEQ_STATUS), CMD_ERR);
+    write(port_reg(1, SEQ_STATUS), CMD_ERR);
+    check(port_reg(1, SEQ_STATUS), seq_state(TRAIN, 0), SEQ_MASK, "SEQ_STATUS before ARM_APPLY");
+    command(1, ARM_APPLY);
+    check(port_reg(1, SEQ_STATUS), seq_state(TRAIN, 0) | APPLY_ARMED, SEQ_MASK, "SEQ_STATUS after ARM_APPLY");
+    command(1, ARM_APPLY);
+    check(port_reg(1, SEQ_STATUS), seq_state(TRAIN, 0) | APPLY_ARMED | CMD_ERR, SEQ_MASK,
+          "SEQ_STATUS after a second ARM_APPLY");
+    write(port_reg(1, SEQ_STATUS), CMD_ERR);
+    tx_monitor.arm(1);
+    tx_monitor.leave_case(0);
+    tx_monitor.leave_case(1);
+
+    // the workload with manual deskew at the ends of the range
+    configure_lanes();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      write(lane_reg(l, LANE_CTRL), params[2]);
+    end
+    rx_monitor.use_reference(1);
+    delays[0] = 32'h7f5f_0060;
+    delays[1] = 32'h5d03_6000;
+    write(port_reg(0, DSK_DELAY), delays[0]);
+    write(port_reg(1, DSK_DELAY), delays[1]);
+    write(port_reg(0, DSK_CTRL), 32'h1);
+    write(port_reg(1, DSK_CTRL), 32'h1);
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      int value;
+      value = int'(delays[l/4][8*(l%4) +: 7]);
+      rx_monitor.set_delay(l, value > 96 ? 96 : value);
+    end
+    rx_monitor.delay_settled();
+    force_data(0);
+    force_data(1);
+    sweep(seq_state(DATA, 15), seq_state(DATA, 15) | APPLY_ARMED, LANE_DATA, LANE_DATA, "with manual delays");
+    rx_driver.start();
+    tx_driver.run(0, 12, 600, 0);
+    tx_driver.run(1, 12, 600, 10);
+    wait_line(3000);
+
+    // a change takes effect at once
+    rx_monitor.delay_changing();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      rx_monitor.set_delay(l, l < 4 ? 0 : 96);
+    end
+    write(port_reg(0, DSK_DELAY), 32'h0);
+    write(port_reg(1, DSK_DELAY), 32'h6060_6060);
+    wait_dsp(40);
+    rx_monitor.delay_settled();
+    sweep(seq_state(DATA, 15), seq_state(DATA, 15), LANE_DATA, LANE_DATA, "after a change of delays");
+    wait_line(5000);
+    rx_monitor.delay_changing();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      rx_monitor.set_delay(l, 0);
+    end
+    write(port_reg(0, DSK_CTRL), 32'h0);
+    write(port_reg(1, DSK_CTRL), 32'h0);
+    wait_dsp(40);
+    rx_monitor.delay_settled();
+    sweep(seq_state(DATA, 15), seq_state(DATA, 15), LANE_DATA, LANE_DATA, "after manual off");
+    check(port_reg(1, DSK_DELAY), 32'h6060_6060, 32'hffff_ffff, "DSK_DELAY kept");
+    wait_line(6000);
+
+    // RX FIFO overflow while dsp_clk runs slower than the AFE
+    stop_traffic();
+    rx_monitor.suspend();
+    rx_monitor.set_state(0, RX_ANY, 0);
+    rx_monitor.set_state(1, RX_ANY, 0);
+    dsp_half_ps = 700;
+    #300;
+    dsp_half_ps = 588;
+    #300;
+    check(FIFO_STATUS, 32'h1, 32'hffff_ffff, "FIFO_STATUS after an overflow");
+    write(FIFO_STATUS, 32'hffff_fffe);
+    check(FIFO_STATUS, 32'h1, 32'hffff_ffff, "rx_overflow after a write of 0");
+    write(FIFO_STATUS, 32'h1);
+    check(FIFO_STATUS, 32'h0, 32'hffff_ffff, "rx_overflow cleared");
+    minimum_checks = 2500;
+  endtask
+
+  // The common steps run here, and each test in a process of its own, which
+  // keeps every generated coroutine small enough to compile quickly.
+  bit test_started;
+  bit test_done;
+
+  function automatic bit known_test(input string name);
+    return name == "workload" || name == "startup_skew0" || name == "startup_skew96" || name == "tapchange"
+        || name == "one_port" || name == "reset_dsp" || name == "reset_afe_rx" || name == "reset_afe_tx"
+        || name == "reset_apb" || name == "capture" || name == "restart" || name == "registers";
+  endfunction
+
+  initial begin
+    string name;
+    failures = 0;
+    printed = 0;
+    minimum_checks = 0;
+    test_started = 0;
+    test_done = 0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    info($sformatf("test %s", test));
+    if (!known_test(test)) begin
+      fail("unknown test");
+      finish_run();
+    end
+    watchdog_us = test == "capture" ? 700.0 : 150.0;
+    name = test == "startup_skew0" || test == "startup_skew96" || test == "tapchange" ? test : "workload";
+    load_case(name);
+    power_up(test == "workload" ? 24 : 12);
+    test_started = 1;
+    wait (test_done);
+    final_checks();
+    finish_monitors(minimum_checks);
+    if (test == "workload") begin
+      report_figures();
+    end
+    finish_run();
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "workload") begin
+      test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "startup_skew0" || test == "startup_skew96") begin
+      test_startup(test == "startup_skew0");
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "tapchange") begin
+      test_tapchange();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "one_port") begin
+      test_one_port();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "reset_dsp") begin
+      test_reset_dsp();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "reset_afe_rx") begin
+      test_reset_afe_rx();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "reset_afe_tx") begin
+      test_reset_afe_tx();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "reset_apb") begin
+      test_reset_apb();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "capture") begin
+      test_capture();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "restart") begin
+      test_restart();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "registers") begin
+      test_registers();
+      test_done = 1;
+    end
+  end
+
+endmodule
