@@ -150,8 +150,8 @@ Transfers
 ``pcs_rx_valid[p]`` is 1 in a cycle in which port p's four lanes present a
 data symbol. Its pattern follows the RX FIFO's valid cycles, about 94% of them.
 It is 0 while the port trains, and while ``dsp_rst_n`` or ``afe_rx_rst_n`` is
-asserted, from at most 10 cycles after the assertion (the reset crosses into
-``dsp_clk`` and the lane pipelines drain).
+asserted, from at most 12 ``dsp_clk`` edges after the assertion (the reset
+crosses into ``dsp_clk`` and the lanes' output stages drain).
 
 A transmit transfer on port p takes all four symbols of the port at once.
 ``pcs_tx_mark[p]`` is read only with a transfer.

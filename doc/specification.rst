@@ -437,9 +437,10 @@ No port accepts a transfer while the logic behind it is in reset.
        reset takes to cross into the APB domain; one that was waiting
        completes so too. Lane configuration returns to its reset values.
    * - ``afe_rx_rst_n``
-     - Clears the RX FIFO. ``pcs_rx_valid`` falls within 10 ``dsp_clk``
-       cycles of the assertion, once the reset has crossed and the words in
-       flight have left the lanes. The samples lost break the
+     - Clears the RX FIFO. ``pcs_rx_valid`` is 0 from the 12th ``dsp_clk``
+       edge after the assertion at the latest: the reset crosses into
+       ``dsp_clk``, restarts the sequencers and clears the lanes' data mode,
+       which then passes the lanes' output stages. The samples lost break the
        frame position, so each sequencer that is not idle restarts: its lanes
        drop lock and return to acquisition, and ``pcs_rx_valid`` stays 0 until
        the port has trained and switched to data again. Transmit and register

@@ -103,6 +103,7 @@ module visor_eq_tb;
   logic apb_pready;
   logic apb_pslverr;
   logic [11:0] scan_out;
+  logic test_mode;
 
   int rx_line;
 
@@ -133,7 +134,7 @@ module visor_eq_tb;
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (12'h000),
     .scan_out     (scan_out)
   );
@@ -243,6 +244,7 @@ module visor_eq_tb;
     afe_rx_rst_n = 1'b0;
     afe_tx_rst_n = 1'b0;
     apb_presetn = 1'b0;
+    test_mode = 1'b0;
   end
 
   // results
@@ -692,6 +694,22 @@ module visor_eq_tb;
     end
   endtask
 
+  // every tap of every lane, from a fixed pseudo-random sequence
+  task automatic write_tap_pattern();
+    logic [31:0] state;
+    state = 32'h6d2b_79f5;
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      /*verilator unroll_disable*/
+      for (int k = 1; k <= TAPS; k++) begin
+        state = state * 32'd1664525 + 32'd1013904223;
+        write(lane_reg(l, PRE_TAP + 4 * (k - 1)), {{24{state[31]}}, state[31:24]});
+      end
+    end
+    tx_monitor.leave_case(0);
+    tx_monitor.leave_case(1);
+  endtask
+
   task automatic arm_apply(input int port);
     command(port, ARM_APPLY);
     tx_monitor.arm(port);
@@ -1026,7 +1044,7 @@ module visor_eq_tb;
   task automatic test_one_port();
     configure_lanes();
     rx_monitor.use_reference(1);
-    write_tap_set(0, 1);
+    write_tap_pattern();
     arm_apply(0);
     arm_apply(1);
     force_data(0);
@@ -1142,7 +1160,9 @@ module visor_eq_tb;
     check(port_reg(0, DSK_DELAY), 32'h0, 32'hffff_ffff, "DSK_DELAY after dsp_rst_n");
     force_data(0);
     force_data(1);
+    tx_monitor.window_reset();
     wait_dsp(3000);
+    tx_monitor.check_credit("after dsp_rst_n");
     stop_traffic();
     minimum_checks = 1000;
   endtask
@@ -1158,8 +1178,8 @@ module visor_eq_tb;
     set_reset("afe_rx", 1'b0);
     rx_monitor.suspend();
     rx_monitor.set_state(0, RX_ANY, 0);
-    // pcs_rx_valid may stay 1 up to the tenth rising edge after the assertion
-    repeat (11) @(posedge dsp_clk);
+    // pcs_rx_valid may stay 1 up to the twelfth rising edge after the assertion
+    repeat (12) @(posedge dsp_clk);
     rx_monitor.set_state(0, RX_OFF, 0);
     sweep(seq_state(TRAIN, 0), seq_state(IDLE, 0), 32'h0, 32'h0, "in afe_rx_rst_n");
     check(lane_reg(3, LANE_CTRL), params[2], 32'hffff_ffff, "LANE_CTRL in afe_rx_rst_n");
@@ -1490,6 +1510,11 @@ module visor_eq_tb;
     end
   endtask
 
+  // LANE_CTRL of a lane with every field distinct from its reset value
+  function automatic logic [31:0] lane_pattern(input int lane);
+    return 32'((lane % 4) | ((lane + 1) % 8) << 4 | ((6 - lane) & 7) << 8);
+  endfunction
+
   task automatic test_registers();
     logic [31:0] data;
     logic error;
@@ -1558,7 +1583,7 @@ module visor_eq_tb;
     // each lane and port decodes its own registers
     /*verilator unroll_disable*/
     for (int l = 0; l < 8; l++) begin
-      write(lane_reg(l, LANE_CTRL), 32'h0000_0400 | 32'(l << 4) | 32'(l % 2));
+      write(lane_reg(l, LANE_CTRL), lane_pattern(l));
       write(lane_reg(l, FFE_TAP), 32'(12'h111 * (l + 1)));
       write(lane_reg(l, PRE_TAP + 4), 32'(8'h11 * (l + 1)));
     end
@@ -1570,8 +1595,7 @@ module visor_eq_tb;
       logic [11:0] coefficient;
       tap = 8'(8'h11 * (l + 1));
       coefficient = 12'(12'h111 * (l + 1));
-      check(lane_reg(l, LANE_CTRL), 32'h0000_0400 | 32'(l << 4) | 32'(l % 2), 32'hffff_ffff,
-            "LANE_CTRL of each lane");
+      check(lane_reg(l, LANE_CTRL), lane_pattern(l), 32'hffff_ffff, "LANE_CTRL of each lane");
       check(lane_reg(l, FFE_TAP), {{20{coefficient[11]}}, coefficient}, 32'hffff_ffff, "FFE_TAP0 of each lane");
       check(lane_reg(l, PRE_TAP + 4), {{24{tap[7]}}, tap}, 32'hffff_ffff, "PRE_TAP2 of each lane");
     end
@@ -1581,6 +1605,8 @@ module visor_eq_tb;
     // sequencer commands; the lanes run on zeros meanwhile
     rx_monitor.set_state(0, RX_ANY, 0);
     rx_monitor.set_state(1, RX_ANY, 0);
+    expect_command(1, FREEZE, IDLE, 1);
+    expect_command(1, ARM_DATA, IDLE, 1);
     expect_command(0, FREEZE, IDLE, 1);
     expect_command(0, ARM_DATA, IDLE, 1);
     command(0, FREEZE);
@@ -1604,8 +1630,13 @@ module visor_eq_tb;
     check(port_reg(0, SEQ_STATUS), TRAIN, 32'h0000_0007, "RESTART and FORCE_DATA in DATA");
     command(1, FREEZE | START);
     check(port_reg(1, SEQ_STATUS), TRAIN, 32'h0000_0007, "FREEZE and START in IDLE");
+    expect_command(1, START, TRAIN, 1);
+    expect_command(1, ARM_DATA, TRAIN, 1);
+    expect_command(1, FORCE_DATA, DATA, 0);
+    expect_command(1, FREEZE, DATA, 1);
+    expect_command(1, ARM_DATA, DATA, 1);
     command(1, RESTART | START);
-    check(port_reg(1, SEQ_STATUS), TRAIN, 32'h0000_0007, "RESTART and START in TRAIN");
+    check(port_reg(1, SEQ_STATUS), TRAIN, 32'h0000_0007, "RESTART and START in DATA");
     write(port_reg(0, SEQ_STATUS), CMD_ERR);
     write(port_reg(1, SEQ_STATUS), CMD_ERR);
     check(port_reg(1, SEQ_STATUS), seq_state(TRAIN, 0), SEQ_MASK, "SEQ_STATUS before ARM_APPLY");
@@ -1686,6 +1717,11 @@ module visor_eq_tb;
     check(FIFO_STATUS, 32'h1, 32'hffff_ffff, "rx_overflow after a write of 0");
     write(FIFO_STATUS, 32'h1);
     check(FIFO_STATUS, 32'h0, 32'hffff_ffff, "rx_overflow cleared");
+
+    // in test mode the resets pass straight through their synchronizers
+    test_mode = 1'b1;
+    check(lane_reg(5, LANE_CTRL), params[2], 32'hffff_ffff, "LANE_CTRL in test mode");
+    test_mode = 1'b0;
     minimum_checks = 2500;
   endtask
 

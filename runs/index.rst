@@ -1,0 +1,66 @@
+=============
+Run records
+=============
+
+Each run that decided something has a record in this folder. Figures are at
+the SS corner (0.63 V, 100 C) for setup and the FF corner for hold, with 5% OCV
+and 35 ps setup uncertainty. Placement figures use placement parasitics and
+ideal clocks. Figures that rest on the fakeram views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `Lane trial synthesis <lane_trial_synthesis.rst>`_
+     - ``eq_lane``
+     - synthesis, 12 and 16 taps
+     -
+     -
+     -
+     -
+     -
+     - 21,704 and 24,915 cells
+   * - `Lane placement <lane_placement.rst>`_, no scan
+     - ``eq_lane``
+     - detailed placement
+     - +96.6
+     - 0
+     - +9.8
+     - not routed
+     - not routed
+     - 24,051 cells, 3,193 um2, 44.2%
+   * - `Lane placement <lane_placement.rst>`_, scan in
+     - ``eq_lane``
+     - detailed placement
+     - +85.5
+     - 0
+     - +9.8
+     - not routed
+     - not routed
+     - 24,109 cells, 3,405 um2
+   * - `Top placement <top_placement.rst>`_
+     - ``visor_eq``
+     - detailed placement
+     - +101.1
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 12,401 cells, 2,251 um2
+   * - `Function sign-off <function_signoff.rst>`_
+     - both
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
