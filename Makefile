@@ -14,6 +14,11 @@ LIB_TCL := flow/lib/platform.tcl flow/lib/init.tcl
 
 # each block adds its name to BLOCKS, its RTL to NAME_SOURCES and its SDC to NAME_SDC
 BLOCKS :=
+SIGNOFF ?= signoff
+
+# A hardened block's views go to NAME_VIEWS, where the level above reads them.
+VIEW_CORNERS := slow fast typical
+eq_lane_VIEWS := build/visor_eq/lane
 include $(wildcard flow/*/block.mk)
 
 # stage rule: block, stage, script, input database, further inputs
@@ -29,26 +34,61 @@ build/$(1)/1_synth.v: flow/lib/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.t
 	BLOCK=$(1) $(TIME) -a -o build/$(1)/logs/times.txt -f "1_synth %e s" $(YOSYS) -c flow/lib/synth.tcl > build/$(1)/logs/1_synth.log 2>&1 || (tail -20 build/$(1)/logs/1_synth.log; exit 1)
 	@grep -E "cells$$$$|Chip area" build/$(1)/reports/synth_stat.txt
 
-$(call stage_rule,$(1),2_floorplan,flow/lib/floorplan.tcl,1_synth.v,flow/$(1)/floorplan.tcl)
+$(call stage_rule,$(1),2_floorplan,flow/lib/floorplan.tcl,1_synth.v,flow/$(1)/floorplan.tcl flow/lib/scan_swap.tcl)
 $(call stage_rule,$(1),3_pdn,flow/lib/pdn.tcl,2_floorplan.odb,)
-$(call stage_rule,$(1),4_1_gplace,flow/lib/place_global.tcl,3_pdn.odb,)
+$(call stage_rule,$(1),4_1_gplace,flow/lib/place_global.tcl,3_pdn.odb,flow/lib/scan_stitch.tcl)
 $(call stage_rule,$(1),4_2_repair,flow/lib/place_repair.tcl,4_1_gplace.odb,)
 $(call stage_rule,$(1),4_place,flow/lib/place_detail.tcl,4_2_repair.odb,)
+$(call stage_rule,$(1),5_cts,flow/lib/cts.tcl,4_place.odb,)
+$(call stage_rule,$(1),5_1_grt,flow/lib/route_global.tcl,5_cts.odb,)
+$(call stage_rule,$(1),5_2_route,flow/lib/route_detail.tcl,5_1_grt.odb,)
+$(call stage_rule,$(1),6_final,flow/lib/finish.tcl,5_2_route.odb,)
+
+build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/6_final.spef build/$(1)/6_final.v: build/$(1)/6_final.odb ;
+
+# the project's own scan shift and four-state simulations
+$(1)-scan-shift: build/$(1)/4_place.odb $$($(1)_SCAN_SHIFT_INPUTS)
+	@mkdir -p build/$(1)/logs
+	python3 scripts/scan_shift/scan_shift.py --block $(1) --database build/$(1)/4_place.odb --out build/$(1)/scan_shift $$($(1)_SCAN_SHIFT_ARGS) 2>&1 | tee build/$(1)/logs/scan_shift.log
+
+$(1)-four-state: build/$(1)/1_synth.v $$($(1)_FOUR_STATE_INPUTS)
+	@mkdir -p build/$(1)/logs
+	python3 scripts/four_state/four_state.py --block $(1) --out build/$(1)/four_state $$($(1)_FOUR_STATE_ARGS) 2>&1 | tee build/$(1)/logs/four_state.log
+
+# views for the level above, each corner in a session of its own
+build/$(1)/views.done: build/$(1)/6_final.odb flow/lib/views.tcl $(LIB_TCL) flow/$(1)/setup.tcl $($(1)_SDC)
+	for corner in $(VIEW_CORNERS); do \
+	  BLOCK=$(1) CORNER=$$$$corner VIEWS=$(or $($(1)_VIEWS),build/$(1)/views) \
+	    $(TIME) -a -o build/$(1)/logs/times.txt -f "views_$$$$corner %e s" \
+	    $(OPENROAD) -no_init -exit flow/lib/views.tcl 2>&1 | tee build/$(1)/logs/views_$$$$corner.log || exit 1; \
+	done
+	touch $$@
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gplace $(1)-repair $(1)-place $(1)-checks $(1)-clean
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views $(1)-signoff $(1)-scan-shift $(1)-four-state
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-pdn: build/$(1)/3_pdn.odb
 $(1)-gplace: build/$(1)/4_1_gplace.odb
 $(1)-repair: build/$(1)/4_2_repair.odb
 $(1)-place: build/$(1)/4_place.odb
+$(1)-cts: build/$(1)/5_cts.odb
+$(1)-grt: build/$(1)/5_1_grt.odb
+$(1)-route: build/$(1)/5_2_route.odb
+$(1)-final: build/$(1)/6_final.odb
+$(1)-views: build/$(1)/views.done
+
+# the whole sign-off run of the block
+$(1)-signoff: build/$(1)/1_synth.v build/$(1)/6_final.odb build/$(1)/6_final.gds
+	$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) 2>&1 | tee build/$(1)/logs/signoff.log
 
 $(1)-checks: build/$(1)/4_1_gplace.odb
 	BLOCK=$(1) STAGE=4_1_gplace $(OPENROAD) -no_init -exit flow/lib/checks.tcl 2>&1 | tee build/$(1)/logs/checks.log
 	BLOCK=$(1) STAGE=4_1_gplace $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee build/$(1)/logs/check_floorplan.log
 
 $(1)-clean:
-	rm -rf build/$(1)/*.odb build/$(1)/*.v build/$(1)/logs build/$(1)/reports
+	rm -rf build/$(1)/*.odb build/$(1)/*.v build/$(1)/*.def build/$(1)/*.gds build/$(1)/*.spef build/$(1)/*.py \
+	  build/$(1)/views.done build/$(1)/logs build/$(1)/reports
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
@@ -58,7 +98,6 @@ ci-flow: eq_lane-checks
 
 # continuous integration: model self-check, sign-off of sources and bench on both levels,
 # the partition through global placement with its checks, and the early constraint checks
-SIGNOFF ?= signoff
 CI_FUNCTION := lock,design,bench
 
 .PHONY: ci ci-model ci-function ci-early
@@ -68,9 +107,11 @@ ci-model:
 	python3 -m pytest model -q
 
 ci-function:
+	rm -rf build/ci/eq_lane_function build/ci/visor_eq_function
 	$(SIGNOFF) run signoff/eq_lane.toml --only $(CI_FUNCTION) --out build/ci/eq_lane_function
 	$(SIGNOFF) run signoff/visor_eq.toml --only $(CI_FUNCTION) --out build/ci/visor_eq_function
 
 ci-early: build/eq_lane/4_1_gplace.odb build/visor_eq/1_synth.v
+	rm -rf build/ci/eq_lane_early build/ci/visor_eq_early
 	$(SIGNOFF) run signoff/eq_lane.toml --early build/eq_lane/4_1_gplace.odb --out build/ci/eq_lane_early
 	$(SIGNOFF) run signoff/visor_eq.toml --early build/visor_eq/1_synth.v --out build/ci/visor_eq_early

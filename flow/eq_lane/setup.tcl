@@ -2,7 +2,7 @@ set design eq_lane
 set rtl_files [lsort [glob rtl/lane/*.sv]]
 set macros {fakeram_256x64 fakeregfile_32x46}
 set sdc_file constraints/eq_lane_func.sdc
-set threads 4
+set threads 8
 
 # synthesis
 set clock_period 1176.5
@@ -17,9 +17,10 @@ set pin_layer_horizontal M4
 set pin_pitch_tracks 3
 
 # Cell area grows from synthesis to the routed lane. The floorplan adds the scan flops
-# exactly, and this factor covers repair, the clock tree and hold buffers, which grew
-# ASAP7 blocks by 8 to 24%.
-set cell_growth 1.15
+# exactly, and this factor covers repair, the clock tree and hold buffers. The first routed
+# lane grew from 3,456.6 um2 (synthesis and scan) to 3,490.8 um2, since timing closed at
+# placement with little repair.
+set cell_growth 1.01
 
 # power grid
 set grid_pin_layers {M6}
@@ -38,3 +39,33 @@ set min_clock_layer M4
 
 # placement
 set place_density 0.60
+
+# clock tree and routing repair
+# The scan enable stays free in repair, so that shift paths get hold repair too.
+set free_in_repair {scan_en}
+
+# scan: the enable, and each chain's scan-in and scan-out ports and the clocks of its flops
+set scan_enable scan_en
+set scan_chains {
+  {scan_in scan_out dsp_clk}
+}
+
+# global route: the platform's reserve on every layer
+set route_adjustments {M2-M6 0.25}
+
+# Hold is repaired at global route to a wider margin than in placement, because extraction
+# took 4 ps from the estimate and flat timing at the top takes 4 to 6 ps more.
+set route_hold_margin 15
+
+# detailed route
+set route_iterations 64
+
+# finish
+# Decap cells carry first-metal shapes that can meet routed wires, so only plain fill is used,
+# in every threshold flavor, since a gap takes the implant of the cells beside it.
+set fill_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
+set macros_without_layout {fakeram_256x64 fakeregfile_32x46}

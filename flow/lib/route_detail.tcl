@@ -1,0 +1,16 @@
+source flow/lib/init.tcl
+load_stage 5_1_grt 0
+
+detailed_route \
+  -output_drc $out/reports/5_2_route.drc.rpt -output_maze $out/reports/5_2_route.maze.log \
+  -droute_end_iter $route_iterations -verbose 1
+
+# a marker left after the last iteration stops the flow here
+set violations [detailed_route_num_drvs]
+puts "detailed route violations: $violations"
+if {$violations > 0} {
+  save_stage 5_2_route_failed
+  error "detailed route left $violations violations, see $out/reports/5_2_route.drc.rpt"
+}
+
+save_stage 5_2_route

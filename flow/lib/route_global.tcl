@@ -1,0 +1,29 @@
+source flow/lib/init.tcl
+set ::clock_tree_built 1
+load_stage 5_cts
+foreach port $free_in_repair {
+  unset_case_analysis [get_ports $port]
+}
+
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_1_grt.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+
+# repair with global route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.congestion_repair.rpt
+estimate_parasitics -global_routing
+
+save_stage 5_1_grt
+report_stage 5_1_grt
+report_clock_latency -scenes slow -digits 1
+report_clock_latency -scenes fast -digits 1
