@@ -46,3 +46,8 @@ output_ns = [0.0, 9.445]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata", "test_mode"]
+reason = "the register bus carries the APB's 32 data bits to every lane and the lane's widest register field is 12 bits; test_mode reaches every lane with scan_en, and the lane has no reset synchronizer or test multiplexer that reads it"

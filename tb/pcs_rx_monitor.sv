@@ -72,6 +72,12 @@ module pcs_rx_monitor (
 
   int state [2];
   int deadline [2];
+  int force_slot [2];
+  int force_delay [2];
+  int rises;
+  int rise_port [16];
+  int rise_edge [16];
+  int rise_slot [16];
   int off_errors [2];
   int align_errors [2];
 
@@ -155,9 +161,17 @@ module pcs_rx_monitor (
       end
     end
     /*verilator unroll_disable*/
+    rises = 0;
+    for (int i = 0; i < 16; i++) begin
+      rise_port[i] = 0;
+      rise_edge[i] = 0;
+      rise_slot[i] = 0;
+    end
     for (int p = 0; p < 2; p++) begin
       state[p] = OFF;
       deadline[p] = 0;
+      force_slot[p] = 0;
+      force_delay[p] = 0;
       off_errors[p] = 0;
       align_errors[p] = 0;
       /*verilator unroll_disable*/
@@ -229,9 +243,16 @@ module pcs_rx_monitor (
     delay_either = 1;
   endtask
 
+  // FIRST waits for pcs_rx_valid to rise after a FORCE_DATA issued now, and
+  // notes the slots written so far and the largest delay of the port
   task automatic set_state(input int port, input int value, input int window);
     state[port] = value;
     deadline[port] = dsp_count + window;
+    force_slot[port] = slot_count;
+    force_delay[port] = 0;
+    for (int i = 0; i < 4; i++) begin
+      force_delay[port] = delay[4*port+i] > force_delay[port] ? delay[4*port+i] : force_delay[port];
+    end
   endtask
 
   // Words written around a FIFO clear may or may not reach the lanes, so
@@ -277,7 +298,7 @@ module pcs_rx_monitor (
     return int'($signed(bits));
   endfunction
 
-  // soft_symbol symbol and class of the data-mode slicer
+  // soft symbol and class of the data-mode slicer
   function automatic logic [13:0] reference(input int slot, input int lane);
     int acc;
     logic [31:0] bits;
@@ -419,6 +440,31 @@ module pcs_rx_monitor (
     return result;
   endfunction
 
+  // A candidate with a mismatch on every lane of its port can no longer fit,
+  // so it is left out, unless no candidate fits a lane any more and the
+  // counts are kept for the report.
+  function automatic bit worth_trying(input int port, input int candidate);
+    bit any_alive;
+    for (int i = 0; i < 4; i++) begin
+      if (valid_mismatch[port][candidate] == 0 && data_mismatch[4*port+i][candidate] == 0) begin
+        return 1;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      any_alive = 0;
+      for (int c = 0; c < CANDIDATES; c++) begin
+        if (valid_mismatch[port][c] == 0 && data_mismatch[4*port+i][c] == 0) begin
+          any_alive = 1;
+          break;
+        end
+      end
+      if (!any_alive) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // Every output edge is tried against every candidate latency. The true
   // latency is the one that leaves no mismatch at all.
   always @(negedge dsp_clk) begin
@@ -437,6 +483,12 @@ module pcs_rx_monitor (
         if (state[p] == FIRST) begin
           if (valid) begin
             state[p] = FOLLOW;
+            if (rises < 16) begin
+              rise_port[rises] = p;
+              rise_edge[rises] = k;
+              rise_slot[rises] = force_slot[p] + force_delay[p];
+              rises++;
+            end
           end else if (k > deadline[p]) begin
             fail($sformatf("pcs_rx_valid[%0d] never rose", p));
             state[p] = ANY;
@@ -458,7 +510,7 @@ module pcs_rx_monitor (
           int e;
           int slot;
           e = k - (LATENCY_MIN + c);
-          if (e < 1) begin
+          if (e < 1 || !worth_trying(p, c)) begin
             continue;
           end
           slot = slot_at_edge[e];
@@ -609,6 +661,18 @@ module pcs_rx_monitor (
       end else if (lane_latency[l] != latency0) begin
         fail($sformatf("lane %0d: receive latency %0d cycles, lane 0 has %0d", l, lane_latency[l],
                        latency0));
+      end
+    end
+    // A port may turn valid only on symbols sliced after FORCE_DATA reached
+    // its lanes, and these leave the deskew buffer D slots later. The slot
+    // at the slicer when the write started lies at most 12 behind the
+    // slots written then.
+    for (int i = 0; i < rises; i++) begin
+      int slot;
+      slot = slot_at_edge[rise_edge[i] - lane_latency[4*rise_port[i]]];
+      if (slot >= 0 && slot < rise_slot[i] - 12) begin
+        fail($sformatf("pcs_rx_valid[%0d] rose on slot %0d, before FORCE_DATA could reach slot %0d", rise_port[i],
+                       slot, rise_slot[i] - 12));
       end
     end
     $display("[%0t] receive latency %0d cycles, %0d symbols checked on lane 0", $time, latency0,

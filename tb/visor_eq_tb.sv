@@ -548,6 +548,7 @@ module visor_eq_tb;
       end
       check(port_reg(p, SEQ_STATUS), p == 0 ? seq0 : seq1, SEQ_MASK, {what, ", SEQ_STATUS"});
       check(port_reg(p, DSK_STATUS), delays, 32'hffff_ffff, {what, ", DSK_STATUS"});
+      check(port_reg(p, SEQ_CTRL), 32'h0, 32'hffff_ffff, {what, ", SEQ_CTRL"});
     end
   endtask
 
@@ -694,16 +695,19 @@ module visor_eq_tb;
     end
   endtask
 
-  // every tap of every lane, from a fixed pseudo-random sequence
-  task automatic write_tap_pattern();
+  // Every tap of every lane from a fixed pseudo-random sequence, or its
+  // complement, so that between them every tap bit is used at 0 and at 1.
+  task automatic write_tap_pattern(input bit complement);
     logic [31:0] state;
+    logic [7:0] value;
     state = 32'h6d2b_79f5;
     /*verilator unroll_disable*/
     for (int l = 0; l < 8; l++) begin
       /*verilator unroll_disable*/
       for (int k = 1; k <= TAPS; k++) begin
         state = state * 32'd1664525 + 32'd1013904223;
-        write(lane_reg(l, PRE_TAP + 4 * (k - 1)), {{24{state[31]}}, state[31:24]});
+        value = complement ? ~state[31:24] : state[31:24];
+        write(lane_reg(l, PRE_TAP + 4 * (k - 1)), {{24{value[7]}}, value});
       end
     end
     tx_monitor.leave_case(0);
@@ -720,12 +724,17 @@ module visor_eq_tb;
     command(port, FORCE_DATA);
   endtask
 
-  // Workload stimulus with a light tap set, the ports in force_mask forced to
-  // data and both ports streaming, for the tests of resets and commands.
-  task automatic traffic_start(input int force_mask);
+  // Workload stimulus with a light tap set or the complement pattern, the
+  // ports in force_mask forced to data and both ports streaming, for the
+  // tests of resets and commands.
+  task automatic traffic_start(input int force_mask, input bit all_taps = 0);
     configure_lanes();
     rx_monitor.use_reference(1);
-    write_tap_set(0, 1);
+    if (all_taps) begin
+      write_tap_pattern(1);
+    end else begin
+      write_tap_set(0, 1);
+    end
     arm_apply(0);
     arm_apply(1);
     /*verilator unroll_disable*/
@@ -766,7 +775,7 @@ module visor_eq_tb;
     wait (rx_monitor.finish_done && tx_monitor.finish_done);
   endtask
 
-  // 1: sustained workload, figures for the goals
+  // sustained workload, figures for the goals
 
   task automatic test_workload();
     logic [31:0] data_mode;
@@ -848,11 +857,13 @@ module visor_eq_tb;
     end
   endtask
 
-  // 2, 3: training, freeze, switch to data, deskew
+  // training, freeze, switch to data, deskew
 
   // Frame fields against the stream. The slicer holds a slot some cycles
   // after its pop, so a field is judged only when every slot that the read
   // may have seen lies in one frame.
+  int frames_checked;
+
   task automatic check_frames();
     /*verilator unroll_disable*/
     for (int l = 0; l < 8; l++) begin
@@ -863,19 +874,23 @@ module visor_eq_tb;
       if (l % 4 == 0) begin
         read(port_reg(l / 4, SEQ_STATUS), data);
         last = rx_monitor.slot_before(rx_monitor.dsp_count);
-        if (rx_monitor.frame_at(l, first) >= 0 && rx_monitor.frame_at(l, first) == rx_monitor.frame_at(l, last)
-            && int'(data[27:24]) != rx_monitor.frame_at(l, first)) begin
-          fail($sformatf("SEQ_STATUS of port %0d shows frame %0d, pair A is in frame %0d", l / 4, data[27:24],
-                         rx_monitor.frame_at(l, first)));
+        if (rx_monitor.frame_at(l, first) >= 0 && rx_monitor.frame_at(l, first) == rx_monitor.frame_at(l, last)) begin
+          frames_checked++;
+          if (int'(data[27:24]) != rx_monitor.frame_at(l, first)) begin
+            fail($sformatf("SEQ_STATUS of port %0d shows frame %0d, pair A is in frame %0d", l / 4, data[27:24],
+                           rx_monitor.frame_at(l, first)));
+          end
         end
         first = rx_monitor.slot_before(rx_monitor.dsp_count - 24);
       end
       read(lane_reg(l, LANE_STATUS), data);
       last = rx_monitor.slot_before(rx_monitor.dsp_count);
-      if (rx_monitor.frame_at(l, first) >= 0 && rx_monitor.frame_at(l, first) == rx_monitor.frame_at(l, last)
-          && int'(data[11:8]) != rx_monitor.frame_at(l, first)) begin
-        fail($sformatf("LANE_STATUS of lane %0d shows frame %0d, the lane is in frame %0d", l, data[11:8],
-                       rx_monitor.frame_at(l, first)));
+      if (rx_monitor.frame_at(l, first) >= 0 && rx_monitor.frame_at(l, first) == rx_monitor.frame_at(l, last)) begin
+        frames_checked++;
+        if (int'(data[11:8]) != rx_monitor.frame_at(l, first)) begin
+          fail($sformatf("LANE_STATUS of lane %0d shows frame %0d, the lane is in frame %0d", l, data[11:8],
+                         rx_monitor.frame_at(l, first)));
+        end
       end
     end
   endtask
@@ -951,17 +966,22 @@ module visor_eq_tb;
       end
     end
 
+    frames_checked = 0;
     /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       check_frames();
       #317;
+    end
+    info($sformatf("%0d frame fields checked", frames_checked));
+    if (frames_checked < 20) begin
+      fail("too few frame fields could be judged");
     end
     wait_line(lines + 300);
     stop_traffic();
     minimum_checks = 1500;
   endtask
 
-  // 4: two tap sets, the second in mid-traffic
+  // two tap sets, the second in mid-traffic
 
   task automatic test_tapchange();
     logic [31:0] data_mode;
@@ -1039,12 +1059,12 @@ module visor_eq_tb;
     minimum_checks = lines - 100;
   endtask
 
-  // 5: one port sends while the other is idle
+  // one port sends while the other is idle
 
   task automatic test_one_port();
     configure_lanes();
     rx_monitor.use_reference(1);
-    write_tap_pattern();
+    write_tap_pattern(0);
     arm_apply(0);
     arm_apply(1);
     force_data(0);
@@ -1080,7 +1100,7 @@ module visor_eq_tb;
     minimum_checks = 3000;
   endtask
 
-  // 6 to 9: each reset alone in mid-traffic
+  // each reset alone in mid-traffic
 
   task automatic test_reset_dsp();
     logic [31:0] data;
@@ -1107,6 +1127,10 @@ module visor_eq_tb;
         repeat (2) @(posedge dsp_clk);
         tx_monitor.ready_low[0] = 1;
         tx_monitor.ready_low[1] = 1;
+        // pcs_rx_valid is 0 from the twelfth rising edge after the assertion
+        repeat (10) @(posedge dsp_clk);
+        rx_monitor.set_state(0, RX_OFF, 0);
+        rx_monitor.set_state(1, RX_OFF, 0);
       end
     join
     if (!done) begin
@@ -1114,10 +1138,6 @@ module visor_eq_tb;
     end else if (!error && data !== params[2]) begin
       fail($sformatf("lane read waiting at dsp_rst_n returned %08h without pslverr", data));
     end
-    // pcs_rx_valid may stay 1 up to the tenth rising edge after the assertion
-    repeat (9) @(posedge dsp_clk);
-    rx_monitor.set_state(0, RX_OFF, 0);
-    rx_monitor.set_state(1, RX_OFF, 0);
 
     // during the reset
     apb.access(1'b0, lane_reg(1, LANE_CTRL), 32'h0, data, error, done);
@@ -1178,7 +1198,7 @@ module visor_eq_tb;
     set_reset("afe_rx", 1'b0);
     rx_monitor.suspend();
     rx_monitor.set_state(0, RX_ANY, 0);
-    // pcs_rx_valid may stay 1 up to the twelfth rising edge after the assertion
+    // pcs_rx_valid is 0 from the twelfth rising edge after the assertion
     repeat (12) @(posedge dsp_clk);
     rx_monitor.set_state(0, RX_OFF, 0);
     sweep(seq_state(TRAIN, 0), seq_state(IDLE, 0), 32'h0, 32'h0, "in afe_rx_rst_n");
@@ -1302,7 +1322,7 @@ module visor_eq_tb;
     minimum_checks = 3000;
   endtask
 
-  // 10: capture during traffic, reads meeting writes, full readback
+  // capture during traffic, reads meeting writes, full readback
 
   function automatic logic [63:0] capture_word(input int lane, input int start, input int address);
     logic [63:0] value;
@@ -1461,7 +1481,7 @@ module visor_eq_tb;
     minimum_checks = 3000;
   endtask
 
-  // 11: sequencer restart of one port in mid-traffic
+  // sequencer restart of one port in mid-traffic
 
   task automatic test_restart();
     logic [31:0] data_mode;
@@ -1470,7 +1490,7 @@ module visor_eq_tb;
     logic [7:0] tap;
 
     data_mode = seq_state(DATA, 15);
-    traffic_start(3);
+    traffic_start(3, 1);
     tx_monitor.window_reset();
     wait_dsp(2500);
     before0 = tx_monitor.outstanding_max[0];
@@ -1484,7 +1504,7 @@ module visor_eq_tb;
     sweep(data_mode, seq_state(TRAIN, 0), LANE_DATA, 32'h0, "after RESTART");
     check(lane_reg(5, FFE_TAP), params[3], 32'h0000_0fff, "FFE_TAP0 after RESTART");
     check(lane_reg(6, FFE_TAP + 8), params[5], 32'h0000_0fff, "FFE_TAP2 after RESTART");
-    tap = pre_taps[6 * 16];
+    tap = 8'(tx_monitor.shadow[6][1]);
     check(lane_reg(6, PRE_TAP), {{24{tap[7]}}, tap}, 32'hffff_ffff, "PRE_TAP1 after RESTART");
     wait_dsp(2500);
     info($sformatf("most transfers outstanding before RESTART %0d/%0d, after %0d/%0d", before0, before1,
@@ -1499,7 +1519,7 @@ module visor_eq_tb;
     minimum_checks = 3000;
   endtask
 
-  // 12: register map, commands, manual deskew
+  // register map, commands, manual deskew
 
   task automatic expect_command(input int port, input logic [31:0] bits, input int state, input bit error);
     command(port, bits);
@@ -1561,6 +1581,9 @@ module visor_eq_tb;
     /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++) begin
       apb.access(1'b1, FIELD_ADDRESS[i], FIELD_WRITTEN[i], data, error, done);
+      if (!done || (FIELD_ADDRESS[i] != ID && error)) begin
+        fail($sformatf("write to 0x%04h: done %0b pslverr %0b", FIELD_ADDRESS[i], done, error));
+      end
       snoop(FIELD_ADDRESS[i], FIELD_WRITTEN[i]);
       check(FIELD_ADDRESS[i], FIELD_READ[i], 32'hffff_ffff, "field after a write");
     end

@@ -132,8 +132,10 @@ module register_bank_dsp (
     end else if (local_write && !is_global) begin
       if (offset == 4'h2)
         deskew_manual[port] <= access_data[0];
-      if (offset == 4'h3)
-        deskew_delay[28 * port +: 28] <= {access_data[30:24], access_data[22:16], access_data[14:8], access_data[6:0]};
+      if (offset == 4'h3 && port == 1'b0)
+        deskew_delay[27:0] <= {access_data[30:24], access_data[22:16], access_data[14:8], access_data[6:0]};
+      if (offset == 4'h3 && port == 1'b1)
+        deskew_delay[55:28] <= {access_data[30:24], access_data[22:16], access_data[14:8], access_data[6:0]};
     end
   end
 
