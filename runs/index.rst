@@ -55,12 +55,12 @@ ideal clocks. Figures that rest on the fakeram views are estimates.
      - not routed
      - not routed
      - 12,401 cells, 2,251 um2
-   * - `Function sign-off <function_signoff.rst>`_
-     - both
-     - bench
-     -
-     -
-     -
-     -
-     -
-     -
+   * - `Lane sign-off <lane_signoff.rst>`_
+     - ``eq_lane``
+     - GDS, whole sign-off run
+     - +42.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 25,183 cells, 3,516 um2, 52.9%

@@ -51,4 +51,3 @@ Utilization is 44.2% after placement against the 53% target. The growth factor
 of 1.15 was an assumption; it is corrected once the routed lane shows the real
 growth. Clock tree, routing and extraction were not run in this record.
 
-.. image:: eq_lane_place.png

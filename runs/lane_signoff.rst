@@ -1,0 +1,62 @@
+=====================
+Lane sign-off, first
+=====================
+
+The partition was rebuilt from synthesis with the scan flops in and the core
+sized by the growth that the first routed lane showed (1.01 in place of the
+assumed 1.15), then taken through its clock tree, global and detailed routing,
+fill and GDS with ``make eq_lane-final``, and ``signoff run
+signoff/eq_lane.toml`` was run whole on it. The lane is 133.056 x 63.45 um.
+
+All checks passed but three::
+
+    FAIL  structure  21 unread inputs not listed under [[allow]] what = "unread_input":
+                     cfg_wdata[12], cfg_wdata[13], ... and 16 more
+    FAIL  ir         drop/VDD 2.2537 % (at most 1), 15.8 mV at u_rx.u_deskew.u_sram.u_macro
+                     drop/VSS 2.2263 % (at most 1), 15.6 mV at u_rx.u_deskew.u_sram.u_macro
+    ERROR record     runs/signoff.csv has no row for eq_lane
+
+The unread inputs are the upper 20 bits of the 32-bit register bus, whose
+widest lane field is 12 bits, and ``test_mode``, which the lane does not use.
+They are listed under ``[[allow]]`` with that reason, and the structure check
+then passed alone. The record was written with ``--record`` on the checks whose
+figures it keeps. The IR drop stands open: the deskew SRAM sits at the north
+edge and draws its 1.2 mW through the M5 straps' vias to its M4 pins, at a
+strap pitch of 5.4 um, and the lane's share of the drop is 1%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, SS
+     - +42.2 ps
+   * - hold slack, func, FF
+     - +8.2 ps
+   * - setup slack, shift, SS
+     - +284.6 ps
+   * - clock latency, skew, slew at TT
+     - 203 ps, 19.6 ps, 31.9 ps
+   * - utilization
+     - 52.9%
+   * - cells placed, cell area
+     - 25,183, 3,516 um2
+   * - wire length, vias
+     - 103.0 mm, 238,863
+   * - router violations, DRC, LVS
+     - 0, 0 (9,519 stock markers not judged), pass
+   * - coverage, lines and branches
+     - 98.5%, 97.5%
+   * - mutants, all and control
+     - 96.7%, 95.0%
+   * - power on the workload
+     - 17.3 mW (macros 10.3 mW, estimate)
+   * - static IR drop
+     - 2.25% VDD, 2.23% VSS
+
+Gate simulation, equivalence with the synthesized netlist, the RTL comparison
+(114 of 8,670 points rest on random cycles), crossings, clocks, electrical
+limits and DRC passed. The fakeram views are typical only, so the SRAM paths,
+power and drop are estimates. The DRC deck ran on 36 of the die's 98 windows.
+
+.. image:: eq_lane_route.png
