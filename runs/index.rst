@@ -5,7 +5,8 @@ Run records
 Each run that decided something has a record in this folder. Figures are at
 the SS corner (0.63 V, 100 C) for setup and the FF corner for hold, with 5% OCV
 and 35 ps setup uncertainty. Placement figures use placement parasitics and
-ideal clocks. Figures that rest on the fakeram views are estimates.
+ideal clocks. Figures that rest on the fakeram views are estimates. Each record
+names the commit whose RTL and scripts it ran.
 
 .. list-table::
    :header-rows: 1

@@ -2,6 +2,9 @@
 Lane placement
 ==============
 
+Commits: ``0aead09`` without scan, ``d9128f9`` with scan, both on the lane RTL of
+``beb9df1``.
+
 ``make eq_lane-place`` took the lane from synthesis to detailed placement at
 850 MHz: floorplan, power grid, timing-driven global placement, repair at the
 slow and fast corners, detailed placement. The core is sized for 53% final

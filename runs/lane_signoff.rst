@@ -2,6 +2,9 @@
 Lane sign-off, first
 =====================
 
+Commit: the lane RTL of ``beb9df1`` (unchanged since) and the flow of ``d9128f9``,
+whose finish script was then changed only in how it lists the cell libraries' GDS files.
+
 The partition was rebuilt from synthesis with the scan flops in and the core
 sized by the growth that the first routed lane showed (1.01 in place of the
 assumed 1.15), then taken through its clock tree, global and detailed routing,

@@ -2,6 +2,9 @@
 Lane trial synthesis
 ====================
 
+Commits: the lane RTL of ``46dd496`` (12 taps) and ``beb9df1`` (16 taps), the
+flow of ``0aead09``.
+
 The lane was synthesized at its full size with ``PRECODER_TAPS`` at the planned
 12 and at the top of the allowed range, 16, with ``make eq_lane-synth``
 (Yosys, LVT cells of the SS corner, clock gates on ICG cells, before scan).

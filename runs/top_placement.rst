@@ -2,6 +2,8 @@
 Top placement
 =============
 
+Commit: ``5db7c29``, with the lane views of the placed lane of ``0aead09``.
+
 The top was placed at its real clocks with the eight lanes as copies of one
 hardened block, from views written from the placed lane database (ideal clocks,
 so the lane's internal clock latency is not yet in them). The outline follows

@@ -57,7 +57,7 @@ print(f"[INFO] {gds_file}: {sum(1 for _ in stream.each_cell())} cells")
 close $stream_script
 
 set lef_files [concat [list $tech_lef] [cell_lefs] [lmap macro $macros {macro_lef $macro}]]
-set gds_files [glob $platform_dir/gds/asap7sc7p5t_28_\[LR\]_*.gds $platform_dir/gds/asap7sc7p5t_28_SL_*.gds]
+set gds_files [lmap flavor $flavors {glob $platform_dir/gds/asap7sc7p5t_28_${flavor}_*.gds}]
 exec klayout -zz -rd tech_file=$platform_dir/KLayout/asap7.lyt -rd def_file=$out/6_final.def \
   -rd design=$design -rd lef_files=[join [lmap file $lef_files {file normalize $file}]] \
   -rd gds_files=[join $gds_files] -rd empty_cells=[join $macros_without_layout] \

@@ -11,9 +11,11 @@ PHY carries two Visor-EQ blocks.
 
 ![Placed top: eight lanes in two rows, the south strip and the PLL keep-out](runs/visor_eq_place.png)
 
-The design is **not signed off**. Both levels are placed at 850 MHz; clock
-trees, routing, GDS and the whole sign-off run are the next work (see
-`signoff/pending` and `runs/`).
+The design is **not signed off**. The partition is routed to GDS and passes
+its whole sign-off run except the static IR drop (2.25% against its 1% share).
+The top is placed at 850 MHz; its clock tree, routing, GDS, sign-off run and
+flat timing across both levels are the next work. Open items stand in
+`signoff/pending`, runs in `runs/`.
 
 ## Targets and results
 
@@ -25,15 +27,17 @@ trees, routing, GDS and the whole sign-off run are the next work (see
 | receive throughput per lane | 799 Msym/s at least | 799.99 | bench `workload` |
 | lane size | about 25,000 cells | 24,915 at synthesis (`PRECODER_TAPS` = 16) | lane trial synthesis |
 | top size | about 14,000 cells of its own | 11,160 at synthesis | top placement |
-| setup at SS, lane placed (scan in, ideal clocks) | no worse than -59 ps at placement | +85.5 ps | lane placement |
-| setup at SS, top placed (ideal clocks) | no worse than -59 ps at placement | +101.1 ps | top placement |
-| hold at FF, placed | 0 or better | lane +9.8 ps, top +10.0 ps | lane and top placement |
-| lane utilization | 53% | 44.2% placed (routed figure pending) | lane placement |
+| setup at SS, lane routed and extracted | 0 or better | +42.2 ps (hold +8.2 ps at FF) | lane sign-off |
+| setup at SS, top placed (ideal clocks) | no worse than -59 ps at placement | +101.1 ps (hold +10.0 ps at FF) | top placement |
+| lane utilization | 53% | 52.9% routed | lane sign-off |
 | channels between lanes | at most 12 um | 11.99 um (columns), 11.88 um (rows) | top placement |
-| outline | about 3:1 | 604.3 x 201.7 um, 3.00:1 | top placement |
-| SLVT share | at most 28% per level | 0% lane, 0.02% top | lane and top placement |
-| static IR drop | 3% per rail, 1% lane and 2% top | not run yet | |
-| flat extracted timing, equivalence, DRC, LVS | met, pass | not run yet | |
+| outline | about 3:1 | 604.3 x 201.7 um, 3.00:1 (from the first lane; the routed lane gives 580.2 x 193.9 um) | top placement |
+| SLVT share | at most 28% per level | 0.1% lane, 0.02% top | lane sign-off, top placement |
+| static IR drop, lane | 1% of the 3% per rail | 2.25% VDD, 2.23% VSS (miss) | lane sign-off |
+| static IR drop, top | 2% of the 3% per rail | not run yet | |
+| lane DRC, LVS, equivalence, gate simulation | pass | pass | lane sign-off |
+| lane coverage, lines and branches | 90% | 98.5%, 97.5% | lane sign-off |
+| flat extracted timing across both levels | met | not run yet | |
 
 Figures that rest on the fakeram and fakeregfile views (typical only, abstract)
 are estimates. Runs are recorded in `runs/`, with the commit that made them.
