@@ -53,7 +53,7 @@ The test command is
 
     make ci
 
-It runs the reference model's self-check, `signoff run --only lock,design,bench`
+It runs the reference model's self-check, `signoff run --only lock,design,bench,mutants`
 on both levels, the partition through global placement with the flow's checks
 and the floorplan check, and `signoff run --early` on both levels. Stages of a
 block are built by `make BLOCK-STAGE`, for example `make eq_lane-place` or
