@@ -71,8 +71,12 @@ check {[lsearch -exact $grid_pin_layers [dict get $target supply_pin_layer]] >= 
 # utilization: cells, taps and macros over the core
 # Scan flops, the clock tree and later repairs grow the placed lane by up to about 30%, so
 # before them it must lie between 53% / 1.3 and 53%.
+# fill cells are left out, so that the routed lane is judged as sign-off judges it
 set area 0.0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   set box [$inst getBBox]
   set area [expr {$area + double([$box getDX]) * [$box getDY]}]
 }

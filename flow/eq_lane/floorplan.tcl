@@ -155,13 +155,16 @@ set deskew [instances_of fakeregfile_32x46]
 if {[llength $capture] != 1 || [llength $deskew] != 1} {
   error "expected one capture and one deskew buffer"
 }
+# Both are placed with y on the 0.048 um M4 track grid: the SRAMs' pins are M4 shapes, and a
+# macro off that grid by 12 nm left its pins between tracks, where detailed routing gave up.
 set master [$capture getMaster]
 set x [expr {$core_margin + floor(($core_width - [microns [$master getWidth]]) / $site_width) * $site_width}]
-place_macro -macro_name [$capture getName] -location [list $x $core_margin] -orientation R0 -exact
+set y [expr {ceil($core_margin / $track_pitch) * $track_pitch}]
+place_macro -macro_name [$capture getName] -location [list $x $y] -orientation R0 -exact
 
 set master [$deskew getMaster]
 set x [expr {$core_margin + ceil(($band_end + 5.0 - $core_margin) / $site_width) * $site_width}]
-set y [expr {$core_margin + floor(($core_height - [microns [$master getHeight]]) / $row_height) * $row_height}]
+set y [expr {floor(($core_margin + $core_height - [microns [$master getHeight]]) / $track_pitch) * $track_pitch}]
 place_macro -macro_name [$deskew getName] -location [list $x $y] -orientation R0 -exact
 
 foreach inst [list $capture $deskew] {
