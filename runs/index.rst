@@ -65,3 +65,12 @@ names the commit whose RTL and scripts it ran.
      - 0
      - 0
      - 25,183 cells, 3,516 um2, 52.9%
+   * - `Top bench and mutants <top_function.rst>`_
+     - ``visor_eq``
+     - bench, mutants
+     -
+     -
+     -
+     -
+     -
+     -
