@@ -548,6 +548,32 @@ domain. In ``func`` both are 0. Clock gates are ICG cells whose test enable is
 ``scan_en``. In test mode the reset synchronizers pass the reset pins through,
 so that resets are controllable from outside.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``dsp_clk``, top
+     - 2,435
+   * - 1
+     - ``afe_rx_clk``
+     - 1,310
+   * - 2
+     - ``afe_tx_clk``
+     - 124
+   * - 3
+     - ``apb_clk``
+     - 85
+   * - 4 + L
+     - ``dsp_clk``, lane L
+     - 2,778
+
+The eight flops of the four reset synchronizers have an asynchronous reset and
+no scan twin, so they stay out of the chains. The SRAMs are not blocked during
+shift, so their contents are not kept through a scan test.
+
 Timing targets, at SS (0.63 V, 100 C) and at FF for hold, with 5% OCV:
 
 .. list-table::
