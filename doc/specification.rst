@@ -552,23 +552,17 @@ so that resets are controllable from outside.
    :header-rows: 1
 
    * - Chain
-     - Clock
-     - Flops
+     - Registers
    * - 0
-     - ``dsp_clk``, top
-     - 2,435
+     - the top's ``dsp_clk`` registers
    * - 1
      - ``afe_rx_clk``
-     - 1,310
    * - 2
      - ``afe_tx_clk``
-     - 124
    * - 3
      - ``apb_clk``
-     - 85
    * - 4 + L
-     - ``dsp_clk``, lane L
-     - 2,778
+     - lane L, ``dsp_clk``
 
 The eight flops of the four reset synchronizers have an asynchronous reset and
 no scan twin, so they stay out of the chains. The SRAMs are not blocked during
