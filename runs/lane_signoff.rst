@@ -57,6 +57,14 @@ strap pitch of 5.4 um, and the lane's share of the drop is 1%.
    * - static IR drop
      - 2.25% VDD, 2.23% VSS
 
+The run was built through a copy of the floorplan script whose only change put
+both SRAMs on the 0.048 um M4 track grid (the committed script at y = 0.54 um
+left the capture SRAM's pins off the tracks, and detailed routing stopped with
+DRT-0255). That change is now committed, and ``make`` with it reproduced the
+stages from the floorplan through global route to the same figures (+66.5 ps
+placed, +44.1 ps after the tree, +11.0 ps at global route); detailed routing was
+not repeated.
+
 Gate simulation, equivalence with the synthesized netlist, the RTL comparison
 (114 of 8,670 points rest on random cycles), crossings, clocks, electrical
 limits and DRC passed. The fakeram views are typical only, so the SRAM paths,
