@@ -39,6 +39,34 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
 
+# mean clock arrival at the registers, SRAMs apart, early and late, to which the level above
+# balances its own registers. It is measured after the model is written, since an earlier
+# arrival query changed the model's clock-to-output arcs by 14 ps.
+set early_total 0.0
+set late_total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    continue
+  }
+  set early_total [expr {$early_total + $early}]
+  set late_total [expr {$late_total + $late}]
+  incr count
+}
+if {!$count} {
+  error "no register with a propagated clock arrival"
+}
+set latency [open $views/${design}_$corner.latency w]
+puts $latency [format "early_ps %.1f" [expr {$early_total / $count}]]
+puts $latency [format "late_ps %.1f" [expr {$late_total / $count}]]
+puts $latency "registers $count"
+close $latency
+
 set record [open $views/source_$corner.txt w]
 puts $record "routed $design ($out/6_final.odb), extracted parasitics, $corner corner alone"
 close $record

@@ -4,3 +4,15 @@ set_wire_rc -clock -layer M5
 # the platform gives the supply layers above M7 no resistance, which stops grid analysis
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# trees of the top's own registers, and the trunk's buffers
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx12_ASAP7_75t_L}
+set cts_pin_buffer BUFx12_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 30
+set cts_extra {}
+
+# the strip's delay chain, which brings its registers level with the lanes' registers
+set cts_delay_buffer BUFx4_ASAP7_75t_L
+set cts_chain_max 24

@@ -1,0 +1,239 @@
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+proc clock_buffer {name master input_net x y {net ""}} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  if {$net eq ""} {
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+  }
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc bbox_um {inst} {
+  set box [$inst getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }
+}
+
+# lane clock pins leave dsp_clk
+# The trunk below drives them. The tree builder then sees only the top's own registers.
+set numbered {}
+foreach lane [instances_of eq_lane] {
+  if {![regexp {u_lane(\d+)$} [$lane getName] -> number]} {
+    error "no lane number in [$lane getName]"
+  }
+  lappend numbered [list $number $lane]
+}
+set lanes [lmap pair [lsort -integer -index 0 $numbered] {lindex $pair 1}]
+if {[llength $lanes] != 8} {
+  error "expected 8 eq_lane instances, found [llength $lanes]"
+}
+foreach lane $lanes {
+  [$lane findITerm dsp_clk] disconnect
+}
+
+# trees of the top's own registers, for every clock
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets {*}$cts_extra
+
+# buffer beside each clock pin
+set core [$block getCoreArea]
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($micron)}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($micron)}]
+    insert_buffer -buffer_cell $cts_pin_buffer -net [get_nets [[$bterm getNet] getName]] \
+      -location [list $x $y] -buffer_name clkbuf_pin_[get_full_name $port] -net_name clknet_pin_[get_full_name $port]
+  }
+}
+
+# strip branch
+# The strip's tree moves behind a chain of buffers, fed from the pin buffer down the west margin
+# and along the top of the strip to the tree's root.
+set pin_loads [[[$block findBTerm dsp_clk] getNet] getITerms]
+if {[llength $pin_loads] != 1} {
+  error "dsp_clk should drive its pin buffer alone, not [llength $pin_loads] pins"
+}
+set pin_buffer [[lindex $pin_loads 0] getInst]
+set pin_net [[$pin_buffer findITerm Y] getNet]
+set strip_roots {}
+foreach iterm [$pin_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend strip_roots $iterm
+  }
+}
+if {![llength $strip_roots]} {
+  error "no tree of the top's own dsp_clk registers"
+}
+set strip_net [odb::dbNet_create $block clknet_strip]
+$strip_net setSigType CLOCK
+foreach iterm $strip_roots {
+  $iterm disconnect
+  $iterm connect $strip_net
+}
+lassign [[lindex $strip_roots 0] getAvgXY] found root_x root_y
+lassign [$pin_buffer getLocation] pin_x pin_y
+set south_row_y [lindex [bbox_um [lindex $lanes 1]] 1]
+set chain_path [list [microns $pin_x] [microns $pin_y] [microns $pin_x] [expr {$south_row_y - 2.0}] \
+  [microns $root_x] [expr {$south_row_y - 2.0}] [microns $root_x] [microns $root_y]]
+clock_buffer strip_chain_0 $cts_delay_buffer $pin_net [microns $root_x] [microns $root_y] $strip_net
+set strip_chain [list [$block findInst clkbuf_strip_chain_0]]
+
+# chain buffers stand evenly along their path, the first next to the pin buffer
+proc spread_chain {chain path} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set lengths {}
+  set total 0.0
+  foreach {x1 y1} [lrange $path 0 end-2] {x2 y2} [lrange $path 2 end] {
+    if {$x2 eq ""} {
+      break
+    }
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    lappend lengths $length
+    set total [expr {$total + $length}]
+  }
+  set count [llength $chain]
+  for {set index 0} {$index < $count} {incr index} {
+    set distance [expr {$total * ($index + 1) / ($count + 1)}]
+    set segment 0
+    while {$distance > [lindex $lengths $segment] && $segment < [llength $lengths] - 1} {
+      set distance [expr {$distance - [lindex $lengths $segment]}]
+      incr segment
+    }
+    lassign [lrange $path [expr {2 * $segment}] [expr {2 * $segment + 3}]] x1 y1 x2 y2
+    set fraction [expr {[lindex $lengths $segment] > 0 ? min(1.0, $distance / [lindex $lengths $segment]) : 0.0}]
+    set x [expr {$x1 + ($x2 - $x1) * $fraction}]
+    set y [expr {$y1 + ($y2 - $y1) * $fraction}]
+    [lindex $chain $index] setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  }
+}
+
+# trunk in the row channel
+# Column c holds lane 2c (north) and lane 2c+1 (south). Each column's drop stands in the channel
+# west of it, level with the middle of the row channel, so that its wires to the north and the
+# south lane's clock pins are of equal length. The trunk splits twice, at equal lengths, from the
+# middle of the drops.
+set drops {}
+for {set column 0} {$column < 4} {incr column} {
+  lassign [bbox_um [lindex $lanes [expr {2 * $column}]]] north_x1 north_y1
+  lassign [bbox_um [lindex $lanes [expr {2 * $column + 1}]]] south_x1 south_y1 south_x2 south_y2
+  if {$column == 0} {
+    set west_edge [microns [$core xMin]]
+  } else {
+    set west_edge [lindex [bbox_um [lindex $lanes [expr {2 * $column - 2}]]] 2]
+  }
+  lappend drops [expr {($west_edge + $north_x1) / 2}]
+  set channel_y [expr {($south_y2 + $north_y1) / 2}]
+}
+set west_split [expr {([lindex $drops 0] + [lindex $drops 1]) / 2}]
+set east_split [expr {([lindex $drops 2] + [lindex $drops 3]) / 2}]
+set middle [expr {($west_split + $east_split) / 2}]
+
+set pin_x [microns $pin_x]
+set trunk_net [clock_buffer trunk_feed $cts_pin_buffer $pin_net [expr {($pin_x + $middle) / 2}] $channel_y]
+set trunk_net [clock_buffer trunk_middle $cts_pin_buffer $trunk_net $middle $channel_y]
+set column 0
+foreach side {west east} split [list $west_split $east_split] {
+  set net [clock_buffer trunk_${side}_feed $cts_pin_buffer $trunk_net [expr {($middle + $split) / 2}] $channel_y]
+  set net [clock_buffer trunk_$side $cts_pin_buffer $net $split $channel_y]
+  foreach pair {0 1} {
+    set drop_net [clock_buffer drop_$column $cts_pin_buffer $net [lindex $drops $column] $channel_y]
+    foreach lane [lrange $lanes [expr {2 * $column}] [expr {2 * $column + 1}]] {
+      [$lane findITerm dsp_clk] connect $drop_net
+    }
+    incr column
+  }
+}
+puts [format "trunk at y %.2f um: drops at x %s um, splits at %.2f and %.2f, middle %.2f" $channel_y \
+  [join [lmap x $drops {format %.2f $x}] ", "] $west_split $east_split $middle]
+
+# balance the strip to the lanes
+# A lane's registers see its pin's arrival plus the lane's own mean latency from its view. Delay
+# buffers join the strip's chain, or a chain ahead of the trunk, until the mean late arrivals at
+# SS of the strip's registers and the lanes' registers are within half a buffer's delay.
+set record [open $lane_views/eq_lane_slow.latency]
+set lane_latency [dict get [read $record] late_ps]
+close $record
+
+proc strip_mean_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock dsp_clk] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "eq_lane"} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    if {$late ne ""} {
+      set total [expr {$total + $late}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no strip register has a clock arrival"
+  }
+  return [expr {$total / $count}]
+}
+
+proc lane_mean_arrival {lanes lane_latency} {
+  set total 0.0
+  foreach lane $lanes {
+    set total [expr {$total + [get_property [get_pins [$lane getName]/dsp_clk] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $lanes] + $lane_latency}]
+}
+
+# a new buffer at the head of a chain, between the pin buffer's net and the head's input
+proc chain_buffer {name master pin_net head} {
+  set head_input [$head findITerm A]
+  $head_input disconnect
+  set net [clock_buffer $name $master $pin_net 0 0]
+  $head_input connect $net
+  return [[ord::get_db_block] findInst clkbuf_$name]
+}
+
+set trunk_feed [$block findInst clkbuf_trunk_feed]
+lassign [$trunk_feed getLocation] feed_x
+set trunk_path [list $pin_x $channel_y [microns $feed_x] $channel_y]
+set trunk_chain {}
+set step 15.0
+set_propagated_clock [all_clocks]
+while {1} {
+  spread_chain $strip_chain $chain_path
+  spread_chain $trunk_chain $trunk_path
+  estimate_parasitics -placement
+  set strip [strip_mean_arrival]
+  set target [lane_mean_arrival $lanes $lane_latency]
+  set difference [expr {$target - $strip}]
+  puts [format "strip chain %d, trunk chain %d: strip registers %.1f ps, lane registers %.1f ps at SS" \
+    [llength $strip_chain] [llength $trunk_chain] $strip $target]
+  if {[info exists previous]} {
+    set step [expr {abs($difference - $previous)}]
+    if {$difference * $previous <= 0} {
+      break
+    }
+  }
+  if {abs($difference) < $step / 2} {
+    break
+  }
+  if {[llength $strip_chain] + [llength $trunk_chain] >= $cts_chain_max} {
+    error [format "strip and lanes still %.1f ps apart with %d delay buffers" $difference $cts_chain_max]
+  }
+  set previous $difference
+  if {$difference > 0} {
+    set name strip_chain_[llength $strip_chain]
+    set strip_chain [linsert $strip_chain 0 [chain_buffer $name $cts_delay_buffer $pin_net [lindex $strip_chain 0]]]
+  } else {
+    set head [expr {[llength $trunk_chain] ? [lindex $trunk_chain 0] : $trunk_feed}]
+    set name trunk_chain_[llength $trunk_chain]
+    set trunk_chain [linsert $trunk_chain 0 [chain_buffer $name $cts_delay_buffer $pin_net $head]]
+  }
+}
