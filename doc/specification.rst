@@ -418,9 +418,13 @@ through an equal pipeline, so that the lanes start aligned.
 Where a reset must act on a domain that keeps running, it enters that domain
 as a level through an ordinary two-stage synchronizer, never as an
 asynchronous reset. An async FIFO is cleared as a whole when either side is in
-reset: each side holds its pointers at zero while its own reset or the
-synchronized clear of the other side is present, and the side that leaves reset
-first stays cleared until the other side's clear has gone.
+reset. A side in reset accepts no transfer from its first reset edge and sends a
+clear request to the other side, which answers with an acknowledge. Each side
+zeroes its pointers while the handshake shows both sides cleared, that is while
+the synchronized request of the other side or the returned acknowledge is
+present, so the pointers reach zero one handshake after the reset and only
+while both clocks run. The side that leaves reset first stays cleared until the
+other side's clear has gone.
 
 No port accepts a transfer while the logic behind it is in reset.
 

@@ -36,20 +36,47 @@ synth -flatten -top $design -booth -noabc -extra-map +/choices/kogge-stone.v
 
 # Neither dfflegalize nor clockgate keeps the enable of a flop whose reset overrides it.
 # This map turns the reset into part of the enable, so that the clock gate opens for it.
+# A block with reset_gates set puts each synchronous reset into a library AND or OR gate at the
+# flop's D input, which abc leaves alone. Folded into the next-state logic, a reset can reach the
+# flop through both polarities of the flop's own output, which is still unknown in a four-state
+# simulation, so the flop never leaves reset there (the top's RX FIFO write pointer did).
+set gated [expr {[info exists reset_gates] && $reset_gates}]
+set reset_and AND2x2_ASAP7_75t_$map_flavor
+set reset_or OR2x2_ASAP7_75t_$map_flavor
 set reset_map [open $out/reset_enable_map.v w]
 foreach reset_polarity {P N} {
   foreach value {0 1} {
+    set reset [expr {$reset_polarity eq "P" ? "R" : "~R"}]
+    set data_line [expr {$value ? "$reset_or reset_gate (.A(D), .B(reset), .Y(data));" : "$reset_and reset_gate (.A(D), .B(~reset), .Y(data));"}]
     foreach enable_polarity {P N} {
       puts $reset_map "module \\\$_SDFFE_P${reset_polarity}${value}${enable_polarity}_ (input C, input R, input E, input D, output Q);"
-      puts $reset_map "  wire reset = [expr {$reset_polarity eq "P" ? "R" : "~R"}];"
+      puts $reset_map "  wire reset = $reset;"
       puts $reset_map "  wire enable = [expr {$enable_polarity eq "P" ? "E" : "~E"}];"
-      puts $reset_map "  \\\$_DFFE_PP_ _TECHMAP_REPLACE_ (.C(C), .E(enable | reset), .D(reset ? 1'b$value : D), .Q(Q));"
+      if {$gated} {
+        puts $reset_map "  wire data;"
+        puts $reset_map "  $data_line"
+        puts $reset_map "  \\\$_DFFE_PP_ _TECHMAP_REPLACE_ (.C(C), .E(enable | reset), .D(data), .Q(Q));"
+      } else {
+        puts $reset_map "  \\\$_DFFE_PP_ _TECHMAP_REPLACE_ (.C(C), .E(enable | reset), .D(reset ? 1'b$value : D), .Q(Q));"
+      }
+      puts $reset_map "endmodule"
+    }
+    if {$gated} {
+      puts $reset_map "module \\\$_SDFF_P${reset_polarity}${value}_ (input C, input R, input D, output Q);"
+      puts $reset_map "  wire reset = $reset;"
+      puts $reset_map "  wire data;"
+      puts $reset_map "  $data_line"
+      puts $reset_map "  \\\$_DFF_P_ _TECHMAP_REPLACE_ (.C(C), .D(data), .Q(Q));"
       puts $reset_map "endmodule"
     }
   }
 }
 close $reset_map
-techmap -map $out/reset_enable_map.v t:\$_SDFFE_P*
+if {$gated} {
+  techmap -map $out/reset_enable_map.v t:\$_SDFFE_P* t:\$_SDFF_P*
+} else {
+  techmap -map $out/reset_enable_map.v t:\$_SDFFE_P*
+}
 techmap
 
 # No opt runs until the clock gates are in, since opt_dff folds the resets back into the flops.

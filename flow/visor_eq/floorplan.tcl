@@ -56,6 +56,21 @@ foreach inst $lanes {
   $inst setPlacementStatus FIRM
 }
 
+# channels between lanes
+# Soft blockages keep the global placer's logic out of the channels, which stay for wires,
+# the clock trunk and repair buffers. The top's logic then sits in the south strip.
+set lane_x2 [expr {$west_x + $lane_w}]
+for {set column 0} {$column < 3} {incr column} {
+  set x1 [expr {$lane_x2 + $column * $column_pitch}]
+  set x2 [expr {$west_x + ($column + 1) * $column_pitch}]
+  set channel [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($south_strip * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round(($north_y + $lane_h) * $dbu)}]]
+  $channel setSoft
+}
+set channel [odb::dbBlockage_create $block [expr {round($west_x * $dbu)}] [expr {round(($south_strip + $lane_h) * $dbu)}] \
+  [expr {round(($west_x + 3 * $column_pitch + $lane_w) * $dbu)}] [expr {round($north_y * $dbu)}]]
+$channel setSoft
+
 # pll keep-out: a placement blockage and an obstruction on every layer, which pdngen also avoids
 set keepout_x1 [snap_down $lane_w $site_width]
 set keepout_x2 [snap_up [expr {$keepout_x1 + [lindex $keepout_size 0]}] $site_width]

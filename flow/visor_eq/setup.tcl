@@ -2,7 +2,7 @@ set design visor_eq
 set rtl_files [concat [lsort [glob -nocomplain rtl/common/*.sv]] [lsort [glob rtl/top/*.sv]]]
 set macros {eq_lane}
 set sdc_file constraints/visor_eq_func.sdc
-set threads 4
+set threads 8
 
 # The lanes are one hardened block. Its abstract and a Liberty model for each corner come from the
 # routed lane's own flow, and until then from lane_views.tcl, which names its source in every log.
@@ -40,6 +40,10 @@ if {[file exists $lane_views/source_slow.txt]} {
 # synthesis
 set clock_period 1176.5
 set clock_gate_min_flops 8
+# Synchronous resets as gates at the flop inputs: abc folded one into the RX FIFO's next-state
+# logic, and the four-state simulation of the top never saw that flop leave reset. The lane's
+# resets came out clean, and its netlist is kept as signed off.
+set reset_gates 1
 
 # floorplan, in um
 set west_margin 6.0
@@ -90,3 +94,24 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set chain [expr {4 + $lane}]
   lappend scan_block_chains [list scan_in\[$chain\] scan_out\[$chain\] u_lane$lane/scan_in u_lane$lane/scan_out]
 }
+
+# clock tree and routing repair
+# The scan enable stays free in repair, so that shift paths get hold repair too.
+set free_in_repair {scan_en}
+
+# global route: the platform's reserve on every layer
+set route_adjustments {M2-M7 0.25}
+set route_hold_margin 10
+
+# detailed route
+set route_iterations 64
+
+# finish
+set fill_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
+# the lanes' SRAMs have no drawn layout in the kit
+set macros_without_layout {fakeram_256x64 fakeregfile_32x46}
+set block_gds_files {build/eq_lane/6_final.gds}
