@@ -35,6 +35,28 @@ for cell in layout.each_cell():
 for path in gds_files.split():
     layout.read(path)
 
+# A hardened block's GDS fills its own cell and any cell still empty. Cells that the kit's
+# files filled already keep that layout, so that no shape is drawn twice.
+for path in block_gds_files.split():
+    block = pya.Layout()
+    block.read(path)
+    if block.dbu != layout.dbu:
+        print(f"[ERROR] {path}: database unit {block.dbu} against {layout.dbu}")
+        sys.exit(1)
+    for index in block.each_cell_bottom_up():
+        source = block.cell(index)
+        target = layout.cell(source.name)
+        if target is None:
+            target = layout.create_cell(source.name)
+        elif not target.is_empty():
+            continue
+        for layer in block.layer_indexes():
+            target.shapes(layout.layer(block.get_info(layer))).insert(source.shapes(layer))
+        for instance in source.each_inst():
+            array = instance.cell_inst.dup()
+            array.cell_index = layout.cell(block.cell(array.cell_index).name).cell_index()
+            target.insert(array)
+
 stream = pya.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(design).copy_tree(top)
@@ -57,10 +79,13 @@ print(f"[INFO] {gds_file}: {sum(1 for _ in stream.each_cell())} cells")
 close $stream_script
 
 set lef_files [concat [list $tech_lef] [cell_lefs] [lmap macro $macros {macro_lef $macro}]]
+if {![info exists block_gds_files]} {
+  set block_gds_files {}
+}
 set gds_files [lmap flavor $flavors {glob $platform_dir/gds/asap7sc7p5t_28_${flavor}_*.gds}]
 exec klayout -zz -rd tech_file=$platform_dir/KLayout/asap7.lyt -rd def_file=$out/6_final.def \
   -rd design=$design -rd lef_files=[join [lmap file $lef_files {file normalize $file}]] \
-  -rd gds_files=[join $gds_files] -rd empty_cells=[join $macros_without_layout] \
+  -rd gds_files=[join $gds_files] -rd block_gds_files=[join $block_gds_files] -rd empty_cells=[join $macros_without_layout] \
   -rd gds_file=$out/6_final.gds -r $out/stream.py >@ stdout 2>@ stderr
 
 # timing with extracted parasitics, read for each corner

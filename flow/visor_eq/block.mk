@@ -33,3 +33,4 @@ visor_eq_SCAN_SHIFT_INPUTS := build/eq_lane/4_place.odb
 visor_eq_SCAN_SHIFT_ARGS := --block-database eq_lane=build/eq_lane/4_place.odb
 visor_eq_FOUR_STATE_INPUTS := build/eq_lane/1_synth.v
 visor_eq_FOUR_STATE_ARGS := --block-netlist eq_lane=build/eq_lane/1_synth.v
+build/visor_eq/6_final.odb: build/eq_lane/6_final.gds
