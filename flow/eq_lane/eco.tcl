@@ -1,3 +1,5 @@
 # margins of every timing repair round, at placement and in later ECOs
 set setup_margin 0
 set hold_margin 10
+# hold buffers a repair round may add, in percent of the cells
+set hold_buffer_percent 20

@@ -34,3 +34,4 @@ visor_eq_SCAN_SHIFT_ARGS := --block-database eq_lane=build/eq_lane/4_place.odb
 visor_eq_FOUR_STATE_INPUTS := build/eq_lane/1_synth.v
 visor_eq_FOUR_STATE_ARGS := --block-netlist eq_lane=build/eq_lane/1_synth.v
 build/visor_eq/6_final.odb: build/eq_lane/6_final.gds
+build/visor_eq/5_cts.odb: flow/lib/hold_pad.tcl

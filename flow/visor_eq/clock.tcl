@@ -16,3 +16,8 @@ set cts_extra {}
 # the strip's delay chain, which brings its registers level with the lanes' registers
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_chain_max 24
+
+# delay cells behind the AFE sample inputs, at most hold_pad_max a port
+set hold_pad_ports {afe_rx_data*}
+set hold_pad_cell HB4xp67_ASAP7_75t_L
+set hold_pad_max 3

@@ -237,3 +237,16 @@ while {1} {
     set trunk_chain [linsert $trunk_chain 0 [chain_buffer $name $cts_delay_buffer $pin_net $head]]
   }
 }
+
+# delay cells behind the AFE sample inputs
+# Each sample bit is written into every RX FIFO word, across the afe_rx_clk tree's spread, and its
+# hold budget counts from the tree's mean arrival. Delay cells behind the port's input buffer
+# serve all of its storage registers at once.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+source flow/lib/hold_pad.tcl
+
+# The platform bars the HB delay cells, which give hold repair three times a buffer's delay for
+# its area. The top's hold repair may use them.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]

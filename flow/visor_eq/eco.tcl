@@ -1,3 +1,6 @@
 # margins of every timing repair round, at placement and in later ECOs
 set setup_margin 0
 set hold_margin 10
+# Hold buffers a repair round may add, in percent of the cells. Scan links between the strip's
+# gated branches want a buffer or two each, over 3,000 of them on 13,500 cells.
+set hold_buffer_percent 60
