@@ -6,6 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 YOSYS ?= yosys
 OPENROAD ?= openroad
+STA ?= sta
 TIME := /usr/bin/time
 # the image is drawn without a display
 export QT_QPA_PLATFORM := offscreen
@@ -39,7 +40,7 @@ $(call stage_rule,$(1),3_pdn,flow/lib/pdn.tcl,2_floorplan.odb,)
 $(call stage_rule,$(1),4_1_gplace,flow/lib/place_global.tcl,3_pdn.odb,flow/lib/scan_stitch.tcl)
 $(call stage_rule,$(1),4_2_repair,flow/lib/place_repair.tcl,4_1_gplace.odb,)
 $(call stage_rule,$(1),4_place,flow/lib/place_detail.tcl,4_2_repair.odb,)
-$(call stage_rule,$(1),5_cts,flow/lib/cts.tcl,4_place.odb,)
+$(call stage_rule,$(1),5_cts,flow/lib/cts.tcl,4_place.odb,flow/lib/clock_tree.tcl $(wildcard flow/$(1)/clock_tree.tcl))
 $(call stage_rule,$(1),5_1_grt,flow/lib/route_global.tcl,5_cts.odb,)
 $(call stage_rule,$(1),5_2_route,flow/lib/route_detail.tcl,5_1_grt.odb,)
 $(call stage_rule,$(1),6_final,flow/lib/finish.tcl,5_2_route.odb,)
@@ -104,7 +105,7 @@ CI_FUNCTION := lock,design,bench,mutants
 ci: ci-model ci-function ci-flow ci-early
 
 ci-model:
-	python3 -m pytest model -q
+	python3 -m pytest model scripts -q
 
 ci-function:
 	rm -rf build/ci/eq_lane_function build/ci/visor_eq_function
@@ -115,3 +116,65 @@ ci-early: build/eq_lane/4_1_gplace.odb build/visor_eq/1_synth.v
 	rm -rf build/ci/eq_lane_early build/ci/visor_eq_early
 	$(SIGNOFF) run signoff/eq_lane.toml --early build/eq_lane/4_1_gplace.odb --out build/ci/eq_lane_early
 	$(SIGNOFF) run signoff/visor_eq.toml --early build/visor_eq/1_synth.v --out build/ci/visor_eq_early
+
+# Sign-off of both levels: each block to GDS and its whole sign-off run, the lane first, since the
+# top's run reads the lane's verdict. Then the flat timing of the top with its eight lanes, the
+# scan shift and four-state simulations, and the project's own checks of the other targets.
+.PHONY: signoff flat-timing own-checks own-checks-test handoff
+signoff:
+	$(MAKE) eq_lane-signoff
+	$(MAKE) visor_eq-signoff
+	$(MAKE) -k flat-timing eq_lane-scan-shift visor_eq-scan-shift eq_lane-four-state visor_eq-four-state own-checks
+
+# flat timing reads the netlists and parasitics that the sign-off runs wrote
+FLAT_CORNERS := slow:SS fast:FF
+flat-timing:
+	@mkdir -p build/flat_timing
+	rm -f build/flat_timing/*.txt
+	for mode in func shift; do \
+	  for pair in $(FLAT_CORNERS); do \
+	    corner=$${pair%%:*}; rc=$${pair##*:}; \
+	    CORNER=$$corner MODE=$$mode REPORT=build/flat_timing/$$mode.$$corner.txt \
+	      TOP_NETLIST=build/signoff/visor_eq/layout/final.v TOP_SPEF=build/signoff/visor_eq/parasitics/$$rc.spef \
+	      LANE_NETLIST=build/signoff/eq_lane/layout/final.v LANE_SPEF=build/signoff/eq_lane/parasitics/$$rc.spef \
+	      $(STA) -no_init -exit scripts/flat_timing/flat_timing.tcl > build/flat_timing/$$mode.$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	python3 scripts/flat_timing/summary.py build/flat_timing/func.slow.txt build/flat_timing/func.fast.txt \
+	  build/flat_timing/shift.slow.txt build/flat_timing/shift.fast.txt --out build/flat_timing/summary.txt
+
+# the project's own target checks, each one line an item; make -k shows every miss
+OWN_CHECK := $(OPENROAD) -python -no_init -no_splash
+PYTHON_EXE ?= python3
+own-checks:
+	$(OWN_CHECK) scripts/own_checks/lane_utilization.py
+	$(OWN_CHECK) scripts/own_checks/channels.py
+	$(OWN_CHECK) scripts/own_checks/outline.py
+	$(OWN_CHECK) scripts/own_checks/keepout.py
+	$(PYTHON_EXE) scripts/own_checks/keepout_gds.py
+	$(OWN_CHECK) scripts/own_checks/slvt_share.py
+	python3 scripts/own_checks/ir_sum.py
+
+own-checks-test:
+	python3 -m pytest scripts -q
+
+# hand-off views: GDS, LEF, Liberty for each corner, netlists, parasitics and constraints
+HANDOFF := build/handoff
+handoff: build/visor_eq/views.done build/eq_lane/views.done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp build/visor_eq/6_final.gds $(HANDOFF)/gds/visor_eq.gds
+	cp build/eq_lane/6_final.gds $(HANDOFF)/gds/eq_lane.gds
+	cp build/visor_eq/views/visor_eq.lef build/visor_eq/lane/eq_lane.lef $(HANDOFF)/lef
+	cp build/visor_eq/views/visor_eq_*.lib build/visor_eq/lane/eq_lane_*.lib $(HANDOFF)/lib
+	cp build/visor_eq/6_final.v $(HANDOFF)/netlist/visor_eq.v
+	cp build/eq_lane/6_final.v $(HANDOFF)/netlist/eq_lane.v
+	cp build/visor_eq/6_final.spef $(HANDOFF)/spef/visor_eq.spef
+	cp build/eq_lane/6_final.spef $(HANDOFF)/spef/eq_lane.spef
+	cp constraints/*.sdc $(HANDOFF)/sdc
+	ls -R $(HANDOFF)
+
+# the top's supply bumps for the drop analysis, from its power grid; the output is committed
+.PHONY: bumps
+bumps: build/visor_eq/3_pdn.odb
+	DATABASE=$< OUTPUT=signoff/visor_eq_bumps.toml $(OPENROAD) -no_init -exit scripts/bumps/bump_sources.tcl

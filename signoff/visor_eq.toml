@@ -1,4 +1,4 @@
-include = "signoff/visor_eq.limits.toml"
+include = ["signoff/visor_eq.limits.toml", "signoff/visor_eq_bumps.toml"]
 design = "designs/visor_eq.json"
 
 [files]
