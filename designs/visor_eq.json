@@ -92,12 +92,12 @@
       "+test=workload",
       "+test=startup_skew0",
       "+test=startup_skew96",
+      "+test=startup_limits",
       "+test=tapchange",
       "+test=one_port",
       "+test=reset_dsp",
       "+test=reset_afe_rx",
-      "+test=reset_afe_tx",
-      "+test=reset_apb",
+      "+test=reset_afe_tx_apb",
       "+test=capture",
       "+test=restart",
       "+test=registers"

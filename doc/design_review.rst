@@ -59,7 +59,7 @@ that covers the case; a test not yet written is marked as such.
      - ``pcs_tx_ready`` is 0 while either side of the port's TX FIFO is in
        reset and for 16 cycles after, and every symbol taken before it fell
        and not yet sent is dropped.
-     - bench run ``reset_afe_tx``
+     - bench run ``reset_afe_tx_apb``
    * - R6
      - North lanes cross their feedthrough before the FFE, south lanes before
        the precoder. With zero skew, marker stamps differed by two cycles,
@@ -138,7 +138,7 @@ that covers the case; a test not yet written is marked as such.
      - A reset that acts on a live domain enters it as a level through an
        ordinary two-stage synchronizer; the side that leaves reset first
        stays cleared until the other side's clear has gone.
-     - bench run ``reset_afe_tx`` (credit after release); ``crossings`` in
+     - bench run ``reset_afe_tx_apb`` (credit after release); ``crossings`` in
        sign-off
    * - S4
      - After ``afe_rx_rst_n`` alone, receive came back as valid with the frame

@@ -49,13 +49,47 @@ STARTUP_LINES = 7000
 STARTUP_CTRL = lane_ctrl(ffe_adapt=True, dfe_adapt=True, mu_ffe=4, mu_dfe=4)
 COMMAND_MARGIN = 512
 
+# Ranges exceeded: after lock every pair gains a reflection of 2.3 at its own
+# delay, beyond the DFE's range of 2, and two of them change sign later. The
+# cable gain is lowered so that training samples stay inside 10 bits.
+LIMITS_CTRL = lane_ctrl(dfe_adapt=True, mu_dfe=2)
+LIMITS_GAIN = 0.6
+REFLECTION = 2.3
+REFLECTION_LINE = 1200
+FLIP_LINE = 2600
+REFLECTIONS = [(1, 1, False), (4, -1, False), (7, 1, False), (13, -1, True),
+               (2, -1, False), (10, 1, False), (15, 1, True), (16, -1, False)]
 
-def lane_response(lane):
-    return pulse_response(RISE, DECAY, PHASE, ECHOES[lane])
+
+def lane_response(lane, extra=()):
+    return pulse_response(RISE, DECAY, PHASE, ECHOES[lane] + list(extra))
 
 
-def receiver_ffe():
-    return design_ffe(pulse_response(RISE, DECAY, PHASE), GAIN, CURSOR)
+def receiver_ffe(gain=GAIN):
+    return design_ffe(pulse_response(RISE, DECAY, PHASE), gain, CURSOR)
+
+
+class ChangingChannel:
+    # responses that take over at given lines; every part sees the same noise
+    def __init__(self, parts, gain, skew, noise, seed):
+        self.parts = [(line, Channel(response, gain, skew, noise, seed)) for line, response in parts]
+
+    def samples(self, words, pairs):
+        result = []
+        for index, (first, channel) in enumerate(self.parts):
+            last = self.parts[index + 1][0] if index + 1 < len(self.parts) else pairs
+            result += channel.samples(words, pairs)[0][first:last]
+        clipped = sum(x in (-512, 511) for pair in result for x in pair)
+        return result, clipped
+
+
+def limits_channel(lane, skew, seed):
+    delay, sign, flips = REFLECTIONS[lane]
+    parts = [(0, lane_response(lane)),
+             (REFLECTION_LINE, lane_response(lane, [(delay, sign * REFLECTION)]))]
+    if flips:
+        parts.append((FLIP_LINE, lane_response(lane, [(delay, -sign * REFLECTION)])))
+    return ChangingChannel(parts, LIMITS_GAIN, skew, NOISE, seed)
 
 
 def partner_taps(lane, ffe):
@@ -184,9 +218,10 @@ def forced_case(name, lines, transfers, tap_marks, seed):
     return case
 
 
-def startup_case(name, skews, seed, lines=STARTUP_LINES, start_line=START_LINE):
+def startup_case(name, skews, seed, lines=STARTUP_LINES, start_line=START_LINE, ctrl=STARTUP_CTRL,
+                 skew_errors=(False, False), limits=False):
     case = Case(name)
-    ffe = receiver_ffe()
+    ffe = receiver_ffe(LIMITS_GAIN if limits else GAIN)
     schedule = Schedule(MARKER_LINE, start_line, FREEZE_FRAME, DATA_FRAME, COMMAND_MARGIN)
     schedule.check(skews)
     partner_marker = MARKER_LINE - CURSOR
@@ -197,12 +232,15 @@ def startup_case(name, skews, seed, lines=STARTUP_LINES, start_line=START_LINE):
         schedule.freeze_line: [lambda lane: lane.freeze_at(FREEZE_FRAME)],
         schedule.arm_line: [lambda lane: lane.data_at(DATA_FRAME)],
     }
-    channels = [Channel(lane_response(lane), GAIN, skews[lane], NOISE, seed * 100 + lane)
-                for lane in range(LANES)]
+    if limits:
+        channels = [limits_channel(lane, skews[lane], seed * 100 + lane) for lane in range(LANES)]
+    else:
+        channels = [Channel(lane_response(lane), GAIN, skews[lane], NOISE, seed * 100 + lane)
+                    for lane in range(LANES)]
 
     # training alone gives the frozen taps that the partner then uses
     training = [channels[lane].samples(partner.training(lines), lines)[0] for lane in range(LANES)]
-    lanes = [Lane(STARTUP_CTRL, ffe) for _ in range(LANES)]
+    lanes = [Lane(ctrl, ffe) for _ in range(LANES)]
     first = receive(training, lanes, commands, lines)
     taps = [lane.dfe_taps() for lane in lanes]
 
@@ -216,7 +254,7 @@ def startup_case(name, skews, seed, lines=STARTUP_LINES, start_line=START_LINE):
         case.samples.append(samples)
         clipped += count
     case.notes["clipped"] = clipped
-    lanes = [Lane(STARTUP_CTRL, ffe) for _ in range(LANES)]
+    lanes = [Lane(ctrl, ffe) for _ in range(LANES)]
     case.symbols = receive(case.samples, lanes, commands, lines)
     case.dfe = [lane.dfe_taps() for lane in lanes]
     if case.dfe != taps:
@@ -227,9 +265,9 @@ def startup_case(name, skews, seed, lines=STARTUP_LINES, start_line=START_LINE):
             raise RuntimeError("training symbols differ once the partner sends data")
 
     markers = [next(n for n, s in enumerate(case.symbols[lane]) if s.marker) for lane in range(LANES)]
-    case.delays, skew_errors = port_delays(markers)
-    if any(skew_errors):
-        raise RuntimeError("skew beyond the deskew range")
+    case.delays, found_errors = port_delays(markers)
+    if found_errors != list(skew_errors):
+        raise RuntimeError("skew errors {} where {} were planned".format(found_errors, list(skew_errors)))
     case.markers = markers
     case.partner_taps = taps
     case.partner_symbols = data
@@ -237,7 +275,7 @@ def startup_case(name, skews, seed, lines=STARTUP_LINES, start_line=START_LINE):
     case.data_lines = case.switch_lines
     if markers != [MARKER_LINE + skew for skew in skews]:
         raise RuntimeError("markers off their planned lines")
-    case.params.update(ctrl=STARTUP_CTRL, ffe=ffe, start=start_line,
+    case.params.update(ctrl=ctrl, ffe=ffe, start=start_line,
                        freeze=schedule.freeze_line, freeze_frame=FREEZE_FRAME,
                        arm=schedule.arm_line, data_frame=DATA_FRAME)
 
@@ -253,6 +291,9 @@ def build(names=None):
         "startup_skew0": lambda: startup_case("startup_skew0", [0] * LANES, 21),
         "startup_skew96": lambda: startup_case("startup_skew96", [0, 40, 96, 17] * 2, 31),
         "tapchange": lambda: forced_case("tapchange", 3000, 3000, [8, 1500], 41),
+        # port 0 ends 30 symbols apart, port 1 one symbol beyond the deskew range
+        "startup_limits": lambda: startup_case("startup_limits", [30, 0, 31, 29, 0, 40, 97, 17], 51,
+                                               ctrl=LIMITS_CTRL, skew_errors=(False, True), limits=True),
     }
     return {name: maker() for name, maker in makers.items() if names is None or name in names}
 

@@ -80,6 +80,7 @@ module pcs_rx_monitor (
   int rise_slot [16];
   int off_errors [2];
   int align_errors [2];
+  bit unaligned [2];
 
   int valid_mismatch [2][CANDIDATES];
   int valid_first [2][CANDIDATES];
@@ -174,6 +175,7 @@ module pcs_rx_monitor (
       force_delay[p] = 0;
       off_errors[p] = 0;
       align_errors[p] = 0;
+      unaligned[p] = 0;
       /*verilator unroll_disable*/
       for (int c = 0; c < CANDIDATES; c++) begin
         valid_mismatch[p][c] = 0;
@@ -224,6 +226,12 @@ module pcs_rx_monitor (
 
   task automatic use_reference(input bit on);
     reference_on = on;
+  endtask
+
+  // with a skew error the pairs of a port leave undelayed, so their frame
+  // flags differ
+  task automatic allow_unaligned(input int port);
+    unaligned[port] = 1;
   endtask
 
   task automatic set_delay(input int lane, input int value);
@@ -494,7 +502,7 @@ module pcs_rx_monitor (
             state[p] = ANY;
           end
         end
-        if (valid) begin
+        if (valid && !unaligned[p]) begin
           for (int i = 1; i < 4; i++) begin
             if (pcs_rx_info[3*(4*p+i)+2] != pcs_rx_info[3*4*p+2]) begin
               align_errors[p]++;

@@ -40,6 +40,7 @@ module visor_eq_tb;
   localparam int DATA = 3;
   localparam logic [31:0] CMD_ERR = 32'h0000_0008;
   localparam logic [31:0] DESKEW_VALID = 32'h0001_0000;
+  localparam logic [31:0] SKEW_ERR = 32'h0002_0000;
   localparam logic [31:0] APPLY_ARMED = 32'h0004_0000;
   localparam logic [31:0] CAPTURE_BUSY = 32'h0008_0000;
   localparam logic [31:0] SEQ_MASK = 32'hf0ff_ffff;
@@ -695,9 +696,11 @@ module visor_eq_tb;
     end
   endtask
 
-  // Every tap of every lane from a fixed pseudo-random sequence, or its
-  // complement, so that between them every tap bit is used at 0 and at 1.
-  task automatic write_tap_pattern(input bit complement);
+  // Every tap of every lane from a fixed pseudo-random sequence with the
+  // bits of flip inverted. The sequence and its complement use every tap bit
+  // at 0 and at 1, and with bit 6 inverted the top Booth digit of every tap
+  // takes a value that neither of them gives.
+  task automatic write_tap_pattern(input logic [7:0] flip);
     logic [31:0] state;
     logic [7:0] value;
     state = 32'h6d2b_79f5;
@@ -706,7 +709,7 @@ module visor_eq_tb;
       /*verilator unroll_disable*/
       for (int k = 1; k <= TAPS; k++) begin
         state = state * 32'd1664525 + 32'd1013904223;
-        value = complement ? ~state[31:24] : state[31:24];
+        value = state[31:24] ^ flip;
         write(lane_reg(l, PRE_TAP + 4 * (k - 1)), {{24{value[7]}}, value});
       end
     end
@@ -724,14 +727,14 @@ module visor_eq_tb;
     command(port, FORCE_DATA);
   endtask
 
-  // Workload stimulus with a light tap set or the complement pattern, the
-  // ports in force_mask forced to data and both ports streaming, for the
-  // tests of resets and commands.
-  task automatic traffic_start(input int force_mask, input bit all_taps = 0);
+  // Workload stimulus with a light tap set or a full tap pattern, the ports
+  // in force_mask forced to data and both ports streaming, for the tests of
+  // resets and commands.
+  task automatic traffic_start(input int force_mask, input int pattern = -1);
     configure_lanes();
     rx_monitor.use_reference(1);
-    if (all_taps) begin
-      write_tap_pattern(1);
+    if (pattern >= 0) begin
+      write_tap_pattern(8'(pattern));
     end else begin
       write_tap_set(0, 1);
     end
@@ -757,10 +760,17 @@ module visor_eq_tb;
     wait_drained(1);
   endtask
 
+  int end_state [2];
+
+  initial begin
+    end_state[0] = DATA;
+    end_state[1] = DATA;
+  end
+
   task automatic final_checks();
     check(FIFO_STATUS, 32'h0, 32'hffff_ffff, "FIFO_STATUS at the end");
-    check(port_reg(0, SEQ_STATUS), DATA, 32'h0000_000f, "SEQ_STATUS of port 0 at the end");
-    check(port_reg(1, SEQ_STATUS), DATA, 32'h0000_000f, "SEQ_STATUS of port 1 at the end");
+    check(port_reg(0, SEQ_STATUS), end_state[0], 32'h0000_000f, "SEQ_STATUS of port 0 at the end");
+    check(port_reg(1, SEQ_STATUS), end_state[1], 32'h0000_000f, "SEQ_STATUS of port 1 at the end");
     /*verilator unroll_disable*/
     for (int l = 0; l < 8; l++) begin
       check(lane_reg(l, LANE_STATUS), 32'h0, 32'h40, "parity_err at the end");
@@ -981,6 +991,187 @@ module visor_eq_tb;
     minimum_checks = 1500;
   endtask
 
+  // ranges exceeded: port 1's pairs spread one symbol beyond the deskew
+  // range, every lane's DFE reaches a limit on a reflection beyond its range,
+  // and every FFE coefficient is driven to its upper limit
+
+  task automatic test_limits();
+    logic [31:0] trained;
+    logic [31:0] port0;
+    logic [31:0] port1;
+    logic [31:0] in_data;
+    logic [7:0] tap;
+
+    configure_lanes();
+    rx_monitor.use_reference(0);
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      rx_monitor.set_delay(l, params[19+l]);
+    end
+    rx_monitor.delay_settled();
+    rx_monitor.set_state(0, RX_FOLLOW, 0);
+    rx_monitor.set_state(1, RX_FOLLOW, 0);
+    rx_monitor.allow_unaligned(1);
+    command(0, START);
+    command(1, START);
+    rx_driver.start();
+    tx_driver.run(0, 12, transfers, 0);
+    tx_driver.run(1, 12, transfers, 0);
+
+    // deskew of port 0, skew error of port 1, which a write does not clear
+    trained = 32'h0000_00f0;
+    port0 = trained | DESKEW_VALID;
+    port1 = trained | SKEW_ERR;
+    poll(port_reg(0, SEQ_STATUS), port0, trained | DESKEW_VALID | SKEW_ERR, params[12], "deskew of port 0");
+    poll(port_reg(1, SEQ_STATUS), port1, trained | DESKEW_VALID | SKEW_ERR, params[12], "skew error of port 1");
+    write(port_reg(1, SEQ_STATUS), 32'hffff_fff7);
+    sweep(port0 | TRAIN, port1 | TRAIN, LOCKED | POSITION, LOCKED | POSITION, "after lock");
+
+    // The reflections of pairs D of port 0 and C of port 1 change sign at
+    // line 2600, so their taps are read at the first limit before that.
+    wait_line(2200);
+    check(lane_reg(3, DFE_TAP + 48), 32'hffff_ff80, 32'hffff_ffff, "DFE_TAP13 of lane 3 at its lower limit");
+    check(lane_reg(6, DFE_TAP + 56), 32'h0000_007f, 32'hffff_ffff, "DFE_TAP15 of lane 6 at its upper limit");
+
+    // freeze and switch to data; port 1 runs with every delay at 0
+    command(0, FREEZE, params[13]);
+    command(1, FREEZE, params[13]);
+    if (rx_line > params[12]) begin
+      fail($sformatf("FREEZE issued at line %0d, after line %0d", rx_line, params[12]));
+    end
+    port0 |= 32'h0000_0f00;
+    port1 |= 32'h0000_0f00;
+    poll(port_reg(0, SEQ_STATUS), port0 | FROZEN, SEQ_MASK, params[14], "freeze of port 0");
+    poll(port_reg(1, SEQ_STATUS), port1 | FROZEN, SEQ_MASK, params[14], "freeze of port 1");
+    command(0, ARM_DATA, params[15]);
+    command(1, ARM_DATA, params[15]);
+    if (rx_line > params[14]) begin
+      fail($sformatf("ARM_DATA issued at line %0d, after line %0d", rx_line, params[14]));
+    end
+    port0 |= 32'h0000_f000;
+    port1 |= 32'h0000_f000;
+    poll(port_reg(0, SEQ_STATUS), port0 | DATA, SEQ_MASK, lines, "switch of port 0");
+    poll(port_reg(1, SEQ_STATUS), port1 | DATA, SEQ_MASK, lines, "switch of port 1");
+    in_data = LOCKED | POSITION | LANE_FROZEN | LANE_DATA;
+    sweep(port0 | DATA, port1 | DATA, in_data, in_data, "in data");
+
+    // frozen taps, one at a limit on every lane
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      /*verilator unroll_disable*/
+      for (int k = 1; k <= 16; k++) begin
+        tap = k <= TAPS ? dfe_expect[l * TAPS + k - 1] : 8'h00;
+        check(lane_reg(l, DFE_TAP + 4 * (k - 1)), {{24{tap[7]}}, tap}, 32'hffff_ffff, "DFE tap");
+      end
+    end
+
+    // With zero samples in data mode every error is -128 and every sign +1,
+    // so with mu_ffe at 0 every FFE coefficient climbs to +2047 and stays.
+    wait_line(lines + 8);
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      write(lane_reg(l, LANE_CTRL), 32'h0000_0203);
+    end
+    poll(lane_reg(0, FFE_TAP), 32'h0000_07ff, 32'hffff_ffff, rx_line + 12000, "FFE_TAP0 of lane 0 to its limit");
+    wait_dsp(500);
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 8; k++) begin
+        check(lane_reg(l, FFE_TAP + 4 * k), 32'h0000_07ff, 32'hffff_ffff, "FFE tap at its limit");
+      end
+    end
+
+    // RESTART clears the skew error and leaves the FFE as it is
+    rx_monitor.set_state(1, RX_ANY, 0);
+    command(1, RESTART);
+    wait_dsp(40);
+    rx_monitor.set_state(1, RX_OFF, 0);
+    end_state[1] = TRAIN;
+    sweep(port0 | DATA, seq_state(TRAIN, 0), in_data, 32'h0, "after RESTART of port 1");
+    check(lane_reg(6, FFE_TAP + 12), 32'h0000_07ff, 32'hffff_ffff, "FFE_TAP3 after RESTART");
+    wait_dsp(500);
+    stop_traffic();
+    minimum_checks = 1500;
+  endtask
+
+  // PRE_TAPk writes that meet the end of an apply. The transfer that loads
+  // tap 1 is released on a dsp_clk edge counted from the second rising edge
+  // of apb_clk in the write, from 5 edges before it to 6 after it. The sweep
+  // meets writes that are taken, the refusal of the top, and in between the
+  // few cycles in which the lanes alone still refuse. Each answer must agree
+  // with what the tap then holds, and the reference precoder takes every
+  // write that was accepted.
+  localparam int BOUNDARY_LEAD = 5;
+  localparam int BOUNDARY_TRIALS = 12;
+
+  task automatic apply_boundary(input int port);
+    logic [31:0] data;
+    logic error;
+    bit done;
+
+    tx_monitor.leave_case(port);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      int lane;
+      string outcome;
+      lane = 4 * port + i;
+      outcome = "";
+      /*verilator unroll_disable*/
+      for (int trial = 0; trial < BOUNDARY_TRIALS; trial++) begin
+        int k;
+        int mark;
+        logic [15:0] address;
+        logic [7:0] old_value;
+        logic [7:0] new_value;
+        k = 1 + (trial + 5 * i) % TAPS;
+        address = lane_reg(lane, PRE_TAP + 4 * (k - 1));
+        old_value = 8'(tx_monitor.shadow[lane][k]);
+        new_value = old_value ^ 8'(8'h5b + trial);
+
+        // the stream waits in front of the transfer that loads tap 1
+        mark = tx_monitor.accepted[port];
+        tx_driver.extra_mark[port][mark] = 1;
+        arm_apply(port);
+        tx_driver.hold_at[port] = mark + TAPS - 1;
+        wait_accepted(port, mark + TAPS - 1);
+        wait_dsp(16);
+
+        // The setup phase starts on a falling edge of apb_clk, 15 ns ahead of
+        // the reference edge. Counting edges from a time, and not from psel,
+        // keeps the step between trials at exactly one dsp_clk cycle.
+        fork
+          begin
+            apb.access(1'b1, address, {{24{new_value[7]}}, new_value}, data, error, done);
+          end
+          begin
+            real release_ns;
+            @(posedge apb_psel);
+            release_ns = $realtime + 15.0 - real'(BOUNDARY_LEAD - trial + 1) * real'(2 * dsp_half_ps) / 1000.0;
+            @(posedge dsp_clk);
+            while ($realtime < release_ns) begin
+              @(posedge dsp_clk);
+            end
+            tx_driver.hold_at[port] = mark + TAPS;
+          end
+        join
+        if (!done) begin
+          fail($sformatf("write of 0x%04h at the end of an apply did not complete", address));
+        end else if (!error) begin
+          snoop(address, {{24{new_value[7]}}, new_value});
+        end
+        outcome = {outcome, error ? "r" : "a"};
+        check(address, error ? {{24{old_value[7]}}, old_value} : {{24{new_value[7]}}, new_value}, 32'hffff_ffff,
+              error ? "PRE_TAP after a refused write" : "PRE_TAP after an accepted write");
+        wait_accepted(port, mark + TAPS);
+      end
+      info($sformatf("lane %0d: writes at the end of an apply, by trial: %s", lane, outcome));
+      if (outcome.substr(0, 0) != "a" || outcome.substr(outcome.len() - 1, outcome.len() - 1) != "r") begin
+        fail($sformatf("lane %0d: the writes did not span the end of the apply", lane));
+      end
+    end
+  endtask
+
   // two tap sets, the second in mid-traffic
 
   task automatic test_tapchange();
@@ -1052,8 +1243,14 @@ module visor_eq_tb;
       wait_accepted(1, mark1 + TAPS + 1);
       sweep(data_mode, data_mode, LANE_DATA, LANE_DATA, "after the second apply");
     end
+    tx_driver.hold_at[0] = transfers;
+    tx_driver.hold_at[1] = transfers;
+    tx_driver.stop_at[0] = XFERS;
+    tx_driver.stop_at[1] = XFERS;
     wait_accepted(0, transfers);
     wait_accepted(1, transfers);
+    apply_boundary(0);
+    apply_boundary(1);
     wait_line(lines + 64);
     stop_traffic();
     minimum_checks = lines - 100;
@@ -1062,9 +1259,22 @@ module visor_eq_tb;
   // one port sends while the other is idle
 
   task automatic test_one_port();
+    logic [7:0] tap;
+
     configure_lanes();
     rx_monitor.use_reference(1);
-    write_tap_pattern(0);
+    write_tap_pattern(8'h00);
+
+    // Every tap reads back before the apply. The DAC words after the apply
+    // then show that the reads left the shadow taps as they were.
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      /*verilator unroll_disable*/
+      for (int k = 1; k <= TAPS; k++) begin
+        tap = 8'(tx_monitor.shadow[l][k]);
+        check(lane_reg(l, PRE_TAP + 4 * (k - 1)), {{24{tap[7]}}, tap}, 32'hffff_ffff, "PRE_TAP of the pattern");
+      end
+    end
     arm_apply(0);
     arm_apply(1);
     force_data(0);
@@ -1124,11 +1334,12 @@ module visor_eq_tb;
         rx_monitor.suspend();
         rx_monitor.set_state(0, RX_ANY, 0);
         rx_monitor.set_state(1, RX_ANY, 0);
-        repeat (2) @(posedge dsp_clk);
+        // pcs_tx_ready is a register, so it falls on the first rising edge
+        // after the assertion; pcs_rx_valid is 0 from the twelfth
+        @(posedge dsp_clk);
         tx_monitor.ready_low[0] = 1;
         tx_monitor.ready_low[1] = 1;
-        // pcs_rx_valid is 0 from the twelfth rising edge after the assertion
-        repeat (10) @(posedge dsp_clk);
+        repeat (11) @(posedge dsp_clk);
         rx_monitor.set_state(0, RX_OFF, 0);
         rx_monitor.set_state(1, RX_OFF, 0);
       end
@@ -1226,13 +1437,21 @@ module visor_eq_tb;
     minimum_checks = 1000;
   endtask
 
-  task automatic test_reset_afe_tx();
+  // afe_tx_rst_n and then apb_presetn, each alone in traffic on both ports
+  task automatic test_reset_afe_tx_apb();
+    traffic_start(3, 'h40);
+    reset_afe_tx();
+    reset_apb();
+    stop_traffic();
+    minimum_checks = 3000;
+  endtask
+
+  task automatic reset_afe_tx();
     logic [31:0] data_mode;
     int before0;
     int before1;
 
     data_mode = seq_state(DATA, 15);
-    traffic_start(3);
     tx_monitor.window_reset();
     wait_dsp(2500);
     before0 = tx_monitor.outstanding_max[0];
@@ -1262,11 +1481,9 @@ module visor_eq_tb;
       fail("transmit credit changed across afe_tx_rst_n");
     end
     tx_monitor.check_credit("after afe_tx_rst_n");
-    stop_traffic();
-    minimum_checks = 3000;
   endtask
 
-  task automatic test_reset_apb();
+  task automatic reset_apb();
     logic [31:0] data_mode;
     logic [31:0] data;
     logic error;
@@ -1275,7 +1492,6 @@ module visor_eq_tb;
     logic [31:0] new_value;
 
     data_mode = seq_state(DATA, 15);
-    traffic_start(3);
     old_value = 32'h0102_0304;
     new_value = 32'h5e5d_5c5b;
     write(port_reg(1, DSK_DELAY), old_value);
@@ -1318,8 +1534,6 @@ module visor_eq_tb;
     check(lane_reg(7, FFE_TAP + 12), params[6], 32'h0000_0fff, "FFE_TAP3 after apb_presetn");
     sweep(data_mode, data_mode, LANE_DATA, LANE_DATA, "after apb_presetn");
     wait_dsp(2500);
-    stop_traffic();
-    minimum_checks = 3000;
   endtask
 
   // capture during traffic, reads meeting writes, full readback
@@ -1490,7 +1704,7 @@ module visor_eq_tb;
     logic [7:0] tap;
 
     data_mode = seq_state(DATA, 15);
-    traffic_start(3, 1);
+    traffic_start(3, 'hff);
     tx_monitor.window_reset();
     wait_dsp(2500);
     before0 = tx_monitor.outstanding_max[0];
@@ -1540,6 +1754,7 @@ module visor_eq_tb;
     logic error;
     bit done;
     logic [31:0] delays [2];
+    logic [31:0] changed [2];
 
     // reset values, in full on lanes 0 and 5
     check(16'h0003, ID_VALUE, 32'hffff_ffff, "ID with address bits 1:0 set");
@@ -1680,8 +1895,8 @@ module visor_eq_tb;
       write(lane_reg(l, LANE_CTRL), params[2]);
     end
     rx_monitor.use_reference(1);
-    delays[0] = 32'h7f5f_0060;
-    delays[1] = 32'h5d03_6000;
+    delays[0] = 32'h5a02_0060;
+    delays[1] = 32'h5c04_7f01;
     write(port_reg(0, DSK_DELAY), delays[0]);
     write(port_reg(1, DSK_DELAY), delays[1]);
     write(port_reg(0, DSK_CTRL), 32'h1);
@@ -1693,22 +1908,32 @@ module visor_eq_tb;
       rx_monitor.set_delay(l, value > 96 ? 96 : value);
     end
     rx_monitor.delay_settled();
+
+    // Pair A of port 0 has the largest delay, by more than the row offset of
+    // two cycles, so it alone decides when the port turns valid. The stream
+    // runs before FORCE_DATA, so that the symbols around the switch are not
+    // all zero.
+    rx_driver.start();
+    wait_line(200);
     force_data(0);
     force_data(1);
     sweep(seq_state(DATA, 15), seq_state(DATA, 15) | APPLY_ARMED, LANE_DATA, LANE_DATA, "with manual delays");
-    rx_driver.start();
     tx_driver.run(0, 12, 600, 0);
     tx_driver.run(1, 12, 600, 10);
     wait_line(3000);
 
-    // a change takes effect at once
+    // A change takes effect at once. With the two sets here and the startup
+    // cases every lane meets delays of 0, 1 and 2 modulo 3, so that each
+    // takes every offset within a buffer word.
+    changed[0] = 32'h0001_005f;
+    changed[1] = 32'h605f_5e5f;
     rx_monitor.delay_changing();
     /*verilator unroll_disable*/
     for (int l = 0; l < 8; l++) begin
-      rx_monitor.set_delay(l, l < 4 ? 0 : 96);
+      rx_monitor.set_delay(l, int'(changed[l/4][8*(l%4) +: 7]));
     end
-    write(port_reg(0, DSK_DELAY), 32'h0);
-    write(port_reg(1, DSK_DELAY), 32'h6060_6060);
+    write(port_reg(0, DSK_DELAY), changed[0]);
+    write(port_reg(1, DSK_DELAY), changed[1]);
     wait_dsp(40);
     rx_monitor.delay_settled();
     sweep(seq_state(DATA, 15), seq_state(DATA, 15), LANE_DATA, LANE_DATA, "after a change of delays");
@@ -1723,7 +1948,7 @@ module visor_eq_tb;
     wait_dsp(40);
     rx_monitor.delay_settled();
     sweep(seq_state(DATA, 15), seq_state(DATA, 15), LANE_DATA, LANE_DATA, "after manual off");
-    check(port_reg(1, DSK_DELAY), 32'h6060_6060, 32'hffff_ffff, "DSK_DELAY kept");
+    check(port_reg(1, DSK_DELAY), changed[1], 32'hffff_ffff, "DSK_DELAY kept");
     wait_line(6000);
 
     // RX FIFO overflow while dsp_clk runs slower than the AFE
@@ -1754,9 +1979,9 @@ module visor_eq_tb;
   bit test_done;
 
   function automatic bit known_test(input string name);
-    return name == "workload" || name == "startup_skew0" || name == "startup_skew96" || name == "tapchange"
-        || name == "one_port" || name == "reset_dsp" || name == "reset_afe_rx" || name == "reset_afe_tx"
-        || name == "reset_apb" || name == "capture" || name == "restart" || name == "registers";
+    return name == "workload" || name == "startup_skew0" || name == "startup_skew96" || name == "startup_limits"
+        || name == "tapchange" || name == "one_port" || name == "reset_dsp" || name == "reset_afe_rx"
+        || name == "reset_afe_tx_apb" || name == "capture" || name == "restart" || name == "registers";
   endfunction
 
   initial begin
@@ -1775,7 +2000,8 @@ module visor_eq_tb;
       finish_run();
     end
     watchdog_us = test == "capture" ? 700.0 : 150.0;
-    name = test == "startup_skew0" || test == "startup_skew96" || test == "tapchange" ? test : "workload";
+    name = test == "startup_skew0" || test == "startup_skew96" || test == "startup_limits" || test == "tapchange"
+        ? test : "workload";
     load_case(name);
     power_up(test == "workload" ? 24 : 12);
     test_started = 1;
@@ -1800,6 +2026,14 @@ module visor_eq_tb;
     wait (test_started);
     if (test == "startup_skew0" || test == "startup_skew96") begin
       test_startup(test == "startup_skew0");
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "startup_limits") begin
+      test_limits();
       test_done = 1;
     end
   end
@@ -1838,16 +2072,8 @@ module visor_eq_tb;
 
   initial begin
     wait (test_started);
-    if (test == "reset_afe_tx") begin
-      test_reset_afe_tx();
-      test_done = 1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test == "reset_apb") begin
-      test_reset_apb();
+    if (test == "reset_afe_tx_apb") begin
+      test_reset_afe_tx_apb();
       test_done = 1;
     end
   end
