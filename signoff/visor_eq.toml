@@ -1,5 +1,7 @@
 include = ["signoff/visor_eq.limits.toml", "signoff/visor_eq_bumps.toml"]
 design = "designs/visor_eq.json"
+# the top is 18,000 cells and eight lanes; its tools get three times their time-outs
+patience = 3
 
 [files]
 synth = "build/visor_eq/1_synth.v"

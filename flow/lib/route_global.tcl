@@ -17,7 +17,9 @@ report_stage 5_1_grt_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+if {![info exists route_hold_repair] || $route_hold_repair} {
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.congestion_repair.rpt

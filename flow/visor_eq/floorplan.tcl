@@ -23,17 +23,33 @@ set lane_master [[lindex $lanes 0] getMaster]
 set lane_w [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_h [expr {[$lane_master getHeight] / double($dbu)}]
 
-# The core stays one row and four sites inside the die, so that edge rails keep their vias, and
-# lanes sit on its sites and rows.
+# The core stays one row and four sites inside the die, so that edge rails keep their vias.
 set core_x [expr {4 * $site_width}]
 set core_y $row_height
 
+# Lanes stand on the sites and rows, and on the M5 (x) and M4 (y) track grids, since their
+# pins lie on the lane's own tracks. Off that grid, the router found no access to some of the
+# lanes' west pins (DRT-0073).
+proc common_grid {first second} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set a [expr {round($first * $dbu)}]
+  set b [expr {round($second * $dbu)}]
+  set product [expr {$a * $b}]
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  expr {double($product / $a) / $dbu}
+}
+set tech [ord::get_db_tech]
+set lane_x_grid [common_grid $site_width [expr {[[$tech findLayer M5] getPitchX] / double($dbu)}]]
+set lane_y_grid [common_grid $row_height [expr {[[$tech findLayer M4] getPitchY] / double($dbu)}]]
+
 # outline: margins, two rows of four lanes and the channels between them
-set west_x [expr {$core_x + [snap_up [expr {$west_margin - $core_x}] $site_width]}]
-set south_strip [expr {$core_y + [snap_up [expr {$south_strip_min - $core_y}] $row_height]}]
-set column_channel [snap_down $channel_max $site_width]
-set column_pitch [snap_up [expr {$lane_w + $column_channel}] $site_width]
-set north_y [expr {$core_y + [snap_down [expr {$south_strip + $lane_h + $channel_max - $core_y}] $row_height]}]
+set west_x [snap_up $west_margin $lane_x_grid]
+set south_strip [snap_up $south_strip_min $lane_y_grid]
+set column_pitch [snap_down [expr {$lane_w + $channel_max}] $lane_x_grid]
+set column_channel [expr {$column_pitch - $lane_w}]
+set north_y [snap_down [expr {$south_strip + $lane_h + $channel_max}] $lane_y_grid]
 set row_channel [expr {$north_y - $south_strip - $lane_h}]
 set die_w [snap_up [expr {$west_x + 3 * $column_pitch + $lane_w + $east_margin}] $site_width]
 set die_h [snap_up [expr {$north_y + $lane_h + $north_margin}] $row_height]
@@ -158,14 +174,16 @@ set middle [expr {$die_w / 2}]
 constrain_pins {afe_rx_clk afe_rx_rst_n afe_tx_clk afe_tx_rst_n} \
   [pin_region bottom [expr {$middle - 10}] [expr {$middle + 10}]]
 
-# west edge: apb_ pins beside the strip, dsp_clk at the row channel where its trunk runs
-constrain_pins [lmap port [get_ports apb_*] { get_full_name $port }] [pin_region left 0 $south_strip]
+# west edge: dsp_clk at the row channel where its trunk runs, the rest beside the strip
+# A pin beside a lane row leaves its wire no way east but around the lane, and the first top
+# placement put the input buffers of such pins in the west margin, with nets straight across
+# the lanes that global routing then had to take round them.
 constrain_pins dsp_clk [pin_region left [expr {$south_strip + $lane_h}] $north_y]
 set west_pins {dsp_rst_n scan_en test_mode}
-foreach port [get_ports {scan_in* scan_out*}] {
+foreach port [get_ports {apb_* scan_in* scan_out*}] {
   lappend west_pins [get_full_name $port]
 }
-constrain_pins $west_pins [pin_region left 0 $die_h]
+constrain_pins $west_pins [pin_region left 0 $south_strip]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -min_distance $pin_pitch_tracks -min_distance_in_tracks

@@ -48,7 +48,9 @@ set reset_gates 1
 # floorplan, in um
 set west_margin 6.0
 set east_margin 6.0
-set south_strip_min 45.0
+# The strip leaves a band of 14.7 um above the keep-out, through which the strip's east-west
+# nets and lane 3's south pins pass. At 10 um, global routing overflowed there.
+set south_strip_min 49.0
 set north_margin 10.0
 set channel_max 12.0
 set keepout_size {45.0 35.0}
@@ -102,6 +104,10 @@ set free_in_repair {scan_en}
 # global route: the platform's reserve on every layer
 set route_adjustments {M2-M7 0.25}
 set route_hold_margin 10
+# Hold repair at global route re-routes the nets of every buffer it adds, one at a time, and
+# on the top's detours that took over 40 minutes for 1,159 endpoints. The top's hold is left
+# to the routed database.
+set route_hold_repair 0
 
 # detailed route
 set route_iterations 64
