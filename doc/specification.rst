@@ -694,7 +694,8 @@ the middle and run along the strip.
      - Supply layers
    * - ``eq_lane``
      - M1 to M6
-     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+     - M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M5 straps at
+       1.08 um over the SRAMs, supply pins on M6
    * - ``visor_eq``
      - M1 to M7
      - M7 to the lanes' M6, M8 and M9 mesh, fed at bumps of a 50 um pitch per

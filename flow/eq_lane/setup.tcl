@@ -30,7 +30,14 @@ set grid_straps {
   {-layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
-set macro_grid_connects {{M4 M5}}
+# The SRAMs get M5 straps of their own at 1.08 um, so that each M4 supply bar is joined about
+# five times and not once by a core strap. Their grid halo is zero and the core straps run up
+# to the macro edge, since the placement halo already keeps cells off.
+set macro_grid_straps {
+  {-layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.8}
+}
+set macro_grid_connects {{M4 M5} {M5 M6}}
+set macro_grid_halo 0.0
 
 # routing
 set min_routing_layer M2

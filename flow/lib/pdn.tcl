@@ -18,8 +18,18 @@ foreach layers $grid_connects {
   add_pdn_connect -grid core -layers [lrange $layers 0 1] {*}[lrange $layers 2 end]
 }
 
-# macro supply pins are joined from the first strap layer above them
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [lrepeat 4 $macro_halo]
+# Macro supply pins are joined from the first strap layer above them, or from straps of the
+# macro grid, which replace the core straps over the macro and its grid halo.
+if {![info exists macro_grid_straps]} {
+  set macro_grid_straps {}
+}
+if {![info exists macro_grid_halo]} {
+  set macro_grid_halo $macro_halo
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [lrepeat 4 $macro_grid_halo]
+foreach strap $macro_grid_straps {
+  add_pdn_stripe -grid macros {*}$strap
+}
 foreach layers $macro_grid_connects {
   add_pdn_connect -grid macros -layers [lrange $layers 0 1] {*}[lrange $layers 2 end]
 }
