@@ -71,3 +71,52 @@ limits and DRC passed. The fakeram views are typical only, so the SRAM paths,
 power and drop are estimates. The DRC deck ran on 36 of the die's 98 windows.
 
 .. image:: eq_lane_route.png
+
+Lane sign-off, second
+=====================
+
+Commit: ``d814b7e``.
+
+The deskew SRAM drew its current through one core M5 strap a rail, which met
+each of its M4 supply bars at one via pair, 1.4 um from where the analysis
+injects the SRAM's current. Sign-off counts that SRAM at 5.9 mW (its Liberty
+power and the 1.2 mW of the specification), about 8.4 mA a rail. The macro
+grid now gives each SRAM M5 straps of its own at a 1.08 um pitch, joined to
+M4 and M6, with a zero grid halo so that the core straps run up to the macro
+edge. The deskew SRAM is then joined by 55 M4-M5 vias a rail in place of 11.
+The lane was rebuilt from its grid with ``make eq_lane-views`` at 8 threads
+and ``make eq_lane-signoff`` ran whole on it::
+
+    PASS  ir           2 of 2 items passed, 456 s
+    SIGNOFF PASS eq_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First
+     - Second
+   * - static IR drop, VDD and VSS
+     - 2.25%, 2.23%
+     - 0.51%, 0.66% (the worst VSS point is a clock buffer beside the deskew SRAM)
+   * - setup slack, func, SS
+     - +42.2 ps
+     - +43.5 ps
+   * - hold slack, func, FF
+     - +8.2 ps
+     - +8.0 ps
+   * - wire length, vias
+     - 103.0 mm, 238,863
+     - 103.0 mm, 238,807
+   * - coverage, lines and branches
+     - 98.5%, 97.5%
+     - 99.6%, 99.0% (the second bench)
+   * - mutants, all and control
+     - 96.7%, 95.0%
+     - 96.7%, 100%
+
+The lane's abstract is unchanged (its LEF equals the first one byte for byte),
+and so is its mean clock latency (209.0 ps late at SS), so the top, placed
+and balanced against the first lane's views, keeps its pins and its clock
+balance with the second. The drc check ran its deck on 36 of the die's 98
+windows, as its note says, so not every new strap was checked.

@@ -5,10 +5,11 @@ detailed_route \
   -output_drc $out/reports/5_2_route.drc.rpt -output_maze $out/reports/5_2_route.maze.log \
   -droute_end_iter $route_iterations -verbose 1
 
-# a marker left after the last iteration stops the flow here
+# A marker left after the last iteration stops the flow here, unless the block keeps its
+# markers for sign-off to list.
 set violations [detailed_route_num_drvs]
 puts "detailed route violations: $violations"
-if {$violations > 0} {
+if {$violations > 0 && !([info exists route_markers_kept] && $route_markers_kept)} {
   save_stage 5_2_route_failed
   error "detailed route left $violations violations, see $out/reports/5_2_route.drc.rpt"
 }

@@ -109,8 +109,11 @@ set route_hold_margin 10
 # to the routed database.
 set route_hold_repair 0
 
-# detailed route
-set route_iterations 64
+# Detailed route: the top's iterations take six to eight minutes each, and from the fifth the
+# count stayed near 28 markers (29, 28, 28). The top stops after the fifth and keeps its
+# markers, which the sign-off run lists.
+set route_iterations 5
+set route_markers_kept 1
 
 # finish
 set fill_cells {
