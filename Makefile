@@ -48,9 +48,9 @@ $(call stage_rule,$(1),6_final,flow/lib/finish.tcl,5_2_route.odb,)
 build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/6_final.spef build/$(1)/6_final.v: build/$(1)/6_final.odb ;
 
 # the project's own scan shift and four-state simulations
-$(1)-scan-shift: build/$(1)/4_place.odb $$($(1)_SCAN_SHIFT_INPUTS)
+$(1)-scan-shift: build/$(1)/6_final.odb $$($(1)_SCAN_SHIFT_INPUTS)
 	@mkdir -p build/$(1)/logs
-	python3 scripts/scan_shift/scan_shift.py --block $(1) --database build/$(1)/4_place.odb --out build/$(1)/scan_shift $$($(1)_SCAN_SHIFT_ARGS) 2>&1 | tee build/$(1)/logs/scan_shift.log
+	python3 scripts/scan_shift/scan_shift.py --block $(1) --database build/$(1)/6_final.odb --out build/$(1)/scan_shift $$($(1)_SCAN_SHIFT_ARGS) 2>&1 | tee build/$(1)/logs/scan_shift.log
 
 $(1)-four-state: build/$(1)/1_synth.v $$($(1)_FOUR_STATE_INPUTS)
 	@mkdir -p build/$(1)/logs

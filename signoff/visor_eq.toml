@@ -43,3 +43,8 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words at word addresses, so the two byte-address bits are ignored, as the interface specification states"

@@ -29,8 +29,8 @@ visor_eq-check-floorplan: build/visor_eq/4_place.odb
 	$(OPENROAD) -no_init -exit scripts/check_top_floorplan.tcl 2>&1 | tee build/visor_eq/logs/check_top_floorplan.log
 
 # the scan shift and four-state simulations take the lane's own netlist for its eight copies
-visor_eq_SCAN_SHIFT_INPUTS := build/eq_lane/4_place.odb
-visor_eq_SCAN_SHIFT_ARGS := --block-database eq_lane=build/eq_lane/4_place.odb
+visor_eq_SCAN_SHIFT_INPUTS := build/eq_lane/6_final.odb
+visor_eq_SCAN_SHIFT_ARGS := --block-database eq_lane=build/eq_lane/6_final.odb
 visor_eq_FOUR_STATE_INPUTS := build/eq_lane/1_synth.v
 visor_eq_FOUR_STATE_ARGS := --block-netlist eq_lane=build/eq_lane/1_synth.v
 build/visor_eq/6_final.odb: build/eq_lane/6_final.gds

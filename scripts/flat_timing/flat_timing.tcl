@@ -27,7 +27,7 @@ read_verilog $lane_netlist
 read_verilog $top_netlist
 link_design visor_eq
 
-set lanes [lsort -dictionary [get_full_name [get_cells -filter "ref_name == eq_lane" *]]]
+set lanes [lsort -dictionary [lmap cell [get_cells -filter "ref_name == eq_lane" *] { get_full_name $cell }]]
 if {[llength $lanes] != 8} {
   error "expected 8 eq_lane instances, found [llength $lanes]"
 }
