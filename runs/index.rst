@@ -74,3 +74,39 @@ names the commit whose RTL and scripts it ran.
      -
      -
      -
+   * - `Lane sign-off, second <lane_signoff.rst>`_
+     - ``eq_lane``
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +43.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 25,183 cells, 3,516 um2, 52.9%
+   * - `Top route <top_route.rst>`_
+     - ``visor_eq``
+     - GDS, detailed route stopped at five iterations
+     - -74.9
+     - -265.1
+     - -105.5
+     - 0
+     - 28 router markers
+     - 17,933 cells, 2,921 um2
+   * - `Top sign-off <top_signoff.rst>`_
+     - ``visor_eq``
+     - whole sign-off run, SIGNOFF FAIL
+     - -78.3
+     -
+     - -105.5
+     - 0
+     - 7 markers, 6 shorts
+     - 17,933 cells, 194,532 both levels
+   * - `Flat timing <flat_timing.rst>`_
+     - both
+     - flat extracted timing, both modes, SS and FF
+     - -122.4
+     - -684.9
+     - -105.5
+     -
+     -
+     -

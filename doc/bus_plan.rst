@@ -1,0 +1,749 @@
+=================
+Visor-EQ bus plan
+=================
+
+The eight lanes stand in two rows of four between the south strip, which holds
+the AFE FIFOs, and the north edge, where each port's PCS neighbor connects.
+Lane L stands in column L/2, in the north row when L is even and in the south
+row when it is odd. Below, N is the north lane 2c and S the south lane 2c+1 of
+column c. The top routes over a lane only on M7, and the channels between
+lanes are at most 12 um wide, so no long bus runs past a lane in the top.
+Each bus that must reach the far row passes through the lane in its way on
+feedthrough ports instead. North-row samples and DAC words pass through the
+south lane of their column, and south-row soft symbols and transmit symbols
+pass through the north lane. The feedthrough ports are ports of ``eq_lane``,
+so all eight instances carry them and equivalence covers them.
+
+Every lane data port, the feedthroughs included, is registered next to its
+pin. A feedthrough (module ``feedthrough``) has two stations, the register
+``entry_station`` behind its input pin and the register ``out_data`` ahead of
+its output pin, so a crossing costs two cycles. Each lane's receive stream
+crosses one feedthrough, and so does its transmit stream, so the latency is
+the same on all eight lanes. Each segment of a bus is a one-cycle register-to-register
+path, either inside a lane, across the row channel between two lanes, or
+between a lane and a register or port of the top.
+
+Buses
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Lane ports
+     - Bits per lane
+     - Feedthrough
+     - Crossed lane
+     - Total
+   * - receive samples
+     - ``rx_sample``, ``rx_sample_valid``
+     - 20 + 1
+     - ``ft_sample``, 21 bits
+     - S
+     - 168 lane pins, fed by 160 data bits and one valid bit
+   * - DAC words
+     - ``tx_dac``, ``tx_dac_valid``
+     - 10 + 1
+     - ``ft_dac``, 11 bits
+     - S
+     - 88 lane pins, of which the top uses 80 data bits and two valid bits
+   * - soft symbols
+     - ``rx_sym``, ``rx_sym_info``, ``rx_sym_valid``
+     - 12 + 3 + 1
+     - ``ft_sym``, 16 bits
+     - N
+     - 128 lane pins into 96 + 24 + 2 top ports
+   * - transmit symbols
+     - ``tx_sym``, ``tx_sym_mark``, ``tx_sym_valid``
+     - 4 + 1 + 1
+     - ``ft_txsym``, 6 bits
+     - N
+     - 48 lane pins, fed by 32 + 2 + 2 top ports
+   * - register bus
+     - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` in,
+       ``cfg_ack``, ``cfg_err``, ``cfg_rdata`` out
+     - 1 + 1 + 6 + 32 in, 1 + 1 + 32 out
+     - none
+     -
+     - 8 request bits and 39 shared bits out of the bank, 272 bits back
+   * - lane control
+     - ``ctl_*``
+     - 17 in, 9 out
+     - none
+     -
+     - from each port's sequencer and deskew control to its four lanes
+   * - ``dsp_clk``
+     - ``dsp_clk``
+     - 1
+     - none
+     -
+     - one trunk, four drops
+
+Each lane uses two of its four feedthroughs. The top ties the inputs of the
+other two to 0 and leaves their outputs open, so their stations hold 0 after
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feedthrough
+     - Word
+     - Carries traffic in
+     - Tied input and open output in
+   * - ``ft_sample``
+     - ``{valid, pair[19:0]}``
+     - south lanes, for N
+     - north lanes
+   * - ``ft_dac``
+     - ``{valid, word[9:0]}``
+     - south lanes, for N
+     - north lanes
+   * - ``ft_sym``
+     - ``{valid, info[2:0], sym[11:0]}``
+     - north lanes, for S
+     - south lanes
+   * - ``ft_txsym``
+     - ``{valid, mark, sym[3:0]}``
+     - north lanes, for S
+     - south lanes
+
+Pins and layers
+===============
+
+Lane pins
+---------
+
+The north-edge and south-edge data pins of the lane stand in one vertical band
+on M5 at the lane's west side. The lane floorplan places them in pairs of a
+north pin and a south pin at one x, bit for bit in the order in which the top
+concatenates the feedthrough word. A pin on the south lane's north edge and
+the pin that it meets on the north lane's south edge therefore lie on one
+vertical line, and the hop across the row channel is a straight wire. The end
+of a feedthrough that has no partner takes the next slot on its edge.
+Slots are three M5 tracks (0.144 um) apart and skip the lane's M5 supply
+straps, so by the floorplan's rules the 108 slots fill the band from 2.0 um to
+18.6 um east of the lane's west edge. The lane's floorplan check holds the
+pairs to one x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - North-edge pin
+     - South-edge pin at the same x
+     - Unpaired end in the next slot
+   * - ``rx_sym``, ``rx_sym_info``, ``rx_sym_valid``
+     - ``ft_sym_in``
+     - ``ft_sym_out``, north
+   * - ``tx_sym``, ``tx_sym_mark``, ``tx_sym_valid``
+     - ``ft_txsym_out``
+     - ``ft_txsym_in``, north
+   * - ``ft_dac_in``
+     - ``tx_dac``, ``tx_dac_valid``
+     - ``ft_dac_out``, south
+   * - ``ft_sample_out``
+     - ``rx_sample``, ``rx_sample_valid``
+     - ``ft_sample_in``, south
+
+The west-edge pins are on M4, four tracks (0.192 um) apart. ``dsp_clk`` is at
+mid-height with ``dsp_rst_n`` one step below it. The ``cfg_*`` pins run upward
+from one step above the clock pin, and the ``ctl_*``, ``scan_*`` and
+``test_mode`` pins run downward from two steps below it.
+
+Top pins
+--------
+
+The ``pcs_rx_sym``, ``pcs_rx_info`` and ``pcs_tx_sym`` bits of lane L are
+placed on the north edge above column L/2, and ``pcs_rx_valid``,
+``pcs_tx_valid``, ``pcs_tx_ready`` and ``pcs_tx_mark`` of port p above the
+port's two columns. The ``afe_rx_data`` and ``afe_tx_data`` bits of lane L are
+placed on the south edge under its column, but not under the PLL keep-out.
+The ``apb_`` pins are on the west edge beside the strip, and ``dsp_clk`` is on
+the west edge level with the row channel. North-edge and south-edge pins are
+on M5, west-edge pins on M4, at least three tracks apart.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Clock routing
+     - Signal pins
+     - Supply pins
+   * - ``eq_lane``
+     - M2 to M6
+     - M4 to M6
+     - M5 north and south, M4 west
+     - M6
+   * - ``visor_eq``
+     - M2 to M7, only M7 over a lane
+     - M4 to M7
+     - M5 north and south, M4 west
+     - M9
+
+M1 carries cell pins and rails only, and M8 and M9 carry supply only. The
+lane's abstract blocks every layer that the lane occupies over its whole area,
+which confines the top's wires over a lane to M7. The scripts assign no bus to
+a layer. The global router chooses within the ranges above, and clock wires
+are estimated on M5 at both levels. Because the feedthroughs carry the buses
+through the lanes, no bus segment of the top needs a track over a lane. The
+vertical bus wires of the top are the hops across the row channel and the
+short runs in the strip and the north margin.
+
+PLL keep-out
+------------
+
+The keep-out is 45 x 35 um on the south edge and starts one lane width (w)
+from the west corner. Column 1 starts at the west margin plus w plus a column
+channel, about w + 18 um, so the keep-out lies under the west 27 um of
+column 1, where the whole pin band of lane 3 is. The keep-out blocks cells and
+all routing layers, and the rows are cut at its edges. Column 1's ``afe_``
+pins lie east of the keep-out. The band between the top of the keep-out and
+the south row carries lane 3's south pins and every east-west net of the strip
+that crosses the keep-out, 101 nets in the routed top. With a strip of
+45.36 um the band was 10.36 um high and global routing overflowed there, so
+the strip is 49.68 um high and the band 14.68 um. In the run record *Top
+route* the keep-out runs from (133.056, 0) to (178.092, 35) um, its edge snapped to the sites.
+
+Segment slack
+=============
+
+The figures in the segment tables below come from the functional mode of the
+flat timing that ``make flat-timing`` runs on the extracted netlists of both
+levels, setup at the SS corner and hold at the FF corner. That run reports, for
+each lane instance and port group, the worst slack of the paths through the
+group's pins. The figures below are those of the run record *Flat timing*. The
+figure in a row is
+the worst of its group's figures over the lanes named in that row. The unused
+half of each feedthrough has no path and is reported as unconstrained, which is
+why the rows leave those lanes out. The path from a feedthrough's entry station
+to its exit station lies inside the lane and passes no port, so it has no row.
+It is timed in the lane's sign-off and within the overall figures of the
+flat run.
+
+Receive samples
+===============
+
+Path
+----
+
+The RX FIFO (``u_rx_fifo``) loads its output register on one ``dsp_clk``
+edge for all eight lanes, 160 data bits in ``read_data`` and the valid bit
+``read_valid``. Bits 20L+19 to 20L carry lane L's sample pair. For the south
+lane, the pair and the valid bit rise from the strip to S's
+``rx_sample`` and ``rx_sample_valid`` pins. The north lane's pair, with the
+same valid bit as bit 20, goes to S's ``ft_sample_in`` pins in the same band.
+Inside S the two stations carry it to ``ft_sample_out`` on S's north edge, and
+a straight wire across the row channel delivers it to N's ``rx_sample`` and
+``rx_sample_valid``.
+
+In column 1 the ``afe_rx_data`` pins lie east of the keep-out while lane 3's
+south pins lie above it, so the samples of lanes 2 and 3 pass through the band
+above the keep-out. The partition budget counts this detour in the segment
+from the FIFO output register to lane 3's ``rx_sample`` and ``ft_sample_in``
+pins. The floorplan sets no region for the FIFO, so the placer decides whether the
+detour falls on that segment or on the FIFO's crossing into its output
+register. Either way the segment is one cycle from the FIFO output register
+and uses the same stations as the other columns, so lanes 2 and 3 keep the
+latency of the others. The partition port budget of 625 ps is derived from
+this hop, taken as about 150 um and 100 ps at SS with repeaters.
+
+Stations
+--------
+
+Edges are counted from the edge that loads the RX FIFO output register, as in
+the receive latency of *Visor-EQ specification*, section Latency. The FFE
+takes the pair on the edge after the lane's input register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Lane
+     - Latency item
+   * - 0
+     - ``u_rx_fifo.read_data``, ``u_rx_fifo.read_valid``
+     - top
+     - reference
+   * - 1
+     - ``rx_pair_q``, ``rx_valid_q``
+     - S
+     - input of S
+   * - 1
+     - ``u_ft_sample.entry_station``
+     - S
+     - feedthrough of N
+   * - 2
+     - ``u_ft_sample.out_data``
+     - S
+     - feedthrough of N
+   * - 3
+     - ``rx_pair_q``, ``rx_valid_q``
+     - N
+     - input of N
+
+Segments
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Lanes
+     - Port group
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - FIFO output register to S's input register
+     - 1, 5, 7
+     - rx_sample
+     - +553.9
+     - +22.2
+   * - FIFO output register to S's input register, through the band above
+       the keep-out
+     - 3
+     - rx_sample
+     - +685.5
+     - +37.5
+   * - FIFO output register to S's entry station
+     - 1, 5, 7
+     - ft_sample_in
+     - +531.9
+     - +19.1
+   * - FIFO output register to S's entry station, through the band above the
+       keep-out
+     - 3
+     - ft_sample_in
+     - +686.9
+     - +15.2
+   * - S's exit station across the row channel to N's input register
+     - 1, 3, 5, 7
+     - ft_sample_out
+     - +849.8
+     - +56.8
+
+DAC words
+=========
+
+Path
+----
+
+The north lane's precoder output leaves through N's output register
+``tx_dac`` and ``tx_dac_valid`` on N's south edge. A straight wire across the
+row channel takes it to S's ``ft_dac_in``, and S's two stations carry it to
+``ft_dac_out`` on S's south edge, from where it falls into the TX FIFO of
+port p (``g_tx[p].u_tx_fifo``). S's DAC word leaves its output register on
+the pins beside them. The FIFO's 40-bit word holds the four lanes of the port,
+10 bits each.
+
+The FIFO writes on the ``tx_dac_valid`` of pair B (lane 4p+1) alone, because
+the four lanes' valid bits are equal by construction. The valid bit carried
+in bit 10 of ``ft_dac`` therefore reaches S's south edge and is left open
+there, as are the ``tx_dac_valid`` pins of lanes 3 and 7.
+
+Lane 3's DAC word, and lane 2's on lane 3's ``ft_dac_out``, leave above the
+keep-out, while column 1's ``afe_tx_data`` pins are east of it. The placer
+decides where the FIFO storage for these bits stands, so either this
+``dsp_clk`` segment or the FIFO's ``afe_tx_clk`` read side crosses the band
+above the keep-out.
+
+Stations
+--------
+
+Edges are counted from the edge at which the neighbor launches
+``pcs_tx_sym``, as in the transmit latency of *Visor-EQ specification*,
+section Latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Lane
+     - Latency item
+   * - 6
+     - ``tx_dac``, ``tx_dac_valid``
+     - N
+     - output of N
+   * - 7
+     - ``u_ft_dac.entry_station``
+     - S
+     - feedthrough of N
+   * - 8
+     - ``u_ft_dac.out_data``
+     - S
+     - feedthrough of N
+   * - 8
+     - ``tx_dac``, ``tx_dac_valid``
+     - S
+     - output of S
+   * - 9
+     - ``g_tx[p].u_tx_fifo.storage`` and its write pointer
+     - top
+     - FIFO write
+
+Segments
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Lanes
+     - Port group
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - N's output register across the row channel to S's entry station
+     - 1, 3, 5, 7
+     - ft_dac_in
+     - +861.1
+     - +56.0
+   * - S's exit station to the TX FIFO
+     - 1, 5, 7
+     - ft_dac_out
+     - +701.4
+     - -8.9
+   * - S's exit station to the TX FIFO, above the keep-out
+     - 3
+     - ft_dac_out
+     - +734.3
+     - +35.8
+   * - S's output register to the TX FIFO
+     - 1, 5, 7
+     - tx_dac
+     - +281.7
+     - +14.6
+   * - S's output register to the TX FIFO, above the keep-out
+     - 3
+     - tx_dac
+     - +641.6
+     - +24.9
+
+Soft symbols
+============
+
+Path
+----
+
+The north lane's output register ``rx_sym``, ``rx_sym_info`` and
+``rx_sym_valid`` drives ``pcs_rx_sym[12N+11:12N]`` and
+``pcs_rx_info[3N+2:3N]`` across the north margin, with no register in the
+top. The south lane's output register drives S's north-edge pins, and a
+straight wire across the row channel takes the symbol to N's ``ft_sym_in``.
+N's two stations carry it to ``ft_sym_out`` on N's north edge, which drives
+``pcs_rx_sym[12S+11:12S]`` and ``pcs_rx_info[3S+2:3S]``.
+
+``pcs_rx_valid[p]`` is the AND of the port's four valid bits, that is
+``rx_sym_valid`` and bit 15 of ``ft_sym_out`` of lanes 4p and 4p+2. This gate
+in the top joins the north pins of two columns.
+
+Stations
+--------
+
+Edges are counted as for the receive samples. Edge 15 drives ``pcs_rx_sym``
+for both rows, against a bound of 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Lane
+     - Latency item
+   * - 13
+     - ``rx_sym``, ``rx_sym_info``, ``rx_sym_valid``
+     - S
+     - output of S
+   * - 14
+     - ``u_ft_sym.entry_station``
+     - N
+     - feedthrough of S
+   * - 15
+     - ``u_ft_sym.out_data``
+     - N
+     - feedthrough of S
+   * - 15
+     - ``rx_sym``, ``rx_sym_info``, ``rx_sym_valid``
+     - N
+     - output of N
+
+Segments
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Lanes
+     - Port group
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - N's output register to ``pcs_rx_sym``, ``pcs_rx_info`` and
+       ``pcs_rx_valid``
+     - 0, 2, 4, 6
+     - rx_sym
+     - +270.8
+     - +39.6
+   * - S's output register across the row channel to N's entry station
+     - 0, 2, 4, 6
+     - ft_sym_in
+     - +860.6
+     - +57.6
+   * - N's exit station to ``pcs_rx_sym``, ``pcs_rx_info`` and
+       ``pcs_rx_valid``
+     - 0, 2, 4, 6
+     - ft_sym_out
+     - +244.2
+     - +40.6
+
+Transmit symbols
+================
+
+Path
+----
+
+``pcs_tx_sym[4L+3:4L]`` enters on the north edge above column L/2. The credit
+logic of port p (``g_tx[p].u_tx_credit``) forms the transfer as
+the AND of ``pcs_tx_valid[p]`` and its register ``tx_ready``, which also drives
+``pcs_tx_ready[p]``. ``pcs_tx_mark[p]`` passes only while ``apply_armed`` of
+the port's sequencer is set. The transfer and the gated mark go to the port's
+two north lanes, as ``tx_sym_valid`` and ``tx_sym_mark`` and as bits 5 and 4
+of ``ft_txsym_in``. N takes its symbol into its input register. The south
+lane's symbol enters N's ``ft_txsym_in``, N's two stations carry it to
+``ft_txsym_out`` on N's south edge, and a straight wire across the row channel
+takes it to S's ``tx_sym`` pins.
+
+The top has no register on the symbol bits. The floorplan sets no region for
+the transfer gating, which the placer puts by its connections to the credit
+logic, the TX FIFO and the north pins. In the run record *Top placement* the
+gating ran to the credit logic in the strip and back, and the worst
+``dsp_clk`` path was ``pcs_tx_valid[0]`` to lane 0's ``ft_txsym_in[5]`` at
++109.8 ps (placement parasitics, ideal clocks).
+
+Stations
+--------
+
+Edges are counted as for the DAC words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Lane
+     - Latency item
+   * - 1
+     - ``tx_sym_q``, ``tx_mark_q``, ``tx_valid_q``
+     - N
+     - input of N
+   * - 1
+     - ``u_ft_txsym.entry_station``
+     - N
+     - feedthrough of S
+   * - 2
+     - ``u_ft_txsym.out_data``
+     - N
+     - feedthrough of S
+   * - 3
+     - ``tx_sym_q``, ``tx_mark_q``, ``tx_valid_q``
+     - S
+     - input of S
+
+Segments
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Lanes
+     - Port group
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``pcs_tx_sym``, ``pcs_tx_mark``, ``pcs_tx_valid`` and the transfer
+       gating to N's input register
+     - 0, 2, 4, 6
+     - tx_sym
+     - -122.4
+     - -31.1
+   * - The same ports and gating to N's entry station
+     - 0, 2, 4, 6
+     - ft_txsym_in
+     - -105.4
+     - -30.0
+   * - N's exit station across the row channel to S's input register
+     - 0, 2, 4, 6
+     - ft_txsym_out
+     - +804.0
+     - +80.9
+
+Register bus
+============
+
+Path
+----
+
+APB enters on the west edge beside the strip. The APB side of the register
+bank (``u_bank_apb``, ``apb_clk``) holds the access in registers without reset
+and raises ``request``. The ``dsp_clk`` side (``u_bank_dsp``) passes the
+request through a two-stage synchronizer and copies the held access into its
+``access_*`` registers, under a crossing bound of 1176 ps. A lane access then
+loads ``cfg_req[L]`` for the addressed lane and ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata``, which all eight lanes share. The lane reads only bits 11:0 of
+``cfg_wdata``. Its answer returns on ``cfg_ack``, ``cfg_err`` and
+``cfg_rdata``, and the bank selects the addressed lane's answer into
+``acknowledge``, ``response_error`` and ``response_data``, which reach the APB
+side through a two-stage synchronizer.
+
+The bus has no feedthrough and no station between the bank and the lanes. The
+lane's ``cfg_*`` pins are on its west edge above the clock pin, so the bus
+runs from the bank up the west margin and the column channels, one cycle in
+each direction. Its longest run reaches lane 6 at the west edge of column 3 in
+the north row. The floorplan keeps the top's logic out of the channels by soft
+blockages but sets no region for the bank, so its place in the strip comes
+from the placer.
+
+Stations
+--------
+
+Edge a is the edge on which the bank sends a lane request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Where
+   * - a
+     - ``u_bank_dsp.cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - top
+   * - a + 1
+     - ``cfg_req_q``, ``cfg_we_q``, ``cfg_addr_q``, ``cfg_wdata_q``
+     - lane, input registers
+   * - a + 2
+     - ``u_registers.answer``, ``answer_error``, ``answer_data``
+     - lane
+   * - a + 3
+     - ``cfg_ack``, ``cfg_err``, ``cfg_rdata``
+     - lane, output registers
+   * - a + 4
+     - ``u_bank_dsp.acknowledge``, ``response_error``, ``response_data``
+     - top
+
+A read of the capture buffer answers when the macro has read, at most four
+cycles after the request at the lane's pins.
+
+Lane control
+------------
+
+Each port's sequencer (``g_port[p].u_sequencer``) drives ``ctl_run``,
+``ctl_restart``, ``ctl_freeze``, ``ctl_data_arm``, ``ctl_target`` and
+``ctl_force_data`` of its four lanes from registers. ``ctl_capture_start``
+comes from the sequencer for the south lanes and from the two-register delay
+``capture_north`` for the north lanes. ``ctl_deskew`` comes from the delay
+register of the port's deskew control (``g_port[p].u_deskew``). The lane's
+``ctl_*`` outputs are registered in the lane and again in the top's status
+registers ``locked``, ``frozen``, ``data_mode``, ``capture_busy``, ``marker``
+and ``frame``. Only lanes 0 and 4 deliver ``ctl_frame``, and the other lanes'
+frame pins are open. The lane control pins are on the lane's west edge below
+the clock pin.
+
+Segments
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Lanes
+     - Port group
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Bank request registers to the lane's input registers
+     - 0 to 7
+     - cfg_in
+     - -52.1
+     - +41.4
+   * - Lane's output registers to the bank's answer registers
+     - 0 to 7
+     - cfg_out
+     - +73.1
+     - +111.0
+   * - Sequencer, capture delay and deskew registers to the lane's input
+       registers
+     - 0 to 7
+     - ctl_in
+     - +405.8
+     - +143.0
+   * - Lane's status registers to the top's status registers
+     - 0 to 7
+     - ctl_out
+     - +641.4
+     - +32.3
+
+Clock
+=====
+
+``dsp_clk`` enters on the west edge level with the row channel, where a pin
+buffer stands beside the pin. The lanes' clock pins are taken off the net
+before the tree is built, so the tree builder sees only the top's own
+registers. A trunk of ``BUFx12_ASAP7_75t_L`` buffers runs east along the
+middle of the row channel and splits twice at equal lengths into four drops.
+Each drop drives the ``dsp_clk`` pins of the two lanes of its column. The
+lane's clock pin is at mid-height of its west edge and the drop stands at the
+middle of the row channel, so the wires from a drop to its north and south
+lane are equally long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Position
+   * - ``clkbuf_pin_dsp_clk``
+     - beside the pin
+   * - ``clkbuf_trunk_feed``
+     - halfway from the pin to the trunk's middle
+   * - ``clkbuf_trunk_middle``
+     - midway between the two splits
+   * - ``clkbuf_trunk_west_feed``, ``clkbuf_trunk_east_feed``
+     - halfway from the middle to each split
+   * - ``clkbuf_trunk_west``, ``clkbuf_trunk_east``
+     - midway between drops 0 and 1, and between drops 2 and 3
+   * - ``clkbuf_drop_0``
+     - in the west margin, west of column 0
+   * - ``clkbuf_drop_1`` to ``clkbuf_drop_3``
+     - in the column channel west of columns 1 to 3
+
+All trunk buffers stand at the middle of the row channel. Inside the lane a
+tree of ``BUFx12_ASAP7_75t_L`` with clusters of 20 registers carries the clock
+from its pin, with an insertion delay of 203 ps at TT in the run record
+*Lane sign-off, first*.
+
+The strip's registers hang on trees of their own, whose roots are moved behind a
+chain of ``BUFx4_ASAP7_75t_L`` buffers (``clkbuf_strip_chain_*``) on the net
+``clknet_strip``. The chain is spread evenly along a path from the pin buffer
+down the west margin to 2 um below the south row and east along the top of the
+strip to the roots. Where that path passes over the keep-out, it runs in the
+band above it. Buffers are added one at a time until the mean late arrival at SS of
+the strip's registers is within half a buffer delay of the lanes' registers,
+taken as the arrival at the lane pin plus the lane's mean clock latency from
+its timing view. When the strip arrives later than the lanes, the buffers go
+into a chain ahead of the trunk instead (``clkbuf_trunk_chain_*``, in the row
+channel next to the pin). The chains together hold at most 24 buffers, and the
+clock step of the top reports the two mean arrivals for each trial in its log.
+In the run record *Top route* the balance took one strip buffer and five trunk
+buffers, for mean arrivals of 706.8 ps (strip) and 694.8 ps (lane registers)
+at SS. The routed top's own registers then showed a skew of 264 ps at TT
+(*Top sign-off*), mostly from leaf nets that routing took round the lanes.
+
+Open points
+===========
+
+The scripts fix the pins, the channels and the keep-out, but they do not place
+the stations or assign the buses to layers. That the stations stand next to
+their pins and that the band's wires run on M5 follow from the placer and the
+router, and where they stand in the routed top has not been checked. The top's M5 straps
+(4.32 um pitch) are not aligned with the lane's slot grid, so a hop across the
+row channel can need a jog around a strap. This has not been checked.

@@ -9,38 +9,51 @@ capture buffer. The top `visor_eq` holds the AFE clock-crossing FIFOs, the
 startup sequencers, the deskew control and the APB register bank. A quad-port
 PHY carries two Visor-EQ blocks.
 
-![Placed top: eight lanes in two rows, the south strip and the PLL keep-out](runs/visor_eq_place.png)
+![Routed top: eight lanes in two rows, the south strip and the PLL keep-out](runs/visor_eq_route.png)
 
-The design is **not signed off**. The partition is routed to GDS and passes
-its whole sign-off run except the static IR drop (2.25% against its 1% share).
-The top is placed at 850 MHz; its clock tree, routing, GDS, sign-off run and
-flat timing across both levels are the next work. Open items stand in
-`signoff/pending`, runs in `runs/`.
+The partition `eq_lane` is signed off (SIGNOFF PASS). The top `visor_eq` is
+routed to GDS and its sign-off run has been made whole, but it is **not signed
+off**: timing, the clock tree, the drop, the keep-out corner and the clock
+crossings miss, as the table shows. Open items stand in `signoff/pending`,
+runs in `runs/`.
+
+## RTL freeze
+
+The RTL is frozen at commit `f64e2ad`, the last commit that changed `rtl/`.
+A later RTL change needs a reason from a report, a review or a failing test.
+At 53% utilization the lane is 133.056 x 63.45 um (8,442.4 um2), and the die
+that it yields is 579.312 x 196.830 um (114,026.0 um2, 2.94:1).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| receive latency, FIFO output to `pcs_rx_sym` | at most 17 cycles | 15 on every lane | bench `workload` |
-| transmit latency, `pcs_tx_sym` to TX FIFO | at most 11 cycles | 9 on every lane | bench `workload` |
-| latency spread over the eight lanes | 0 | 0 and 0 | bench `workload` |
-| receive throughput per lane | 799 Msym/s at least | 799.99 | bench `workload` |
-| lane size | about 25,000 cells | 24,915 at synthesis (`PRECODER_TAPS` = 16) | lane trial synthesis |
-| top size | about 14,000 cells of its own | 11,160 at synthesis | top placement |
-| setup at SS, lane routed and extracted | 0 or better | +42.2 ps (hold +8.2 ps at FF) | lane sign-off |
-| setup at SS, top placed (ideal clocks) | no worse than -59 ps at placement | +101.1 ps (hold +10.0 ps at FF) | top placement |
-| lane utilization | 53% | 52.9% routed | lane sign-off |
-| channels between lanes | at most 12 um | 11.99 um (columns), 11.88 um (rows) | top placement |
-| outline | about 3:1 | 604.3 x 201.7 um, 3.00:1 (from the first lane; the routed lane gives 580.2 x 193.9 um) | top placement |
-| SLVT share | at most 28% per level | 0.1% lane, 0.02% top | lane sign-off, top placement |
-| static IR drop, lane | 1% of the 3% per rail | 2.25% VDD, 2.23% VSS (miss) | lane sign-off |
-| static IR drop, top | 2% of the 3% per rail | not run yet | |
-| lane DRC, LVS, equivalence, gate simulation | pass | pass | lane sign-off |
-| lane coverage, lines and branches | 90% | 98.5%, 97.5% | lane sign-off |
-| flat extracted timing across both levels | met | not run yet | |
+| receive latency, FIFO output to `pcs_rx_sym` | at most 17 cycles | 15 on every lane | top sign-off (bench) |
+| transmit latency, `pcs_tx_sym` to TX FIFO | at most 11 cycles | 9 on every lane | top sign-off (bench) |
+| latency spread over the eight lanes | 0 | 0 and 0 | top sign-off (bench) |
+| receive throughput per lane | 799 Msym/s at least | 799.99 | top sign-off (bench) |
+| lane size | about 25,000 cells | 24,913 at synthesis, 25,183 placed (`PRECODER_TAPS` = 16) | lane sign-off, second |
+| top size | about 14,000 cells of its own | 12,018 at synthesis, 17,933 placed | top sign-off |
+| setup at SS, lane | 0 or better | +43.5 ps (hold +8.0 ps at FF) | lane sign-off, second |
+| setup at SS, top | 0 or better | -78.3 ps (miss) | top sign-off |
+| hold at FF, top | 0 or better | -105.5 ps over 72 endpoints (miss) | top sign-off |
+| flat extracted timing across both levels | met | setup -122.4 ps at SS, hold -105.5 ps at FF in functional mode (miss) | flat timing |
+| lane utilization | 53% | 52.9% | lane sign-off, second |
+| channels between lanes | at most 12 um | 11.664 um (columns), 9.990 um (rows) | top route |
+| outline | about 3:1 | 579.312 x 196.830 um, 2.94:1 | top route |
+| SLVT share | at most 28% per level | 0.06% lane, 1.07% top | top sign-off |
+| static IR drop, lane | 1% of the 3% per rail | 0.51% VDD, 0.66% VSS | lane sign-off, second |
+| static IR drop, top | 2% of the 3% per rail | 3.07% VDD, 8.68% VSS (miss) | top sign-off |
+| static IR drop, both levels | at most 3% per rail | 3.58% VDD, 3.82% VSS (miss) | top sign-off |
+| PLL keep-out | no cell, routing or grid | none in the database; the GDS carries the blockage layer (miss) | top sign-off |
+| lane DRC, LVS, equivalence, gate simulation | pass | pass | lane sign-off, second |
+| top DRC, LVS | pass | 7 DRC markers and 6 shorts, at the keep-out's corner (miss) | top sign-off |
+| top equivalence, gate simulation | pass | pass | top sign-off |
+| coverage, lines and branches | 90% | lane 99.6%, 99.0%; top 99.8%, 99.5% | lane and top sign-off |
+| scan shift of the final netlists, four-state simulation | pass | 12 chains, 26,178 flops flushed; 654 cycles with no unknown control output | `make visor_eq-scan-shift`, `make visor_eq-four-state` |
 
 Figures that rest on the fakeram and fakeregfile views (typical only, abstract)
-are estimates. Runs are recorded in `runs/`, with the commit that made them.
+are estimates. Each run record in `runs/` names the commit that made it.
 
 ## Building
 
@@ -53,11 +66,20 @@ The test command is
 
     make ci
 
-It runs the reference model's self-check, `signoff run --only lock,design,bench,mutants`
-on both levels, the partition through global placement with the flow's checks
-and the floorplan check, and `signoff run --early` on both levels. Stages of a
-block are built by `make BLOCK-STAGE`, for example `make eq_lane-place` or
-`make visor_eq-place`; each stage saves a database in `build/BLOCK/`.
+It runs the reference model's and the scripts' self-checks, `signoff run --only
+lock,design,bench,mutants` on both levels, the partition through global
+placement with the flow's checks and the floorplan check, and `signoff run
+--early` on both levels.
+
+| Target | Builds |
+|---|---|
+| `make BLOCK-STAGE` | one stage of `eq_lane` or `visor_eq` and those before it, for example `make visor_eq-place`; each stage saves a database in `build/BLOCK/` |
+| `make eq_lane-views` | the lane's abstract and one Liberty view a corner, which the top reads |
+| `make signoff` | both levels to GDS, the sign-off run of each, flat timing, the scan shift and four-state simulations and the own checks |
+| `make flat-timing` | timing of the top with its eight lanes, from the sign-off runs' netlists and parasitics |
+| `make own-checks` | the targets that the sign-off command does not measure (`scripts/own_checks`) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
+| `make bumps` | the top's supply bumps for the drop analysis (`signoff/visor_eq_bumps.toml`) |
 
 ## Layout of the repository
 
@@ -69,8 +91,8 @@ block are built by `make BLOCK-STAGE`, for example `make eq_lane-place` or
 | `tests/cases/` | the generated test cases that the testbench reads |
 | `constraints/` | SDC by block and mode |
 | `flow/` | the Tcl flow library (`lib/`) and each block's setup, floorplan, clock and ECO files |
-| `scripts/` | the project's own checks: floorplan targets, scan shift and four-state simulations |
+| `scripts/` | the project's own checks: floorplan targets, scan shift and four-state simulations, flat timing, target checks, supply bumps |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `designs/` | the design descriptions that sign-off reads |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, bus plan, design review |
 | `runs/` | the run table and run records |
