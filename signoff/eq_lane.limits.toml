@@ -28,3 +28,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeregfile_32x46 = 1.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 8485

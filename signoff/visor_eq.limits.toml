@@ -84,3 +84,7 @@ max = 0
 [[goal]]
 figure = "bench_tx_latency_spread_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 114600
