@@ -283,7 +283,10 @@ Firmware writes the partner's taps into the shadow registers ``PRE_TAP1`` to
 ``PRE_TAPN`` and arms the apply (``ARM_APPLY``). The PCS neighbor marks the
 symbol on which the change starts (``pcs_tx_mark``). The top passes the mark to
 the lanes as ``tx_sym_mark`` only if the apply was armed when the symbol was
-taken, and then disarms. A mark that is not armed changes nothing.
+taken, and then disarms. A mark that is not armed changes nothing. Only the
+first marked transfer of an armed apply passes: the sequencer disarms one
+cycle after the transfer, when the north-edge register presents it, so the
+north-edge register blocks a second mark in the next cycle.
 
 On the marked symbol m tap N takes its shadow value, tap N-1 one symbol later,
 and tap 1 at symbol m + N - 1. In transposed form this means that **every
@@ -300,8 +303,14 @@ Receive::
 
 Transmit::
 
-    pcs_tx_sym -> lane input register -> level map -> precoder
-               -> lane output register -> TX FIFO -> afe_tx_data
+    pcs_tx_sym -> north-edge register -> lane input register -> level map
+               -> precoder -> lane output register -> TX FIFO -> afe_tx_data
+
+A transfer is registered at the north edge, beside the ``pcs_tx_`` pins,
+before it reaches the lanes, the credit count and the sequencer. The lanes,
+the credit and the sequencer lie up to a die height and width away from the
+port, and the 470 ps spent outside leave too little of the cycle to reach
+them from the pin.
 
 Every lane datapath advances every cycle and carries a valid bit, so the
 latency in cycles is fixed.
@@ -344,8 +353,9 @@ Latency
      - the edge at which the neighbor launches ``pcs_tx_sym`` (one before
        the edge that takes it)
      - the edge that writes the TX FIFO
-     - input 1, map 1, precoder 3, output 1, feedthrough 2, FIFO write 1
-     - 9
+     - north-edge register 1, input 1, map 1, precoder 3, output 1,
+       feedthrough 2, FIFO write 1
+     - 10
      - 11
 
 The count is the same on all eight lanes: the spread is 0. With deskew D the
@@ -386,8 +396,8 @@ with midscale (0) when the FIFO is empty.
 
 The transmit side is pulled. ``pcs_tx_ready[p]`` is a register. It is 1 when
 the FIFO's fill as seen by the write side, plus the symbols in flight in the
-port's lanes, plus one for a transfer in the current cycle, leaves room in the
-FIFO. A transfer is ``pcs_tx_valid[p]`` and ``pcs_tx_ready[p]`` in one cycle.
+port's lanes and in the north-edge register, plus one for a transfer in the
+current cycle, leaves room in the FIFO. A transfer is ``pcs_tx_valid[p]`` and ``pcs_tx_ready[p]`` in one cycle.
 The accepted rate settles at the AFE's 800 Msym/s.
 
 APB to dsp_clk

@@ -185,7 +185,8 @@ module visor_eq (
   logic [1:0]      transfer;
   logic [1:0]      tx_overflow;
   logic [1:0]      apply_armed;
-  logic [1:0]      tx_mark;
+  logic [1:0]      transfer_mark;
+  logic [1:0][15:0] transfer_sym;
 
   for (genvar port = 0; port < 2; port++) begin : g_tx
     logic [4:0] read_gray_synced;
@@ -196,8 +197,13 @@ module visor_eq (
       .clear(tx_dsp_clear),
       .read_gray_synced(read_gray_synced),
       .tx_valid(pcs_tx_valid[port]),
+      .tx_mark(pcs_tx_mark[port]),
+      .tx_sym(pcs_tx_sym[16 * port +: 16]),
+      .apply_armed(apply_armed[port]),
       .tx_ready(pcs_tx_ready[port]),
       .transfer(transfer[port]),
+      .transfer_mark(transfer_mark[port]),
+      .transfer_sym(transfer_sym[port]),
       .write_open(write_open)
     );
 
@@ -216,9 +222,6 @@ module visor_eq (
       .afe_zero(tx_afe_zero),
       .afe_data(afe_tx_data[40 * port +: 40])
     );
-
-    // a mark reaches the lanes only while the apply is armed
-    assign tx_mark[port] = pcs_tx_mark[port] && apply_armed[port];
   end
 
   // stream wiring, north lane 2c and south lane 2c+1 in column c
@@ -248,10 +251,10 @@ module visor_eq (
     assign symbol_valid[SOUTH] = lane_ft_sym_out[NORTH][15];
 
     // transmit symbols reach the south lane through the north lane
-    assign lane_tx_sym[NORTH] = pcs_tx_sym[4 * NORTH +: 4];
-    assign lane_tx_sym_mark[NORTH] = tx_mark[PORT];
+    assign lane_tx_sym[NORTH] = transfer_sym[PORT][4 * (NORTH % 4) +: 4];
+    assign lane_tx_sym_mark[NORTH] = transfer_mark[PORT];
     assign lane_tx_sym_valid[NORTH] = transfer[PORT];
-    assign lane_ft_txsym_in[NORTH] = {transfer[PORT], tx_mark[PORT], pcs_tx_sym[4 * SOUTH +: 4]};
+    assign lane_ft_txsym_in[NORTH] = {transfer[PORT], transfer_mark[PORT], transfer_sym[PORT][4 * (SOUTH % 4) +: 4]};
     assign lane_tx_sym[SOUTH] = lane_ft_txsym_out[NORTH][3:0];
     assign lane_tx_sym_mark[SOUTH] = lane_ft_txsym_out[NORTH][4];
     assign lane_tx_sym_valid[SOUTH] = lane_ft_txsym_out[NORTH][5];
@@ -417,7 +420,7 @@ module visor_eq (
       .lane_frozen(frozen[4 * port +: 4]),
       .lane_data_mode(data_mode[4 * port +: 4]),
       .transfer(transfer[port]),
-      .transfer_mark(pcs_tx_mark[port]),
+      .transfer_mark(transfer_mark[port]),
       .state(state),
       .command_error(command_error),
       .run(run),
