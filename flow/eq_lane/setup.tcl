@@ -57,6 +57,10 @@ set scan_chains {
   {scan_in scan_out dsp_clk}
 }
 
+# views: the transition budget of the data inputs in ps, fastest and slowest, which the top
+# delivers at every lane pin
+set view_input_transition {10 80}
+
 # global route: the platform's reserve on every layer
 set route_adjustments {M2-M6 0.25}
 

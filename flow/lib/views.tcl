@@ -19,6 +19,9 @@ read_db $out/6_final.odb
 
 # The block's constraints are read without port drivers, since write_timing_model would add
 # the clock port's driver to every arc and the level above drives the pins with its own cells.
+# Its setup and hold arcs are single values, taken at the data inputs' transition. At 0 ps they
+# hid 70 ps of the top's slow wires into the lanes, so the data inputs get the partition's
+# transition budget: its upper end for the setup views, its lower end for the hold view.
 set constraints [open $sdc_file]
 set text [read $constraints]
 close $constraints
@@ -29,12 +32,49 @@ foreach line [split $text \n] {
     puts $filtered $line
   }
 }
+if {[info exists view_input_transition]} {
+  lassign $view_input_transition fastest slowest
+  set transition [expr {$corner eq "fast" ? $fastest : $slowest}]
+  puts $filtered "set_input_transition $transition \[all_inputs -no_clocks\]"
+}
 close $filtered
 set ::clock_tree_built 1
 read_sdc $views/${design}_$corner.sdc
 read_spef $out/6_final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# the upper end of the budget becomes each data input's limit, which the level above repairs to
+if {[info exists view_input_transition]} {
+  set model [open $views/${design}_$corner.lib]
+  set text [read $model]
+  close $model
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clocks [get_full_name $source]
+    }
+  }
+  set limited 0
+  set lines {}
+  foreach line [split $text \n] {
+    lappend lines $line
+    if {[regexp {^\s*(?:pin|bus)\("?([^")]+)"?\)} $line -> pin_name]} {
+      set current $pin_name
+    }
+    if {[regexp {^(\s*)direction : input;} $line -> indent] && [info exists current] && $current ni $clocks} {
+      lappend lines "${indent}max_transition : [lindex $view_input_transition 1];"
+      incr limited
+    }
+  }
+  if {!$limited} {
+    error "no input pin of $design found in its model"
+  }
+  set model [open $views/${design}_$corner.lib w]
+  puts -nonewline $model [join $lines \n]
+  close $model
+  puts "$limited data inputs limited to [lindex $view_input_transition 1] ps"
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
