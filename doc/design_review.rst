@@ -4,8 +4,10 @@ Visor-EQ design review
 
 The plan was reviewed against the requirements before design work, by readers
 who had no part in it. Each fault below was worked as a concrete case. The
-first twelve come from the review of the plan, the last four from a second
-review of the plan and the specification. The last column names the test or run
+first twelve come from the review of the plan, the next four from a second
+review of the plan and the specification, and the last two from the review of
+the north-edge transmit register, which was read against the requirements and
+the specification alone. The last column names the test or run
 that covers the case; a test not yet written is marked as such.
 
 .. list-table::
@@ -148,3 +150,27 @@ that covers the case; a test not yet written is marked as such.
      - ``afe_rx_rst_n`` also restarts every running sequencer, and
        ``pcs_rx_valid`` stays 0 until the port has trained again.
      - bench run ``reset_afe_rx``
+   * - T1
+     - ``afe_tx_rst_n`` shorter than about nine ``dsp_clk`` cycles: the write
+       side's clear ends at edge 4 or 5, while the last transfer taken before
+       ``pcs_tx_ready`` fell (launched at edge 2) is written at edge 12. The
+       specification gave no rule for words that reach the write side after
+       the clear, so six or seven words a lane taken before the reset could
+       reach the AFE, where the reset table says they are dropped.
+     - serious
+     - The specification now states that the write side discards every word
+       that the lanes deliver while it is cleared and for the 16 cycles after,
+       which the last symbol taken before the clear (10 cycles) never
+       outlasts.
+     - bench runs ``reset_afe_tx`` and ``reset_afe_tx_apb``
+   * - T2
+     - ``ARM_APPLY`` taking effect on the edge that takes a marked transfer:
+       read as "armed when the north-edge register presents it", the mark
+       passes; read as "armed in the transfer cycle", it does not. The same
+       ambiguity let a second marked transfer in the next cycle pass.
+     - minor
+     - The apply counts as armed in the cycle of the transfer, the north-edge
+       register passes only the first marked transfer, and both meetings are
+       rows of the interface's table of requests that meet.
+     - bench run ``tapchange`` (one armed mark); the two meetings have no test
+       yet

@@ -161,6 +161,17 @@ APB follows AMBA APB3: ``apb_pready`` may be low for wait states, and
 ``dsp_clk`` domain take about 2 APB cycles plus the handshake, and lane
 registers a few ``dsp_clk`` cycles more.
 
+Scan
+----
+
+In shift (``scan_en`` and ``test_mode`` at 1) every clock port carries the
+10 ns scan clock of its chain, and every reset pin (``dsp_rst_n``,
+``afe_rx_rst_n``, ``afe_tx_rst_n``, ``apb_presetn``) is held at 1. Chain k
+shifts from ``scan_in[k]`` to ``scan_out[k]`` on the rising edge of its clock,
+with input and output delays of 5 ns. In functional mode ``scan_en`` and
+``test_mode`` are 0, and ``scan_in`` is ignored and ``scan_out`` carries no
+defined value.
+
 Registers
 =========
 
@@ -313,7 +324,9 @@ Where requests meet
        edge for every delay from 0 to 96
    * - APB access during ``dsp_rst_n``
      - every register but ``ID`` completes with ``apb_pslverr`` = 1 after
-       four wait states; an access already waiting completes so too
+       four wait states; an access already waiting completes so too, or,
+       if the dsp side answered it before the reset, may complete with that
+       answer
    * - APB access during ``apb_presetn``
      - not taken: ``apb_pready`` is 0
    * - APB access during ``afe_rx_rst_n`` or ``afe_tx_rst_n``
@@ -341,6 +354,10 @@ Where requests meet
      - ignored; sets ``cmd_err``
    * - ``pcs_tx_mark[p]`` with no apply armed
      - changes nothing
+   * - ``ARM_APPLY`` taking effect on the edge that takes a marked transfer
+     - the mark does not pass; the next marked transfer applies
+   * - two marked transfers in consecutive cycles with the apply armed
+     - the first applies, the second changes nothing
    * - ``pcs_tx_valid[p]`` while ``pcs_tx_ready[p]`` is 0
      - no transfer; the symbols are not taken
    * - the two ports' transmit transfers in one cycle

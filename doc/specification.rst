@@ -282,11 +282,15 @@ Tap apply
 Firmware writes the partner's taps into the shadow registers ``PRE_TAP1`` to
 ``PRE_TAPN`` and arms the apply (``ARM_APPLY``). The PCS neighbor marks the
 symbol on which the change starts (``pcs_tx_mark``). The top passes the mark to
-the lanes as ``tx_sym_mark`` only if the apply was armed when the symbol was
-taken, and then disarms. A mark that is not armed changes nothing. Only the
-first marked transfer of an armed apply passes: the sequencer disarms one
-cycle after the transfer, when the north-edge register presents it, so the
-north-edge register blocks a second mark in the next cycle.
+the lanes as ``tx_sym_mark`` only if the apply was armed in the cycle of the
+transfer, and then disarms. An ``ARM_APPLY`` that takes effect on the edge
+that takes a marked transfer comes too late for it, and the next marked
+transfer applies. A mark that is not armed changes nothing. Only the first
+marked transfer of an armed apply passes. The sequencer sees the transfer in
+the north-edge register and disarms one cycle after it, so the north-edge
+register itself blocks a marked transfer in the next cycle. A marked transfer
+that a transmit clear later drops still applies the taps, since the lanes are
+not cleared.
 
 On the marked symbol m tap N takes its shadow value, tap N-1 one symbol later,
 and tap 1 at symbol m + N - 1. In transposed form this means that **every
@@ -394,11 +398,27 @@ word; the four lanes' valid bits are equal by construction. The read side
 ``afe_tx_data`` with the next word on each edge at which one is present, or
 with midscale (0) when the FIFO is empty.
 
-The transmit side is pulled. ``pcs_tx_ready[p]`` is a register. It is 1 when
-the FIFO's fill as seen by the write side, plus the symbols in flight in the
-port's lanes and in the north-edge register, plus one for a transfer in the
-current cycle, leaves room in the FIFO. A transfer is ``pcs_tx_valid[p]`` and ``pcs_tx_ready[p]`` in one cycle.
-The accepted rate settles at the AFE's 800 Msym/s.
+The transmit side is pulled. ``pcs_tx_ready[p]`` is a register beside the
+``pcs_tx_`` pins. The count of a port is the FIFO's fill as seen by the write
+side, plus the symbols in flight in the port's lanes and in the north-edge
+register, plus one if ``pcs_tx_valid[p]`` and ``pcs_tx_ready[p]`` are both 1 in
+the current cycle; the pin feeds the ready register directly.
+``pcs_tx_ready[p]`` is 1 in the next cycle when the count is at most 15. A
+transfer is ``pcs_tx_valid[p]`` and ``pcs_tx_ready[p]`` in one cycle. The count
+never exceeds the 16 words.
+
+The accepted rate settles at the AFE's 800 Msym/s. A symbol's credit returns
+after the 10 cycles to the FIFO write, two to three ``afe_tx_clk`` periods to
+its read and two to three ``dsp_clk`` periods for the read pointer to cross
+back, about 18 ns or 15 of the 16 words at 800 Msym/s with the worst clock
+phases. The depth therefore leaves one word of slack, and one more cycle of
+transmit latency would still sustain the rate.
+
+While the write side is cleared, and for the 16 cycles after, in which
+``pcs_tx_ready`` stays 0, the write side discards every word that the lanes
+deliver. The last symbol taken before ``pcs_tx_ready`` fell reaches the FIFO 10
+cycles after it was taken, inside those 16 cycles, so no symbol taken before a
+clear reaches the AFE after it.
 
 APB to dsp_clk
 --------------
@@ -449,7 +469,9 @@ No port accepts a transfer while the logic behind it is in reset.
        and ``pcs_tx_ready`` are 0. An APB access to any register but ``ID``
        completes with ``apb_pslverr`` = 1 after four wait states, the time the
        reset takes to cross into the APB domain; one that was waiting
-       completes so too. Lane configuration returns to its reset values.
+       completes so too, unless the dsp side had answered it before the
+       reset, in which case it may complete with that answer. Lane
+       configuration returns to its reset values.
    * - ``afe_rx_rst_n``
      - Clears the RX FIFO. ``pcs_rx_valid`` is 0 from the 12th ``dsp_clk``
        edge after the assertion at the latest: the reset crosses into
@@ -561,6 +583,17 @@ All four clocks are asynchronous to each other. The modes are ``func`` and
 domain. In ``func`` both are 0. Clock gates are ICG cells whose test enable is
 ``scan_en``. In test mode the reset synchronizers pass the reset pins through,
 so that resets are controllable from outside.
+
+During shift every reset pin is held deasserted. A chain passes only through
+scan flops, whose synchronous resets act on the functional input that shift
+does not select, so a reset has no part in shifting. In test mode, though, a
+reset pin reaches ``apb_pready`` and the asynchronous flops of the reset
+synchronizers directly, so a reset that moved during shift would only disturb
+those. The shift mode is timed with all four reset pins at 1. In functional
+mode ``scan_en`` is 0, no scan flop selects its scan input, the chip holds
+``scan_in`` still and reads no ``scan_out``. Those ports then keep a quarter
+of their clock's period outside the block, which keeps the paths from the
+west edge to the far lanes timed.
 
 .. list-table::
    :header-rows: 1
@@ -691,10 +724,17 @@ Clock, power and layers
 
 ``dsp_clk`` enters on the west edge. A trunk in the row channel feeds four
 matched drops, one in the west margin and one in each column channel, and each
-drop reaches the north and south lane clock pins at equal length. The strip's
-``dsp_clk`` registers hang on a branch balanced to the lanes' internal
-insertion delay. ``afe_rx_clk`` and ``afe_tx_clk`` enter on the south edge in
-the middle and run along the strip.
+drop reaches the north and south lane clock pins at equal length. The trunk
+has four stages of ``BUFx24`` on wires of double width and spacing. The
+strip's ``dsp_clk`` registers hang on a branch balanced to the lanes' internal
+insertion delay. Registers that stand above the strip, in the north margin or
+the channels, hang on the nearest drop through a delay chain balanced to the
+lanes, so that no branch of the strip's tree crosses a lane. A clock gate
+whose registers stand under several columns is cloned once for each further
+column, because a single gate spanning the strip gave its subtree eight
+levels, to which the tree builder delayed every other register.
+``afe_rx_clk`` and ``afe_tx_clk`` enter on the south edge in the middle and
+run along the strip.
 
 .. list-table::
    :header-rows: 1

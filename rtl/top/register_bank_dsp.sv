@@ -159,12 +159,12 @@ module register_bank_dsp (
   end
 
   // access sequence and the lane register master
+  // The answer has no reset. The APB side can still see the acknowledge for two of its cycles
+  // after a dsp_clk reset has dropped it, and then takes the answer, which must stay as it was.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       state <= IDLE;
       acknowledge <= 1'b0;
-      response_error <= 1'b0;
-      response_data <= '0;
       cfg_req <= '0;
       cfg_we <= 1'b0;
       cfg_addr <= '0;
