@@ -118,15 +118,16 @@ set_input_delay 0 -clock apb_clk [get_ports apb_presetn]
 set_max_delay 1176 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# scan chains, idle in this mode, at half their clock's period as in shift: 0 to 3 are the top's own
-# domains, 4 + L is lane L
+# Scan chains, idle in this mode: the chip holds scan_in still and reads no scan_out. They keep a
+# quarter of their clock's period outside, which still times the paths from the west edge to the
+# far lanes. 0 to 3 are the top's own domains, 4 + L is lane L.
 set chain_clocks {dsp afe_rx afe_tx apb dsp dsp dsp dsp dsp dsp dsp dsp}
 for {set chain 0} {$chain < 12} {incr chain} {
   set domain [lindex $chain_clocks $chain]
   set outside [set ${domain}_outside]
-  set half [expr {[get_property [get_clocks ${domain}_clk] period] / 2}]
-  set_input_delay {*}$outside -max $half [get_ports scan_in\[$chain\]]
+  set quarter [expr {[get_property [get_clocks ${domain}_clk] period] / 4}]
+  set_input_delay {*}$outside -max $quarter [get_ports scan_in\[$chain\]]
   set_input_delay {*}$outside -min 0 [get_ports scan_in\[$chain\]]
-  set_output_delay {*}$outside -max $half [get_ports scan_out\[$chain\]]
+  set_output_delay {*}$outside -max $quarter [get_ports scan_out\[$chain\]]
   set_output_delay {*}$outside -min 0 [get_ports scan_out\[$chain\]]
 }

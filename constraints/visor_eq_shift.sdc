@@ -11,6 +11,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 # reset pins drive the resets directly, past their synchronizers
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds every reset pin deasserted while it shifts, as the scan section of the
+# interface states. In test mode a reset pin reaches apb_pready and the synchronizers'
+# asynchronous flops through logic outside the chains, which shifting does not use.
+set_case_analysis 1 [get_ports {dsp_rst_n afe_rx_rst_n afe_tx_rst_n apb_presetn}]
 
 # on-chip variation, the lanes included, since their views come from their own layout
 set_timing_derate -early -cell_delay 0.95
