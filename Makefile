@@ -43,7 +43,8 @@ $(call stage_rule,$(1),4_place,flow/lib/place_detail.tcl,4_2_repair.odb,)
 $(call stage_rule,$(1),5_cts,flow/lib/cts.tcl,4_place.odb,flow/lib/clock_tree.tcl $(wildcard flow/$(1)/clock_tree.tcl))
 $(call stage_rule,$(1),5_1_grt,flow/lib/route_global.tcl,5_cts.odb,)
 $(call stage_rule,$(1),5_2_route,flow/lib/route_detail.tcl,5_1_grt.odb,)
-$(call stage_rule,$(1),6_final,flow/lib/finish.tcl,5_2_route.odb,)
+$(call stage_rule,$(1),5_3_eco,flow/lib/route_eco.tcl,5_2_route.odb,)
+$(call stage_rule,$(1),6_final,flow/lib/finish.tcl,5_3_eco.odb,)
 
 build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/6_final.spef build/$(1)/6_final.v: build/$(1)/6_final.odb ;
 
@@ -66,7 +67,7 @@ build/$(1)/views.done: build/$(1)/6_final.odb flow/lib/views.tcl $(LIB_TCL) flow
 	touch $$@
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gplace $(1)-repair $(1)-place $(1)-checks $(1)-clean
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views $(1)-signoff $(1)-scan-shift $(1)-four-state
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-views $(1)-signoff $(1)-scan-shift $(1)-four-state
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-pdn: build/$(1)/3_pdn.odb
@@ -76,6 +77,7 @@ $(1)-place: build/$(1)/4_place.odb
 $(1)-cts: build/$(1)/5_cts.odb
 $(1)-grt: build/$(1)/5_1_grt.odb
 $(1)-route: build/$(1)/5_2_route.odb
+$(1)-eco: build/$(1)/5_3_eco.odb
 $(1)-final: build/$(1)/6_final.odb
 $(1)-views: build/$(1)/views.done
 
@@ -162,17 +164,46 @@ own-checks-test:
 HANDOFF := build/handoff
 handoff: build/visor_eq/views.done build/eq_lane/views.done
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/logs
+	sha256sum build/eq_lane/6_final.odb build/visor_eq/6_final.odb > $(HANDOFF)/sources.txt
 	cp build/visor_eq/6_final.gds $(HANDOFF)/gds/visor_eq.gds
 	cp build/eq_lane/6_final.gds $(HANDOFF)/gds/eq_lane.gds
-	cp build/visor_eq/views/visor_eq.lef build/visor_eq/lane/eq_lane.lef $(HANDOFF)/lef
-	cp build/visor_eq/views/visor_eq_*.lib build/visor_eq/lane/eq_lane_*.lib $(HANDOFF)/lib
-	cp build/visor_eq/6_final.v $(HANDOFF)/netlist/visor_eq.v
-	cp build/eq_lane/6_final.v $(HANDOFF)/netlist/eq_lane.v
+	cp build/visor_eq/lane/eq_lane.lef $(HANDOFF)/lef
+	$(OPENROAD) -python -no_init -no_splash scripts/handoff/notch_lef.py --database build/visor_eq/6_final.odb \
+	  --lef build/visor_eq/views/visor_eq.lef --out $(HANDOFF)/lef/visor_eq.lef > $(HANDOFF)/logs/notch_lef.log 2>&1
+	for corner in $(VIEW_CORNERS); do \
+	  cp build/visor_eq/views/visor_eq_$$corner.lib build/visor_eq/lane/eq_lane_$$corner.lib $(HANDOFF)/lib || exit 1; \
+	done
 	cp build/visor_eq/6_final.spef $(HANDOFF)/spef/visor_eq.spef
 	cp build/eq_lane/6_final.spef $(HANDOFF)/spef/eq_lane.spef
-	cp constraints/*.sdc $(HANDOFF)/sdc
+	for block in eq_lane visor_eq; do \
+	  DATABASE=build/$$block/6_final.odb OUTPUT=$(HANDOFF)/netlist/$$block.v \
+	    $(OPENROAD) -no_init -exit scripts/handoff/write_netlist.tcl > $(HANDOFF)/logs/netlist_$$block.log 2>&1 || exit 1; \
+	  for mode in func shift; do \
+	    for corner in $(VIEW_CORNERS); do \
+	      BLOCK=$$block MODE=$$mode CORNER=$$corner OUTPUT=$(HANDOFF)/sdc/$${block}_$${mode}_$$corner.sdc \
+	        $(OPENROAD) -no_init -exit scripts/handoff/resolve_sdc.tcl > $(HANDOFF)/logs/sdc_$${block}_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    done; \
+	  done; \
+	done
+	cd $(HANDOFF) && find gds lef lib netlist spef sdc -type f | sort | xargs sha256sum > SHA256SUMS
 	ls -R $(HANDOFF)
+
+# read-back of the hand-off views in fresh sta sessions, against flat timing and the lane's sign-off
+READBACK_CORNERS := slow fast
+.PHONY: handoff-readback
+handoff-readback:
+	rm -rf $(HANDOFF)/readback
+	mkdir -p $(HANDOFF)/readback
+	for block in visor_eq eq_lane; do \
+	  for mode in func shift; do \
+	    for corner in $(READBACK_CORNERS); do \
+	      BLOCK=$$block MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) REPORT=$(HANDOFF)/readback/$${block}_$${mode}_$$corner.txt \
+	        $(STA) -no_init -exit scripts/handoff/readback.tcl > $(HANDOFF)/readback/$${block}_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    done; \
+	  done; \
+	done
+	python3 scripts/handoff/compare.py --handoff $(HANDOFF) 2>&1 | tee $(HANDOFF)/readback/compare.txt
 
 # the top's supply bumps for the drop analysis, from its power grid; the output is committed
 .PHONY: bumps

@@ -1,6 +1,6 @@
 source flow/lib/init.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route
+load_stage 5_3_eco
 
 # fill cells close every row
 filler_placement $fill_cells
@@ -26,6 +26,10 @@ technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files.split()
+# The platform's technology streams placement blockages to a layer that its map leaves
+# unnamed (31/0 here), which put the PLL keep-out's blockage into the layout. Blockages
+# only steer the placer, so they stay out of the GDS.
+options.lefdef_config.produce_placement_blockages = False
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)

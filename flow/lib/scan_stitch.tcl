@@ -245,6 +245,39 @@ foreach clock [dict keys $scan_flops_by_clock] {
   }
 }
 
+# Flops above the lowest hardened block's bottom edge (the top's channels and north margin)
+# are clocked from branches of their own, so where a block sets scan_split_above_blocks they
+# form a run of their own at the end of their clock's chain, behind a lockup latch.
+set scan_split_y ""
+if {[info exists scan_split_above_blocks] && $scan_split_above_blocks} {
+  foreach inst [$scan_block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set bottom [[$inst getBBox] yMin]
+      if {$scan_split_y eq "" || $bottom < $scan_split_y} {
+        set scan_split_y $bottom
+      }
+    }
+  }
+}
+set scan_upper_runs {}
+if {$scan_split_y ne ""} {
+  foreach clock [dict keys $scan_flops_by_clock] {
+    set lower {}
+    set upper {}
+    foreach inst [dict get $scan_flops_by_clock $clock] {
+      if {[lindex [scan_center $inst] 1] > $scan_split_y} {
+        lappend upper $inst
+      } else {
+        lappend lower $inst
+      }
+    }
+    if {[llength $upper] && [llength $lower] && [llength [dict get $scan_chains_of_clock $clock]] == 1} {
+      dict set scan_flops_by_clock $clock $lower
+      dict set scan_upper_runs $clock $upper
+    }
+  }
+}
+
 # each clock's flops in order, cut into one run for each chain that names the clock
 set scan_runs {}
 dict for {clock chain_names} $scan_chains_of_clock {
@@ -253,6 +286,14 @@ dict for {clock chain_names} $scan_chains_of_clock {
     continue
   }
   set order [scan_serpentine [dict get $scan_flops_by_clock $clock] [scan_port_center [lindex $chain_names 0]]]
+  if {[dict exists $scan_upper_runs $clock]} {
+    set upper [dict get $scan_upper_runs $clock]
+    set upper_order [scan_serpentine $upper [scan_center [lindex $order end]]]
+    dict set scan_runs [lindex $chain_names 0] "$clock upper" $upper_order
+    set chain_index [lsearch -exact -index 0 $scan_chains [lindex $chain_names 0]]
+    lset scan_chains $chain_index [concat [lindex $scan_chains $chain_index] [list "$clock upper"]]
+    puts "scan: [llength $upper] $clock flops above the blocks form a run of their own"
+  }
   set runs [llength $chain_names]
   set run_length [expr {int(ceil(double([llength $order]) / $runs))}]
   foreach scan_in $chain_names {

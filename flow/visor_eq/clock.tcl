@@ -9,6 +9,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_pin_buffer BUFx12_ASAP7_75t_L
+set cts_trunk_buffer BUFx24_ASAP7_75t_SL
+set cts_strip_buffer BUFx24_ASAP7_75t_SL
 set cts_cluster_size 20
 set cts_cluster_diameter 30
 set cts_extra {}

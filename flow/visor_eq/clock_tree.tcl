@@ -38,6 +38,94 @@ foreach lane $lanes {
   [$lane findITerm dsp_clk] disconnect
 }
 
+# registers above the strip leave dsp_clk too
+# The transmit entry registers stand beside the pcs_ pins, a lane row away from the strip, and
+# the placer puts a few status registers in the channels beside the lanes that they sample. A
+# branch of the strip's tree would cross the lanes to reach them, so they hang on the trunk's
+# column drops instead, below.
+set strip_top [lindex [bbox_um [lindex $lanes 1]] 1]
+set north_sinks {}
+foreach iterm [[[$block findBTerm dsp_clk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {[microns $y] > $strip_top} {
+    lappend north_sinks $iterm
+    $iterm disconnect
+  }
+}
+puts "clock pins above the strip taken off the tree: [llength $north_sinks]"
+
+# clock gates cloned by column
+# The RX FIFO's output register and the FIFO storage words each sit behind one clock gate,
+# whose registers stand under every column of the strip: the RX output register's gate
+# spanned 469 um and took eight levels of tree, and the tree builder then delayed every other
+# register of dsp_clk to match it. A gate whose registers stand under several columns gets a
+# clone for each further column, beside that column's registers, with the same inputs.
+set column_centers [lmap column {0 1 2 3} {
+  lassign [bbox_um [lindex $lanes [expr {2 * $column}]]] x1 y1 x2
+  expr {($x1 + $x2) / 2}
+}]
+proc nearest_column {x centers} {
+  set best 0
+  for {set column 1} {$column < [llength $centers]} {incr column} {
+    if {abs($x - [lindex $centers $column]) < abs($x - [lindex $centers $best])} {
+      set best $column
+    }
+  }
+  return $best
+}
+set cloned 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set groups [dict create]
+  foreach load [$gated getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    lassign [$load getAvgXY] found x y
+    dict lappend groups [nearest_column [microns $x] $column_centers] $load
+  }
+  if {[dict size $groups] < 2} {
+    continue
+  }
+  # the gate itself keeps its largest group
+  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+    [concat {*}[dict map {column loads} $groups {llength $loads}]]] 0]
+  foreach column [dict keys $groups] {
+    set loads [dict get $groups $column]
+    if {$column == $largest} {
+      continue
+    }
+    set name [$gate getName]_column$column
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set x_total 0
+    set y_total 0
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+      lassign [$load getAvgXY] found x y
+      incr x_total $x
+      incr y_total $y
+    }
+    $clone setLocation [expr {$x_total / [llength $loads]}] [expr {$y_total / [llength $loads]}]
+    $clone setPlacementStatus PLACED
+    incr cloned
+  }
+}
+puts "clock gate clones: $cloned"
+detailed_placement
+
 # trees of the top's own registers, for every clock
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
@@ -85,7 +173,7 @@ lassign [$pin_buffer getLocation] pin_x pin_y
 set south_row_y [lindex [bbox_um [lindex $lanes 1]] 1]
 set chain_path [list [microns $pin_x] [microns $pin_y] [microns $pin_x] [expr {$south_row_y - 2.0}] \
   [microns $root_x] [expr {$south_row_y - 2.0}] [microns $root_x] [microns $root_y]]
-clock_buffer strip_chain_0 $cts_delay_buffer $pin_net [microns $root_x] [microns $root_y] $strip_net
+clock_buffer strip_chain_0 $cts_strip_buffer $pin_net [microns $root_x] [microns $root_y] $strip_net
 set strip_chain [list [$block findInst clkbuf_strip_chain_0]]
 
 # chain buffers stand evenly along their path, the first next to the pin buffer
@@ -138,20 +226,32 @@ set west_split [expr {([lindex $drops 0] + [lindex $drops 1]) / 2}]
 set east_split [expr {([lindex $drops 2] + [lindex $drops 3]) / 2}]
 set middle [expr {($west_split + $east_split) / 2}]
 
+# Every lane's clock passes about 470 um of trunk, since the pin is at the west edge and the
+# drops are matched. Its first design, six BUFx12 stages on single-width wires, took 349 ps at
+# SS, and every path between the strip and the lanes paid OCV on it. The trunk now has four
+# stronger stages and double-width, double-spaced wires, whose resistance is half.
+create_ndr -name trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 set pin_x [microns $pin_x]
-set trunk_net [clock_buffer trunk_feed $cts_pin_buffer $pin_net [expr {($pin_x + $middle) / 2}] $channel_y]
-set trunk_net [clock_buffer trunk_middle $cts_pin_buffer $trunk_net $middle $channel_y]
+set trunk_nets {}
+set trunk_net [clock_buffer trunk_feed $cts_trunk_buffer $pin_net [expr {($pin_x + $middle) / 2}] $channel_y]
+lappend trunk_nets $trunk_net
+set trunk_net [clock_buffer trunk_middle $cts_trunk_buffer $trunk_net $middle $channel_y]
+lappend trunk_nets $trunk_net
 set column 0
 foreach side {west east} split [list $west_split $east_split] {
-  set net [clock_buffer trunk_${side}_feed $cts_pin_buffer $trunk_net [expr {($middle + $split) / 2}] $channel_y]
-  set net [clock_buffer trunk_$side $cts_pin_buffer $net $split $channel_y]
+  set net [clock_buffer trunk_$side $cts_trunk_buffer $trunk_net $split $channel_y]
+  lappend trunk_nets $net
   foreach pair {0 1} {
-    set drop_net [clock_buffer drop_$column $cts_pin_buffer $net [lindex $drops $column] $channel_y]
+    set drop_net [clock_buffer drop_$column $cts_trunk_buffer $net [lindex $drops $column] $channel_y]
+    lappend trunk_nets $drop_net
     foreach lane [lrange $lanes [expr {2 * $column}] [expr {2 * $column + 1}]] {
       [$lane findITerm dsp_clk] connect $drop_net
     }
     incr column
   }
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr trunk -net [$net getName]
 }
 puts [format "trunk at y %.2f um: drops at x %s um, splits at %.2f and %.2f, middle %.2f" $channel_y \
   [join [lmap x $drops {format %.2f $x}] ", "] $west_split $east_split $middle]
@@ -160,15 +260,15 @@ puts [format "trunk at y %.2f um: drops at x %s um, splits at %.2f and %.2f, mid
 # A lane's registers see its pin's arrival plus the lane's own mean latency from its view. Delay
 # buffers join the strip's chain, or a chain ahead of the trunk, until the mean late arrivals at
 # SS of the strip's registers and the lanes' registers are within half a buffer's delay.
-set record [open $lane_views/eq_lane_slow.latency]
-set lane_latency [dict get [read $record] late_ps]
-close $record
-
-proc strip_mean_arrival {} {
+proc strip_mean_arrival {strip_top} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock_pins -clock dsp_clk] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "eq_lane"} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    if {[microns $y] > $strip_top} {
       continue
     }
     set late [get_property $pin arrival_max_rise]
@@ -200,6 +300,72 @@ proc chain_buffer {name master pin_net head} {
   return [[ord::get_db_block] findInst clkbuf_$name]
 }
 
+# branches above the strip
+# Each group of registers above the strip hangs on the drop nearest to it through a chain of
+# delay buffers along the channels, grown until the group's mean late arrival at SS is level
+# with the lanes' registers on that drop.
+set record [open $lane_views/eq_lane_slow.latency]
+set lane_latency [dict get [read $record] late_ps]
+close $record
+set north_row_top [lindex [bbox_um [lindex $lanes 0]] 3]
+set north_groups [dict create]
+foreach iterm $north_sinks {
+  lassign [$iterm getAvgXY] found x y
+  set best 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs([microns $x] - [lindex $drops $column]) < abs([microns $x] - [lindex $drops $best])} {
+      set best $column
+    }
+  }
+  set region [expr {[microns $y] > $north_row_top ? "margin" : "channel"}]
+  dict lappend north_groups "$best $region" $iterm
+}
+set_propagated_clock [all_clocks]
+dict for {group sinks} $north_groups {
+  lassign $group column region
+  set x_total 0
+  set y_total 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    incr x_total $x
+    incr y_total $y
+  }
+  set leaf_x [microns [expr {$x_total / [llength $sinks]}]]
+  set leaf_y [microns [expr {$y_total / [llength $sinks]}]]
+  set drop_net [[[$block findInst clkbuf_drop_$column] findITerm Y] getNet]
+  set leaf_net [clock_buffer ${region}_$column $cts_pin_buffer $drop_net $leaf_x $leaf_y]
+  foreach iterm $sinks {
+    $iterm connect $leaf_net
+  }
+  set leaf [$block findInst clkbuf_${region}_$column]
+  set path [list [lindex $drops $column] $channel_y [lindex $drops $column] $leaf_y $leaf_x $leaf_y]
+  set chain {}
+  set north_previous ""
+  while {1} {
+    spread_chain $chain $path
+    estimate_parasitics -placement
+    set total 0.0
+    foreach iterm $sinks {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    set arrival [expr {$total / [llength $sinks]}]
+    set target [expr {[get_property [get_pins [[lindex $lanes [expr {2 * $column}]] getName]/dsp_clk] arrival_max_rise] + $lane_latency}]
+    set difference [expr {$target - $arrival}]
+    puts [format "branch above the strip, %s %d: %d registers, chain %d, %.1f ps against the lanes' %.1f ps at SS" \
+      $region $column [llength $sinks] [llength $chain] $arrival $target]
+    if {$difference < 0 || ($north_previous ne "" && $difference < ($north_previous - $difference) / 2)} {
+      break
+    }
+    if {[llength $chain] >= $cts_chain_max} {
+      error [format "branch above the strip, %s %d, still %.1f ps early with %d delay buffers" $region $column $difference $cts_chain_max]
+    }
+    set north_previous $difference
+    set head [expr {[llength $chain] ? [lindex $chain 0] : $leaf}]
+    set chain [linsert $chain 0 [chain_buffer ${region}_${column}_chain_[llength $chain] $cts_delay_buffer $drop_net $head]]
+  }
+}
+
 set trunk_feed [$block findInst clkbuf_trunk_feed]
 lassign [$trunk_feed getLocation] feed_x
 set trunk_path [list $pin_x $channel_y [microns $feed_x] $channel_y]
@@ -210,7 +376,7 @@ while {1} {
   spread_chain $strip_chain $chain_path
   spread_chain $trunk_chain $trunk_path
   estimate_parasitics -placement
-  set strip [strip_mean_arrival]
+  set strip [strip_mean_arrival $strip_top]
   set target [lane_mean_arrival $lanes $lane_latency]
   set difference [expr {$target - $strip}]
   puts [format "strip chain %d, trunk chain %d: strip registers %.1f ps, lane registers %.1f ps at SS" \

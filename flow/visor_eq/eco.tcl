@@ -4,3 +4,5 @@ set hold_margin 10
 # Hold buffers a repair round may add, in percent of the cells. Scan links between the strip's
 # gated branches want a buffer or two each, over 3,000 of them on 13,500 cells.
 set hold_buffer_percent 60
+# hold margin of the repair on the routed database, against extracted parasitics
+set eco_hold_margin 5

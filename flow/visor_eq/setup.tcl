@@ -97,6 +97,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
   lappend scan_block_chains [list scan_in\[$chain\] scan_out\[$chain\] u_lane$lane/scan_in u_lane$lane/scan_out]
 }
 
+# Flops above the strip hang on the trunk's drops, not on the strip's tree, so they end their
+# chain behind a lockup latch.
+set scan_split_above_blocks 1
+
 # clock tree and routing repair
 # The scan enable stays free in repair, so that shift paths get hold repair too.
 set free_in_repair {scan_en}
