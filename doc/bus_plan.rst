@@ -504,6 +504,12 @@ Transmit symbols
 Path
 ----
 
+The RTL now registers each transfer beside the ``pcs_tx_`` pins before it
+reaches the lanes (*Visor-EQ specification*, section Streams, latency and the
+row offset), which adds one transmit cycle. The path, the stations and the
+figures below are those of the routed top of *Top sign-off*, which was built
+before that register.
+
 ``pcs_tx_sym[4L+3:4L]`` enters on the north edge above column L/2. The credit
 logic of port p (``g_tx[p].u_tx_credit``) forms the transfer as
 the AND of ``pcs_tx_valid[p]`` and its register ``tx_ready``, which also drives
@@ -738,12 +744,281 @@ buffers, for mean arrivals of 706.8 ps (strip) and 694.8 ps (lane registers)
 at SS. The routed top's own registers then showed a skew of 264 ps at TT
 (*Top sign-off*), mostly from leaf nets that routing took round the lanes.
 
+Detour round the PLL keep-out
+=============================
+
+The keep-out lies under the west 27 um of column 1, where lane 3's whole pin
+band stands, so lane 3's own samples and lane 2's samples, which pass through
+lane 3, rise from the strip through the band above the keep-out. The RX FIFO
+writes them from column 1's ``afe_rx_data`` pins east of the keep-out. In the
+routed top of *Top sign-off* the output register bits of lanes 2 and 3
+(``u_rx_fifo.read_data[79:40]``) stand east of the keep-out at x = 171 to
+213 um, and lane 3's ``rx_sample`` and ``ft_sample_in`` pins at x = 163 to
+169 um, so the detour falls on the ``dsp_clk`` segment from the output
+register to lane 3 and not on the FIFO's crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Lane 3's receive path
+     - Lane 2's samples
+   * - AFE pins to the FIFO storage, on ``afe_rx_clk``
+     - ``afe_rx_data[79:60]``
+     - ``afe_rx_data[59:40]``
+   * - storage to the output register, a crossing under the 1176 ps bound
+     - ``read_data[79:60]`` at edge 0
+     - ``read_data[59:40]`` at edge 0
+   * - output register through the band to lane 3's pins
+     - ``rx_pair_q`` at edge 1
+     - ``u_ft_sample.entry_station`` at edge 1
+   * - inside lane 3
+     - FFE, slicer and deskew to ``rx_sym`` at edge 13
+     - ``u_ft_sample.out_data`` at edge 2
+   * - across the row channel
+     - lane 2's ``u_ft_sym.entry_station`` at edge 14
+     - lane 2's ``rx_pair_q`` at edge 3
+   * - lane 2 to the north edge
+     - lane 2's ``u_ft_sym.out_data`` drives ``pcs_rx_sym[47:36]`` at
+       edge 15
+     - lane 2's own receive path, ``rx_sym`` at edge 15
+
+The detour lengthens the wires of one register-to-register segment and adds
+no register, so lanes 2 and 3 have the stations and edges of every other
+column, and the bench measures 15 receive cycles on all eight lanes
+(*Top sign-off*). The cost shows in wire length and slack only.
+``scripts/handoff/receive_segments.py`` measured the routed wires from the
+output register to the pins that take each lane's 20 sample bits, with the
+nets joined through repeaters::
+
+    openroad -python -no_init -no_splash scripts/handoff/receive_segments.py
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Pins
+     - Wire mean (um)
+     - Wire max (um)
+     - Repeaters at most
+     - Bits over the band
+   * - 0
+     - lane 1 ``ft_sample_in``
+     - 67.2
+     - 136.7
+     - 3
+     - 0
+   * - 1
+     - lane 1 ``rx_sample``
+     - 85.2
+     - 153.5
+     - 2
+     - 0
+   * - 2
+     - lane 3 ``ft_sample_in``
+     - 53.8
+     - 79.9
+     - 2
+     - 20
+   * - 3
+     - lane 3 ``rx_sample``
+     - 79.0
+     - 168.3
+     - 2
+     - 20
+   * - 4
+     - lane 5 ``ft_sample_in``
+     - 42.7
+     - 129.0
+     - 3
+     - 0
+   * - 5
+     - lane 5 ``rx_sample``
+     - 45.9
+     - 164.2
+     - 1
+     - 0
+   * - 6
+     - lane 7 ``ft_sample_in``
+     - 29.7
+     - 49.0
+     - 2
+     - 0
+   * - 7
+     - lane 7 ``rx_sample``
+     - 69.1
+     - 473.7
+     - 10
+     - 1
+
+The detour is not the longest segment. The placer put lane 7's output register
+bits as far west as x = 221 um, so one of lane 7's sample wires runs 474 um
+with ten repeaters. In flat timing lane 3's two segments keep setup slacks of
++685.5 and +686.9 ps at SS, against +553.9 and +531.9 ps for the same segments
+in the other columns (see Segments under Receive samples).
+
+Vertical tracks
+===============
+
+The north-south buses of the plan run through the lanes, so the top needs
+vertical tracks only in the column channels, where the register bus, the lane
+control, the resets, the scan chains and the clock drops reach the lanes' west
+pins, and across the row channel, where each column's 54 feedthrough hops
+pass. Over a lane the top may route only on M7, and no bus of the top is
+planned there. Inside the lane the 54 feedthrough bits cross the lane's
+height.
+
+``scripts/handoff/track_budget.py`` measures this on the routed databases::
+
+    openroad -python -no_init -no_splash scripts/handoff/track_budget.py \
+      --top build/visor_eq/6_final.odb --lane build/eq_lane/6_final.odb
+
+It draws a horizontal cut every 0.27 um across each region. At each cut it
+counts, on each vertical layer, the tracks of the layer's grid that lie inside
+the region and are not covered by a supply strap or an obstruction widened by
+the layer's spacing, and the tracks that routed signal and clock wires cover.
+The need at a cut is the number of signals that have a pin on each side of it,
+with nets joined through buffers and inverters. In a channel these are the
+signals with a pin on the west edge of the column east of it, in the row
+channel the hops between the column's two lanes, and in the lane the
+feedthrough bits from input pin through both stations to output pin. A channel reaches from the east end
+of the lane abstract's obstruction, 0.54 um inside the lane, to the next lane,
+12.204 um in all. The tables give the largest need in the region, and the free
+and used tracks at the cut where wires take the most. M3 is vertical too and
+carries most of the channel wiring, so it is listed beside M5 and M7. M6 runs
+east to west. The figures are those of the databases of *Top sign-off* and
+*Lane sign-off, second*, measured in the run record *Hand-off*.
+
+.. list-table:: Top, free and used tracks at the busiest cut
+   :header-rows: 1
+
+   * - Region
+     - Need
+     - M3
+     - M5
+     - M7
+     - Other signals at that cut
+   * - west margin, south row
+     - 110
+     - 168, 85
+     - 118, 38
+     - 75, 1
+     - 43, mostly the top's own logic
+   * - west margin, north row
+     - 77
+     - 168, 72
+     - 118, 12
+     - 75, 0
+     - 5
+   * - channel 0-1, south row
+     - 114
+     - 338, 181
+     - 237, 54
+     - 170, 10
+     - 117, of which 64 of the top's own logic
+   * - channel 0-1, north row
+     - 87
+     - 338, 140
+     - 237, 25
+     - 170, 2
+     - 68
+   * - channel 1-2, south row
+     - 126
+     - 338, 146
+     - 237, 31
+     - 172, 1
+     - 61
+   * - channel 1-2, north row
+     - 96
+     - 338, 117
+     - 237, 5
+     - 172, 0
+     - 26
+   * - channel 2-3, south row
+     - 121
+     - 338, 72
+     - 237, 2
+     - 170, 0
+     - 1
+   * - channel 2-3, north row
+     - 82
+     - 338, 79
+     - 237, 3
+     - 170, 0
+     - 2
+   * - row channel, each column
+     - 54
+     -
+     - 2761, 75
+     - 1816 to 1837, 0
+     - 21 tie-off wires of the unused feedthrough inputs
+   * - over each lane
+     - 0
+     - 0, 0
+     - 0, 0
+     - 1816 to 1837, 0
+     - none
+
+In every channel the wires take at most 35% of the free tracks of M3, M5 and
+M7 together at the busiest cut, and M7 carries at most 10 of them. The column channels also carry
+the top's own signals that run between the strip and the north margin,
+up to 117 at the busiest cut of channel 0-1. Across the row channel the 54
+hops of each column take 54 M5 tracks. No wire of the top crosses a lane.
+
+.. list-table:: Lane, free and used tracks at the busiest cut
+   :header-rows: 1
+
+   * - Region
+     - Need
+     - M3
+     - M5
+     - Feedthrough bits crossing there
+   * - whole width, 0 to 132.516 um
+     - 54
+     - 3216, 1060
+     - 2465, 22
+     - 51
+   * - pin band, 2.016 to 18.6 um
+     - 54
+     - 461, 193
+     - 322, 3
+     - 50
+
+The lane routes its vertical wires almost wholly on M3, and M5 is less than
+1% used. The feedthrough bits cross the lane in the pin band, as planned, and
+the script finds 51 of the 54 crossing the lane's busiest cut on M3 and M5.
+The stations do not stand beside both pins. Every station stands in the north
+part of the lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feedthrough
+     - Entry station to its input pin, mean and max (um)
+     - Exit station to its output pin, mean and max (um)
+   * - ``ft_sample`` (south to north)
+     - 52.9, 61.3
+     - 6.8, 18.4
+   * - ``ft_sym`` (south to north)
+     - 48.5, 52.6
+     - 12.2, 17.0
+   * - ``ft_dac`` (north to south)
+     - 11.8, 44.7
+     - 47.8, 60.9
+   * - ``ft_txsym`` (north to south)
+     - 7.4, 10.5
+     - 50.5, 58.1
+
+The height of the lane is therefore crossed between a south pin and its
+station, within the 516.5 ps that the partition budget leaves inside the lane.
+The latency is unchanged, since each crossing still has two stations.
+
 Open points
 ===========
 
 The scripts fix the pins, the channels and the keep-out, but they do not place
-the stations or assign the buses to layers. That the stations stand next to
-their pins and that the band's wires run on M5 follow from the placer and the
-router, and where they stand in the routed top has not been checked. The top's M5 straps
-(4.32 um pitch) are not aligned with the lane's slot grid, so a hop across the
-row channel can need a jog around a strap. This has not been checked.
+the stations or assign the buses to layers. The measurements above show where
+the placer and the router put them in the databases of *Top sign-off* and
+*Lane sign-off, second*. The top's M5 straps (4.32 um pitch) are not aligned
+with the lane's slot grid, so a hop across the row channel can need a jog
+around a strap. Whether any hop has such a jog has not been checked.

@@ -1,0 +1,231 @@
+========
+Hand-off
+========
+
+Commit: the databases of *Top sign-off* (``visor_eq``, 6_final.odb
+``4cc43f05``) and *Lane sign-off, second* (``eq_lane``, ``c1789366``), the
+lane views of ``550bd82`` (data inputs at the partition's transition budget),
+and the hand-off scripts of the commit that adds this record. The RTL of those
+databases predates ``0997c77``, which registers each transmit transfer at the
+north edge, so these views carry the transmit latency of 9 cycles.
+
+The checkout was newer than both databases, so ``make`` was told not to
+rebuild them, and it rebuilt the top's views because the top's constraint
+files had changed::
+
+    make -o build/visor_eq/6_final.odb -o build/eq_lane/6_final.odb handoff
+    make handoff-readback
+
+The two took 9 min 23 s together at 4 threads, the read-back alone 1 min 49 s.
+``build/visor_eq/views.done`` wrote the top's abstract and its three Liberty
+models in 45, 34 and 31 s, with no warning but the kit's Liberty timing groups
+from output ports.
+
+The top's constraint files held two changes that flat timing did not have, in
+shift mode the four reset pins at 1 and in functional mode the scan ports at a
+quarter period. The hand-off SDC of the top was resolved from those files.
+
+Files
+=====
+
+``build/handoff`` holds 26 files, 285 MB, listed with their hashes in
+``SHA256SUMS``. ``sources.txt`` gives the hashes of the two databases, which
+are those that the two sign-off runs judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Files
+   * - ``gds``
+     - ``visor_eq.gds`` (157.9 MB), ``eq_lane.gds`` (37.8 MB)
+   * - ``lef``
+     - ``visor_eq.lef`` (open over the keep-out, 16 obstructions cut),
+       ``eq_lane.lef``
+   * - ``lib``
+     - ``visor_eq_slow.lib``, ``visor_eq_typical.lib``, ``visor_eq_fast.lib``,
+       ``eq_lane_slow.lib``, ``eq_lane_typical.lib``, ``eq_lane_fast.lib``
+   * - ``netlist``
+     - ``visor_eq.v`` (2.2 MB), ``eq_lane.v`` (2.8 MB), without fill and
+       tap cells
+   * - ``spef``
+     - ``visor_eq.spef`` (59.2 MB), ``eq_lane.spef`` (35.6 MB)
+   * - ``sdc``
+     - ``visor_eq_func_slow.sdc`` and the other eleven of both blocks, both
+       modes and three corners
+
+Each SDC names its source and the register that stands for each clock's mean
+arrival, for example in ``visor_eq_func_slow.sdc``::
+
+    #   dsp_clk 655.2 ps at g_tx[0].u_tx_fifo.storage[277]$_DFF_P_/CLK
+    set dsp_outside [list -clock dsp_clk -reference_pin {g_tx[0].u_tx_fifo.storage[277]$_DFF_P_/CLK}]
+
+Read-back
+=========
+
+The top's netlist, the lane's Liberty model, the top's SPEF and the hand-off
+SDC were read into a fresh sta session for each mode at SS and FF, and the
+worst slack compared with *Flat timing*. The lane was read back from its own
+views against *Lane sign-off, second*. No net with a load lacked parasitics
+and no session warned of anything but the kit's Liberty timing groups from
+output ports. The tolerance is 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode, corner
+     - Setup: read-back, reference (ps)
+     - Hold: read-back, reference (ps)
+     - Result
+   * - ``visor_eq`` func SS
+     - -97.8, -122.4
+     - -43.2, -43.2
+     - setup miss, +24.6
+   * - ``visor_eq`` func FF
+     - +72.3, +60.8
+     - -105.5, -105.5
+     - setup miss, +11.5
+   * - ``visor_eq`` shift SS
+     - +939.6, -306.0
+     - -16.6, -114.0
+     - miss, other constraints
+   * - ``visor_eq`` shift FF
+     - +1043.8, -167.4
+     - -48.5, -106.1
+     - miss, other constraints
+   * - ``eq_lane`` func SS, FF
+     - +43.5, +43.5 and +393.1, +393.1
+     - +26.8, +26.8 and +8.0, +8.0
+     - pass
+   * - ``eq_lane`` shift SS, FF
+     - +283.6, +284.1 and +396.3, +396.6
+     - +31.0, +26.8 and +8.1, +8.0
+     - pass
+
+``make handoff-readback`` therefore fails with 6 comparisons outside 10 ps.
+The hold of the top's functional mode, whose worst paths lie inside the top,
+agrees to 0.1 ps. The misses have three causes.
+
+The lane's views now take their setup arcs at the budget's 80 ps input
+transition, but the routed top drives lane 0's ``tx_sym_valid`` with 307.5 ps
+at SS (from ``rebuffer4397``), and 531 of the lanes' input pins exceed 80 ps.
+The model is then optimistic on the worst path, ``pcs_tx_valid[0]`` to lane 0.
+Flat timing sees the slow edge in the lane's first buffer, the read-back only
+up to the pin::
+
+    flat       164.5 1761.1 v u_lane0/hold2137/Y (BUFx2_ASAP7_75t_L)
+    flat                -122.4   slack (VIOLATED)
+    read-back  101.7 1709.5 v u_lane0/tx_sym_valid (eq_lane)
+    read-back   40.9 1611.7   library setup time
+    read-back           -97.8   slack (VIOLATED)
+
+The read-back launches this path 11.0 ps later than flat timing (see below),
+so the model is 35.6 ps optimistic on it.
+
+The ports' reference registers differ. Flat timing takes the mean over every
+register of both levels, and in sta ``at_mean_arrival`` cannot leave out the
+SRAMs, so at SS it counts the ``pcs_`` inputs from the clock pin of
+``u_lane2``'s capture SRAM, which its path report shows at 687.3 ps. The
+hand-off, like the top's sign-off, counts from one of the top's own registers,
+at 698.3 ps in the read-back's report. In shift at FF flat timing counts
+``dsp_rst_n`` from a lane register at 382.6 ps and the hand-off from a top
+register at 412.6 ps, which is the whole 30.0 ps of that hold difference.
+
+The shift-mode SDC of the top holds the four reset pins at 1, which removes
+the ``apb_presetn`` to ``apb_pready`` path of flat timing (-306.0 ps). With the
+committed constraint files resolved in the same way into a folder of their
+own, shift setup agreed exactly (-306.0 and -167.4 ps) and shift
+hold differed by +20.3 and +30.0 ps, the reference registers above.
+
+Exit criteria
+=============
+
+One partition database placed eight times, from the top's database and its
+GDS::
+
+    openroad -python -no_init -no_splash scripts/handoff/lane_instances.py
+    PASS master: 1 master named eq_lane, class BLOCK
+    PASS size: master 133.056 x 63.450 um, lane database 133.056 x 63.450 um (eq_lane)
+    PASS instances: 8 instances of the one master (expected 8)
+
+    $PYTHON_EXE scripts/handoff/lane_gds.py --top build/handoff/gds/visor_eq.gds --lane build/handoff/gds/eq_lane.gds
+    PASS cell: 1 cell named eq_lane in build/handoff/gds/visor_eq.gds
+    PASS placements: 8 placements in visor_eq, all unrotated and unmirrored (expected 8)
+    PASS content: 0 differing polygons on 36 layers between eq_lane in the top and eq_lane in build/handoff/gds/eq_lane.gds
+
+Each instance stands in R0 and is fixed, at x = 6.048, 150.768, 295.488 and
+440.208 um and y = 49.680 (south row) and 123.120 um (north row).
+
+Feedthrough ports in equivalence, and the tie-offs in the top, from the
+sign-off runs' reports and netlists::
+
+    python3 scripts/handoff/exit_evidence.py
+    PASS feedthrough ports: 8 ports, 54 input and 54 output bits, alike in the synthesized and the final netlist
+    PASS lane equivalence: pass, 124 of 125 output bits proved (not compared: scan_out), so the 54 feedthrough output bits are among them; 2778 register next states proved, the entry stations behind the 54 input bits among them
+    PASS tie-offs in the top: u_lane0 32, u_lane1 22, u_lane2 32, u_lane3 22, u_lane4 32, u_lane5 22, u_lane6 32, u_lane7 22 feedthrough input bits tied
+    PASS top equivalence: 1160 of 1160 lane input pins proved, which are the 1144 signal input bits of the eight lanes, the 216 tied ones among them, and their 16 supply pins
+
+The same script reads the latencies of the workload test from the bench logs
+of *Top sign-off*, on RTL and on the final netlist with four seeds. The bench
+finds each lane's latency on its own and fails if a lane differs from lane 0
+(receive) or from the port's first lane (transmit). Every run passed with a
+spread of 0, so every lane has the value that the log prints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Receive (cycles, at most 17)
+     - Transmit (cycles, at most 11)
+   * - 0
+     - 15
+     - 9
+   * - 1
+     - 15
+     - 9
+   * - 2
+     - 15
+     - 9
+   * - 3
+     - 15
+     - 9
+   * - 4
+     - 15
+     - 9
+   * - 5
+     - 15
+     - 9
+   * - 6
+     - 15
+     - 9
+   * - 7
+     - 15
+     - 9
+
+The track budget and the detour segments of *Visor-EQ bus plan* were measured
+on the same databases with ``scripts/handoff/track_budget.py`` (25 s) and
+``scripts/handoff/receive_segments.py``.
+
+Each of the project's own checks here was also run once on a bad input and
+failed: ``lane_instances.py`` and ``receive_segments.py`` on the lane's
+database as the top, ``lane_gds.py`` on the lane's GDS as the top (0
+placements), ``exit_evidence.py`` on a report with 1159 of 1160 lane inputs
+proved and a bench log with a failing lane, ``compare.py`` without the flat
+timing summary, ``notch_lef.py`` on a database without a keep-out,
+``track_budget.py`` on an unrouted lane, and the three Tcl scripts on a
+missing input.
+
+Not done or not met
+===================
+
+- The read-back misses above stand. They close when the top repairs its lane
+  inputs to 80 ps and when flat timing and the hand-off count the ports from
+  the same registers, which is open.
+- The hand-off is of databases that the next top run replaces, with the old
+  transmit path, and the lane views in it are newer than those that the top
+  was built and signed off against.
+- The block's own Liberty model and LEF were written but not read into any
+  session, and the notched LEF has not been used by a chip placement.
+- The GDS files hold the keep-out marker on layer 31/0 and empty SRAM cells.
+- Whether a hop across the row channel jogs round an M5 strap was not
+  checked.
