@@ -31,45 +31,27 @@
     "sync": true
   },
   "bench": {
-    "top": "visor_eq_tb",
+    "top": "eq_lane_tb",
     "files": [
-      "rtl/common/reset_synchronizer.sv",
-      "rtl/common/synchronizer.sv",
-      "rtl/top/deskew_control.sv",
-      "rtl/top/fifo_clear.sv",
-      "rtl/top/register_bank_apb.sv",
-      "rtl/top/register_bank_dsp.sv",
-      "rtl/top/rx_fifo.sv",
-      "rtl/top/startup_sequencer.sv",
-      "rtl/top/tx_credit.sv",
-      "rtl/top/tx_fifo.sv",
-      "rtl/top/visor_eq.sv",
-      "tb/apb_master.sv",
-      "tb/afe_rx_driver.sv",
-      "tb/pcs_tx_driver.sv",
-      "tb/pcs_rx_monitor.sv",
-      "tb/pcs_tx_monitor.sv",
-      "tb/visor_eq_tb.sv"
+      "tb/lane_rx_model.sv",
+      "tb/lane_tx_model.sv",
+      "tb/eq_lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
       "+test=startup_skew0",
       "+test=startup_skew96",
       "+test=startup_limits",
       "+test=tapchange",
-      "+test=one_port",
-      "+test=reset_dsp",
-      "+test=reset_afe_rx",
-      "+test=reset_afe_tx_apb",
+      "+test=deskew",
       "+test=capture",
-      "+test=restart",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,6 +17,7 @@ module pcs_rx_monitor (
   localparam int LATENCY_MAX = 48;
   localparam int CANDIDATES = LATENCY_MAX - LATENCY_MIN + 1;
   localparam int BOUND = 17;
+  localparam int STATED = 15;
   localparam int FRAME = 256;
 
   // what pcs_rx_valid of a port must do
@@ -81,6 +82,7 @@ module pcs_rx_monitor (
   int off_errors [2];
   int align_errors [2];
   bit unaligned [2];
+  bit quiet [2];
 
   int valid_mismatch [2][CANDIDATES];
   int valid_first [2][CANDIDATES];
@@ -176,6 +178,7 @@ module pcs_rx_monitor (
       off_errors[p] = 0;
       align_errors[p] = 0;
       unaligned[p] = 0;
+      quiet[p] = 0;
       /*verilator unroll_disable*/
       for (int c = 0; c < CANDIDATES; c++) begin
         valid_mismatch[p][c] = 0;
@@ -226,6 +229,11 @@ module pcs_rx_monitor (
 
   task automatic use_reference(input bit on);
     reference_on = on;
+  endtask
+
+  // a port that never turns valid in the run has no latency to measure
+  task automatic keep_quiet(input int port);
+    quiet[port] = 1;
   endtask
 
   // with a skew error the pairs of a port leave undelayed, so their frame
@@ -610,6 +618,9 @@ module pcs_rx_monitor (
       int best_errors;
       string list;
       port = l / 4;
+      if (quiet[port]) begin
+        continue;
+      end
       fits = 0;
       found = -1;
       best = -1;
@@ -663,6 +674,10 @@ module pcs_rx_monitor (
       if (lane_latency[l] > BOUND) begin
         fail($sformatf("lane %0d: receive latency %0d cycles exceeds the specification's %0d", l,
                        lane_latency[l], BOUND));
+      end
+      if (lane_latency[l] != STATED) begin
+        fail($sformatf("lane %0d: receive latency %0d cycles, the specification states %0d", l,
+                       lane_latency[l], STATED));
       end
       if (latency0 < 0) begin
         latency0 = lane_latency[l];

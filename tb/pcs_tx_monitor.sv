@@ -19,6 +19,7 @@ module pcs_tx_monitor #(
   localparam int LATENCY_MIN = 2;
   localparam int LATENCY_MAX = 40;
   localparam int BOUND = 11;
+  localparam int STATED = 10;
 
   // Transfers taken and not yet read at the AFE, at most, in sustained
   // traffic: the credit of 16 less the reads still crossing back to the
@@ -452,6 +453,10 @@ module pcs_tx_monitor #(
     if (latency[port] > BOUND) begin
       fail($sformatf("port %0d: transmit latency %0d cycles exceeds the specification's %0d", port,
                      latency[port], BOUND));
+    end
+    if (latency[port] != STATED) begin
+      fail($sformatf("port %0d: transmit latency %0d cycles, the specification states %0d", port,
+                     latency[port], STATED));
     end
     if (mode[1 - port] == STRICT && latency[1 - port] != latency[port]) begin
       fail($sformatf("transmit latency %0d cycles on port %0d, %0d on port %0d", latency[port], port,

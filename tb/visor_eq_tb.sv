@@ -207,7 +207,16 @@ module visor_eq_tb;
     end
   end
 
+  // A pause holds afe_rx_clk low for whole periods before the rising edge
+  // that would write line afe_rx_pause_line, so its phase is kept.
+  bit afe_rx_pause;
+  int afe_rx_pause_line;
+  bit afe_rx_paused;
+
   initial begin
+    afe_rx_pause = 0;
+    afe_rx_pause_line = 0;
+    afe_rx_paused = 0;
     afe_rx_clk = 1'b0;
     #1.201;
     forever begin
@@ -215,6 +224,11 @@ module visor_eq_tb;
       #0.624;
       afe_rx_clk = 1'b0;
       #0.626;
+      while (afe_rx_pause && rx_line >= afe_rx_pause_line) begin
+        afe_rx_paused = 1;
+        #1.250;
+      end
+      afe_rx_paused = 0;
     end
   end
 
@@ -229,14 +243,25 @@ module visor_eq_tb;
     end
   end
 
+  // A stretch lengthens one low phase of apb_clk by a number of picoseconds.
+  int apb_stretch_ps;
+  int apb_cycles;
+
   initial begin
+    apb_stretch_ps = 0;
+    apb_cycles = 0;
     apb_clk = 1'b0;
     #1.901;
     forever begin
       apb_clk = 1'b1;
+      apb_cycles++;
       #5.000;
       apb_clk = 1'b0;
       #5.000;
+      if (apb_stretch_ps > 0) begin
+        #(real'(apb_stretch_ps) / 1000.0);
+        apb_stretch_ps = 0;
+      end
     end
   end
 
@@ -905,7 +930,74 @@ module visor_eq_tb;
     end
   endtask
 
-  task automatic test_startup(input bit early_freeze);
+  // A lane locks on the symbol of its 64th match and takes its position on
+  // the first marker after it. In startup_skew0 both ports start in a pause
+  // of afe_rx_clk, so that their lanes take their first decision on line
+  // 1425 and, with no mismatch, reach the 64th match on line 1500, the marker
+  // symbol itself. That marker does not count, and the position comes with the
+  // next one, 4096 symbols later.
+  localparam int RACE_MARKER_LINE = 1500;
+  localparam int RACE_FIRST_LINE = RACE_MARKER_LINE - 75;
+
+  task automatic test_race();
+    logic [31:0] racing;
+    logic [31:0] frozen;
+
+    configure_lanes();
+    rx_monitor.use_reference(0);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 2; p++) begin
+      rx_monitor.set_state(p, RX_OFF, 0);
+      rx_monitor.keep_quiet(p);
+      end_state[p] = FROZEN;
+    end
+    rx_driver.start();
+    tx_driver.run(0, 12, transfers, 0);
+    tx_driver.run(1, 12, transfers, 0);
+
+    // START and a FREEZE before lock, while no sample flows
+    afe_rx_pause_line = RACE_FIRST_LINE;
+    afe_rx_pause = 1;
+    wait (afe_rx_paused);
+    wait_dsp(30);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 2; p++) begin
+      command(p, START);
+      command(p, FREEZE, params[13]);
+    end
+    wait_dsp(30);
+    afe_rx_pause = 0;
+    wait (!afe_rx_paused);
+    info($sformatf("both ports started in a pause of afe_rx_clk before line %0d", rx_line));
+
+    // locked, with no position, no deskew and no adaptation
+    wait_line(RACE_MARKER_LINE + 200);
+    racing = seq_state(TRAIN, 0) | 32'h0000_00f0;
+    sweep(racing, racing, LOCKED, LOCKED, "after lock on the marker symbol");
+    /*verilator unroll_disable*/
+    for (int k = 1; k <= TAPS; k++) begin
+      check(lane_reg(k % 8, DFE_TAP + 4 * (k - 1)), 32'h0, 32'hffff_ffff, "DFE tap with no position");
+    end
+
+    // the next marker gives the position, and the waiting FREEZE acts on frame 8 after it
+    wait_line(RACE_MARKER_LINE + 4096 + 300);
+    racing |= DESKEW_VALID;
+    sweep(racing, racing, LOCKED | POSITION, LOCKED | POSITION, "after the next marker");
+    frozen = (racing & ~32'h7) | 32'h0000_0f00;
+    poll(port_reg(0, SEQ_STATUS), frozen | FROZEN, SEQ_MASK, RACE_MARKER_LINE + 4096 + 2048 + 500, "freeze of port 0");
+    poll(port_reg(1, SEQ_STATUS), frozen | FROZEN, SEQ_MASK, RACE_MARKER_LINE + 4096 + 2048 + 500, "freeze of port 1");
+    sweep(frozen | FROZEN, frozen | FROZEN, LOCKED | POSITION | LANE_FROZEN, LOCKED | POSITION | LANE_FROZEN,
+          "frozen after the next marker");
+    frames_checked = 0;
+    check_frames();
+    if (frames_checked < 5) begin
+      fail("too few frame fields could be judged");
+    end
+    stop_traffic();
+    minimum_checks = 0;
+  endtask
+
+  task automatic test_startup();
     logic [31:0] trained;
     int frozen_line;
 
@@ -923,11 +1015,6 @@ module visor_eq_tb;
     command(1, START);
     check(port_reg(0, SEQ_STATUS), seq_state(TRAIN, 0), SEQ_MASK, "SEQ_STATUS after START");
     check(port_reg(1, SEQ_STATUS), seq_state(TRAIN, 0), SEQ_MASK, "SEQ_STATUS after START");
-    // a FREEZE before lock waits for the position
-    if (early_freeze) begin
-      command(0, FREEZE, params[13]);
-      command(1, FREEZE, params[13]);
-    end
     rx_driver.start();
     tx_driver.run(0, 12, transfers, 0);
     tx_driver.run(1, 12, transfers, 0);
@@ -939,12 +1026,10 @@ module visor_eq_tb;
     sweep(trained | TRAIN, trained | TRAIN, LOCKED | POSITION, LOCKED | POSITION, "after lock");
 
     // freeze
-    if (!early_freeze) begin
-      command(0, FREEZE, params[13]);
-      command(1, FREEZE, params[13]);
-      if (rx_line > params[12]) begin
-        fail($sformatf("FREEZE issued at line %0d, after line %0d", rx_line, params[12]));
-      end
+    command(0, FREEZE, params[13]);
+    command(1, FREEZE, params[13]);
+    if (rx_line > params[12]) begin
+      fail($sformatf("FREEZE issued at line %0d, after line %0d", rx_line, params[12]));
     end
     trained |= 32'h0000_0f00;
     poll(port_reg(0, SEQ_STATUS), trained | FROZEN, SEQ_MASK, params[14], "freeze of port 0");
@@ -1312,13 +1397,45 @@ module visor_eq_tb;
 
   // each reset alone in mid-traffic
 
+  // dsp_rst_n is asserted so that its first edge is the one on which the RX
+  // FIFO would release the third pair of a capture word
+  task automatic reset_at_word_end(input int first, output int cut_edge, output int cut_word);
+    int s;
+    forever begin
+      @(negedge dsp_clk);
+      s = rx_monitor.slot_at_edge[rx_monitor.dsp_count + 1];
+      if (first < 0 || (s >= first + 5 && (s - first) % 3 == 2 && (s - first) / 3 < 250)) begin
+        break;
+      end
+    end
+    cut_edge = rx_monitor.dsp_count + 1;
+    cut_word = first < 0 ? 0 : (s - first) / 3;
+    #0.002;
+    dsp_rst_n = 1'b0;
+  endtask
+
   task automatic test_reset_dsp();
     logic [31:0] data;
     logic error;
     bit done;
+    logic [63:0] value;
+    int issued;
+    int cut_start;
+    int cut_edge;
+    int cut_word;
 
     traffic_start(3);
     write(port_reg(0, DSK_DELAY), 32'h0403_0201);
+
+    // a capture of port 0 runs into the reset; word 0 of lane 1 locates it
+    issued = rx_monitor.slot_count;
+    command(0, CAPTURE);
+    write(lane_reg(1, CAP_ADDR), 32'h0);
+    read_capture_word(1, value);
+    cut_start = find_start(1, value, issued - 4, issued + 200);
+    if (cut_start < 0) begin
+      fail($sformatf("lane 1: capture word 0 %016h matches no streamed pairs", value));
+    end
 
     // a lane read is waiting when the reset arrives
     fork
@@ -1328,7 +1445,7 @@ module visor_eq_tb;
       begin
         @(negedge apb_clk);
         @(negedge apb_clk);
-        set_reset("dsp", 1'b0);
+        reset_at_word_end(cut_start, cut_edge, cut_word);
         tx_monitor.disturb(0, 4);
         tx_monitor.disturb(1, 4);
         rx_monitor.suspend();
@@ -1389,6 +1506,23 @@ module visor_eq_tb;
     check(lane_reg(4, FFE_TAP), 32'h0, 32'hffff_ffff, "FFE_TAP0 after dsp_rst_n");
     check(lane_reg(0, PRE_TAP), 32'h0, 32'hffff_ffff, "PRE_TAP1 after dsp_rst_n");
     check(port_reg(0, DSK_DELAY), 32'h0, 32'hffff_ffff, "DSK_DELAY after dsp_rst_n");
+    // The RX FIFO releases nothing from the reset's first edge on, so no
+    // capture word may hold a pair that it would have released then or later.
+    /*verilator unroll_disable*/
+    for (int lane = 1; lane < 4 && cut_start >= 0; lane += 2) begin
+      write(lane_reg(lane, CAP_ADDR), 32'(cut_word - 2));
+      /*verilator unroll_disable*/
+      for (int w = cut_word - 2; w <= cut_word + 1; w++) begin
+        read_capture_word(lane, value);
+        if (value === capture_word(lane, cut_start, w)
+            && rx_monitor.slot_pop[cut_start + 3 * w + 2] >= cut_edge) begin
+          fail($sformatf("lane %0d capture word %0d holds a pair released on edge %0d, the reset's first edge is %0d",
+                         lane, w, rx_monitor.slot_pop[cut_start + 3 * w + 2], cut_edge));
+        end
+      end
+    end
+    info($sformatf("dsp_rst_n cut the capture at word %0d, edge %0d", cut_word, cut_edge));
+
     force_data(0);
     force_data(1);
     tx_monitor.window_reset();
@@ -1570,6 +1704,127 @@ module visor_eq_tb;
     value = {high, low};
   endtask
 
+  // dsp_clk, afe_rx_clk and apb_clk return to the same phases every 147 APB
+  // cycles (1.47 us). Every capture of the sweep below starts on such a
+  // cycle, and each stretch of apb_clk is made up to 735 ns afterwards, the
+  // common multiple of the dsp_clk and afe_rx_clk periods, so the trials
+  // differ only in the stretch ahead of the status read.
+  localparam int PHASE_CYCLES = 147;
+  localparam int MAKE_UP_PS = 735000;
+  localparam int STEP_PS = 1176;
+
+  int phase_base;
+
+  task automatic aligned_capture(input int port, output int started);
+    while ((apb_cycles - phase_base) % PHASE_CYCLES != 0) begin
+      @(negedge apb_clk);
+    end
+    command(port, CAPTURE);
+    started = apb_cycles;
+  endtask
+
+  // LANE_STATUS read whose setup phase is sampled on APB cycle started + cycle,
+  // delayed by a stretch of apb_clk
+  task automatic status_at(input int lane, input int started, input int cycle, input int stretch_ps,
+                           output logic [31:0] status);
+    logic error;
+    bit done;
+    do begin
+      @(negedge apb_clk);
+    end while (apb_cycles < started + cycle - 1);
+    apb_stretch_ps = stretch_ps;
+    apb.access(1'b0, lane_reg(lane, LANE_STATUS), 32'h0, status, error, done, 1);
+    if (!done || error) begin
+      fail($sformatf("LANE_STATUS read at the end of a capture: done %0b pslverr %0b", done, error));
+    end
+    if (stretch_ps > 0) begin
+      @(negedge apb_clk);
+      apb_stretch_ps = MAKE_UP_PS - stretch_ps;
+    end
+  endtask
+
+  // LANE_STATUS read across the end of a capture in steps of one dsp_clk
+  // cycle: capture done must never show while the capture is busy
+  task automatic capture_end_sweep(input int port, input int lane);
+    logic [31:0] status;
+    int started;
+    int busy_cycle;
+    int done_cycle;
+    int cycle;
+    int last_busy;
+    string outcome;
+
+    // locate the end with reads back to back
+    phase_base = apb_cycles;
+    aligned_capture(port, started);
+    busy_cycle = -1;
+    done_cycle = -1;
+    cycle = 1;
+    while (done_cycle < 0 && cycle < 300) begin
+      status_at(lane, started, cycle, 0, status);
+      if (status[5]) begin
+        done_cycle = cycle;
+      end else begin
+        busy_cycle = cycle;
+      end
+      cycle = apb_cycles - started + 2;
+    end
+    poll(port_reg(port, SEQ_STATUS), 32'h0, CAPTURE_BUSY, rx_line + 2000, "end of the capture");
+    if (busy_cycle < 0 || done_cycle < 0) begin
+      fail("the end of the capture could not be located");
+      return;
+    end
+
+    // the last cycle whose read still finds the capture busy
+    for (cycle = done_cycle - 1; cycle > busy_cycle; cycle--) begin
+      aligned_capture(port, started);
+      status_at(lane, started, cycle, 0, status);
+      poll(port_reg(port, SEQ_STATUS), 32'h0, CAPTURE_BUSY, rx_line + 2000, "end of the capture");
+      if (status[4]) begin
+        break;
+      end
+    end
+
+    outcome = "";
+    last_busy = -1;
+    for (int step = 0; step <= 9; step++) begin
+      aligned_capture(port, started);
+      status_at(lane, started, cycle, step * STEP_PS, status);
+      poll(port_reg(port, SEQ_STATUS), 32'h0, CAPTURE_BUSY, rx_line + 2000, "end of the capture");
+      outcome = {outcome, status[5:4] == 2'b01 ? "b" : status[5:4] == 2'b10 ? "d" : status[5:4] == 2'b11 ? "x" : "n"};
+      if (status[5:4] == 2'b11) begin
+        fail($sformatf("lane %0d: LANE_STATUS shows capture done while the capture is busy", lane));
+      end
+      if (status[4] && last_busy == step - 1) begin
+        last_busy = step;
+      end
+    end
+    info($sformatf("lane %0d: LANE_STATUS across the end of a capture, by step: %s", lane, outcome));
+    if (outcome.substr(0, 0) != "b" || outcome.substr(outcome.len() - 1, outcome.len() - 1) != "d") begin
+      fail($sformatf("lane %0d: the status reads did not span the end of the capture", lane));
+      return;
+    end
+
+    // Every other lane is read in the last cycle of its capture. The south
+    // lanes take the same pairs on the same edges as this one, and the north
+    // lanes two cycles later.
+    /*verilator unroll_disable*/
+    for (int other = 0; other < 8; other++) begin
+      int step;
+      if (other == lane) begin
+        continue;
+      end
+      step = last_busy + (other % 2 == lane % 2 ? 0 : (other % 2 == 0 ? 2 : -2));
+      aligned_capture(other / 4, started);
+      status_at(other, started, cycle, step * STEP_PS, status);
+      poll(port_reg(other / 4, SEQ_STATUS), 32'h0, CAPTURE_BUSY, rx_line + 2000, "end of the capture");
+      if (status[5:4] != 2'b01) begin
+        fail($sformatf("lane %0d: LANE_STATUS %08h in the last cycle of its capture, busy and not done expected",
+                       other, status));
+      end
+    end
+  endtask
+
   task automatic test_capture();
     logic [31:0] data_mode;
     int issued [2];
@@ -1676,6 +1931,8 @@ module visor_eq_tb;
         check(lane_reg(lane, CAP_ADDR), 32'h0, 32'hffff_ffff, "CAP_ADDR after 256 reads");
       end
     end
+
+    capture_end_sweep(1, 5);
 
     // a read that met the capture returns the old or the new word
     /*verilator unroll_disable*/
@@ -2024,8 +2281,12 @@ module visor_eq_tb;
 
   initial begin
     wait (test_started);
-    if (test == "startup_skew0" || test == "startup_skew96") begin
-      test_startup(test == "startup_skew0");
+    if (test == "startup_skew0") begin
+      test_race();
+      test_done = 1;
+    end
+    if (test == "startup_skew96") begin
+      test_startup();
       test_done = 1;
     end
   end
