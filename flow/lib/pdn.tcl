@@ -27,7 +27,18 @@ if {![info exists macro_grid_halo]} {
   set macro_grid_halo $macro_halo
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [lrepeat 4 $macro_grid_halo]
+# -offset middle lays a pair of straps astride the macro's middle, because the drop analysis
+# feeds a macro's current into the middle of each of its supply pin shapes.
 foreach strap $macro_grid_straps {
+  if {[dict exists $strap -offset] && [dict get $strap -offset] eq "middle"} {
+    set master [[ord::get_db] findMaster [lindex $macros 0]]
+    set size [$master getWidth]
+    if {[[[ord::get_db_tech] findLayer [dict get $strap -layer]] getDirection] eq "HORIZONTAL"} {
+      set size [$master getHeight]
+    }
+    set first [expr {[microns $size] / 2 - ([dict get $strap -width] + [dict get $strap -spacing]) / 2}]
+    dict set strap -offset [format %.3f [expr {fmod($first, [dict get $strap -pitch])}]]
+  }
   add_pdn_stripe -grid macros {*}$strap
 }
 foreach layers $macro_grid_connects {

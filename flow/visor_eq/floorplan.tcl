@@ -87,20 +87,32 @@ set channel [odb::dbBlockage_create $block [expr {round($west_x * $dbu)}] [expr 
   [expr {round(($west_x + 3 * $column_pitch + $lane_w) * $dbu)}] [expr {round($north_y * $dbu)}]]
 $channel setSoft
 
-# pll keep-out: a placement blockage and an obstruction on every layer, which pdngen also avoids
+# pll keep-out: a placement blockage on the area itself, and an obstruction on every layer
+# that takes in the routing halo, which pdngen also avoids
 set keepout_x1 [snap_down $lane_w $site_width]
 set keepout_x2 [snap_up [expr {$keepout_x1 + [lindex $keepout_size 0]}] $site_width]
 set keepout_y2 [lindex $keepout_size 1]
 set keepout [lmap value [list $keepout_x1 0 $keepout_x2 $keepout_y2] { expr {round($value * $dbu)} }]
 odb::dbBlockage_create $block {*}$keepout
+
+set routing_x1 [expr {$keepout_x1 - $keepout_routing_halo}]
+set routing_x2 [expr {$keepout_x2 + $keepout_routing_halo}]
+set routing_y2 [expr {$keepout_y2 + $keepout_routing_halo}]
+set routing_keepout [lmap value [list $routing_x1 0 $routing_x2 $routing_y2] { expr {round($value * $dbu)} }]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getRoutingLevel] > 0} {
-    odb::dbObstruction_create $block $layer {*}$keepout
+    odb::dbObstruction_create $block $layer {*}$routing_keepout
   }
 }
 
+# Rows and pins stop a macro halo short of the obstruction, as they do at the lanes. Cells
+# that stood against it left the router no room at its north-east corner.
+set clear_x1 [snap_down [expr {$routing_x1 - $macro_halo}] $site_width]
+set clear_x2 [snap_up [expr {$routing_x2 + $macro_halo}] $site_width]
+set clear_y2 [expr {$routing_y2 + $macro_halo}]
+
 # tapcell cuts rows around macros only, so rows are cut at the keep-out here
-lassign $keepout cut_x1 cut_y1 cut_x2 cut_y2
+lassign [lmap value [list $clear_x1 0 $clear_x2 $clear_y2] { expr {round($value * $dbu)} }] cut_x1 cut_y1 cut_x2 cut_y2
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $cut_y2 || [$box yMax] <= $cut_y1 || [$box xMin] >= $cut_x2 || [$box xMax] <= $cut_x1} {
@@ -149,16 +161,16 @@ proc constrain_pins {names region} {
   set_io_pin_constraint -pin_names $names -region $region
 }
 
-# north pins above their lane's column, south pins under it but never over the keep-out
+# north pins above their lane's column, south pins under it but clear of the keep-out
 for {set lane 0} {$lane < 8} {incr lane} {
   set x1 [expr {$west_x + ($lane / 2) * $column_pitch}]
   set x2 [expr {$x1 + $lane_w}]
   constrain_pins [lane_bits $lane {pcs_rx_sym 12 pcs_rx_info 3 pcs_tx_sym 4}] [pin_region top $x1 $x2]
-  if {$x1 < $keepout_x2 && $x2 > $keepout_x1} {
-    if {$keepout_x1 - $x1 > $x2 - $keepout_x2} {
-      set x2 $keepout_x1
+  if {$x1 < $clear_x2 && $x2 > $clear_x1} {
+    if {$clear_x1 - $x1 > $x2 - $clear_x2} {
+      set x2 $clear_x1
     } else {
-      set x1 $keepout_x2
+      set x1 $clear_x2
     }
   }
   constrain_pins [lane_bits $lane {afe_rx_data 20 afe_tx_data 10}] [pin_region bottom $x1 $x2]

@@ -54,25 +54,34 @@ set south_strip_min 49.0
 set north_margin 10.0
 set channel_max 12.0
 set keepout_size {45.0 35.0}
+set keepout_routing_halo 1.08
 set macro_halo 1.08
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_pitch_tracks 3
 
 # power grid: M7 straps reach the lanes' M6 supply pins, M8 and M9 carry the mesh to the bumps
+# The core's M7 pitch leaves a pair in every column channel (10.58 um between the lanes' grid
+# halos), and M8 at 5.4 um puts both rails over the row channel. Wide M8 needs 1 um spacing.
 set grid_pin_layers {M9}
 set grid_rails {M1 M2}
 set grid_straps {
   {-layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.5}
   {-layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5}
-  {-layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0}
-  {-layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 3.0}
-  {-layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 3.0}
+  {-layer M7 -width 0.544 -spacing 0.096 -pitch 9.0 -offset 1.0}
+  {-layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0}
+  {-layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 3.0}
 }
 # pdngen's own via arrays between M6 and M7 stand closer than the V6 spacing rule, and those
 # between M8 and M9 break the GDS wire check, so both get an explicit cut pitch
 set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch {0.34 0.08}} {M7 M8} {M8 M9 -cut_pitch 0.114}}
-set macro_grid_connects {{M6 M7 -cut_pitch {0.34 0.08}}}
+
+# Each lane gets its own M7 straps at 10.8 um, with a pair astride its middle. The lanes' grid
+# halo is half their row halo: at the full halo the core's M5 straps stopped short of the first
+# rail beside each lane, and the row channel's cells hung on the column channels alone.
+set macro_grid_halo 0.54
+set macro_grid_straps {{-layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset middle}}
+set macro_grid_connects {{M6 M7 -cut_pitch {0.34 0.08}} {M7 M8}}
 
 # routing
 set min_routing_layer M2
