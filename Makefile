@@ -128,7 +128,9 @@ signoff:
 	$(MAKE) visor_eq-signoff
 	$(MAKE) -k flat-timing eq_lane-scan-shift visor_eq-scan-shift eq_lane-four-state visor_eq-four-state own-checks
 
-# flat timing reads the netlists and parasitics that the sign-off runs wrote
+# Flat timing reads the netlists and parasitics that the sign-off runs wrote. Its constraints are
+# the top's with each mean-arrival reference resolved on the top alone, as its sign-off reads
+# them; resolved over every register of both levels, the reference would move.
 FLAT_CORNERS := slow:SS fast:FF
 flat-timing:
 	@mkdir -p build/flat_timing
@@ -136,7 +138,9 @@ flat-timing:
 	for mode in func shift; do \
 	  for pair in $(FLAT_CORNERS); do \
 	    corner=$${pair%%:*}; rc=$${pair##*:}; \
-	    CORNER=$$corner MODE=$$mode REPORT=build/flat_timing/$$mode.$$corner.txt \
+	    BLOCK=visor_eq MODE=$$mode CORNER=$$corner OUTPUT=build/flat_timing/visor_eq_$${mode}_$$corner.sdc \
+	      $(OPENROAD) -no_init -exit scripts/handoff/resolve_sdc.tcl > build/flat_timing/sdc_$$mode.$$corner.log 2>&1 || exit 1; \
+	    CORNER=$$corner MODE=$$mode REPORT=build/flat_timing/$$mode.$$corner.txt SDC=build/flat_timing/visor_eq_$${mode}_$$corner.sdc \
 	      TOP_NETLIST=build/signoff/visor_eq/layout/final.v TOP_SPEF=build/signoff/visor_eq/parasitics/$$rc.spef \
 	      LANE_NETLIST=build/signoff/eq_lane/layout/final.v LANE_SPEF=build/signoff/eq_lane/parasitics/$$rc.spef \
 	      $(STA) -no_init -exit scripts/flat_timing/flat_timing.tcl > build/flat_timing/$$mode.$$corner.log 2>&1 || exit 1; \

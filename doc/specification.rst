@@ -428,7 +428,10 @@ access to them is passed by a four-phase request and acknowledge handshake
 through two-stage synchronizers. The address and data registers on the APB side
 have no reset and are held from request to acknowledge. After its own reset the
 ``dsp_clk`` side ignores a request until it has seen the request low once, so a
-request left over from before a reset is never executed. ``apb_pready`` is
+request left over from before a reset is never executed. A lane register is
+reached over the lane's register bus, and the lane's answer is registered
+beside its column before the bank takes it, one cycle after the lane
+answered. ``apb_pready`` is
 driven from the APB side when the acknowledge arrives. Only ``ID`` lives in the
 APB domain.
 
@@ -725,7 +728,7 @@ Clock, power and layers
 ``dsp_clk`` enters on the west edge. A trunk in the row channel feeds four
 matched drops, one in the west margin and one in each column channel, and each
 drop reaches the north and south lane clock pins at equal length. The trunk
-has four stages of ``BUFx24`` on wires of double width and spacing. The
+has four stages of ``BUFx24``. The
 strip's ``dsp_clk`` registers hang on a branch balanced to the lanes' internal
 insertion delay. Registers that stand above the strip, in the north margin or
 the channels, hang on the nearest drop through a delay chain balanced to the

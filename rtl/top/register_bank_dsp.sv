@@ -158,6 +158,28 @@ module register_bank_dsp (
     end
   end
 
+  // lane answers, registered by column
+  // A lane's answer would cross up to the die's width to the bank within one cycle. Each
+  // column's register takes the addressed lane's answer beside the column, and the bank reads
+  // the addressed column's register one cycle after the lane answered.
+  logic [1:0]       column;
+  logic [3:0]       column_ack;
+  logic [3:0]       column_error;
+  logic [3:0][31:0] column_data;
+
+  assign column = lane[2:1];
+
+  always_ff @(posedge clock) begin
+    for (int index = 0; index < 4; index++) begin
+      if (!reset_n)
+        column_ack[index] <= 1'b0;
+      else
+        column_ack[index] <= cfg_ack[2 * index + lane[0]];
+      column_error[index] <= cfg_err[2 * index + lane[0]];
+      column_data[index] <= cfg_rdata[32 * (2 * index + lane[0]) +: 32];
+    end
+  end
+
   // access sequence and the lane register master
   // The answer has no reset. The APB side can still see the acknowledge for two of its cycles
   // after a dsp_clk reset has dropped it, and then takes the answer, which must stay as it was.
@@ -196,9 +218,9 @@ module register_bank_dsp (
           end
         end
         LANE: begin
-          if (cfg_ack[lane]) begin
-            response_error <= cfg_err[lane];
-            response_data <= access_write ? 32'd0 : cfg_rdata[32 * lane +: 32];
+          if (column_ack[column]) begin
+            response_error <= column_error[column];
+            response_data <= access_write ? 32'd0 : column_data[column];
             acknowledge <= 1'b1;
             state <= ANSWER;
           end

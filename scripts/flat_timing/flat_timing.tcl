@@ -10,7 +10,11 @@ set lane_netlist $::env(LANE_NETLIST)
 set lane_spef $::env(LANE_SPEF)
 set report $::env(REPORT)
 
-foreach file [list $top_netlist $top_spef $lane_netlist $lane_spef constraints/visor_eq_$mode.sdc] {
+set sdc constraints/visor_eq_$mode.sdc
+if {[info exists ::env(SDC)]} {
+  set sdc $::env(SDC)
+}
+foreach file [list $top_netlist $top_spef $lane_netlist $lane_spef $sdc] {
   if {![file readable $file]} {
     error "missing input $file"
   }
@@ -37,7 +41,7 @@ foreach lane $lanes {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/visor_eq_$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 # The lane's SRAM views are typical only, and the lane's own constraints give their delays a
 # wider derate, which holds here too.
