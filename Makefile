@@ -126,7 +126,7 @@ ci-early: build/eq_lane/4_1_gplace.odb build/visor_eq/1_synth.v
 signoff:
 	$(MAKE) eq_lane-signoff
 	$(MAKE) visor_eq-signoff
-	$(MAKE) -k flat-timing eq_lane-scan-shift visor_eq-scan-shift eq_lane-four-state visor_eq-four-state own-checks
+	$(MAKE) -k flat-timing eq_lane-scan-shift visor_eq-scan-shift eq_lane-four-state visor_eq-four-state own-checks bench-parity-fault
 
 # Flat timing reads the netlists and parasitics that the sign-off runs wrote. Its constraints are
 # the top's with each mean-arrival reference resolved on the top alone, as its sign-off reads
@@ -163,6 +163,26 @@ own-checks:
 
 own-checks-test:
 	python3 -m pytest scripts -q
+
+# parity error injection in the lane bench, which reaches into the deskew macro and so stays
+# outside the sign-off bench; LANE_RTL lets it run on another copy of the lane's RTL
+PARITY_BUILD ?= build/lane_parity
+LANE_RTL ?= rtl/lane
+.PHONY: bench-parity-fault
+bench-parity-fault:
+	@mkdir -p $(PARITY_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 -DPARITY_FAULT \
+	  --Mdir $(PARITY_BUILD) --top-module eq_lane_tb -o lane_parity rtl/models/*.sv $(LANE_RTL)/*.sv \
+	  tb/deskew_fault.sv tb/lane_rx_model.sv tb/lane_tx_model.sv tb/eq_lane_tb.sv \
+	  > $(PARITY_BUILD)/build.log 2>&1 || (tail -20 $(PARITY_BUILD)/build.log; exit 1)
+	$(PARITY_BUILD)/lane_parity +test=deskew > $(PARITY_BUILD)/run.log 2>&1
+	@if grep -q 'BENCH FAIL' $(PARITY_BUILD)/run.log || ! grep -q '^BENCH PASS' $(PARITY_BUILD)/run.log \
+	    || ! grep -q 'parity fault: 3 words' $(PARITY_BUILD)/run.log; then \
+	  grep 'BENCH FAIL' $(PARITY_BUILD)/run.log; \
+	  echo "bench-parity-fault: FAIL, see $(PARITY_BUILD)/run.log"; \
+	  exit 1; \
+	fi
+	@echo "bench-parity-fault: PASS, three read words with an inverted parity bit set parity_err, a write of 0 kept it, a write of 1 cleared it"
 
 # hand-off views: GDS, LEF, Liberty for each corner, netlists, parasitics and constraints
 HANDOFF := build/handoff

@@ -222,3 +222,106 @@ synthesized and final netlists, whose RTL has not changed since they were
 built. The top's was not run: its routed database predates the registered
 transmit entry, so its final netlist cannot show the 10 cycles that the bench
 now requires.
+
+Fourth pass
+===========
+
+Commit: ``8dba5fc``, with the bench of this pass in the working tree on top of
+it.
+
+The table Where requests meet of the *Visor-EQ interface* has two rows for
+the north-edge register that had no test: ``ARM_APPLY`` taking effect on the
+edge that takes a marked transfer, and two marked transfers in consecutive
+cycles with the apply armed. ``tapchange`` now makes both happen on each port, in five bursts
+of six transfers on consecutive edges (*Visor-EQ testbench*, section Apply
+meetings).
+
+The specification gives no latency for a ``SEQ_CTRL`` command, and the edge on
+which ``ARM_APPLY`` takes effect shows at the ports only through the mark that
+it meets. A design that gates the mark by the apply as the north-edge register
+presents it is therefore indistinguishable at the ports from one whose command
+path is one cycle shorter. The bench measures the last edge that a
+``SEQ_STATUS`` read reports by moving a marked transfer against the read, and
+adds two edges taken from the RTL of the register bank and the sequencer::
+
+    [44905000] port 0: apply_armed read against a mark on edges 2 to 6: daaaa
+    [46851000] port 0 burst 1: marks 000100 on edges 8 to 3, armed on edge 5, the backup applies
+    [48761000] port 0 burst 3: marks 111111 on edges 8 to 3, armed on edge 5, the mark on edge 6 applies
+    [49791000] port 0 burst 4: marks 001100 on edges 8 to 3, armed before, the mark on edge 5 applies
+
+Each check was run on a copy of the RTL with its rule inverted, in
+``build/tbh2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Result of ``tapchange``
+   * - ``arm_presented``
+     - ``tx_credit.sv`` registers the mark alone and gates it by
+       ``apply_armed`` in the cycle in which the register presents it, so the
+       mark on the arm's edge passes
+     - fails at burst 1 on both ports, 200 checks: ``apply_armed after burst
+       1: 0x0104 reads 0000f003, expected 00040000``, and 12 DAC words of the
+       burst differ on each port, as does every DAC word of the later bursts
+   * - ``second_mark``
+     - ``tx_credit.sv`` passes the second of two marks, and ``precoder.sv``
+       restarts the apply on a mark while it applies
+     - fails at burst 3 on both ports (11 DAC words each, the taps take their
+       new values one symbol late) and then burst 4, 80 checks
+   * - either change of ``second_mark`` alone
+     - as above
+     - passes
+
+The second rule is enforced twice: the north-edge register blocks the second
+mark, and the lane's precoder ignores a mark while it applies. Each alone keeps
+the ports unchanged, so a mutant of either one cannot be caught from the top.
+The lane's response to a mark during an apply is not stated in the interface,
+and the lane's bench never sends one, so the lane's guard is not checked by
+either bench.
+
+``parity_err`` now has a make target. ``make bench-parity-fault`` builds the
+lane bench with ``PARITY_FAULT`` by Verilator and runs ``+test=deskew``. It
+passed on the RTL (build and run 22 s) and failed on a copy of
+``lane_registers.sv`` with the parity clear stuck at 1::
+
+    BENCH FAIL [5722000] deskew: parity_err after the fault: word 01 reads 00600008, expected 00000040 under mask 00000040
+    BENCH FAIL [5731000] deskew: parity_err after a write of 0: word 01 reads 00600008, expected 00000040 under mask 00000040
+    BENCH FAIL [5852000] deskew: parity_err held: word 01 reads 00600008, expected 00000040 under mask 00000040
+    BENCH FAIL 3 checks failed
+    bench-parity-fault: FAIL, see build/tbh2/lane_parity_stuck/run.log
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Third pass
+     - Fourth pass
+     - Time
+   * - top, ``--only design,bench,coverage``
+     - 12 of 12 runs, lines 99.79% (949 of 951), branches 99.47% (378 of 380)
+     - 12 of 12 runs, lines 99.79% (956 of 958), branches 99.48% (380 of 382)
+     - 130 s
+   * - top, ``--only mutants``
+     - 30 of 30, control 20 of 20
+     - 30 of 30, control 19 of 20
+     - 8.2 min
+
+``tapchange`` takes 56 us of simulated time against 44 us before, and all
+twelve runs 20.3 s of simulation. The runs, from the project's root::
+
+    signoff run signoff/visor_eq.toml --only design,bench,coverage -j 4 --out build/tbh2/top_dbc
+    signoff run signoff/visor_eq.toml --only mutants -j 4 --out build/tbh2/top_mut
+    make bench-parity-fault PARITY_BUILD=build/tbh2/lane_parity
+    make bench-parity-fault PARITY_BUILD=build/tbh2/lane_parity_stuck LANE_RTL=build/tbh2/parity_stuck/lane
+
+The control survivor is ``fifo_clear.sv:38``, the reset term of the TX clear
+of port 0 stuck at 0, which ``reset_dsp`` caught in the third pass. It also
+survives ``reset_dsp`` with the bench as committed in ``8dba5fc``, so the
+change of the register bank in that commit, and not this bench, let it
+through. Read from the RTL, the mutant lowers ``pcs_tx_ready`` one edge after
+the reset's first edge, which can show only if the credit still had room on
+that edge. Why the reset in ``reset_dsp`` no longer meets such an edge was not
+traced, and no test for it was added. The lane's sign-off runs and the
+gate-level simulations were not repeated in this pass.

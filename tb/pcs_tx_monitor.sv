@@ -55,7 +55,9 @@ module pcs_tx_monitor #(
   int switch_n [8];
   bit applying [8];
   bit armed [2];
+  int arm_edge [2];
   int apply_end [2];
+  int applied_at [2];
 
   // transfers of each port: [head, written) are in the FIFO, [written,
   // accepted) are in the lanes
@@ -146,7 +148,9 @@ module pcs_tx_monitor #(
     for (int p = 0; p < 2; p++) begin
       case_sync[p] = 0;
       armed[p] = 0;
+      arm_edge[p] = 0;
       apply_end[p] = -1;
+      applied_at[p] = -1;
       accepted[p] = 0;
       written[p] = 0;
       head[p] = 0;
@@ -204,6 +208,14 @@ module pcs_tx_monitor #(
 
   task automatic arm(input int port);
     armed[port] = 1;
+    arm_edge[port] = 0;
+  endtask
+
+  // an apply that takes effect on rising edge number landing is armed for the
+  // transfers taken on later edges
+  task automatic arm_after(input int port, input int landing);
+    armed[port] = 1;
+    arm_edge[port] = landing;
   endtask
 
   // a tap set that differs from the case's makes the case's DAC words void
@@ -318,7 +330,7 @@ module pcs_tx_monitor #(
       return;
     end
     symbols = pcs_tx_sym[16*port +: 16];
-    if (pcs_tx_mark[port] && armed[port]) begin
+    if (pcs_tx_mark[port] && armed[port] && dsp_count > arm_edge[port]) begin
       /*verilator unroll_disable*/
       for (int i = 0; i < 4; i++) begin
         int lane;
@@ -331,6 +343,7 @@ module pcs_tx_monitor #(
       end
       armed[port] = 0;
       apply_end[port] = j + TAPS - 1;
+      applied_at[port] = j;
     end
     /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin

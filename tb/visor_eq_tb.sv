@@ -1257,6 +1257,185 @@ module visor_eq_tb;
     end
   endtask
 
+  // ARM_APPLY meeting marked transfers. The specification gives no latency
+  // for a SEQ_CTRL command, so the bench first finds the last dsp_clk edge
+  // whose state a read of SEQ_STATUS reports: with the apply armed, a marked
+  // transfer is moved against the read one edge at a time, and apply_armed
+  // falls on the edge after the transfer. Edges are counted from the second
+  // rising edge of apb_clk in the access, which raises the request. The
+  // register bank executes an access on the edge after the reported one, and
+  // the sequencer takes a command on the edge after that, so ARM_APPLY takes
+  // effect two edges after the reported edge. These two edges come from the
+  // RTL, not from the specification.
+  localparam int MEET_FIRST = 2;
+  localparam int REPORT_LAST = 6;
+  localparam int BURST = 6;
+  localparam int BACKUP = 3;
+
+  int arm_landing [2];
+
+  // One access with a burst of transfers taken on consecutive edges from
+  // first_edge after the reference edge. base is the last dsp_clk edge
+  // before the reference edge, and an arm_offset above 0 tells the reference
+  // precoder that the apply is armed from edge base + arm_offset.
+  task automatic timed_access(input int port, input bit write_access, input logic [15:0] address,
+                              input logic [31:0] value, input int first_edge, input int count,
+                              input int arm_offset, output logic [31:0] data, output int base);
+    logic error;
+    bit done;
+    int start;
+
+    // an access that follows another at once keeps apb_psel high
+    repeat (2) @(negedge apb_clk);
+    start = tx_monitor.accepted[port];
+    base = 0;
+    fork
+      begin
+        apb.access(write_access, address, value, data, error, done);
+      end
+      begin
+        @(posedge apb_psel);
+        #15.0;
+        base = tx_monitor.dsp_count;
+        if (arm_offset > 0) begin
+          tx_monitor.arm_after(port, base + arm_offset);
+        end
+        repeat (first_edge - 1) @(posedge dsp_clk);
+        tx_driver.hold_at[port] = start + count;
+      end
+    join
+    if (!done || error) begin
+      fail($sformatf("timed %s of 0x%04h: done %0b, pslverr %0b", write_access ? "write" : "read", address,
+                     done, error));
+    end
+    wait_accepted(port, start + count);
+    /*verilator unroll_disable*/
+    for (int j = 0; j < count; j++) begin
+      if (tx_monitor.take_edge[port][start + j] != base + first_edge + j) begin
+        fail($sformatf("port %0d: transfer %0d taken on edge %0d of the access, %0d intended", port, start + j,
+                       tx_monitor.take_edge[port][start + j] - base, first_edge + j));
+      end
+    end
+  endtask
+
+  task automatic apply_calibrate(input int port);
+    string outcome;
+    int found;
+
+    outcome = "";
+    found = -1;
+    /*verilator unroll_disable*/
+    for (int k = MEET_FIRST; k <= REPORT_LAST; k++) begin
+      int first;
+      int base;
+      logic [31:0] data;
+
+      wait_drained(port);
+      first = tx_monitor.accepted[port];
+      tx_driver.extra_mark[port][first] = 1;
+      arm_apply(port);
+      timed_access(port, 1'b0, port_reg(port, SEQ_STATUS), 32'h0, k, 1, 0, data, base);
+      outcome = {outcome, (data & APPLY_ARMED) != 0 ? "a" : "d"};
+      if ((data & APPLY_ARMED) != 0 && found < 0) begin
+        found = k;
+      end else if ((data & APPLY_ARMED) == 0 && found >= 0) begin
+        fail($sformatf("port %0d: SEQ_STATUS shows the apply armed with the mark on edge %0d, not on edge %0d",
+                       port, found, k));
+      end
+      tx_driver.hold_at[port] = first + TAPS + 4;
+      wait_accepted(port, first + TAPS + 4);
+    end
+    info($sformatf("port %0d: apply_armed read against a mark on edges %0d to %0d: %s", port, MEET_FIRST,
+                   REPORT_LAST, outcome));
+    if (found <= MEET_FIRST) begin
+      fail($sformatf("port %0d: the reads did not span the disarm", port));
+      found = MEET_FIRST + 1;
+    end
+    arm_landing[port] = found + 2;
+  endtask
+
+  // Fresh values in taps 1, N and one between, so that an apply on the
+  // wrong symbol changes the DAC words.
+  task automatic refresh_taps(input int port, input int trial);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      int lane;
+      lane = 4 * port + i;
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 3; n++) begin
+        int k;
+        logic [7:0] value;
+        k = n == 0 ? 1 : n == 1 ? 2 + (trial + 3 * i) % (TAPS - 2) : TAPS;
+        value = 8'(tx_monitor.shadow[lane][k]) ^ 8'(8'h35 + 16 * trial + 3 * i);
+        write(lane_reg(lane, PRE_TAP + 4 * (k - 1)), {{24{value[7]}}, value});
+      end
+    end
+  endtask
+
+  // One burst of BURST transfers on consecutive edges, the first two edges
+  // before the one on which ARM_APPLY takes effect, with marks where marks
+  // has a 1, and a backup mark BACKUP transfers after the burst. With
+  // armed_before the apply is armed ahead of the burst, and a SEQ_STATUS
+  // read places the burst. The apply goes to the first mark taken on an edge
+  // after the one on which it takes effect, else to the backup.
+  task automatic apply_meeting(input int port, input int trial, input logic [BURST-1:0] marks,
+                               input bit armed_before);
+    int first;
+    int base;
+    int landing;
+    int expected;
+    logic [31:0] data;
+
+    wait_drained(port);
+    refresh_taps(port, trial);
+    first = tx_monitor.accepted[port];
+    landing = arm_landing[port];
+    /*verilator unroll_disable*/
+    for (int b = 0; b < BURST; b++) begin
+      tx_driver.extra_mark[port][first + b] = marks[b];
+    end
+    tx_driver.extra_mark[port][first + BURST + BACKUP] = 1;
+    expected = first + BURST + BACKUP;
+    /*verilator unroll_disable*/
+    for (int b = BURST - 1; b >= 0; b--) begin
+      int take;
+      take = landing - 2 + b;
+      if (marks[b] && (armed_before || take > landing)) begin
+        expected = first + b;
+      end
+    end
+
+    if (armed_before) begin
+      arm_apply(port);
+      timed_access(port, 1'b0, port_reg(port, SEQ_STATUS), 32'h0, landing - 2, BURST, 0, data, base);
+    end else begin
+      timed_access(port, 1'b1, port_reg(port, SEQ_CTRL), ARM_APPLY, landing - 2, BURST, landing, data, base);
+    end
+    check(port_reg(port, SEQ_STATUS), expected > first + BURST ? APPLY_ARMED : 32'h0, APPLY_ARMED,
+          $sformatf("apply_armed after burst %0d", trial));
+
+    tx_driver.hold_at[port] = first + BURST + BACKUP + TAPS + 4;
+    wait_accepted(port, first + BURST + BACKUP + TAPS + 4);
+    check(port_reg(port, SEQ_STATUS), 32'h0, APPLY_ARMED, $sformatf("apply_armed after backup %0d", trial));
+    if (tx_monitor.applied_at[port] != expected) begin
+      fail($sformatf("port %0d burst %0d: reference applied transfer %0d, %0d expected", port, trial,
+                     tx_monitor.applied_at[port], expected));
+    end
+    info($sformatf("port %0d burst %0d: marks %b on edges %0d to %0d, %s, %s applies", port, trial, marks,
+                   landing + BURST - 3, landing - 2, armed_before ? "armed before" : $sformatf("armed on edge %0d", landing),
+                   expected >= first + BURST ? "the backup" : $sformatf("the mark on edge %0d", landing - 2 + expected - first)));
+  endtask
+
+  task automatic apply_meetings(input int port);
+    tx_monitor.leave_case(port);
+    apply_calibrate(port);
+    apply_meeting(port, 0, 6'b000010, 0);
+    apply_meeting(port, 1, 6'b000100, 0);
+    apply_meeting(port, 2, 6'b001000, 0);
+    apply_meeting(port, 3, 6'b111111, 0);
+    apply_meeting(port, 4, 6'b001100, 1);
+  endtask
+
   // two tap sets, the second in mid-traffic
 
   task automatic test_tapchange();
@@ -1336,6 +1515,8 @@ module visor_eq_tb;
     wait_accepted(1, transfers);
     apply_boundary(0);
     apply_boundary(1);
+    apply_meetings(0);
+    apply_meetings(1);
     wait_line(lines + 64);
     stop_traffic();
     minimum_checks = lines - 100;
