@@ -123,8 +123,14 @@ set north [expr {$die_y2 - [lindex [dict get $lane_boxes 0] 3]}]
 set margin_tolerance [expr {round(0.3 * $dbu)}]
 result [expr {abs($west - round($west_margin * $dbu)) <= $margin_tolerance}] west_margin "[um $west] um"
 result [expr {abs($east - round($east_margin * $dbu)) <= $margin_tolerance}] east_margin "[um $east] um"
-result [expr {$south >= round($south_strip_min * $dbu) && $south - round($south_strip_min * $dbu) < $row_dbu}] \
-  south_strip "[um $south] um"
+# lanes stand on the common grid of the rows and the M4 tracks, so the strip rounds up to it
+set track_dbu [[[ord::get_db_tech] findLayer M4] getPitchY]
+set lane_grid $row_dbu
+while {$lane_grid % $track_dbu} {
+  incr lane_grid $row_dbu
+}
+result [expr {$south >= round($south_strip_min * $dbu) && $south - round($south_strip_min * $dbu) < $lane_grid}] \
+  south_strip "[um $south] um, [um $lane_grid] um grid"
 result [expr {abs($north - round($north_margin * $dbu)) <= $margin_tolerance}] north_margin "[um $north] um"
 
 # pll keep-out: one hard placement blockage on the south edge, one lane width from the west corner

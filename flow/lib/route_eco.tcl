@@ -5,9 +5,11 @@ foreach port $free_in_repair {
   unset_case_analysis [get_ports $port]
 }
 
-# routed parasitics of each corner
+# routed parasitics of each corner, over placement estimates, which the nets that the repair
+# changes fall back to
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/5_3_eco.before.spef
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out/5_3_eco.before.spef
 }
@@ -40,7 +42,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-global_route -start_incremental
+# The repair sees extracted parasitics on the nets that it leaves alone. Incremental global
+# routing is not used, since its pin access crashed (signal 11) on cells that detailed placement
+# had moved at the top.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
@@ -65,9 +69,15 @@ foreach name $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $out/reports/5_3_eco.congestion.rpt
 
+# Guides come from a fresh global route; the detailed router keeps the wires that stand and
+# routes the nets that have none.
 if {[llength $touched]} {
+  foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  pin_access
+  global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_3_eco.congestion.rpt
   detailed_route \
     -output_drc $out/reports/5_3_eco.drc.rpt -output_maze $out/reports/5_3_eco.maze.log \
     -droute_end_iter $route_iterations -verbose 1

@@ -13,8 +13,14 @@ global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_1
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
-# repair with global route parasitics
-global_route -start_incremental
+# Repair with global route parasitics. A block that sets route_incremental 0 repairs without the
+# incremental global route and routes afresh after it: at the top, the incremental route crashed
+# in pin access (signal 11) on the cells that detailed placement moved, and the nets that the
+# repair changes are then estimated from placement until the route is redone.
+set incremental [expr {![info exists route_incremental] || $route_incremental}]
+if {$incremental} {
+  global_route -start_incremental
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {![info exists route_hold_repair] || $route_hold_repair} {
@@ -22,7 +28,12 @@ if {![info exists route_hold_repair] || $route_hold_repair} {
 }
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.congestion_repair.rpt
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.congestion_repair.rpt
+} else {
+  pin_access
+  global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_1_grt.congestion_repair.rpt
+}
 estimate_parasitics -global_routing
 
 save_stage 5_1_grt

@@ -121,6 +121,9 @@ set route_hold_margin 10
 # on the top's detours that took over 40 minutes for 1,159 endpoints. The top's hold is left
 # to the routed database.
 set route_hold_repair 0
+# The incremental global route of the repair crashed in pin access (signal 11) once detailed
+# placement had moved the repaired cells, twice at the same step, so the top routes afresh.
+set route_incremental 0
 
 # Detailed route: the top's iterations take six to eight minutes each, and from the fifth the
 # count stayed near 28 markers (29, 28, 28). The top stops after the fifth and keeps its
