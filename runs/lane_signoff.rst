@@ -120,3 +120,43 @@ and so is its mean clock latency (209.0 ps late at SS), so the top, placed
 and balanced against the first lane's views, keeps its pins and its clock
 balance with the second. The drc check ran its deck on 36 of the die's 98
 windows, as its note says, so not every new strap was checked.
+
+Third
+=====
+
+Commit: ``1594ee5``, layout of the second run. The lane's sign-off bench is
+now its own (``eq_lane_tb``, nine runs, which reach the deskew clamp of
+delays above 96), and the new ECO stage on the routed lane found nothing to
+repair (``nets touched by the repair: 0``), so its layout is the second
+run's. ``signoff run signoff/eq_lane.toml --record -j 6`` ran whole::
+
+    PASS  mutants      2 of 2 items passed, 606 s
+    PASS  drc          3 of 3 items passed, 614 s
+    N/A   record       12 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS eq_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second
+     - Third
+   * - setup and hold slack, func, SS and FF
+     - +43.5 ps, +8.0 ps
+     - +43.5 ps, +8.0 ps
+   * - static IR drop, VDD and VSS
+     - 0.51%, 0.66%
+     - 0.51%, 0.69%
+   * - coverage, lines and branches
+     - 99.6%, 99.0% (top bench)
+     - 99.64%, 99.49% (lane bench; the parity error branch is not reached)
+   * - mutants, all and control
+     - 96.7%, 100%
+     - 96.7%, 100%
+   * - power (bench workload, TT, SRAMs counted by the sign-off's rule)
+     - 17.19 mW
+     - 19.61 mW (the lane bench keeps the lane busier)
+
+The drop moved on VSS because the power check takes the lane bench's
+activity. The bench figures of throughput and latency are the top bench's and
+are no longer in the lane's row of ``runs/signoff.csv``.
