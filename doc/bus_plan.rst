@@ -204,7 +204,8 @@ pins lie east of the keep-out. The band between the top of the keep-out and
 the south row carries lane 3's south pins and every east-west net of the strip
 that crosses the keep-out, 101 nets in the routed top. With a strip of
 45.36 um the band was 10.36 um high and global routing overflowed there, so
-the strip is 49.68 um high and the band 14.68 um. In the run record *Top
+the strip is 49.68 um high and the band 14.68 um, of which the keep-out's
+routing halo of 1.08 um takes the lowest part. In the run record *Top
 route* the keep-out runs from (133.056, 0) to (178.092, 35) um, its edge snapped to the sites.
 
 Segment slack

@@ -678,7 +678,9 @@ which runs north to south.
        register bank at the west end, ``apb_`` pins on the west edge
    * - PLL keep-out
      - 45 x 35 um on the south edge, one lane width from the west corner: no
-       cells, no routing on any layer, no grid
+       cells, no routing on any layer, no grid. A routing halo of 1.08 um
+       surrounds it on every layer, and rows and pins stop 2.16 um from it,
+       so that the router has room at its corners
 
 The outline is derived as follows (the figures are those of the first estimate;
 the run records give the values in use).
@@ -751,8 +753,9 @@ run along the strip.
        1.08 um over the SRAMs, supply pins on M6
    * - ``visor_eq``
      - M1 to M7
-     - M7 to the lanes' M6, M8 and M9 mesh, fed at bumps of a 50 um pitch per
-       rail
+     - M5 and M6 straps, M7 straps at 9.0 um and a pair astride each lane's
+       middle to the lanes' M6, M8 at 5.4 um and M9 at 50 um, fed at bumps of
+       a 50 um pitch per rail
 
 Static IR drop is at most 3% per rail in total, shared as 1% inside the lane
 and 2% at the top, since the drops of the two levels add. The SRAMs count

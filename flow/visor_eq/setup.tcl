@@ -48,8 +48,9 @@ set reset_gates 1
 # floorplan, in um
 set west_margin 6.0
 set east_margin 6.0
-# The strip leaves a band of 14.7 um above the keep-out, through which the strip's east-west
-# nets and lane 3's south pins pass. At 10 um, global routing overflowed there.
+# The strip leaves a band of 14.7 um above the keep-out, 13.6 um above its routing halo,
+# through which the strip's east-west nets and lane 3's south pins pass. At 10 um, global
+# routing overflowed there.
 set south_strip_min 49.0
 set north_margin 10.0
 set channel_max 12.0
