@@ -325,3 +325,75 @@ the reset's first edge, which can show only if the credit still had room on
 that edge. Why the reset in ``reset_dsp`` no longer meets such an edge was not
 traced, and no test for it was added. The lane's sign-off runs and the
 gate-level simulations were not repeated in this pass.
+
+The survivor is now caught, on the RTL of ``1594ee5``. A copy of the bench that
+printed the ports at the reset of ``reset_dsp`` showed ``pcs_tx_ready`` at 11
+with both ports offering, and at 00 after the reset's first edge on a copy of
+the RTL with the mutation, so the transfer taken on that edge used the last
+credit and ``pcs_tx_ready`` fell whether the reset acted or not. Under Resets
+the specification states that a side in reset accepts no transfer from its
+first reset edge and that ``pcs_tx_ready`` is 0 during ``dsp_rst_n``, so
+``pcs_tx_ready`` must be 0 from the first rising edge after the assertion
+whatever credit is left. ``reset_dsp`` now asserts ``dsp_rst_n`` a second
+time, in traffic with 50 % gaps, once both ports have shown ``pcs_tx_ready``
+for 64 cycles in a row, and checks it at 00 after the first rising edge. The
+run fails as well if the 64 cycles never come, so the check cannot lose its
+condition unnoticed.
+
+The check was run on copies of the RTL in ``build/tbh3``, in which
+``fifo_clear.sv`` gives a second clear without the reset term and
+``visor_eq.sv`` feeds it to the credit of one port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Bench
+     - Result of ``reset_dsp``
+   * - mutation on port 0
+     - as committed in ``1594ee5``
+     - passes
+   * - mutation on port 0
+     - with the second reset
+     - fails, 2 checks: ``pcs_tx_ready is 01 after the first rising edge of
+       dsp_rst_n with credit to spare``
+   * - mutation on port 1
+     - with the second reset
+     - fails, 2 checks, ``pcs_tx_ready`` at 10
+   * - RTL
+     - with the second reset, but without gaps
+     - fails, 1 check: ``pcs_tx_ready never stayed 1 on both ports for 64
+       cycles of traffic with gaps``
+   * - RTL
+     - with the second reset
+     - passes, 17 us simulated against 14 us before
+
+In the sign-off's own mutant the run fails with ``pcs_tx_ready`` at 11, so
+the mutation there reaches both ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fourth pass
+     - With the second reset
+     - Time
+   * - top, ``--only design,bench,coverage``
+     - 12 of 12 runs, lines 99.79% (956 of 958), branches 99.48% (380 of 382)
+     - 12 of 12 runs, lines 99.79% (956 of 958), branches 99.48% (380 of 382),
+       20.0 s of simulation
+     - 146 s
+   * - top, ``--only mutants``
+     - 30 of 30, control 19 of 20
+     - 30 of 30, control 20 of 20
+     - 9.8 min
+
+The runs, from the project's root::
+
+    signoff run signoff/visor_eq.toml --only design,bench,coverage -j 3 --out build/tbh3/dbc
+    signoff run signoff/visor_eq.toml --only mutants -j 3 --out build/tbh3/mut
+
+Why the extra register cycle of ``8dba5fc`` moved the reset onto an edge
+without spare credit was not traced further. The first reset still meets the
+credit at its last word. The lane's sign-off runs and the gate-level
+simulations were not repeated.

@@ -1604,6 +1604,7 @@ module visor_eq_tb;
     int cut_start;
     int cut_edge;
     int cut_word;
+    int ready_run;
 
     traffic_start(3);
     write(port_reg(0, DSK_DELAY), 32'h0403_0201);
@@ -1709,6 +1710,55 @@ module visor_eq_tb;
     tx_monitor.window_reset();
     wait_dsp(3000);
     tx_monitor.check_credit("after dsp_rst_n");
+
+    // In traffic at the full rate pcs_tx_ready can fall on the reset's first
+    // edge for want of credit alone. The second reset waits for 64 ready
+    // cycles on both ports in traffic with gaps, so that only the reset can
+    // lower it.
+    tx_driver.gap_percent[0] = 50;
+    tx_driver.gap_percent[1] = 50;
+    ready_run = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 2000 && ready_run < 64; i++) begin
+      @(negedge dsp_clk);
+      ready_run = pcs_tx_ready == 2'b11 ? ready_run + 1 : 0;
+    end
+    if (ready_run < 64) begin
+      fail("pcs_tx_ready never stayed 1 on both ports for 64 cycles of traffic with gaps");
+    end
+    #0.002;
+    dsp_rst_n = 1'b0;
+    tx_monitor.disturb(0, 4);
+    tx_monitor.disturb(1, 4);
+    rx_monitor.suspend();
+    rx_monitor.set_state(0, RX_ANY, 0);
+    rx_monitor.set_state(1, RX_ANY, 0);
+    @(posedge dsp_clk);
+    tx_monitor.ready_low[0] = 1;
+    tx_monitor.ready_low[1] = 1;
+    @(negedge dsp_clk);
+    if (pcs_tx_ready !== 2'b00) begin
+      fail($sformatf("pcs_tx_ready is %b after the first rising edge of dsp_rst_n with credit to spare",
+                     pcs_tx_ready));
+    end
+    repeat (11) @(posedge dsp_clk);
+    rx_monitor.set_state(0, RX_OFF, 0);
+    rx_monitor.set_state(1, RX_OFF, 0);
+    wait_dsp(100);
+
+    set_reset("dsp", 1'b1);
+    tx_monitor.precoder_reset();
+    tx_monitor.ready_low[0] = 0;
+    tx_monitor.ready_low[1] = 0;
+    wait_ready("after the second dsp_rst_n");
+    tx_monitor.settle(0);
+    tx_monitor.settle(1);
+    wait_dsp(60);
+    rx_monitor.ffe_reset();
+    rx_monitor.resume();
+    force_data(0);
+    force_data(1);
+    wait_dsp(1500);
     stop_traffic();
     minimum_checks = 1000;
   endtask
