@@ -42,9 +42,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# The repair sees extracted parasitics on the nets that it leaves alone. Incremental global
-# routing is not used, since its pin access crashed (signal 11) on cells that detailed placement
-# had moved at the top.
+# The repair sees extracted parasitics on the nets that it leaves alone. With every placed cell
+# locked, detailed placement moves only the new cells, and the incremental global route's pin
+# access, which crashed at the top's global route stage once repaired cells had moved, stands.
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
@@ -70,14 +71,8 @@ foreach name $touched {
   }
 }
 
-# Guides come from a fresh global route; the detailed router keeps the wires that stand and
-# routes the nets that have none.
+global_route -end_incremental -congestion_report_file $out/reports/5_3_eco.congestion.rpt
 if {[llength $touched]} {
-  foreach {layers adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layers $adjustment
-  }
-  pin_access
-  global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_3_eco.congestion.rpt
   detailed_route \
     -output_drc $out/reports/5_3_eco.drc.rpt -output_maze $out/reports/5_3_eco.maze.log \
     -droute_end_iter $route_iterations -verbose 1
