@@ -364,23 +364,23 @@ section Latency.
      - Register
      - Lane
      - Latency item
-   * - 6
+   * - 7
      - ``tx_dac``, ``tx_dac_valid``
      - N
      - output of N
-   * - 7
+   * - 8
      - ``u_ft_dac.entry_station``
      - S
      - feedthrough of N
-   * - 8
+   * - 9
      - ``u_ft_dac.out_data``
      - S
      - feedthrough of N
-   * - 8
+   * - 9
      - ``tx_dac``, ``tx_dac_valid``
      - S
      - output of S
-   * - 9
+   * - 10
      - ``g_tx[p].u_tx_fifo.storage`` and its write pointer
      - top
      - FIFO write
@@ -505,29 +505,24 @@ Transmit symbols
 Path
 ----
 
-The RTL now registers each transfer beside the ``pcs_tx_`` pins before it
-reaches the lanes (*Visor-EQ specification*, section Streams, latency and the
-row offset), which adds one transmit cycle. The path, the stations and the
-figures below are those of the routed top of *Top sign-off*, which was built
-before that register.
+``pcs_tx_sym[4L+3:4L]`` enters on the north edge above column L/2. Each port's
+credit logic (``g_tx[p].u_tx_credit``) registers a transfer beside the
+``pcs_tx_`` pins: ``transfer`` is the AND of ``pcs_tx_valid[p]`` and the
+register ``tx_ready``, which also drives ``pcs_tx_ready[p]``; ``transfer_mark``
+passes ``pcs_tx_mark[p]`` only while the port's sequencer has the apply armed;
+and ``transfer_sym`` holds the port's sixteen symbol bits. From these
+north-edge registers the transfer, the mark and the symbols go to the port's
+two north lanes as ``tx_sym_valid``, ``tx_sym_mark`` and ``tx_sym`` and as
+``ft_txsym_in``, and the transfer goes on to the credit count and the
+sequencer in the strip, which have a whole cycle for it. N takes its symbol
+into its input register. The south lane's symbol enters N's ``ft_txsym_in``,
+N's two stations carry it to ``ft_txsym_out`` on N's south edge, and a
+straight wire across the row channel takes it to S's ``tx_sym`` pins.
 
-``pcs_tx_sym[4L+3:4L]`` enters on the north edge above column L/2. The credit
-logic of port p (``g_tx[p].u_tx_credit``) forms the transfer as
-the AND of ``pcs_tx_valid[p]`` and its register ``tx_ready``, which also drives
-``pcs_tx_ready[p]``. ``pcs_tx_mark[p]`` passes only while ``apply_armed`` of
-the port's sequencer is set. The transfer and the gated mark go to the port's
-two north lanes, as ``tx_sym_valid`` and ``tx_sym_mark`` and as bits 5 and 4
-of ``ft_txsym_in``. N takes its symbol into its input register. The south
-lane's symbol enters N's ``ft_txsym_in``, N's two stations carry it to
-``ft_txsym_out`` on N's south edge, and a straight wire across the row channel
-takes it to S's ``tx_sym`` pins.
-
-The top has no register on the symbol bits. The floorplan sets no region for
-the transfer gating, which the placer puts by its connections to the credit
-logic, the TX FIFO and the north pins. In the run record *Top placement* the
-gating ran to the credit logic in the strip and back, and the worst
-``dsp_clk`` path was ``pcs_tx_valid[0]`` to lane 0's ``ft_txsym_in[5]`` at
-+109.8 ps (placement parasitics, ideal clocks).
+The register adds one cycle, so the transmit latency is 10 of the 11 cycles
+(*Visor-EQ specification*, section Latency). The north-edge registers are
+clocked from the trunk's column drops through delay chains balanced to the
+lanes, not from the strip's tree.
 
 Stations
 --------
@@ -542,18 +537,22 @@ Edges are counted as for the DAC words.
      - Lane
      - Latency item
    * - 1
+     - ``transfer``, ``transfer_mark``, ``transfer_sym``
+     - top, north edge
+     - north-edge register
+   * - 2
      - ``tx_sym_q``, ``tx_mark_q``, ``tx_valid_q``
      - N
      - input of N
-   * - 1
+   * - 2
      - ``u_ft_txsym.entry_station``
      - N
      - feedthrough of S
-   * - 2
+   * - 3
      - ``u_ft_txsym.out_data``
      - N
      - feedthrough of S
-   * - 3
+   * - 4
      - ``tx_sym_q``, ``tx_mark_q``, ``tx_valid_q``
      - S
      - input of S

@@ -110,3 +110,12 @@ names the commit whose RTL and scripts it ran.
      -
      -
      -
+   * - `Lane sign-off, third <lane_signoff.rst>`_, the lane's own bench
+     - ``eq_lane``
+     - whole sign-off run, SIGNOFF PASS
+     - +43.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 25,183 cells, 3,516 um2, 52.9%

@@ -45,12 +45,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The repair sees extracted parasitics on the nets that it leaves alone. With every placed cell
 # locked, detailed placement moves only the new cells, and the incremental global route's pin
 # access, which crashed at the top's global route stage once repaired cells had moved, stands.
+# A block that sets eco_repair 0 keeps its routed database as it is.
+set repair [expr {![info exists eco_repair] || $eco_repair}]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
-check_placement -verbose
+if {$repair} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  check_placement -verbose
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
