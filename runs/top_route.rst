@@ -104,3 +104,106 @@ the strip and back north to ``tx_sym_valid`` of lanes 0 and 2 (541 ps of its
 706 ps), which the RTL's gating of ``pcs_tx_valid`` by the TX FIFO's credit
 forces. The worst hold misses are the RX FIFO storage behind ``afe_rx_data``
 and scan links, which the missing hold repair at global route leaves.
+
+Second
+======
+
+Commit: ``0e439c9`` (RTL of ``8dba5fc``), with the lane of *Lane sign-off,
+third* and its views written again at the data inputs' transition budget. The
+stages ran one by one at 8 threads, ``5_2_route`` alone taking 4,488 s while
+other runs shared the machine.
+
+What changed since the first route, each from a report of the first pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - transfers registered at the north edge (transmit latency 10)
+     - setup -78.3 ps at the top and -122.4 ps flat from ``pcs_tx_valid``
+       through the credit gate in the strip
+   * - lane answers registered beside each column
+     - at global route the bank's answer multiplexer missed by -243.8 ps
+       after slew repair
+   * - clock gates cloned by column; registers above the strip hung on the
+       drops; four ``BUFx24`` trunk stages
+     - one gate spanned 469 um with eight levels and set the strip at
+       706.8 ps; status registers in the channels were clocked across lanes
+   * - lane views timed at 80 ps input transition, with that limit on each
+       data pin
+     - the views hid the top's slow wires (``cfg_wdata[8]``, -68.1 ps flat)
+   * - keep-out routing halo, rows and pins 2.16 um off; new top grid
+     - 28 router markers at the keep-out's corner; drop 3.07% and 8.68%
+   * - shift mode holds the resets; scan ports a quarter period in
+       functional mode
+     - shift -306 ps and -110 ps; ``scan_in[10]`` -73.7 ps flat
+
+The strip's mean clock arrival at SS fell from 706.8 to 604.4 ps at the tree
+stage (lanes 593.9 ps, three trunk delay buffers), and the tree stage needed
+2,616 hold buffers against 3,034. 106 registers stand above the strip and
+hang on the drops in six groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Cells
+   * - ``4_place`` (ideal clocks)
+     - +197.4, 0
+     - +10.0
+     - 14,334
+   * - ``5_cts``
+     - +54.9, 0
+     - +10.0
+     - 18,009
+   * - ``5_1_grt`` before repair
+     - -148.5, -2,994.9
+     - -15.9
+     - 18,009
+   * - ``5_1_grt``
+     - +72.9, 0
+     - -24.2
+     - 18,367
+   * - ``5_2_route``, ``5_3_eco`` (extracted)
+     - +17.7, 0
+     - -29.7 (TNS -320.2)
+     - 18,367
+
+Global routing ended with no overflow. Detailed routing stopped after its
+fifth iteration with 4 markers (6,642, 785, 507, 38, 4), three on M3 at
+(5.26, 39.93) um beside the west pins and one on M4 at (178.0, 40.5) um
+above the keep-out's corner, against 28 in the first route.
+
+Three runs stopped on the way, each changing the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stop
+     - Cause
+     - Change
+   * - ``5_1_grt``, GRT-0228 (edge usage 65535) in repair
+     - a double-width, double-spacing rule on the trunk's wires
+     - the trunk keeps the default rule
+   * - ``5_1_grt``, signal 11 in pin access, twice
+     - the incremental global route's pin access on cells that detailed
+       placement had moved after repair
+     - the top repairs with global route parasitics and then routes afresh
+       (``route_incremental 0``); a trial of this on the tree stage's
+       database gave -152.8 ps and no crash
+   * - ECO trial on the first routed top
+     - with a fresh global route the ECO's detailed route started over
+       (218,799 violations at 30%); with the incremental route and every
+       placed cell locked it began with 0 violations, but the count rose to
+       188,780 at 20% of the first iteration, so the router re-routes the
+       whole top either way
+     - the ECO stage stays in the flow with the incremental route, and its
+       repair is off at the top in this pass (``eco_repair 0``): 5_3_eco is
+       the routed database with extracted parasitics
+
+The hold misses at FF that remain (-29.7 ps) are therefore not repaired in
+this pass; hold repair at global route, now cheap without the incremental
+route, is the next change, so that the ECO finds little to do.

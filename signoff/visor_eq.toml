@@ -47,6 +47,11 @@ input_pct = [0, 25]
 output_pct = [0, 25]
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch of a scan chain where it passes from the strip's clock tree to the registers above the strip, which hang on the trunk's drops; it is transparent while the clock is low and holds the last strip flop's bit for the first flop of the other branch"
+
+[[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the registers are 32-bit words at word addresses, so the two byte-address bits are ignored, as the interface specification states"
