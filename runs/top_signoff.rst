@@ -94,3 +94,92 @@ database, and lane utilization 52.87% pass. The keep-out check of the GDS
 fails on layer 31/0, which carries the keep-out's placement blockage from the
 DEF, and the drop of both levels together is 3.578% on VDD and 3.820% on VSS
 against 3%.
+
+Second
+======
+
+Commit: ``0e439c9`` for the layout of *Top route, second*, with the ECO stage
+of the following commits: the first finish from this route saved the ECO's
+database after extraction, which drops the router's patches, and its GDS then
+broke 12,164 via enclosures on M2 (V1.M2.EN.2), 854 corner spacings on M3 and
+7 wires that LVS missed. The ECO stage now saves the routed database before it
+extracts, and the finish and this run were made again on it.
+``signoff run signoff/visor_eq.toml --record -j 12`` ran whole in about 31
+minutes, with the lane of *Lane sign-off, third*::
+
+    OPEN  lvs          6 of 7 items passed, 579 s
+    OPEN  electrical   6 of 13 items passed, 871 s
+    OPEN  slack        27 of 33 items passed, 872 s
+    OPEN  clocks       26 of 28 items passed, 1168 s
+    PASS  ir           2 of 2 items passed, 1214 s
+    OPEN  drc          3 of 4 items passed, 1498 s
+    OPEN  routing      4 of 9 items passed, 1860 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF OPEN visor_eq (not signed off): 23 passed; open: routing, drc, lvs,
+      slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every open check is a row of ``signoff/pending``. Bench, coverage, mutants,
+equivalence, RTL and gate simulation, structure, crossings, placement, grid,
+macros, power, drop, parasitics, corners, the constraint checks, levels and
+goals passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First
+     - Second
+   * - setup at SS, func
+     - -78.3 ps
+     - +17.7 ps (``u_lane1/tx_dac_valid`` to a TX FIFO clock gate)
+   * - hold at FF, func and shift
+     - -105.5 ps, 72 endpoints
+     - -40.2 ps, 60 endpoints (``pcs_tx_sym`` into ``transfer_sym``)
+   * - shift mode, setup and recovery
+     - -306 ps and -110 ps at the reset pins
+     - met
+   * - port skew at SS
+     - 62 to 69 ps against 58.8 ps
+     - 47.2 ps at most (``dsp_clk``)
+   * - clock slew at TT
+     - 259.8 ps, 378 pins over 60 ps
+     - 145.4 ps, 160 pins (``afe_tx_clk`` leaves of the TX FIFO output)
+   * - signal slew at SS
+     - 1.747 ns, 33 pins over
+     - 1.611 ns at ``u_lane7/test_mode``, 92 pins over (the lanes' new 80 ps
+       input limit included)
+   * - static drop, VDD and VSS
+     - 3.07%, 8.68%
+     - 1.42% at ``u_lane7``, 1.35% at ``u_lane1``
+   * - router markers, LVS shorts, DRC
+     - 22, 6, M4.S.1 and V6 at the keep-out's corner
+     - 4, 1 (VDD to ``clknet_0__11060_`` on M4 at 178.0, 40.5 um), 2 (M4 may
+       not bend, the same marker)
+   * - crossings
+     - 2,684 not listed
+     - 2,692 found, all listed, pass
+   * - cells (top), power at TT
+     - 17,933
+     - 18,367, 163.4 mW for the block (SRAMs by the sign-off's rule, an
+       estimate)
+
+The hold misses are input ports into the north-edge registers: those
+registers are clocked from the drops, balanced to the lanes, and arrive after
+the ports' mean reference, where the input's minimum delay of 0 counts. The
+tree stage had repaired them; after routing they are back, and the ECO
+stage's repair is off at the top in this pass. The signal slew comes from the
+``test_mode`` net, which is held constant in both modes, so that timing repair
+never buffers it, and from a few register-bus pins of lanes 6 and 7 at 115 to
+120 ps. The clock slew is on the leaf nets of ``afe_tx_clk``.
+
+The project's own checks on this layout (``make own-checks``): utilization,
+channels, outline, keep-out in the database and in the GDS (43 layers, none
+inside; the placement blockage is no longer streamed), SLVT (1.00%) and the
+drop of both levels (1.934% VDD, 2.040% VSS) pass. The scan shift simulation
+of the final netlists (``scripts/scan_shift``) passes 11 of 12 chains: chain 1,
+the 1,310 ``afe_rx_clk`` flops, shifts 132 of 256 bits wrong from its first bit
+out, which points at a hold race on a link between the cloned clock gates'
+branches in shift. The four-state simulation passes (654 cycles, no unknown
+control output). The lane's scan shift and four-state runs were not repeated;
+its netlist is the one that passed them in the first pass.

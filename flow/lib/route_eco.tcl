@@ -5,6 +5,21 @@ foreach port $free_in_repair {
   unset_case_analysis [get_ports $port]
 }
 
+# A block that sets eco_repair 0 keeps its routed database as it is. It is saved before any
+# extraction, since extraction drops the router's patches from the database (the first top
+# saved without them lost 12,164 via enclosures on M2 in its GDS).
+set repair [expr {![info exists eco_repair] || $eco_repair}]
+if {!$repair} {
+  save_stage 5_3_eco
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/5_3_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/5_3_eco.spef
+  }
+  report_stage 5_3_eco
+  exit
+}
+
 # routed parasitics of each corner, over placement estimates, which the nets that the repair
 # changes fall back to
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -25,7 +40,8 @@ proc net_pins {} {
     set entries {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
+      lappend entries [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $entries]
   }
@@ -45,16 +61,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The repair sees extracted parasitics on the nets that it leaves alone. With every placed cell
 # locked, detailed placement moves only the new cells, and the incremental global route's pin
 # access, which crashed at the top's global route stage once repaired cells had moved, stands.
-# A block that sets eco_repair 0 keeps its routed database as it is.
-set repair [expr {![info exists eco_repair] || $eco_repair}]
 global_route -start_incremental
-if {$repair} {
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-  detailed_placement
-  check_placement -verbose
-}
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -88,7 +100,12 @@ if {[llength $touched]} {
   }
 }
 
-save_stage 5_3_eco
+# With nothing touched the routed database stands as it was written, router's patches included.
+if {[llength $touched]} {
+  save_stage 5_3_eco
+} else {
+  file copy -force $out/5_2_route.odb $out/5_3_eco.odb
+}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/5_3_eco.spef
 foreach corner {slow fast} {

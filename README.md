@@ -12,15 +12,23 @@ PHY carries two Visor-EQ blocks.
 ![Routed top: eight lanes in two rows, the south strip and the PLL keep-out](runs/visor_eq_route.png)
 
 The partition `eq_lane` is signed off (SIGNOFF PASS). The top `visor_eq` is
-routed to GDS and its sign-off run has been made whole, but it is **not signed
-off**: timing, the clock tree, the drop, the keep-out corner and the clock
-crossings miss, as the table shows. Open items stand in `signoff/pending`,
-runs in `runs/`.
+routed to GDS and its sign-off run is whole, but it is **not signed off**: its
+setup is met at every corner, flat timing across both levels included, and
+its drop, crossings, DRC of everything but two router markers, equivalence
+and bench pass, while hold at FF misses by 40 ps on the north-edge inputs,
+two clock and signal slew limits miss, one router short stands above the
+PLL keep-out and one scan chain fails its shift simulation, as the table
+shows. Open items stand in `signoff/pending`, runs in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `f64e2ad`, the last commit that changed `rtl/`.
-A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit `f64e2ad`. Three changes followed, each with its
+reason from a report or a review and with the bench, mutants, coverage and
+equivalence run again: the transmit entry registered at the north edge
+(`0997c77`, from the top's setup miss of -78.3 ps), the register answer held
+through a `dsp_clk` reset (`6415a2b`, from the crossing review), and the lane
+answers registered beside each column (`8dba5fc`, from the global route's
+-243.8 ps). The last commit that changed `rtl/` is `8dba5fc`.
 At 53% utilization the lane is 133.056 x 63.45 um (8,442.4 um2), and the die
 that it yields is 579.312 x 196.830 um (114,026.0 um2, 2.94:1).
 
@@ -28,29 +36,31 @@ that it yields is 579.312 x 196.830 um (114,026.0 um2, 2.94:1).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| receive latency, FIFO output to `pcs_rx_sym` | at most 17 cycles | 15 on every lane | top sign-off (bench) |
-| transmit latency, `pcs_tx_sym` to TX FIFO | at most 11 cycles | 9 on every lane | top sign-off (bench) |
-| latency spread over the eight lanes | 0 | 0 and 0 | top sign-off (bench) |
-| receive throughput per lane | 799 Msym/s at least | 799.99 | top sign-off (bench) |
-| lane size | about 25,000 cells | 24,913 at synthesis, 25,183 placed (`PRECODER_TAPS` = 16) | lane sign-off, second |
-| top size | about 14,000 cells of its own | 12,018 at synthesis, 17,933 placed | top sign-off |
-| setup at SS, lane | 0 or better | +43.5 ps (hold +8.0 ps at FF) | lane sign-off, second |
-| setup at SS, top | 0 or better | -78.3 ps (miss) | top sign-off |
-| hold at FF, top | 0 or better | -105.5 ps over 72 endpoints (miss) | top sign-off |
-| flat extracted timing across both levels | met | setup -122.4 ps at SS, hold -105.5 ps at FF in functional mode (miss) | flat timing |
-| lane utilization | 53% | 52.9% | lane sign-off, second |
-| channels between lanes | at most 12 um | 11.664 um (columns), 9.990 um (rows) | top route |
-| outline | about 3:1 | 579.312 x 196.830 um, 2.94:1 | top route |
-| SLVT share | at most 28% per level | 0.06% lane, 1.07% top | top sign-off |
-| static IR drop, lane | 1% of the 3% per rail | 0.51% VDD, 0.66% VSS | lane sign-off, second |
-| static IR drop, top | 2% of the 3% per rail | 3.07% VDD, 8.68% VSS (miss) | top sign-off |
-| static IR drop, both levels | at most 3% per rail | 3.58% VDD, 3.82% VSS (miss) | top sign-off |
-| PLL keep-out | no cell, routing or grid | none in the database; the GDS carries the blockage layer (miss) | top sign-off |
-| lane DRC, LVS, equivalence, gate simulation | pass | pass | lane sign-off, second |
-| top DRC, LVS | pass | 7 DRC markers and 6 shorts, at the keep-out's corner (miss) | top sign-off |
-| top equivalence, gate simulation | pass | pass | top sign-off |
-| coverage, lines and branches | 90% | lane 99.6%, 99.0%; top 99.8%, 99.5% | lane and top sign-off |
-| scan shift of the final netlists, four-state simulation | pass | 12 chains, 26,178 flops flushed; 654 cycles with no unknown control output | `make visor_eq-scan-shift`, `make visor_eq-four-state` |
+| receive latency, FIFO output to `pcs_rx_sym` | at most 17 cycles | 15 on every lane | top sign-off, second (bench) |
+| transmit latency, `pcs_tx_sym` to TX FIFO | at most 11 cycles | 10 on every lane | top sign-off, second (bench) |
+| latency spread over the eight lanes | 0 | 0 and 0 | top sign-off, second (bench) |
+| receive throughput per lane | 799 Msym/s at least | 799.99 | top sign-off, second (bench) |
+| lane size | about 25,000 cells | 24,913 at synthesis, 25,183 placed (`PRECODER_TAPS` = 16) | lane sign-off, third |
+| top size | about 14,000 cells of its own | 12,373 at synthesis, 18,367 placed | top sign-off, second |
+| setup at SS, lane | 0 or better | +43.5 ps (hold +8.0 ps at FF) | lane sign-off, third |
+| setup at SS, top | 0 or better | +17.7 ps | top sign-off, second |
+| hold at FF, top | 0 or better | -40.2 ps over 60 endpoints, the north-edge inputs (miss) | top sign-off, second |
+| flat extracted timing across both levels | met | setup +7.4 ps at SS; hold -40.2 ps at FF, the same inputs (miss) | flat timing, second |
+| lane utilization | 53% | 52.9% | lane sign-off, third |
+| channels between lanes | at most 12 um | 11.664 um (columns), 9.990 um (rows) | top route, second |
+| outline | about 3:1 | 579.312 x 196.830 um, 2.94:1 | top route, second |
+| SLVT share | at most 28% per level | 0.06% lane, 1.00% top | top sign-off, second |
+| static IR drop, lane | 1% of the 3% per rail | 0.51% VDD, 0.69% VSS | lane sign-off, third |
+| static IR drop, top | 2% of the 3% per rail | 1.42% VDD, 1.35% VSS | top sign-off, second |
+| static IR drop, both levels | at most 3% per rail | 1.93% VDD, 2.04% VSS | top sign-off, second (`make own-checks`) |
+| PLL keep-out | no cell, routing or grid | none in the database or the GDS | top sign-off, second (`make own-checks`) |
+| lane DRC, LVS, equivalence, gate simulation | pass | pass | lane sign-off, third |
+| top DRC, LVS | pass | 2 DRC markers and 1 short, a router marker above the keep-out's corner; 3 router markers beside the west pins (miss) | top sign-off, second |
+| top equivalence, gate simulation, crossings | pass | pass | top sign-off, second |
+| signal slew | Liberty's limits, 80 ps at the lanes' data inputs | 92 pins over at SS, worst `test_mode` at the lanes, 1.611 ns (miss) | top sign-off, second |
+| clock slew at TT | at most 60 ps | 145.4 ps, 160 of 4,135 clock pins (miss) | top sign-off, second |
+| coverage, lines and branches | 90% | lane 99.64%, 99.49%; top 99.79%, 99.48% | lane sign-off, third; top sign-off, second |
+| scan shift of the final netlists, four-state simulation | pass | 11 of 12 chains (chain 1 fails, miss); 654 cycles with no unknown control output | `make visor_eq-scan-shift`, `make visor_eq-four-state` |
 
 Figures that rest on the fakeram and fakeregfile views (typical only, abstract)
 are estimates. Each run record in `runs/` names the commit that made it.
