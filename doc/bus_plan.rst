@@ -215,7 +215,8 @@ The figures in the segment tables below come from the functional mode of the
 flat timing that ``make flat-timing`` runs on the extracted netlists of both
 levels, setup at the SS corner and hold at the FF corner. That run reports, for
 each lane instance and port group, the worst slack of the paths through the
-group's pins. The figures below are those of the run record *Flat timing*. The
+group's pins. The figures below are those of the run record *Flat timing,
+second*. The
 figure in a row is
 the worst of its group's figures over the lanes named in that row. The unused
 half of each feedthrough has no path and is reported as unconstrained, which is
@@ -300,30 +301,30 @@ Segments
    * - FIFO output register to S's input register
      - 1, 5, 7
      - rx_sample
-     - +553.9
-     - +22.2
+     - +590.6
+     - -25.8
    * - FIFO output register to S's input register, through the band above
        the keep-out
      - 3
      - rx_sample
-     - +685.5
-     - +37.5
+     - +601.7
+     - +32.2
    * - FIFO output register to S's entry station
      - 1, 5, 7
      - ft_sample_in
-     - +531.9
-     - +19.1
+     - +592.0
+     - -31.3
    * - FIFO output register to S's entry station, through the band above the
        keep-out
      - 3
      - ft_sample_in
-     - +686.9
-     - +15.2
+     - +695.8
+     - +30.1
    * - S's exit station across the row channel to N's input register
      - 1, 3, 5, 7
      - ft_sample_out
-     - +849.8
-     - +56.8
+     - +849.6
+     - +57.6
 
 DAC words
 =========
@@ -399,28 +400,28 @@ Segments
    * - N's output register across the row channel to S's entry station
      - 1, 3, 5, 7
      - ft_dac_in
-     - +861.1
-     - +56.0
+     - +861.6
+     - +55.4
    * - S's exit station to the TX FIFO
      - 1, 5, 7
      - ft_dac_out
-     - +701.4
-     - -8.9
+     - +653.0
+     - +47.2
    * - S's exit station to the TX FIFO, above the keep-out
      - 3
      - ft_dac_out
-     - +734.3
-     - +35.8
+     - +730.4
+     - +44.4
    * - S's output register to the TX FIFO
      - 1, 5, 7
      - tx_dac
-     - +281.7
-     - +14.6
+     - +7.4
+     - +42.3
    * - S's output register to the TX FIFO, above the keep-out
      - 3
      - tx_dac
-     - +641.6
-     - +24.9
+     - +712.2
+     - +41.9
 
 Soft symbols
 ============
@@ -485,19 +486,19 @@ Segments
        ``pcs_rx_valid``
      - 0, 2, 4, 6
      - rx_sym
-     - +270.8
-     - +39.6
+     - +247.1
+     - +76.2
    * - S's output register across the row channel to N's entry station
      - 0, 2, 4, 6
      - ft_sym_in
-     - +860.6
-     - +57.6
+     - +859.8
+     - +58.5
    * - N's exit station to ``pcs_rx_sym``, ``pcs_rx_info`` and
        ``pcs_rx_valid``
      - 0, 2, 4, 6
      - ft_sym_out
-     - +244.2
-     - +40.6
+     - +266.9
+     - +76.6
 
 Transmit symbols
 ================
@@ -568,22 +569,27 @@ Segments
      - Port group
      - Setup at SS (ps)
      - Hold at FF (ps)
-   * - ``pcs_tx_sym``, ``pcs_tx_mark``, ``pcs_tx_valid`` and the transfer
-       gating to N's input register
+   * - The north-edge registers to N's input register
      - 0, 2, 4, 6
      - tx_sym
-     - -122.4
-     - -31.1
-   * - The same ports and gating to N's entry station
+     - +511.7
+     - +26.3
+   * - The north-edge registers to N's entry station
      - 0, 2, 4, 6
      - ft_txsym_in
-     - -105.4
-     - -30.0
+     - +528.6
+     - +26.0
    * - N's exit station across the row channel to S's input register
      - 0, 2, 4, 6
      - ft_txsym_out
-     - +804.0
-     - +80.9
+     - +805.1
+     - +80.6
+
+The segment from the ``pcs_tx_`` pins into the north-edge registers lies in
+the top alone. Its hold misses by -40.2 ps at FF (``pcs_tx_sym[0]`` into
+``transfer_sym[0]``) in flat timing and in the top's sign-off, since those
+registers are clocked after the ports' mean reference and their hold was not
+repaired after routing; its setup is above the design's worst of +7.4 ps.
 
 Register bus
 ============

@@ -87,9 +87,10 @@ The drop analysis feeds each rail through bumps of a 16 um pad at y = 25, 75,
 points are generated from the top's grid by ``scripts/bumps`` (``make bumps``)
 into ``signoff/visor_eq_bumps.toml``. The chip must connect at least these
 bumps, since the drop figures hold only for this feed. In *Top sign-off* the
-top's static drop is 3.07% on ``VDD`` and 8.68% on ``VSS`` against its share
-of 2%, and both levels together reach 3.58% and 3.82% against 3%. These are
-misses of the current database, and they rest on the SRAM power estimates.
+top's static drop was 3.07% on ``VDD`` and 8.68% on ``VSS``. With the grid of
+*Top sign-off, second* it is 1.42% and 1.35% against its share of 2%, and both
+levels together reach 1.93% and 2.04% against 3%. These figures rest on the
+SRAM power estimates.
 
 The chip may route no signal over the block on any layer, since the abstract
 obstructs M1 to M9 outside the keep-out.
@@ -350,7 +351,7 @@ and the top takes the rest of the 10 ns, so the budget is 9445 ps.
 Flat timing times the same hops with both levels' netlists and parasitics.
 The table gives, for each port group, the worst slack over the eight lanes of
 the paths through the group's pins in functional mode, from the run record
-*Flat timing* (``build/flat_timing/summary.txt``). A group that a lane leaves
+*Flat timing, second* (``build/flat_timing/summary.txt``). A group that a lane leaves
 unused has no path there.
 
 .. list-table::
@@ -362,82 +363,82 @@ unused has no path there.
      - Hold at FF (ps)
    * - ``rx_sample``
      - south in
-     - +553.9 (lane 1)
-     - +22.2 (lane 5)
+     - +590.6 (lane 7)
+     - -25.8 (lane 5)
    * - ``ft_sample_in``
      - south in
-     - +531.9 (lane 1)
-     - +15.2 (lane 3)
+     - +592.0 (lane 7)
+     - -31.3 (lane 5)
    * - ``ft_sym_in``
      - south in
-     - +860.6 (lane 0)
-     - +57.6 (lane 4)
+     - +859.8 (lane 4)
+     - +58.5 (lane 0)
    * - ``tx_dac``
      - south out
-     - +281.7 (lane 1)
-     - +14.6 (lane 5)
+     - +7.4 (lane 1)
+     - +41.9 (lane 3)
    * - ``ft_dac_out``
      - south out
-     - +701.4 (lane 1)
-     - -8.9 (lane 5)
+     - +653.0 (lane 1)
+     - +44.4 (lane 3)
    * - ``ft_txsym_out``
      - south out
-     - +804.0 (lane 4)
-     - +80.9 (lane 6)
+     - +805.1 (lane 0)
+     - +80.6 (lane 4)
    * - ``tx_sym``
      - north in
-     - -122.4 (lane 0)
-     - -31.1 (lane 2)
+     - +511.7 (lane 0)
+     - +26.3 (lane 2)
    * - ``ft_dac_in``
      - north in
-     - +861.1 (lane 5)
-     - +56.0 (lane 1)
+     - +861.6 (lane 1)
+     - +55.4 (lane 5)
    * - ``ft_txsym_in``
      - north in
-     - -105.4 (lane 0)
-     - -30.0 (lane 2)
+     - +528.6 (lane 0)
+     - +26.0 (lane 2)
    * - ``rx_sym``
      - north out
-     - +270.8 (lane 0)
-     - +39.6 (lane 6)
+     - +247.1 (lane 0)
+     - +58.5 (lane 1)
    * - ``ft_sample_out``
      - north out
-     - +849.8 (lane 1)
-     - +56.8 (lane 5)
+     - +849.6 (lane 5)
+     - +57.6 (lane 1)
    * - ``ft_sym_out``
      - north out
-     - +244.2 (lane 0)
-     - +40.6 (lane 6)
+     - +266.9 (lane 0)
+     - +76.6 (lane 6)
    * - ``cfg_*`` inputs
      - west in
-     - -68.1 (lane 6)
-     - +13.2 (lane 2)
+     - +197.7 (lane 6)
+     - -6.6 (lane 5)
    * - ``cfg_*`` outputs
      - west out
-     - -63.7 (lane 1)
-     - +53.4 (lane 3)
+     - +505.1 (lane 2)
+     - +37.8 (lane 1)
    * - ``ctl_*`` inputs
      - west in
-     - +343.8 (lane 6)
-     - +37.6 (lane 3)
+     - +490.7 (lane 6)
+     - -8.2 (lane 5)
    * - ``ctl_*`` outputs
      - west out
-     - +595.3 (lane 6)
-     - -48.2 (lane 4)
+     - +609.6 (lane 6)
+     - +29.4 (lane 0)
    * - ``dsp_rst_n``
      - west in
-     - +495.3 (lane 0)
-     - +140.2 (lane 3)
+     - +503.5 (lane 0)
+     - +37.2 (lane 5)
    * - ``scan_in``, ``scan_out``
      - west
-     - -73.7 (lane 6)
-     - -9.1 (lane 1)
+     - +224.4 (lane 6)
+     - -27.8 (lane 1)
 
 The hops between two lanes keep 800 ps or more, so the 625 ps budgets are
-loose there. The misses lie where the top's own path is long: the transfer
-gating of ``pcs_tx_valid`` in the strip (``tx_sym``, ``ft_txsym_in``), the
-register bus to the far lanes (``cfg_*``), the scan inputs in functional mode,
-and hold on a few paths that the top has not repaired after routing.
+loose there. Setup holds on every group. The hold misses at FF lie where the
+top's side of a hop is short and its hold is not repaired after routing: the
+RX FIFO output into lane 5 (``rx_sample``, ``ft_sample_in``), the register
+bus and the sequencer controls into lane 5, and ``scan_in[5]`` into lane 1.
 
 Power
 =====

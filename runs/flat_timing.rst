@@ -66,3 +66,70 @@ through the credit gate in the strip, as in the top's sign-off. The
 The shift-mode misses are the ``apb_presetn`` to
 ``apb_pready`` output and the ``dsp_rst_n`` removal of the top's sign-off.
 The segment figures of each long bus are in the bus plan.
+
+Second
+======
+
+Commit: ``fdbce6b``, on the netlists and parasitics of *Top sign-off, second*
+and *Lane sign-off, third*. ``make flat-timing`` now reads the top's
+constraints with each mean-arrival reference resolved on the top alone
+(``scripts/handoff/resolve_sdc.tcl``), as the top's sign-off reads them;
+resolved in the flat session, over the lanes' registers too, the reference
+moved (*Hand-off views*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - func
+     - SS
+     - +7.4
+     - 0
+     - -39.2
+     - -72.6
+   * - func
+     - FF
+     - +335.9
+     - 0
+     - -40.2
+     - -1,307.7
+   * - shift
+     - SS
+     - +943.9
+     - 0
+     - -43.1
+     - -86.5
+   * - shift
+     - FF
+     - +1,047.3
+     - 0
+     - -36.5
+     - -158.6
+
+Setup is met in both modes and at both corners, and every setup miss of the
+first run is gone: the register bus (now +197.7 ps into lane 6 and +505.1 ps
+out of lane 2), the transmit entry (+511.7 ps), the scan inputs in functional
+mode (+224.4 ps) and the shift-mode reset paths. The worst setup path is
+``u_lane1/tx_dac_valid`` to a TX FIFO clock gate, +7.4 ps. The worst hold
+misses are the north-edge inputs that the top's sign-off shows too
+(``pcs_tx_sym[0]`` to ``transfer_sym[0]``, -40.2 ps at FF). Across the lane
+boundaries five hold misses at FF remain that the top's sign-off, which times
+the lanes by their views, does not show::
+
+    func   fast   ft_sample_in   hold     -31.3 u_lane5  u_rx_fifo.read_data[97] -> u_lane5/u_ft_sample.entry_station[17]
+    func   fast   scan           hold     -27.8 u_lane1  scan_in[5] -> u_lane1/tx_dac[0] SI
+    func   fast   rx_sample      hold     -25.8 u_lane5  u_rx_fifo.read_data[109] -> u_lane5/rx_pair_q[9]
+    func   fast   ctl_in         hold      -8.2 u_lane5  g_port[1].u_sequencer.force_data -> u_lane5/force_data_q
+    func   fast   cfg_in         hold      -6.6 u_lane5  u_bank_dsp.cfg_req[5] -> u_lane5/cfg_req_q
+
+The same paths keep +4.3 to +50.8 ps at SS. The views' hold arcs are taken at
+10 ps input transition and with the lane's own clock tree derated in the
+lane's session, and flat timing derates that tree as part of the path to the
+top's register; the cause of the remaining difference was not traced in this
+pass. Each is a hold repair at the top's side of the boundary, which the ECO
+stage's repair, off at the top in this pass, would make.

@@ -119,3 +119,39 @@ names the commit whose RTL and scripts it ran.
      - 0
      - 0
      - 25,183 cells, 3,516 um2, 52.9%
+   * - `Hand-off views <handoff.rst>`_, first routed top
+     - both
+     - hand-off views written and read back
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Top route, second <top_route.rst>`_
+     - ``visor_eq``
+     - GDS, detailed route stopped at five iterations, ECO repair off
+     - +17.7
+     - 0
+     - -29.7
+     - 0
+     - 4 router markers
+     - 18,367 cells, 3,046 um2
+   * - `Top sign-off, second <top_signoff.rst>`_
+     - ``visor_eq``
+     - whole sign-off run, SIGNOFF OPEN
+     - +17.7
+     - 0
+     - -40.2
+     - 0
+     - 2 markers, 1 short
+     - 18,367 cells, 3,046 um2
+   * - `Flat timing, second <flat_timing.rst>`_
+     - both
+     - flat extracted timing, both modes, SS and FF
+     - +7.4
+     - 0
+     - -40.2
+     -
+     -
+     -
