@@ -65,6 +65,16 @@ that it yields is 579.312 x 196.830 um (114,026.0 um2, 2.94:1).
 Figures that rest on the fakeram and fakeregfile views (typical only, abstract)
 are estimates. Each run record in `runs/` names the commit that made it.
 
+The stages of the top ran one by one on the commits that the records name; a
+clean `make signoff` from one commit has not been run end to end, and release
+1.0 is not declared. The misses that remain have one cause in common: the
+top's hold and slew are not repaired after detailed routing. The ECO stage
+(`flow/lib/route_eco.tcl`) repairs on extracted parasitics, but its detailed
+route starts over on every net of the top, so its repair is off at the top in
+this pass (`eco_repair 0`). The next changes are hold repair at global route,
+which no longer uses the incremental route and is now cheap, buffering of the
+constant `test_mode` net, and then the ECO's repair with its full route.
+
 ## Building
 
 The project needs these installed tools: the sign-off command `signoff`, which
@@ -89,6 +99,8 @@ placement with the flow's checks and the floorplan check, and `signoff run
 | `make flat-timing` | timing of the top with its eight lanes, from the sign-off runs' netlists and parasitics |
 | `make own-checks` | the targets that the sign-off command does not measure (`scripts/own_checks`) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff-readback` | reads the hand-off views into a fresh sta session and compares them with flat timing |
+| `make bench-parity-fault` | the lane bench with a parity fault injected into the deskew SRAM model, which the sign-off bench may not reach |
 | `make bumps` | the top's supply bumps for the drop analysis (`signoff/visor_eq_bumps.toml`) |
 
 ## Layout of the repository
