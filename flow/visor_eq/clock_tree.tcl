@@ -227,31 +227,23 @@ set east_split [expr {([lindex $drops 2] + [lindex $drops 3]) / 2}]
 set middle [expr {($west_split + $east_split) / 2}]
 
 # Every lane's clock passes about 470 um of trunk, since the pin is at the west edge and the
-# drops are matched. Its first design, six BUFx12 stages on single-width wires, took 349 ps at
-# SS, and every path between the strip and the lanes paid OCV on it. The trunk now has four
-# stronger stages and double-width, double-spaced wires, whose resistance is half.
-create_ndr -name trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# drops are matched. Its first design, six BUFx12 stages, took 349 ps at SS, and every path
+# between the strip and the lanes paid OCV on it. The trunk now has four stronger stages. A
+# double-width rule on its wires stopped the incremental global route of timing repair with
+# GRT-0228, so the wires keep the default rule.
 set pin_x [microns $pin_x]
-set trunk_nets {}
 set trunk_net [clock_buffer trunk_feed $cts_trunk_buffer $pin_net [expr {($pin_x + $middle) / 2}] $channel_y]
-lappend trunk_nets $trunk_net
 set trunk_net [clock_buffer trunk_middle $cts_trunk_buffer $trunk_net $middle $channel_y]
-lappend trunk_nets $trunk_net
 set column 0
 foreach side {west east} split [list $west_split $east_split] {
   set net [clock_buffer trunk_$side $cts_trunk_buffer $trunk_net $split $channel_y]
-  lappend trunk_nets $net
   foreach pair {0 1} {
     set drop_net [clock_buffer drop_$column $cts_trunk_buffer $net [lindex $drops $column] $channel_y]
-    lappend trunk_nets $drop_net
     foreach lane [lrange $lanes [expr {2 * $column}] [expr {2 * $column + 1}]] {
       [$lane findITerm dsp_clk] connect $drop_net
     }
     incr column
   }
-}
-foreach net $trunk_nets {
-  assign_ndr -ndr trunk -net [$net getName]
 }
 puts [format "trunk at y %.2f um: drops at x %s um, splits at %.2f and %.2f, middle %.2f" $channel_y \
   [join [lmap x $drops {format %.2f $x}] ", "] $west_split $east_split $middle]
