@@ -72,7 +72,8 @@ top's hold and slew are not repaired after detailed routing. The ECO stage
 (`flow/lib/route_eco.tcl`) repairs on extracted parasitics, but its detailed
 route starts over on every net of the top, so its repair is off at the top in
 this pass (`eco_repair 0`). The next changes are hold repair at global route,
-which the top now makes without the incremental route that made it slow, buffering of the
+off so far because the incremental route made it slow, which the top's route
+stage can now make without that route, buffering of the
 constant `test_mode` net, and then the ECO's repair with its full route.
 
 ## Building
