@@ -67,7 +67,7 @@ are estimates. Each run record in `runs/` names the commit that made it.
 
 The stages of the top ran one by one on the commits that the records name; a
 clean `make signoff` from one commit has not been run end to end, and release
-1.0 is not declared. The misses that remain have one cause in common: the
+1.0 is not declared. Most of the misses that remain come from one gap: the
 top's hold and slew are not repaired after detailed routing. The ECO stage
 (`flow/lib/route_eco.tcl`) repairs on extracted parasitics, but its detailed
 route starts over on every net of the top, so its repair is off at the top in
