@@ -207,3 +207,11 @@ Three runs stopped on the way, each changing the flow:
 The hold misses at FF that remain (-29.7 ps) are therefore not repaired in
 this pass; hold repair at global route, now cheap without the incremental
 route, is the next change, so that the ECO finds little to do.
+
+A trial of hold repair at global route, on this pass's tree-stage database with
+``route_hold_repair 1`` in a scratch copy of the block's settings and the
+route stage as committed (no incremental route), found 348 endpoints with hold
+misses, added 219 hold buffers and took about ten minutes in all. After the
+fresh global route it gave setup +65.6 ps at SS and hold +0.5 ps at FF
+(against +72.9 and -24.2 ps without it), 18,586 cells. It was not routed
+further; turning it on for the top is the next change.
