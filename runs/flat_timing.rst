@@ -133,3 +133,166 @@ lane's session, and flat timing derates that tree as part of the path to the
 top's register; the cause of the remaining difference was not traced in this
 pass. Each is a hold repair at the top's side of the boundary, which the ECO
 stage's repair, off at the top in this pass, would make.
+
+Lane views against flat timing
+==============================
+
+The top times each lane by the lane's Liberty view, and at FF the view gave
+the top 12 to 15 ps more hold slack at the lane inputs than flat timing. The
+top's sign-off does show three of the five misses of *Second*, only smaller,
+and passes the other two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane pin
+     - Flat (ps)
+     - Top with the view (ps)
+     - Lane alone (ps)
+     - Top with the new view (ps)
+   * - ``u_lane5/ft_sample_in[17]``
+     - -31.3
+     - -16.6
+     - +9.6
+     - -31.7
+   * - ``u_lane1/scan_in``
+     - -27.8
+     - -15.7
+     - +14.5
+     - -30.7
+   * - ``u_lane5/rx_sample[9]``
+     - -25.8
+     - -11.5
+     - +10.4
+     - -26.3
+   * - ``u_lane5/ctl_force_data``
+     - -8.2
+     - +4.1
+     - +18.2
+     - -11.7
+   * - ``u_lane5/cfg_req``
+     - -6.6
+     - +5.8
+     - +11.6
+     - -9.3
+
+Each path was reported with ``report_checks -path_delay min -format
+full_clock_expanded`` in four sessions, all at FF in functional mode: flat, as
+``make flat-timing`` loads it; the top with the lane's fast view, with the
+libraries, database, parasitics and constraints of the top's sign-off; the
+lane alone, as the lane's sign-off loads it, from the lane port to the same
+register; and the view session of ``flow/lib/views.tcl``. The lane alone
+starts its inputs at the lane's own mean register clock arrival and drives
+every port through a ``BUFx2``, so its slack is not comparable with the other
+two and serves only to show the lane's internal terms.
+
+Cause
+-----
+
+Hold slack, flat minus the top with the old view, split by term (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ``ft_sample_in[17]``
+     - ``scan_in``
+     - ``cfg_req``
+   * - Lane clock tree derate (1.05) missing from the hold arc
+     - -6.4
+     - -6.2
+     - -6.2
+   * - Clock transition at the lane's clock pin
+     - -6.3
+     - -6.2
+     - -6.3
+   * - Lane data path derate (0.95) missing from the hold arc
+     - -2.3
+     - -2.5
+     - -2.4
+   * - Data transition at the lane pin
+     - +0.8
+     - +2.8
+     - +2.6
+   * - Top side: wire to the lane's first cell, CRPR
+     - -0.5
+     - -0.2
+     - -0.1
+   * - Sum
+     - -14.7
+     - -12.1
+     - -12.4
+   * - Flat minus view
+     - -14.7
+     - -12.2
+     - -12.4
+
+The library hold time (4.1, 6.3 and 5.1 ps), the 8 ps uncertainty and CRPR
+(-2.4, 0 and -2.4 ps) are the same in flat timing and at the view's pin, and
+the top's derates reach only the view's delay arcs, never its check arcs.
+
+``write_timing_model`` takes its setup and hold values without the derates of
+the lane's constraints. For ``ft_sample_in[17]`` falling, the model printed a
+lane clock latency of 127.3 ps and a data path of 46.8 ps, which are the
+session's 133.7 and 44.4 ps divided by 1.05 and 0.95, so the arc of 84.6 ps
+lacks 8.7 ps of the lane's own variation. With every derate set to 1.0, the
+same queries that the fix uses gave all 480 setup and hold values of the model
+within 0.001 ps. The view session also drove the lane's clock port with an
+ideal edge, since the port drivers are left out. The lane's first clock
+buffer then took 13.7 ps, against 19.9 ps behind the 27.4 ps edge that the
+top's tree delivers to lane 5. The top's tree delivers 19.6 to 33.0 ps to the
+eight lane clock pins at FF (median 27.8 ps), 20.4 to 34.0 ps at TT and 24.0
+to 37.3 ps at SS (median 31.7 ps). The data transition of 10 ps is the lower
+end of the lane's budget and keeps the view 0.8 to 3.4 ps pessimistic on
+these paths, as intended.
+
+Fix
+---
+
+``flow/lib/views.tcl`` now sets the clock port's transition to the median of
+the top's tree at the lane pins (28 ps in the fast and typical views, 32 ps in
+the slow one) and, after writing the model, times each data input's setup and
+hold checks again with the lane's derates and writes them over the model's
+values. The fast view regenerated this way raised every hold arc by 14.6 to
+16.1 ps and every setup arc by 2.2 to 3.7 ps. Timed with it, the top's hold at
+the five endpoints is within 0.4 to 3.5 ps of flat timing, on the pessimistic
+side (last column above). Over the 64 lane input groups of the flat summary at
+FF, the view minus flat went from +8.1 to +18.9 ps (mean +14.3) to -7.3 to
++9.3 ps (mean +0.6). The regenerated slow view moved the top's setup WNS at SS
+from +17.7 to +7.7 ps, against +7.4 ps flat.
+
+The clock transition also reaches the lane's mean clock arrival, which the
+top's clock tree reads to level its registers above the strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Early before (ps)
+     - Late before (ps)
+     - Early after (ps)
+     - Late after (ps)
+   * - fast
+     - 112.4
+     - 129.0
+     - 118.2
+     - 135.4
+   * - slow
+     - 181.1
+     - 209.0
+     - 190.1
+     - 219.0
+
+Not run and open
+----------------
+
+The three views were regenerated outside the views rule, and only the fast
+and slow ones were timed at the top. The hand-off views, the top's sign-off
+and flat timing were not rerun with them. The typical view's mean arrival
+moved from 137.3 and 158.0 ps to 144.3 and 165.7 ps. Shift mode was not
+compared. The five hold misses stay, as a repair on the top's side of the
+boundary. Lane-to-lane inputs (``tx_sym``,
+``ft_dac_in``, ``ft_sym_in``) keep up to 9.3 ps more hold slack through the
+views than flat, at 55 ps or more of slack; their clock-to-output side was not
+traced. One clock transition serves all eight lanes, so a lane at either end
+of the range differs by about 1 to 2 ps from its own figure.

@@ -60,6 +60,9 @@ set scan_chains {
 # views: the transition budget of the data inputs in ps, fastest and slowest, which the top
 # delivers at every lane pin
 set view_input_transition {10 80}
+# the clock pin's transition in ps at each corner, the median of the top's tree at the eight
+# lane pins (19.6 to 33.0 ps at FF, 24.0 to 37.3 ps at SS)
+set view_clock_transition {fast 28 typical 28 slow 32}
 
 # global route: the platform's reserve on every layer
 set route_adjustments {M2-M6 0.25}

@@ -40,41 +40,27 @@ if {[info exists view_input_transition]} {
 close $filtered
 set ::clock_tree_built 1
 read_sdc $views/${design}_$corner.sdc
+
+# The level above drives the clock pin through its own tree, not an ideal edge. A 0 ps edge made
+# the lane's tree 6 ps faster than in flat timing at FF, so the clock port takes the transition
+# that the block's setup gives for the corner.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+if {[info exists view_clock_transition]} {
+  set clock_transition [dict get $view_clock_transition $corner]
+  set filtered [open $views/${design}_$corner.sdc a]
+  puts $filtered "set_input_transition $clock_transition \[get_ports {$clock_ports}\]"
+  close $filtered
+  set_input_transition $clock_transition [get_ports $clock_ports]
+}
 read_spef $out/6_final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
-# the upper end of the budget becomes each data input's limit, which the level above repairs to
-if {[info exists view_input_transition]} {
-  set model [open $views/${design}_$corner.lib]
-  set text [read $model]
-  close $model
-  set clocks {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clocks [get_full_name $source]
-    }
-  }
-  set limited 0
-  set lines {}
-  foreach line [split $text \n] {
-    lappend lines $line
-    if {[regexp {^\s*(?:pin|bus)\("?([^")]+)"?\)} $line -> pin_name]} {
-      set current $pin_name
-    }
-    if {[regexp {^(\s*)direction : input;} $line -> indent] && [info exists current] && $current ni $clocks} {
-      lappend lines "${indent}max_transition : [lindex $view_input_transition 1];"
-      incr limited
-    }
-  }
-  if {!$limited} {
-    error "no input pin of $design found in its model"
-  }
-  set model [open $views/${design}_$corner.lib w]
-  puts -nonewline $model [join $lines \n]
-  close $model
-  puts "$limited data inputs limited to [lindex $view_input_transition 1] ps"
-}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
@@ -106,6 +92,72 @@ puts $latency [format "early_ps %.1f" [expr {$early_total / $count}]]
 puts $latency [format "late_ps %.1f" [expr {$late_total / $count}]]
 puts $latency "registers $count"
 close $latency
+
+# The model takes its setup and hold values without the block's derates, and the level above
+# derates delay arcs only, never checks. That hid 9 ps of the lane's own variation at FF, so each
+# data input's checks are timed again with the derates and written over the model's values.
+if {[llength [all_clocks]] != 1} {
+  error "derated checks need exactly one clock, $design has [llength [all_clocks]]"
+}
+set clock [all_clocks]
+set period [expr {[$clock period] * 1e12}]
+set_clock_uncertainty 0 $clock
+set_input_delay 0 -clock $clock [all_inputs -no_clocks]
+set derated {}
+foreach port [all_inputs -no_clocks] {
+  foreach edge {rise fall} {
+    foreach {side check} {min hold max setup} {
+      set paths [find_timing_paths -${edge}_from $port -path_delay $side]
+      if {![llength $paths]} {
+        continue
+      }
+      set slack [expr {[[lindex $paths 0] slack] * 1e12}]
+      set margin [expr {$check eq "hold" ? -$slack : $period - $slack}]
+      dict set derated [get_full_name $port] $check $edge $margin
+    }
+  }
+}
+
+# derated checks and input limits into the model
+set model [open $views/${design}_$corner.lib]
+set text [read $model]
+close $model
+set limited 0
+set replaced 0
+set lines {}
+foreach line [split $text \n] {
+  if {[regexp {^\s*(?:pin|bus)\("?([^")]+)"?\)} $line -> pin_name]} {
+    set current $pin_name
+  }
+  if {[regexp {^\s*timing\(\)} $line]} {
+    set check ""
+  }
+  regexp {^\s*timing_type : (hold|setup)_rising;} $line -> check
+  regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge
+  if {[regexp {^(\s*)values\("[^"]*"\);} $line -> indent] && [info exists check] && $check ne ""} {
+    if {![dict exists $derated $current $check $edge]} {
+      error "no derated $check check for $edge at $current"
+    }
+    set line [format {%svalues("%.5f");} $indent [dict get $derated $current $check $edge]]
+    incr replaced
+  }
+  lappend lines $line
+  if {[info exists view_input_transition] && [regexp {^(\s*)direction : input;} $line -> indent]
+      && [info exists current] && $current ni $clock_ports} {
+    lappend lines "${indent}max_transition : [lindex $view_input_transition 1];"
+    incr limited
+  }
+}
+if {!$replaced} {
+  error "no setup or hold check of $design found in its model"
+}
+if {[info exists view_input_transition] && !$limited} {
+  error "no input pin of $design found in its model"
+}
+set model [open $views/${design}_$corner.lib w]
+puts -nonewline $model [join $lines \n]
+close $model
+puts "$replaced checks derated, $limited data inputs limited"
 
 set record [open $views/source_$corner.txt w]
 puts $record "routed $design ($out/6_final.odb), extracted parasitics, $corner corner alone"
