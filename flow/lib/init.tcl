@@ -59,6 +59,23 @@ proc load_stage {name {timing 1}} {
   }
 }
 
+# Electrical repair skips nets that case analysis holds constant, while sign-off still limits
+# their slew. A block lists such inputs with their held value, and they are released while
+# repair_design buffers them.
+proc repair_electrical {args} {
+  global held_in_repair
+  if {![info exists held_in_repair]} {
+    set held_in_repair {}
+  }
+  foreach {port value} $held_in_repair {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design {*}$args
+  foreach {port value} $held_in_repair {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 # new cells join the supply nets before each save
 proc save_stage {name} {
   global out

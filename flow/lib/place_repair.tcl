@@ -4,7 +4,7 @@ load_stage 4_1_gplace
 repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
 estimate_parasitics -placement
-repair_design
+repair_electrical
 detailed_placement
 estimate_parasitics -placement
 

@@ -62,7 +62,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # locked, detailed placement moves only the new cells, and the incremental global route's pin
 # access, which crashed at the top's global route stage once repaired cells had moved, stands.
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -21,7 +21,12 @@ set incremental [expr {![info exists route_incremental] || $route_incremental}]
 if {$incremental} {
   global_route -start_incremental
 }
-repair_design
+# A block's slew margin allows for routed wires that run longer than the global route's
+if {[info exists route_slew_margin]} {
+  repair_electrical -slew_margin $route_slew_margin
+} else {
+  repair_electrical
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {![info exists route_hold_repair] || $route_hold_repair} {
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
