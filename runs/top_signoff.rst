@@ -183,3 +183,67 @@ out, which points at a hold race on a link between the cloned clock gates'
 branches in shift. The four-state simulation passes (654 cycles, no unknown
 control output). The lane's scan shift and four-state runs were not repeated;
 its netlist is the one that passed them in the first pass.
+
+Scan shift, chain 1
+===================
+
+Commit: ``a7399ac``, with the scan shift scripts of the following commit, on
+the routed top of *Second* and the lane of *Lane sign-off, third*. The scan
+shift simulation as it stood failed chain 1 again::
+
+    FAIL chain scan_in[1] -> scan_out[1]: length 1310, 256 bits, 132 wrong, first at edge 1311
+    12 chains, 26350 flops, 1 failing
+
+The chain was traced through the written netlist from ``scan_in[1]`` to the
+``scan_out[1]`` buffer: 1,310 flops, as counted. Each link is a path of the
+sign-off's shift-mode hold report at FF, with the startpoint that the trace
+gives. A bench that shifted 400 bits and then read every flop of the chain
+found flops 1 to 124 right and every flop from the 125th on holding the bit of
+the following edge. That link runs over a plain wire from the QN of
+``u_rx_fifo.storage[891]`` to the SI of ``u_rx_fifo.write_select[1]``. The
+launch clock passes eight cells (the pin buffer, two tree levels, a leaf,
+clock gate ``_18855_`` and three levels of its own tree). The capture clock
+passes thirteen (the pin buffer, delay buffers ``delaybuf_14`` to
+``delaybuf_22``, ``clkbuf_regs_1`` and two levels). The cell models have no
+delay, so the capture edge reaches ``write_select[1]`` in a later delta cycle
+than the launch flop's new output. The sign-off gives this link +34.1 ps
+of shift-mode hold slack at FF, so the failure belongs to the zero-delay
+simulation and not to the layout.
+
+The simulation now reads copies of the cell models in which every register
+and latch output follows its clock by 50 ps, near the scan flops' clock to
+output delay at FF (34 to 59 ps in the SDF of the attempt below). The clock
+tree keeps no delay, so every flop of a domain is clocked in the same instant,
+and skew and hold in shift stay with the shift-mode timing. An SDF of both
+levels at FF was tried first and dropped. Icarus splits escaped instance names
+at their dots, stops at conditional delays and ignores the SDF time unit. With
+those worked around and most cells annotated, a bench of 150 shift edges had
+not finished after eleven minutes, against the 3,034 edges that the run needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Chain 1
+     - Chains 0 and 2 to 11
+   * - zero-delay models
+     - 132 of 256 bits wrong, first at edge 1311
+     - pass
+   * - register outputs 50 ps after the clock
+     - 0 of 256 wrong
+     - pass
+   * - the same, SI of ``write_select[1]`` tied to 0
+     - 131 wrong, first at edge 1312
+     - pass
+   * - the same, SI of ``write_select[1]`` taken from ``storage[731]``, one
+       flop short
+     - 124 wrong, first at edge 1310
+     - pass
+
+The two bad inputs were the written netlist with that one pin changed, given
+with ``--netlist``. Each run took about 9 minutes, and the 22 macro model
+errors during shift are those of every earlier run. The simulation no longer
+sees clock skew, so a real hold race in shift would pass it. Shift-mode timing
+at FF covers that, and one link of chain 1 fails it there:
+``u_rx_fifo.storage[475]`` to ``u_rx_fifo.storage[1070]`` at -1.5 ps, one of
+the shift-mode hold misses of *Second*.

@@ -75,6 +75,30 @@ def simulation_copy(netlist, copy):
     return text
 
 
+# The cell models switch their outputs in the same instant as their inputs, so a flop whose clock
+# passes more buffers than its neighbour's takes the neighbour's new output on the same edge. The
+# simulation reads copies in which every register and latch output follows its clock by 50 ps,
+# while the clock tree keeps no delay. Skew and hold in shift are for the shift-mode timing.
+def cell_model_copies(out):
+    models = sorted(glob.glob(os.path.join(CELL_MODELS, "asap7sc7p5t_*_RVT_TT_*.v")))
+    if len(models) != 5:
+        fail(f"expected 5 cell model files in {CELL_MODELS}, found {len(models)}")
+    folder = os.path.join(out, "cells")
+    os.makedirs(folder, exist_ok=True)
+    copies = []
+    for model in models:
+        with open(model) as handle:
+            text = handle.read()
+        registers = len(re.findall(r"^module (?!ICG)\w+", text, re.M)) if "_SEQ_" in model else 0
+        text, delayed = re.subn(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", r"\1buf #(0.05) (\2, \3);", text, flags=re.M)
+        if delayed != registers:
+            fail(f"{model}: {delayed} register outputs delayed, expected {registers}")
+        copies.append(os.path.join(folder, os.path.basename(model)))
+        with open(copies[-1], "w") as handle:
+            handle.write(text)
+    return copies
+
+
 def module_ports(text, module):
     match = re.search(r"^module\s+" + re.escape(module) + r"\b(.*?)^endmodule", text, re.S | re.M)
     if not match:
@@ -228,9 +252,7 @@ def main():
     bench = os.path.join(arguments.out, "scan_shift_tb.v")
     write_bench(bench, design, ports, clocks, constants, simulated, arguments.pattern_bits, arguments.seed)
 
-    models = sorted(glob.glob(os.path.join(CELL_MODELS, "asap7sc7p5t_*_RVT_TT_*.v")))
-    if len(models) != 5:
-        fail(f"expected 5 cell model files in {CELL_MODELS}, found {len(models)}")
+    models = cell_model_copies(arguments.out)
     macro_models = sorted(glob.glob("rtl/models/*.sv"))
     program = os.path.join(arguments.out, "scan_shift.vvp")
     run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", program, bench] + sources + macro_models + models,
