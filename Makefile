@@ -16,6 +16,8 @@ LIB_TCL := flow/lib/platform.tcl flow/lib/init.tcl
 # each block adds its name to BLOCKS, its RTL to NAME_SOURCES and its SDC to NAME_SDC
 BLOCKS :=
 SIGNOFF ?= signoff
+# for example --record, which writes a run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 # A hardened block's views go to NAME_VIEWS, where the level above reads them.
 VIEW_CORNERS := slow fast typical
@@ -83,7 +85,7 @@ $(1)-views: build/$(1)/views.done
 
 # the whole sign-off run of the block
 $(1)-signoff: build/$(1)/1_synth.v build/$(1)/6_final.odb build/$(1)/6_final.gds
-	$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) 2>&1 | tee build/$(1)/logs/signoff.log
+	$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) $(SIGNOFF_FLAGS) 2>&1 | tee build/$(1)/logs/signoff.log
 
 $(1)-checks: build/$(1)/4_1_gplace.odb
 	BLOCK=$(1) STAGE=4_1_gplace $(OPENROAD) -no_init -exit flow/lib/checks.tcl 2>&1 | tee build/$(1)/logs/checks.log

@@ -131,6 +131,191 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets {*}$cts_extra
 
+# leaf buffers beside the keep-out
+# The tree's branch points can fall inside the pll keep-out, and legalizing then leaves a leaf
+# buffer on the far side of it from its registers. Such a leaf ran 131 um round the keep-out on
+# M2 and M3, since global routing gives leaf nets the signal layers, and reached 145 ps of slew
+# at TT. The buffer and its dummy loads move to the centroid of its registers, so that the
+# way round runs on the clock layers of the net above. A buffer that drives buffers stays.
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    set reach [expr {round(3.0 * $micron)}]
+    lappend keepouts [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+}
+proc inside_any {boxes x1 y1 x2 y2} {
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set dummies {}
+  set x_total 0
+  set y_total 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "A"} {
+      set count 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr x_total $x
+    incr y_total $y
+    incr count
+  }
+  if {!$count} {
+    continue
+  }
+  set x [expr {$x_total / $count}]
+  set y [expr {$y_total / $count}]
+  set buffer [$driver getInst]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  if {![inside_any $keepouts [expr {min($x, $buffer_x)}] [expr {min($y, $buffer_y)}] \
+          [expr {max($x, $buffer_x)}] [expr {max($y, $buffer_y)}]]} {
+    continue
+  }
+  if {[inside_any $keepouts $x $y $x $y]} {
+    puts "leaf [$net getName]: its loads' centroid lies at the keep-out, left in place"
+    continue
+  }
+  foreach inst [concat [list $buffer] $dummies] {
+    $inst setLocation $x $y
+  }
+  puts [format "leaf %s: buffer moved %.1f um to its loads" [$net getName] \
+    [microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]]
+  incr moved
+}
+puts "leaf buffers moved off the keep-out: $moved"
+
+# wide leaves
+# The tree builder leaves some leaf nets long and thin: port registers along the die's edge and
+# the gated trees of the TX FIFOs, up to 145 um across. Such a leaf reached 160 ps of slew at
+# global route. Its registers are split in halves across their longer side until each part spans
+# at most leaf_span um, and every part but the one nearest the buffer gets a copy of the buffer,
+# fed from the same net, so that no register gains a stage. A buffer that stands more than half
+# that span from its own part moves to it, since the net above it runs on the clock layers.
+set leaf_span 30.0
+proc split_loads {loads span} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+  set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {max($width, $height) <= $span || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set ordered [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
+  }} $axis] $loads]
+  set half [expr {[llength $ordered] / 2}]
+  concat [split_loads [lrange $ordered 0 [expr {$half - 1}]] $span] [split_loads [lrange $ordered $half end] $span]
+}
+set copies 0
+set moved_to_part 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "A" || [[[$iterm getInst] getMaster] isBlock]} {
+      set loads {}
+      break
+    }
+    lappend loads $iterm
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set parts [split_loads $loads $leaf_span]
+  set buffer [$driver getInst]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set nearest ""
+  set parts_at {}
+  foreach part $parts {
+    set x_total 0
+    set y_total 0
+    foreach iterm $part {
+      lassign [$iterm getAvgXY] found x y
+      incr x_total $x
+      incr y_total $y
+    }
+    set x [expr {$x_total / [llength $part]}]
+    set y [expr {$y_total / [llength $part]}]
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set kept [llength $parts_at]
+    }
+    lappend parts_at [list $part $x $y]
+  }
+  set input_net [[$buffer findITerm A] getNet]
+  set index 0
+  foreach entry $parts_at {
+    lassign $entry part x y
+    if {$index == $kept && $nearest > round($leaf_span / 2 * $micron)} {
+      $buffer setLocation $x $y
+      foreach iterm [$net getITerms] {
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          [$iterm getInst] setLocation $x $y
+        }
+      }
+      incr moved_to_part
+    }
+    if {$index != $kept} {
+      set name [$buffer getName]_part$index
+      set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+      [$copy findITerm A] connect $input_net
+      set copy_net [odb::dbNet_create $block clknet_$name]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr index
+  }
+}
+puts "wide leaves: $copies buffer copies, $moved_to_part buffers moved to their registers"
+
 # buffer beside each clock pin
 set core [$block getCoreArea]
 foreach clock [all_clocks] {
@@ -330,6 +515,32 @@ dict for {group sinks} $north_groups {
     $iterm connect $leaf_net
   }
   set leaf [$block findInst clkbuf_${region}_$column]
+
+  # A group larger than a tree cluster hangs on buffers of its own, in runs along x. The
+  # channel group of column 0 had 55 registers on one leaf, which reached 90 ps at TT.
+  set parts [expr {([llength $sinks] + $cts_cluster_size - 1) / $cts_cluster_size}]
+  if {$parts > 1} {
+    set ordered [lsort -command {apply {{a b} {
+      expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+    }}} $sinks]
+    set size [expr {([llength $sinks] + $parts - 1) / $parts}]
+    for {set part 0} {$part < $parts} {incr part} {
+      set members [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      set x_total 0
+      set y_total 0
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] found x y
+        incr x_total $x
+        incr y_total $y
+      }
+      set part_net [clock_buffer ${region}_${column}_$part $cts_pin_buffer $leaf_net \
+        [microns [expr {$x_total / [llength $members]}]] [microns [expr {$y_total / [llength $members]}]]]
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+    }
+  }
   set path [list [lindex $drops $column] $channel_y [lindex $drops $column] $leaf_y $leaf_x $leaf_y]
   set chain {}
   set north_previous ""

@@ -112,24 +112,26 @@ for {set lane 0} {$lane < 8} {incr lane} {
 set scan_split_above_blocks 1
 
 # clock tree and routing repair
-# The scan enable stays free in repair, so that shift paths get hold repair too.
+# The scan enable stays free in repair, so that shift paths get hold repair too. The test mode
+# is released for electrical repair alone: held at 0, its net to the eight lanes went unbuffered
+# and reached 1.6 ns of slew at their pins.
 set free_in_repair {scan_en}
+set held_in_repair {test_mode 0}
 
 # global route: the platform's reserve on every layer
 set route_adjustments {M2-M7 0.25}
 set route_hold_margin 10
-# Hold repair at global route re-routes the nets of every buffer it adds, one at a time, and
-# on the top's detours that took over 40 minutes for 1,159 endpoints. The top's hold is left
-# to the routed database.
-set route_hold_repair 0
+# Register-bus pins of lanes 6 and 7 routed at up to 120 ps against the lanes' 80 ps limit
+# after repair to the global route's estimate, so that repair aims a quarter lower.
+set route_slew_margin 25
 # The incremental global route of the repair crashed in pin access (signal 11) once detailed
 # placement had moved the repaired cells, twice at the same step, so the top routes afresh.
 set route_incremental 0
 
-# Detailed route: the top's iterations take six to eight minutes each, and from the fifth the
-# count stayed near 28 markers (29, 28, 28). The top stops after the fifth and keeps its
-# markers, which the sign-off run lists.
-set route_iterations 5
+# Detailed route: the first iterations take six to 25 minutes each, the later ones work only
+# round the markers left. With the keep-out's routing halo the fifth iteration ended on 4
+# markers, so five more are allowed. Any marker still left is kept for sign-off to list.
+set route_iterations 10
 set route_markers_kept 1
 
 # finish
