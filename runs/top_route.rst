@@ -215,3 +215,84 @@ misses, added 219 hold buffers and took about ten minutes in all. After the
 fresh global route it gave setup +65.6 ps at SS and hold +0.5 ps at FF
 (against +72.9 and -24.2 ps without it), 18,586 cells. It was not routed
 further; turning it on for the top is the next change.
+
+Third: clock tree at global route
+=================================
+
+Commit: ``c221ca2``. The second sign-off failed the clock slew limit of 60 ps
+at TT on 160 of 4,135 clock pins (145.4 ps at
+``g_tx[0].u_tx_fifo.afe_data[3]``). The routed leaf of that register,
+``clknet_4_0__leaf_afe_tx_clk``, ran 131 um on M2 and M3 from a buffer at
+(180.4, 26.5) um, east of the PLL keep-out, to registers at x = 120 to 129 um,
+west of it. Global routing gives the clock layers (M4 to M7) only to clock nets
+that drive no register, so every leaf routes on the signal layers, and the
+short layers there have about 37 ohm/um. The other leaves over the limit were
+long and thin: port registers along the die's south edge and the gated trees
+of the TX FIFOs, whose load boxes reached 145 um, with the buffer at one end.
+The channel group of column 0 hung 55 registers on one buffer.
+
+Each tree below was built by the tree stage on this commit's placement and
+judged by a global route without repair, with the clock-pin slews of the slow
+corner (the sign-off's limit is judged at TT on extracted parasitics) and the
+hold slack at FF before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Worst clock-pin slew at SS (ps)
+     - Pins over 60 ps
+     - Pins over 75 ps
+     - Hold WNS (TNS) at FF (ps)
+   * - second sign-off's tree (clusters of 20 within 30 um), its own placement
+     - 216.2
+     - 268
+     - 180
+     - -12.5 (-109.6)
+   * - clusters of 12 within 20 um, buffers moved off the keep-out, buffer
+       drivers included
+     -
+     -
+     -
+     - -216.1 (stopped: a moved buffer's input net took 246 ps)
+   * - clusters of 12 within 20 um, only leaf buffers moved off the keep-out
+     - 161.6
+     - 187
+     - 106
+     - -28.6 (-548.7)
+   * - clusters of 8 within 15 um, the same
+     - 161.6
+     - 175
+     - 105
+     - -48.9 (-463.0)
+   * - clusters of 12 within 20 um, wide leaves split in parts of 30 um
+     - 149.7
+     - 90
+     - 47
+     - -26.4 (-1,299.0)
+   * - clusters of 20 within 30 um, the same
+     - 149.8
+     - 94
+     - 66
+     - -13.3 (-500.4)
+   * - clusters of 12 within 20 um, split, and each leaf buffer moved to its
+       part
+     - 58.6
+     - 0
+     - 0
+     - -35.2 (-1,540.0)
+   * - clusters of 20 within 30 um, split, each leaf buffer moved to its part
+       (committed)
+     - 64.1
+     - 10
+     - 0
+     - -15.6 (-129.7)
+
+Smaller clusters alone changed little, since the worst leaves were not the
+tree builder's clusters. What cured them was the buffer's place: a leaf buffer
+that stands more than 15 um from its registers now moves to them, and its
+input net, which drives buffers only, takes the clock layers round any
+obstacle. The committed tree keeps clusters of 20, whose hold before repair is
+a tenth of the smaller clusters' (TNS -129.7 against -1,540.0 ps), at the
+cost of 10 pins between 60 and 64.1 ps at SS. The limit itself is judged at TT
+on the routed top.
