@@ -160,3 +160,20 @@ run's. ``signoff run signoff/eq_lane.toml --record -j 6`` ran whole::
 The drop moved on VSS because the power check takes the lane bench's
 activity. The bench figures of throughput and latency are the top bench's and
 are no longer in the lane's row of ``runs/signoff.csv``.
+
+Fourth
+======
+
+Commit: ``2df9dd1``, the release run: ``make signoff SIGNOFF_FLAGS=--record``
+on a clean clone with an empty build folder, which built the lane from its
+RTL. The database, the figures and the verdict are those of the third run::
+
+    PASS  slack        36 of 36 items passed, 152 s
+    PASS  drc          3 of 3 items passed, 686 s
+    figures: synth_cells=24913 die_area_um2=8442.4 core_area_um2=8231.3 cell_area_um2=3516 wire_length_um=1.03e+05 power_mw=19.614 period_ns=1.1765 setup_slack_ns=0.043543 hold_slack_ns=0.008028 timed_endpoints=11648 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS eq_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The detailed route took 1,410 s at 8 threads, with the machine shared with
+other runs, and left 0 violations. The ECO stage touched no net. Placed
+cells 25,183, utilization 52.9%, static drop 0.69% (the worst rail), clock
+slew 31.9 ps.

@@ -105,6 +105,8 @@ if {[llength $touched]} {
   save_stage 5_3_eco
 } else {
   file copy -force $out/5_2_route.odb $out/5_3_eco.odb
+  # the copy keeps the routed database's time in whole seconds, which make would take as older
+  file mtime $out/5_3_eco.odb [clock seconds]
 }
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/5_3_eco.spef
