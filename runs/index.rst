@@ -155,3 +155,21 @@ names the commit whose RTL and scripts it ran.
      -
      -
      -
+   * - `Lane sign-off, fourth <lane_signoff.rst>`_, release run
+     - ``eq_lane``
+     - whole sign-off run from a clean build, SIGNOFF PASS
+     - +43.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 25,183 cells, 3,516 um2, 52.9%
+   * - `ECO route <eco_route.rst>`_
+     - ``eq_lane``
+     - ECO stage with a raised hold margin, on the routed lane
+     - +43.7
+     - 0
+     - +12.9
+     -
+     - 0
+     - 15 hold buffers added

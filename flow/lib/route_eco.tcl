@@ -20,6 +20,21 @@ if {!$repair} {
   exit
 }
 
+# Extraction rewrites every wire in an order of its own and drops the router's patches, and the
+# detailed router misreads the rewritten wires (559,639 violations after its first iteration on
+# the lane). Extraction therefore runs on copies, and each net that the repair leaves alone gets
+# its routed wire back before routing.
+set block [ord::get_db_block]
+set routed_wires [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire detach
+    [odb::dbWire_create $net] append $wire
+    dict set routed_wires [$net getName] $wire
+  }
+}
+
 # routed parasitics of each corner, over placement estimates, which the nets that the repair
 # changes fall back to
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -80,18 +95,57 @@ dict for {name entries} $after {
   }
 }
 puts "nets touched by the repair: [llength $touched]"
+set touched_set [dict create]
 foreach name $touched {
-  set net [[ord::get_db_block] findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  dict set touched_set $name 1
+}
+dict for {name wire} $routed_wires {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+  }
+  if {$net eq "NULL" || [dict exists $touched_set $name]} {
+    odb::dbWire_destroy $wire
   }
 }
 
 global_route -end_incremental -congestion_report_file $out/reports/5_3_eco.congestion.rpt
+
+# The router's own schedule routes every net again (its first three iterations take up every
+# net in each window), so its steps are given one by one: window size, offset, maze iterations,
+# costs of violations, markers and fixed shapes, marker decay, rip-up mode and guide following.
+# Iteration 0 runs in the incremental mode (3), which routes only the nets without a wire and
+# keeps every wire read from the database, and marker-driven steps (mode 0) then repair what
+# the new wires meet. A window of the incremental pass costs about as much with nothing to
+# route, so its windows are 28 gcells and not 7 (14 cpu minutes on the lane, against 42).
+# The option -single_step_dr and the command drt::step_dr are not in the tool's help; their
+# arguments follow the router's own schedule in this OpenROAD build, and may change with it.
 if {[llength $touched]} {
-  detailed_route \
-    -output_drc $out/reports/5_3_eco.drc.rpt -output_maze $out/reports/5_3_eco.maze.log \
-    -droute_end_iter $route_iterations -verbose 1
+  detailed_route -single_step_dr -output_drc $out/reports/5_3_eco.drc.rpt -verbose 1
+  drt::step_dr 28 0 3 8 0 8 0.95 3 1
+  set steps 1
+  foreach {maze drc marker shape decay} {
+    8 8 32 16 0.95
+    8 16 32 24 0.95
+    8 32 32 80 0.95
+    8 64 64 400 0.95
+    8 128 128 800 0.99
+    16 128 128 800 0.99
+    32 256 256 800 0.999
+    64 512 512 800 0.999
+  } {
+    foreach offset {0 -1 -2 -3 -4 -5 -6} {
+      if {[detailed_route_num_drvs] == 0 || $steps >= $route_iterations} {
+        break
+      }
+      drt::step_dr 7 $offset $maze $drc $marker $shape $decay 0 0
+      incr steps
+    }
+  }
+  drt::step_end
   set violations [detailed_route_num_drvs]
   puts "detailed route violations after the repair: $violations"
   if {$violations > 0 && !([info exists route_markers_kept] && $route_markers_kept)} {

@@ -6,7 +6,6 @@ set hold_margin 10
 set hold_buffer_percent 60
 # hold margin of the repair on the routed database, against extracted parasitics
 set eco_hold_margin 5
-# The repair's detailed route starts over on every net of the top (218,799 violations at 30% of
-# its first iteration on the previous routed top), which takes as long as the route itself, so
-# the top's ECO repair is off until its misses call for that route.
+# The repair's detailed route now keeps the wires of the nets that it leaves alone, which the
+# lane showed, but it has not run on the routed top yet, so the top's ECO repair stays off.
 set eco_repair 0

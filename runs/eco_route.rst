@@ -1,0 +1,122 @@
+=========
+ECO route
+=========
+
+Commit: ``2df9dd1`` with the change to ``flow/lib/route_eco.tcl`` that the
+commit of this record makes, on the lane's routed database of *Lane sign-off,
+fourth*. The stage ran with a copy of the lane's settings in which only the
+ECO hold margin was raised, so that the repair had nets to touch, at 4
+threads, on a machine shared with the release run, so the times are
+approximate.
+
+Cause
+=====
+
+The ECO stage (``5_3_eco``) repairs timing on extracted parasitics and then
+routes the nets whose pins changed. On the first routed top its detailed
+route started over on every net (218,799 violations at 30% of the first
+iteration), so the top ran with ``eco_repair 0``. Two faults were found on
+the lane:
+
+- ``extract_parasitics`` rewrites every wire in its own order and drops the
+  router's patches. A database read back after extraction, with nothing
+  routed, had 18,143 of 25,407 nets with changed wires, and the detailed
+  router then misread them (559,639 violations after its first iteration).
+- The router's default schedule takes up every net in every window in its
+  first three iterations, whatever the database already holds.
+
+Fix
+===
+
+The stage sets each net's routed wire aside before extraction and extracts a
+copy. After the repair every net that the repair left alone gets its routed
+wire back, and the touched nets lose theirs. The detailed route is then given
+step by step: a first pass in the router's incremental mode, which routes only
+the nets without a wire and keeps every wire read from the database, in
+windows of 28 gcells, and then marker-driven repair steps with the router's
+own costs, until no violation is left or ``route_iterations`` steps have run.
+The option ``-single_step_dr`` and the command ``drt::step_dr`` are not in the
+tool's help. Their arguments were read from this OpenROAD build, so an update
+of the tool can change them.
+
+Results
+=======
+
+"Kept" counts the untouched nets whose wire shapes equal those of
+``5_2_route.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold margin (buffers added)
+     - Touched nets
+     - Time
+     - Violations after the first pass
+     - Untouched nets kept
+     - Violations at the end
+   * - stage as before
+     - 20 ps (829)
+     - 2,445
+     - first iteration about 20 min
+     - 559,639
+     -
+     - crashed (signal 11 in the router's connectivity check)
+   * - wires restored, default schedule
+     - 13 ps (15)
+     - 30
+     - stopped at 1,828 s
+     - 74
+     - none, every net routed again
+     - stopped (DRT-1231)
+   * - wires restored, step by step, windows of 7 gcells
+     - 13 ps (15)
+     - 30
+     - 1,225 s
+     - 74
+     - 25,359 of 25,396
+     - 0
+   * - the same, the stage as committed
+     - 13 ps (15)
+     - 30
+     - 806 s
+     - 62
+     - 25,363 of 25,396
+     - 0
+   * - the stage as committed
+     - 15 ps (109)
+     - 218
+     - 896 s
+     - 93
+     - 25,250 of 25,302
+     - 0
+   * - the stage as committed
+     - 20 ps (829)
+     - 2,445
+     - stopped at 1,536 s
+     - 437
+     -
+     - 9 (DRT-1231)
+
+In the committed stage with 30 touched nets, hold at FF went from +10.0 to
++12.9 ps and setup at SS from +43.5 to +43.7 ps on the stage's own extracted
+parasitics. With 109 buffers hold went to +14.3 ps.
+
+Not done or not met
+===================
+
+- The stage has not run on the routed top. Scaled from the lane, its
+  incremental pass would take about 85 CPU minutes, since the pass visits the
+  whole die whatever the size of the repair. The top keeps ``eco_repair 0``.
+- The repair steps also route 33 to 52 untouched nets near the markers again,
+  12 to 15 of them clock nets near the root. The timing after the stage's
+  extraction includes them.
+- DRT-1231 (no access point) at ``u_rx.u_queue.entry_ffe_step[31]$_DFF_P_/SE``
+  stopped the two runs that reached it, with the default schedule and with 829
+  buffers. Its cause was not found. The stage fails on it.
+- ``drt::check_drc`` gave 228 markers on the lane's routed database, where
+  the router counts 0 and the sign-off's DRC passes. The same 228 were found
+  after the 7-gcell run. The check on the committed stage's result ran out of
+  memory and was not repeated.
+- The lane's own ECO stage keeps ``eco_hold_margin 0`` and touches no net, so
+  its database is the routed one, as before.
