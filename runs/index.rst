@@ -173,3 +173,12 @@ names the commit whose RTL and scripts it ran.
      -
      - 0
      - 15 hold buffers added
+   * - `Top route, fourth <top_route.rst>`_, release run
+     - ``visor_eq``
+     - global route; detailed route stopped in its sixth iteration with 11 violations
+     - +61.5
+     - 0
+     - +0.4
+     - 0
+     - not finished
+     - 19,283 cells, 3,160 um2

@@ -296,3 +296,82 @@ obstacle. The committed tree keeps clusters of 20, whose hold before repair is
 a tenth of the smaller clusters' (TNS -129.7 against -1,540.0 ps), at the
 cost of 10 pins between 60 and 64.1 ps at SS. The limit itself is judged at TT
 on the routed top.
+
+Fourth: release run
+===================
+
+Commit: ``2df9dd1``, on a clean clone with an empty build folder
+(``make signoff SIGNOFF_FLAGS=--record``), at 8 threads. The lane of *Lane
+sign-off, fourth* came first. The top's stages to global route ran in 43
+minutes (placement 551 s, tree 528 s, global route with its repair 1,190 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS at SS (ps)
+     - Hold at FF (ps)
+     - Cells
+   * - ``5_cts``
+     - +16.0, 0
+     - +9.7
+     - 18,379
+   * - ``5_1_grt`` before repair
+     - -148.6, -3,447.8
+     - -12.2 (TNS -205.5)
+     - 18,379
+   * - ``5_1_grt``
+     - +61.5, 0
+     - +0.4 (TNS 0)
+     - 19,283
+
+At global route the repair found 327 slew and 8 capacitance misses, resized
+16 cells and added 680 buffers on 326 nets, which cured the setup misses, and
+then added 224 hold buffers for 566 endpoints. The fresh global route after
+the repair had no overflow (M2 at 12.9% of its resources, the busiest layer).
+Its timing was read again from the saved database in a session of its own,
+with the same figures.
+
+The detailed route was far slower than the second one's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Elapsed
+     - CPU
+   * - 0
+     - 6,952
+     - 39:45
+     - 4:16:34
+   * - 1
+     - 842
+     - 52:37
+     - 5:27:49
+   * - 2
+     - 505
+     - 22:00
+     - 1:56:38
+   * - 3
+     - 30
+     - 17:45
+     - 1:24:37
+   * - 4 (guide tiles)
+     - 11
+     - 10:04
+     - 0:16:11
+   * - 5 (guide tiles)
+     - 11
+     - 4:03
+     - 0:04:01
+
+The second route had 6,642, 785, 507, 38 and 4 violations in 3,275 s. From
+iteration 4 the router works on a few windows with one thread, and the sixth
+iteration (stubborn tiles) had reached 60% with 11 violations after 17
+minutes. The run was stopped during that iteration, so the top has no routed
+database, sign-off, flat timing or hand-off from this commit. The top's latest sign-off remains *Top sign-off, second*. The
+markers' places are not known, since the router writes its report at the end.
+The next change to try is a route that stops after its guide-tile
+iterations and an ECO stage that repairs hold and the last markers with its
+step-by-step route, which now keeps the wires that it finds (*ECO route*).
