@@ -118,5 +118,7 @@ Not done or not met
   the router counts 0 and the sign-off's DRC passes. The same 228 were found
   after the 7-gcell run. The check on the committed stage's result ran out of
   memory and was not repeated.
-- The lane's own ECO stage keeps ``eco_hold_margin 0`` and touches no net, so
-  its database is the routed one, as before.
+- The lane's own ECO stage keeps ``eco_hold_margin 0``. With the committed
+  stage and the lane's settings (4 threads) it touched no net, took 124 s and
+  wrote a database equal byte for byte to the routed one, with the same timing
+  on its extraction (setup +43.5 ps at SS, hold +10.0 ps at FF).
