@@ -175,10 +175,19 @@ names the commit whose RTL and scripts it ran.
      - 15 hold buffers added
    * - `Top route, fourth <top_route.rst>`_, release run
      - ``visor_eq``
-     - global route; detailed route stopped in its sixth iteration with 11 violations
-     - +61.5
+     - GDS, detailed route of ten iterations, ECO repair off
+     - +80.3
      - 0
-     - +0.4
+     - -33.2
      - 0
-     - not finished
+     - 1 router marker
      - 19,283 cells, 3,160 um2
+   * - `Top sign-off, third <top_signoff.rst>`_, release run
+     - ``visor_eq``
+     - whole sign-off run, SIGNOFF FAIL (three stale pending rows; LVS, DRC and clocks pass)
+     - +80.3
+     - 0
+     - -33.2
+     - 0
+     - 1 router marker
+     - 19,283 cells, 3,160 um2, 194,885 both levels

@@ -365,13 +365,49 @@ The detailed route was far slower than the second one's:
      - 11
      - 4:03
      - 0:04:01
+   * - 6 (stubborn tiles)
+     - 1
+     - 38:40
+     - 4:35:24
+   * - 7 (guide tiles)
+     - 1
+     - 0:00
+     - 0:00:00
+   * - 8 (stubborn tiles)
+     - 1
+     - 5:53
+     - 0:42:50
 
-The second route had 6,642, 785, 507, 38 and 4 violations in 3,275 s. From
-iteration 4 the router works on a few windows with one thread, and the sixth
-iteration (stubborn tiles) had reached 60% with 11 violations after 17
-minutes. The run was stopped during that iteration, so the top has no routed
-database, sign-off, flat timing or hand-off from this commit. The top's latest sign-off remains *Top sign-off, second*. The
-markers' places are not known, since the router writes its report at the end.
-The next change to try is a route that stops after its guide-tile
-iterations and an ECO stage that repairs hold and the last markers with its
-step-by-step route, which now keeps the wires that it finds (*ECO route*).
+The router skipped iteration 9 and ended with one marker after 11,613 s
+(3 h 14 min, 18 h 44 min of CPU), against 6,642, 785, 507, 38 and 4 markers
+in 3,275 s in the second route. From iteration 4 the router works on a few
+windows, one or two threads at a time. The marker left is a metal spacing on
+M5 between ``net8688`` and the keep-out's routing blockage at
+(165.55, 36.08) um, at the top edge of the keep-out's 1.08 um halo::
+
+    violation type: Metal Spacing
+        srcs: obstruction: ... net:net8688
+        bbox = (165.5520, 36.0800) - (165.5760, 36.1490) on Layer M5
+
+The west-pin markers of the second route are gone. The ECO stage kept the
+routed database (``eco_repair 0``), and its extraction gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS at SS (ps)
+     - Hold at FF (ps)
+     - Cells
+   * - ``5_1_grt``
+     - +61.5, 0
+     - +0.4 (TNS 0)
+     - 19,283
+   * - ``5_3_eco`` (extracted)
+     - +80.3, 0
+     - -33.2 (TNS -1,839.7)
+     - 19,283
+
+Hold repaired on global route parasitics does not hold on the routed wires,
+and the miss is wider than the second route's (-29.7 ps, TNS -320.2). The
+ECO stage's repair on the routed top is the fix that this calls for.

@@ -247,3 +247,78 @@ sees clock skew, so a real hold race in shift would pass it. Shift-mode timing
 at FF covers that, and one link of chain 1 fails it there:
 ``u_rx_fifo.storage[475]`` to ``u_rx_fifo.storage[1070]`` at -1.5 ps, one of
 the shift-mode hold misses of *Second*.
+
+Third
+=====
+
+Commit: ``2df9dd1``, the release run on a clean clone (*Top route, fourth*),
+with the lane of *Lane sign-off, fourth*. ``make signoff
+SIGNOFF_FLAGS=--record`` ran the top's sign-off whole in 3,156 s::
+
+    FAIL  lvs          7 of 8 items passed, 1098 s
+            fail pending/*: nothing fails under the pending row visor_eq:lvs: remove the row
+    OPEN  electrical   7 of 13 items passed, 1426 s
+    OPEN  slack        27 of 33 items passed, 1426 s
+    FAIL  clocks       28 of 29 items passed, 2072 s
+            fail pending/*: nothing fails under the pending row visor_eq:clocks: remove the row
+    PASS  ir           2 of 2 items passed, 2168 s
+    FAIL  drc          3 of 4 items passed, 2602 s
+            fail pending/*: nothing fails under the pending row visor_eq:drc: remove the row
+    OPEN  routing      5 of 6 items passed, 3156 s
+    SIGNOFF FAIL visor_eq (not signed off): 23 passed; failed: drc, lvs, clocks;
+      open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+LVS, the clock checks and DRC passed on this layout. They fail only because
+the commit still carried their rows in ``signoff/pending``, written for the
+second run's misses, and the sign-off fails a row under which nothing fails.
+The rows are removed in the commit that records this run. Three checks stay
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second
+     - Third
+   * - setup at SS, func
+     - +17.7 ps
+     - +80.3 ps
+   * - hold at FF, func and shift
+     - -40.2 ps, 60 endpoints
+     - -33.2 ps, 133 endpoints, TNS -1.544 ns
+       (``u_rx_fifo.read_data[56]`` to ``u_lane3/ft_sample_in[16]``)
+   * - hold at SS and TT
+     - met
+     - -11.2 and -17.3 ps (``pcs_tx_sym[10]`` to ``transfer_sym[10]``)
+   * - clock slew at TT
+     - 145.4 ps, 160 pins over 60 ps
+     - 45.6 ps, pass
+   * - port skew at SS
+     - 47.2 ps
+     - 33.1 ps
+   * - signal slew at SS
+     - 1.611 ns at ``test_mode``, 92 pins over
+     - 0.497 ns at ``_11604_/B`` (limit 0.32 ns), 18 pins over, 14 of them
+       register bus inputs of lanes 0, 2, 6 and 7 at up to 0.106 ns against
+       0.08 ns
+   * - router markers, LVS, DRC
+     - 4, 1 short, 2 markers
+     - 1 (M5 spacing to the keep-out's blockage at (165.56, 36.11) um), pass,
+       pass (on 232 of the die's 1,160 windows)
+   * - static drop, worst rail
+     - 1.42%
+     - 1.42%
+   * - cells (top), both levels, power at TT
+     - 18,367
+     - 19,283; 194,885 logic cells on both levels; 163.9 mW for the block
+       (SRAMs by the sign-off's rule, an estimate)
+
+The leaf buffers at their registers cured the clock slew, and the buffered
+``test_mode`` no longer shows. Hold is the main miss. It was repaired on
+global route parasitics to +0.4 ps and came back on the routed wires, wider
+than in the second run, since the ECO stage's repair is off at the top. The
+signal slew left is on a few long top nets and on the register bus into the
+lanes. Bench, coverage (99.79% lines, 99.48% branches), mutants (100%),
+equivalence, RTL and gate simulation, crossings, placement, grid, drop,
+macros, power, parasitics, corners, the constraint checks, levels and goals
+passed.

@@ -11,19 +11,15 @@ PHY carries two Visor-EQ blocks.
 
 ![Routed top: eight lanes in two rows, the south strip and the PLL keep-out](runs/visor_eq_route.png)
 
-The partition `eq_lane` is signed off (SIGNOFF PASS), last in a release run
-that built it from a clean checkout at commit `2df9dd1`. The top `visor_eq`
-is **not signed off**. Its latest sign-off run, on the layout of commit
-`0e439c9`, met setup at every corner, flat timing across both levels
-included, and passed its drop, crossings, equivalence and bench, while hold at
-FF missed by 40 ps on the north-edge inputs, two clock and signal slew limits
-missed, and four router markers stood beside the west pins and above the
-PLL keep-out's corner, where LVS found one short, as the table shows. The changes made for
-those misses (leaf clock buffers at their registers, hold repair at global
-route, a buffered `test_mode`, a longer route) took the top to global route
-in the release run with no overflow, setup +61.5 ps and hold +0.4 ps, but its
-detailed route did not finish and has no sign-off yet. Open items stand in
-`signoff/pending`, runs in `runs/`.
+The partition `eq_lane` is signed off (SIGNOFF PASS). The top `visor_eq` is
+**not signed off**. Both were built and judged in one release run of
+`make signoff` on a clean checkout at commit `2df9dd1`. The top's setup, clock
+slew, port skew, drop, crossings, equivalence, bench, LVS and DRC pass, while
+hold at FF misses by 33 ps on 133 endpoints, 18 pins miss their slew limits
+and one router marker stands at the PLL keep-out's halo, as the table shows.
+The run's verdict was SIGNOFF FAIL and not OPEN, because the commit still
+listed three misses of the run before that this run no longer had. Open items
+stand in `signoff/pending`, runs in `runs/`.
 
 ## RTL freeze
 
@@ -41,44 +37,43 @@ that it yields is 579.312 x 196.830 um (114,026.0 um2, 2.94:1).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| receive latency, FIFO output to `pcs_rx_sym` | at most 17 cycles | 15 on every lane | top sign-off, second (bench) |
-| transmit latency, `pcs_tx_sym` to TX FIFO | at most 11 cycles | 10 on every lane | top sign-off, second (bench) |
-| latency spread over the eight lanes | 0 | 0 and 0 | top sign-off, second (bench) |
-| receive throughput per lane | 799 Msym/s at least | 799.99 | top sign-off, second (bench) |
+| receive latency, FIFO output to `pcs_rx_sym` | at most 17 cycles | 15 on every lane | top sign-off, third (bench) |
+| transmit latency, `pcs_tx_sym` to TX FIFO | at most 11 cycles | 10 on every lane | top sign-off, third (bench) |
+| latency spread over the eight lanes | 0 | 0 and 0 | top sign-off, third (bench) |
+| receive throughput per lane | 799 Msym/s at least | 799.99 | top sign-off, third (bench) |
 | lane size | about 25,000 cells | 24,913 at synthesis, 25,183 placed (`PRECODER_TAPS` = 16) | lane sign-off, fourth |
-| top size | about 14,000 cells of its own | 12,373 at synthesis, 18,367 placed | top sign-off, second |
+| top size | about 14,000 cells of its own | 12,373 at synthesis, 19,283 placed | top sign-off, third |
 | setup at SS, lane | 0 or better | +43.5 ps (hold +8.0 ps at FF) | lane sign-off, fourth |
-| setup at SS, top | 0 or better | +17.7 ps | top sign-off, second |
-| hold at FF, top | 0 or better | -40.2 ps over 60 endpoints, the north-edge inputs (miss) | top sign-off, second |
+| setup at SS, top | 0 or better | +80.3 ps | top sign-off, third |
+| hold at FF, top | 0 or better | -33.2 ps over 133 endpoints, TNS -1.544 ns; -11.2 ps at SS and -17.3 ps at TT on `pcs_tx_sym[10]` (miss) | top sign-off, third |
 | flat extracted timing across both levels | met | setup +7.4 ps at SS; hold -40.2 ps at FF, the same inputs (miss) | flat timing, second |
 | lane utilization | 53% | 52.9% | lane sign-off, fourth |
 | channels between lanes | at most 12 um | 11.664 um (columns), 9.990 um (rows) | top route, second |
 | outline | about 3:1 | 579.312 x 196.830 um, 2.94:1 | top route, second |
 | SLVT share | at most 28% per level | 0.06% lane, 1.00% top | top sign-off, second |
 | static IR drop, lane | 1% of the 3% per rail | 0.51% VDD, 0.69% VSS | lane sign-off, third; 0.69% on the worse rail in lane sign-off, fourth |
-| static IR drop, top | 2% of the 3% per rail | 1.42% VDD, 1.35% VSS | top sign-off, second |
+| static IR drop, top | 2% of the 3% per rail | 1.42% on the worse rail | top sign-off, third |
 | static IR drop, both levels | at most 3% per rail | 1.93% VDD, 2.04% VSS | top sign-off, second (`make own-checks`) |
 | PLL keep-out | no cell, routing or grid | none in the database or the GDS | top sign-off, second (`make own-checks`) |
 | lane DRC, LVS, equivalence, gate simulation | pass | pass | lane sign-off, fourth |
-| top DRC, LVS | pass | 2 DRC markers and 1 short, a router marker above the keep-out's corner; 3 router markers beside the west pins (miss) | top sign-off, second |
-| top equivalence, gate simulation, crossings | pass | pass | top sign-off, second |
-| signal slew | Liberty's limits, 80 ps at the lanes' data inputs | 92 pins over at SS, worst `test_mode` at the lanes, 1.611 ns (miss) | top sign-off, second |
-| clock slew at TT | at most 60 ps | 145.4 ps, 160 of 4,135 clock pins (miss) | top sign-off, second |
-| coverage, lines and branches | 90% | lane 99.64%, 99.49%; top 99.79%, 99.48% | lane sign-off, third; top sign-off, second |
+| top DRC, LVS | pass | pass (DRC on 232 of the die's 1,160 windows); 1 router marker, an M5 spacing to the keep-out's blockage (miss) | top sign-off, third |
+| top equivalence, gate simulation, crossings | pass | pass | top sign-off, third |
+| signal slew | Liberty's limits, 80 ps at the lanes' data inputs | 18 pins over at SS, worst 0.497 ns against 0.32 ns on a top net; 14 lane register bus inputs at up to 0.106 ns (miss) | top sign-off, third |
+| clock slew at TT | at most 60 ps | 45.6 ps | top sign-off, third |
+| coverage, lines and branches | 90% | lane 99.64%, 99.49%; top 99.79%, 99.48% | lane sign-off, fourth; top sign-off, third |
 | scan shift of the final netlists, four-state simulation | pass | 12 of 12 chains, with register outputs 50 ps after the clock (the zero-delay run failed chain 1); 654 cycles with no unknown control output | top sign-off, scan shift of chain 1; `make visor_eq-four-state` on top sign-off, second |
 
 Figures that rest on the fakeram and fakeregfile views (typical only, abstract)
 are estimates. Each run record in `runs/` names the commit that made it.
 
-The top's figures come from stages that ran one by one on the commits that
-the records name. The release run at `2df9dd1` (`make signoff` on a clean
-checkout) signed off the lane and took the top to global route in 43 minutes,
-but the top's detailed route took 3 hours for six iterations, the last ones on
-one thread for 11 violations, and was stopped (*Top route, fourth*). Release
-1.0 is not declared. Hold and the last router markers are left to the ECO
-stage, whose detailed route now keeps the wires of the nets that its repair
-leaves alone (*ECO route*, measured on the lane). Its repair stays off at the
-top until it has run on a routed top.
+The release run took close to six hours at 8 threads, with other runs
+beside it, 3 h 14 min of it in the top's detailed route, whose last
+iterations work on one thread. Release 1.0 is
+not declared. The top's hold was repaired on global route parasitics, and the
+ECO stage, which repairs on the routed wires, is off at the top. Its detailed
+route now keeps the wires of the nets that its repair leaves alone (*ECO
+route*, measured on the lane), and turning it on for the top is the next
+change.
 
 ## Building
 
