@@ -296,3 +296,44 @@ boundary. Lane-to-lane inputs (``tx_sym``,
 views than flat, at 55 ps or more of slack; their clock-to-output side was not
 traced. One clock transition serves all eight lanes, so a lane at either end
 of the range differs by about 1 to 2 ps from its own figure.
+
+Third
+=====
+
+Commit: ``2df9dd1``, on the netlists and parasitics of *Top sign-off, third*
+and *Lane sign-off, fourth*, in the release run. Functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - func
+     - SS
+     - +43.5
+     - 0
+     - -11.2
+     - -48.7
+   * - func
+     - FF
+     - +379.4
+     - 0
+     - -31.1
+     - -1,421.2
+
+The worst boundary holds at FF are the RX FIFO's output register into lanes
+3 and 1, the columns next to the keep-out::
+
+    boundary u_lane3 ft_sample_in min -31.1 u_rx_fifo.read_data[56]$_DFF_P_/QN u_lane3/u_ft_sample.entry_station[16]$_DFF_P_/D
+    boundary u_lane3 rx_sample min -28.6 u_rx_fifo.read_data[61]$_DFF_P_/QN u_lane3/rx_pair_q[1]$_DFF_P_/D
+    boundary u_lane1 rx_sample min -8.2 u_rx_fifo.read_data[20]$_DFF_P_/QN u_lane1/rx_pair_q[0]$_DFF_P_/D
+
+Every boundary group meets setup at SS, the tightest at 80.0 ps (lane 1's
+``tx_dac_valid`` to a TX FIFO clock gate). Flat timing agrees with the top's
+sign-off within 2.1 ps on the worst hold at FF (-31.1 against -33.2 ps) and
+is the same at SS (-11.2 ps). The shift-mode runs had not finished when this
+record was written and are not reported.

@@ -215,6 +215,28 @@ timing summary, ``notch_lef.py`` on a database without a keep-out,
 ``track_budget.py`` on an unrouted lane, and the three Tcl scripts on a
 missing input.
 
+Release run
+===========
+
+Commit: ``2df9dd1``, after *Top sign-off, third*. ``make handoff`` stopped at
+the top's first Liberty model::
+
+    Error: views.tcl, 101 derated checks need exactly one clock, visor_eq has 4
+
+The derated input checks, added for the lane's views, assumed one clock. They
+are now timed against each clock of the block in turn and written to the
+timing groups of that clock's pin. The block's input delays are left out of
+the views' constraints, since OpenSTA cannot replace an input delay that names
+a reference pin, as the top's AFE inputs do. Run on the release's databases,
+the changed script wrote the lane's slow model byte for byte as before, and
+the top's slow model with 1,032 derated checks. The hand-off of the release
+was then run again with that script and ``make -o`` on both routed databases.
+A first attempt without ``-o`` began to rebuild the top from synthesis,
+because the lane's views were newer than the top's stages, and was stopped
+at placement. It had rewritten the top's synthesis, floorplan and grid
+databases after the sign-off had finished, and the routed and final
+databases were not touched.
+
 Not done or not met
 ===================
 

@@ -191,3 +191,12 @@ names the commit whose RTL and scripts it ran.
      - 0
      - 1 router marker
      - 19,283 cells, 3,160 um2, 194,885 both levels
+   * - `Flat timing, third <flat_timing.rst>`_, release run
+     - both
+     - flat extracted timing, functional mode, SS and FF
+     - +43.5
+     - 0
+     - -31.1
+     -
+     -
+     -

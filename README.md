@@ -46,7 +46,7 @@ that it yields is 579.312 x 196.830 um (114,026.0 um2, 2.94:1).
 | setup at SS, lane | 0 or better | +43.5 ps (hold +8.0 ps at FF) | lane sign-off, fourth |
 | setup at SS, top | 0 or better | +80.3 ps | top sign-off, third |
 | hold at FF, top | 0 or better | -33.2 ps over 133 endpoints, TNS -1.544 ns; -11.2 ps at SS and -17.3 ps at TT on `pcs_tx_sym[10]` (miss) | top sign-off, third |
-| flat extracted timing across both levels | met | setup +7.4 ps at SS; hold -40.2 ps at FF, the same inputs (miss) | flat timing, second |
+| flat extracted timing across both levels | met | functional mode: setup +43.5 ps at SS; hold -31.1 ps at FF, RX FIFO into lanes 3 and 1 (miss); shift mode not run to the end | flat timing, third |
 | lane utilization | 53% | 52.9% | lane sign-off, fourth |
 | channels between lanes | at most 12 um | 11.664 um (columns), 9.990 um (rows) | top route, second |
 | outline | about 3:1 | 579.312 x 196.830 um, 2.94:1 | top route, second |
