@@ -237,6 +237,16 @@ at placement. It had rewritten the top's synthesis, floorplan and grid
 databases after the sign-off had finished, and the routed and final
 databases were not touched.
 
+With ``make -o``, the top's three models were written (250, 188 and 221
+s), and the hand-off then stopped at the notched LEF::
+
+    FAIL notch_lef: the keep-out is obstructed on [], not on every routing layer ['M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7', 'M8', 'M9', 'Pad']
+
+The abstract of this layout has no obstruction over the keep-out, which the
+notch script expects before it cuts the notch. The cause was not traced, so
+the release has no hand-off and no read-back. The hand-off above, of the
+first routed top, is the latest.
+
 Not done or not met
 ===================
 

@@ -200,3 +200,12 @@ names the commit whose RTL and scripts it ran.
      -
      -
      -
+   * - `Hand-off, release run <handoff.rst>`_
+     - both
+     - the top's three models written; stopped at the notched LEF
+     -
+     -
+     -
+     -
+     -
+     -
