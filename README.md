@@ -73,7 +73,9 @@ not declared. The top's hold was repaired on global route parasitics, and the
 ECO stage, which repairs on the routed wires, is off at the top. Its detailed
 route now keeps the wires of the nets that its repair leaves alone (*ECO
 route*, measured on the lane), and turning it on for the top is the next
-change.
+change. The release's hand-off wrote the top's Liberty models and stopped at
+the notched LEF, so the latest full hand-off is that of the first routed top
+(*Hand-off*).
 
 ## Building
 
