@@ -1,5 +1,9 @@
 source flow/lib/init.tcl
 load_stage 5_1_grt 0
+# a block may give its detailed route a thread count of its own
+if {[info exists route_threads]} {
+  set_thread_count $route_threads
+}
 
 detailed_route \
   -output_drc $out/reports/5_2_route.drc.rpt -output_maze $out/reports/5_2_route.maze.log \

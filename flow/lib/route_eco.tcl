@@ -1,6 +1,9 @@
 source flow/lib/init.tcl
 set ::clock_tree_built 1
 load_stage 5_2_route
+if {[info exists route_threads]} {
+  set_thread_count $route_threads
+}
 foreach port $free_in_repair {
   unset_case_analysis [get_ports $port]
 }
@@ -77,7 +80,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # locked, detailed placement moves only the new cells, and the incremental global route's pin
 # access, which crashed at the top's global route stage once repaired cells had moved, stands.
 global_route -start_incremental
-repair_electrical
+if {![info exists eco_slew_margin]} {
+  set eco_slew_margin 0
+}
+repair_electrical -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
@@ -123,6 +129,9 @@ global_route -end_incremental -congestion_report_file $out/reports/5_3_eco.conge
 # route, so its windows are 28 gcells and not 7 (14 cpu minutes on the lane, against 42).
 # The option -single_step_dr and the command drt::step_dr are not in the tool's help; their
 # arguments follow the router's own schedule in this OpenROAD build, and may change with it.
+if {![info exists eco_route_steps]} {
+  set eco_route_steps $route_iterations
+}
 if {[llength $touched]} {
   detailed_route -single_step_dr -output_drc $out/reports/5_3_eco.drc.rpt -verbose 1
   drt::step_dr 28 0 3 8 0 8 0.95 3 1
@@ -138,7 +147,7 @@ if {[llength $touched]} {
     64 512 512 800 0.999
   } {
     foreach offset {0 -1 -2 -3 -4 -5 -6} {
-      if {[detailed_route_num_drvs] == 0 || $steps >= $route_iterations} {
+      if {[detailed_route_num_drvs] == 0 || $steps >= $eco_route_steps} {
         break
       }
       drt::step_dr 7 $offset $maze $drc $marker $shape $decay 0 0

@@ -6,6 +6,13 @@ set hold_margin 10
 set hold_buffer_percent 60
 # hold margin of the repair on the routed database, against extracted parasitics
 set eco_hold_margin 5
-# The repair's detailed route now keeps the wires of the nets that it leaves alone, which the
-# lane showed, but it has not run on the routed top yet, so the top's ECO repair stays off.
-set eco_repair 0
+# The repair on extracted parasitics is on. Hold repaired to +0.4 ps on global route parasitics
+# came back as -33.2 ps at FF on the routed wires (top sign-off, third), and slews repaired with a
+# quarter's margin on the global route's estimate reached 0.106 ns against the lanes' 0.08 ns. A
+# tenth of margin on slew keeps the sign-off's own extraction from differing by a few percent.
+set eco_repair 1
+set eco_slew_margin 10
+# A trial of the stage on that routed top with a 5 ps hold margin added 12 slew and 161 hold
+# buffers and left 1,241 markers after the incremental pass, where the lane left 93; the marker
+# steps may therefore run through the whole schedule of route_eco.tcl.
+set eco_route_steps 56

@@ -133,6 +133,10 @@ set route_incremental 0
 # markers, so five more are allowed. Any marker still left is kept for sign-off to list.
 set route_iterations 10
 set route_markers_kept 1
+# The top's detailed route took 3 h 14 min at 8 threads, its first four iterations 2 h 12 min at
+# 6.5 to 6.6 CPU hours per elapsed hour. The detailed route and the ECO stage take 14 of the
+# machine's 15 cores; the stages before keep 8, so that they repeat as before.
+set route_threads 14
 
 # finish
 set fill_cells {
