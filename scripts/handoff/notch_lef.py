@@ -27,18 +27,28 @@ block = database.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 
-# the keep-out: the placement blockage on the south edge, with an obstruction on every routing layer
+# the keep-out: the placement blockage on the south edge. Every routing layer has an obstruction
+# that holds it and the routing halo round it, from the south edge.
 notches = [blockage.getBBox() for blockage in block.getBlockages()
            if not blockage.isSoft() and blockage.getBBox().yMin() == die.yMin()]
 if len(notches) != 1:
     stop(f"{len(notches)} hard placement blockages on the south edge of {args.database}")
 notch = notches[0]
 routing = {layer.getName() for layer in database.getTech().getLayers() if layer.getRoutingLevel() > 0}
-covered = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
-           if (obstruction.getBBox().xMin(), obstruction.getBBox().yMin(), obstruction.getBBox().xMax(),
-               obstruction.getBBox().yMax()) == (notch.xMin(), notch.yMin(), notch.xMax(), notch.yMax())}
-if covered != routing:
-    stop(f"the keep-out is obstructed on {sorted(covered)}, not on every routing layer {sorted(routing)}")
+halos = {}
+for obstruction in block.getObstructions():
+    box = obstruction.getBBox()
+    if (box.yMin() == die.yMin() and box.xMin() <= notch.xMin() and box.xMax() >= notch.xMax()
+            and box.yMax() >= notch.yMax()):
+        halos.setdefault(box.getTechLayer().getName(), []).append(
+            (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+if set(halos) != routing:
+    stop(f"the keep-out is obstructed on {sorted(halos)}, not on every routing layer {sorted(routing)}")
+if len({tuple(boxes) for boxes in halos.values()}) != 1:
+    stop(f"the keep-out's obstructions differ between layers: {halos}")
+halo = next(iter(halos.values()))[0]
+print("keep-out's obstruction on every routing layer ({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um".format(
+    *(value / dbu for value in halo)))
 x1, y1, x2, y2 = (value / dbu for value in (notch.xMin(), notch.yMin(), notch.xMax(), notch.yMax()))
 print(f"keep-out ({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f}) um")
 
