@@ -10,11 +10,16 @@ and the top logic in the south strip. Function, clocking and floorplan are in
 *Visor-EQ specification*, the ports and registers in *Visor-EQ interface*, and
 the long buses in *Visor-EQ bus plan*.
 
-The figures below come from the routed databases of the run records *Lane
-sign-off, second* (``eq_lane``) and *Top sign-off* (``visor_eq``), and from
-*Flat timing*. The top is not signed off, and the misses of those runs stand
-in ``signoff/pending``. The views were written and read back as described in
-the run record *Hand-off*.
+Pin, grid and keep-out positions below are those of the committed floorplan
+and grid, read from the grid database (``3_pdn.odb``) that the committed flow
+writes. The floorplan and grid scripts are the same as in the release run at
+commit ``2df9dd1``. Every other figure names the run record that it comes
+from. In the release run the partition signed off (*Lane sign-off, fourth*),
+the top did not (*Top route, fourth* and *Top sign-off, third*), and both
+levels were timed together in *Flat timing, third*. The misses stand in
+``signoff/pending``. The release's hand-off stopped at the notched LEF, so the
+latest hand-off that was written whole and read back is that of the first
+routed top (*Hand-off*), whose layout is older than the release.
 
 Placement
 =========
@@ -32,7 +37,8 @@ Pins
 ====
 
 Signal pins stand on M5 on the north and south edges and on M4 on the west
-edge, at least three tracks apart. The east edge has no pin.
+edge, at least three tracks apart. The east edge has no pin. The floorplan
+places every pin before placement, and no later stage moves them.
 
 .. list-table::
    :header-rows: 1
@@ -40,11 +46,11 @@ edge, at least three tracks apart. The east edge has no pin.
    * - Pins
      - Edge
      - Layer
-     - Position in the routed top
+     - Position
    * - ``pcs_rx_sym``, ``pcs_rx_info``, ``pcs_tx_sym``
      - north
      - M5
-     - above the lane's column, near its west end (x = 8.1 to 448.3 um)
+     - above the lane's column (x = 8.1 to 446.8 um)
    * - ``pcs_rx_valid``, ``pcs_tx_valid``, ``pcs_tx_ready``, ``pcs_tx_mark``
      - north
      - M5
@@ -52,8 +58,9 @@ edge, at least three tracks apart. The east edge has no pin.
    * - ``afe_rx_data``, ``afe_tx_data``
      - south
      - M5
-     - under the lane's column, never under the keep-out (x = 124.4 to
-       448.7 um)
+     - under the lane's column and at least 2.16 um clear of the keep-out
+       (x = 122.3 to 448.7 um). Column 1's bits stand at its east end,
+       x = 275.2 to 283.7 um.
    * - ``afe_rx_clk``, ``afe_rx_rst_n``, ``afe_tx_clk``, ``afe_tx_rst_n``
      - south
      - M5
@@ -62,70 +69,145 @@ edge, at least three tracks apart. The east edge has no pin.
      - west
      - M4
      - level with the row channel (y = 123.0 um)
-   * - ``dsp_rst_n``, ``apb_*``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
+   * - ``dsp_rst_n``, ``apb_clk``, ``apb_*``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
      - west
      - M4
      - beside the south strip (y = 33.3 to 49.5 um)
    * - ``VDD``, ``VSS``
      - top face
      - M9
-     - twelve straps a rail, 1.6 um wide, full height
+     - twelve straps a rail, 2.0 um wide, from y = 0.26 to 196.57 um. The
+       two straps over the keep-out start at y = 37.08 um.
 
 Supply
 ======
 
-The block's grid runs M1 and M2 rails, M5 and M6 straps, M7 straps down to the
-lanes' M6 supply pins, and an M8 and M9 mesh. M8 straps run east to west at a
-25 um pitch. The M9 straps are the block's supply pins. They run north to
-south at a 50 um pitch a rail, ``VDD`` centered at x = 28.216 + 50 k um and
-``VSS`` at x = 3.216 + 50 k um (k = 0 to 11). The straps over the keep-out
-stop at y = 36 um.
+The block's grid has M1 and M2 rails along the rows and straps on M5 to M9.
+The lanes obstruct M1 to M6, so the top's M5 and M6 straps run only in the
+strip, the margins and the channels, and the M7 straps over a lane reach the
+lane's M6 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch a rail (um)
+     - Placement
+   * - M5
+     - north-south
+     - 0.12
+     - 4.32
+     - outside the lanes
+   * - M6
+     - east-west
+     - 0.288
+     - 5.4
+     - outside the lanes
+   * - M7
+     - north-south
+     - 0.544
+     - 9.0 outside the lanes, 10.8 over each lane
+     - one pair in each column channel, and a pair astride each lane's middle
+   * - M8
+     - east-west
+     - 1.6
+     - 5.4
+     - the whole width, ``VDD`` and ``VSS`` 2.7 um apart
+   * - M9
+     - north-south
+     - 2.0
+     - 50
+     - ``VDD`` centered at x = 28.216 + 50 k um and ``VSS`` at
+       x = 3.216 + 50 k um (k = 0 to 11). These are the supply pins.
+
+No rail, strap or via lies inside the keep-out or its routing halo. The rails
+end with the rows 2.16 um from the keep-out, at x = 130.896 and 180.252 um.
+The lowest seven M8 straps of each rail end at x = 127.5 to 129.2 um and start again at
+x = 180.9 to 181.6 um, and the M5, M7 and M9 straps over the keep-out start at
+y = 37.08 to 38.81 um.
 
 The drop analysis feeds each rail through bumps of a 16 um pad at y = 25, 75,
-125 and 175 um on every M9 strap that the pad fits on, 47 bumps a rail. The
-points are generated from the top's grid by ``scripts/bumps`` (``make bumps``)
-into ``signoff/visor_eq_bumps.toml``. The chip must connect at least these
-bumps, since the drop figures hold only for this feed. In *Top sign-off* the
-top's static drop was 3.07% on ``VDD`` and 8.68% on ``VSS``. With the grid of
-*Top sign-off, second* it is 1.42% and 1.35% against its share of 2%, and both
-levels together reach 1.93% and 2.04% against 3%. These figures rest on the
-SRAM power estimates.
+125 and 175 um on every M9 strap that the pad fits on, 47 bumps a rail, since
+the strap over the keep-out takes three. The points are generated from the
+top's grid by ``scripts/bumps`` (``make bumps``) into
+``signoff/visor_eq_bumps.toml``, and the generator run on the committed grid
+gives the committed file unchanged. The chip must connect at least these
+bumps, since the drop figures hold only for this feed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static drop
+     - Share of the 3%
+     - Run
+   * - ``eq_lane``
+     - 0.51% ``VDD``, 0.69% ``VSS``
+     - 1%
+     - *Lane sign-off, third*, whose layout *Lane sign-off, fourth* rebuilt
+       (0.69% on the worse rail)
+   * - ``visor_eq``
+     - 1.42% on the worse rail
+     - 2%
+     - *Top sign-off, third*
+   * - both levels
+     - 1.93% ``VDD``, 2.04% ``VSS``
+     - 3%
+     - *Top sign-off, second* (``make own-checks``)
+
+The drop of both levels together was not recorded for the release layout.
+Every drop figure rests on the SRAM power estimates.
 
 The chip may route no signal over the block on any layer, since the abstract
-obstructs M1 to M9 outside the keep-out.
+obstructs every layer from M1 to M9 over the whole block apart from the
+keep-out.
 
 PLL keep-out
 ============
 
 The keep-out is 45 x 35 um on the south edge, one lane width (133.056 um) from
-the west corner. In the routed top it runs from (133.056, 0) to (178.092, 35)
-um, its east side snapped to the sites. Inside it the block has no cell, no
-wire on any layer and no part of its grid, and the rows are cut at its edges.
-The chip may place its transmit PLL there, with the PLL's own supply and
-signals, which reach it from the south. The chip must not join the PLL supply
-to the block's grid inside the keep-out.
+the west corner. It runs from (133.056, 0) to (178.092, 35) um, its east side
+snapped to the sites. Inside it the block has no cell, no wire on any layer
+and no part of its grid. An obstruction on every routing layer (M1 to M9 and
+``Pad``) adds a routing halo of 1.08 um on its west, north and east sides,
+from (131.976, 0) to (179.172, 36.08) um, which the grid also avoids. Rows and
+pins stop 2.16 um from the keep-out. The chip may place its transmit PLL
+there, with the PLL's own supply and signals, which reach it from the south.
+The chip must not join the PLL supply to the block's grid inside the keep-out.
 
 The hand-off LEF of the top leaves the keep-out open on every layer. The
 abstract that the flow writes obstructs the whole block, so ``make handoff``
-cuts each obstruction into three rectangles round the keep-out
-(``scripts/handoff/notch_lef.py``) and fails if a pin reaches into it. The
-LEF still gives the block as a rectangle (``SIZE``), since the kit's technology
-LEF has no overlap layer, so the chip's placer must allow the PLL to overlap
-the block's outline there.
+cuts each obstruction rectangle into three, west of the keep-out, above it and
+east of it (``scripts/handoff/notch_lef.py``). The script finds the keep-out as
+the hard placement blockage on the south edge and requires on every routing
+layer an obstruction that holds the keep-out and its halo. It cuts at the
+keep-out itself, 45.036 x 35 um, so the halo stays obstructed in the LEF, and
+it fails if a pin reaches into the keep-out. The LEF still gives the block as
+a rectangle (``SIZE``), since the kit's technology LEF has no overlap layer,
+so the chip's placer must allow the PLL to overlap the block's outline there.
 
-The top's GDS carries the keep-out's placement blockage as one polygon of
-1,575 um2 on layer 31/0, which the stream copies from the DEF. It is listed in
-``signoff/pending`` (``own_keepout_gds``) and must be removed before the
-block's GDS is merged into the chip.
+The script in this form has not been run on a routed top. In the release run
+the hand-off stopped at the notched LEF (*Hand-off, release run*), because the
+script then looked for obstructions equal to the keep-out, and the halo makes
+every obstruction larger than that. The notched LEF of *Hand-off* is that of
+the first routed top, which had no halo.
+
+The stream leaves placement blockages out of the top's GDS. The own check of
+the GDS (``scripts/own_checks/keepout_gds.py``) found no shape inside the
+keep-out on any of the layout's 43 layers in *Top sign-off, second*. The
+records of the release run do not report the own checks, so the release's GDS
+has not been checked for the keep-out.
 
 Clocks and resets
 =================
 
 The four clocks are asynchronous to each other, and the chip needs no phase
-relation between them. Each clock is distributed by the block's own tree. The
-mean clock arrival at the block's own registers counts from the clock pin and
-is the reference of every port budget.
+relation between them. Each clock is distributed by the block's own tree from
+a buffer beside its pin. The mean clock arrival at the block's own registers
+counts from the clock pin and is the reference of every port budget.
 
 .. list-table::
    :header-rows: 1
@@ -133,27 +215,37 @@ is the reference of every port budget.
    * - Clock
      - Period
      - Pin
-     - Mean register arrival at SS, TT, FF (ps)
+     - Distribution
    * - ``dsp_clk``
      - 1.1765 ns
      - west
-     - 655.2, 506.8, 424.2
+     - a trunk of four ``BUFx24`` stages along the row channel to four drops,
+       each feeding the two lanes of a column and the registers above the
+       strip near it. The strip's trees hang behind a chain balanced to the
+       lanes' registers.
    * - ``afe_rx_clk``
      - 1.25 ns
      - south
-     - 276.8, 207.8, 169.2
+     - trees in the strip
    * - ``afe_tx_clk``
      - 1.25 ns
      - south
-     - 191.0, 145.8, 120.3
+     - trees in the strip
    * - ``apb_clk``
      - 10 ns
      - west
-     - 153.4, 113.1, 90.4
+     - a tree in the strip
 
-The arrivals are those of *Top sign-off* at its three corners. In scan shift
-every clock pin carries a 10 ns scan clock, and ``scan_en`` and ``test_mode``
-are 1. In functional mode both are 0 and the scan chains are idle.
+No record of the release layout gives the mean arrivals. At the tree stage of
+*Top route, second* the strip's ``dsp_clk`` registers arrived at 604.4 ps at
+SS on average and the lanes' registers at 593.9 ps. The hand-off SDC names the
+register that stands for each clock's mean arrival at each corner. In *Top
+sign-off, third* the worst clock slew at TT was 45.6 ps against 60 ps and the
+port skew 33.1 ps at SS.
+
+In scan shift every clock pin carries a 10 ns scan clock, ``scan_en`` and
+``test_mode`` are 1, and every reset pin is held at 1. In functional mode
+``scan_en`` and ``test_mode`` are 0 and the scan chains are idle.
 
 Each clock domain has its own reset pin, asserted asynchronously and released
 through a synchronizer inside the block. The resets have no timing relation to
@@ -187,8 +279,10 @@ the chip sees none of them.
      - 22
 
 The 216 tied bits are lane inputs, and the top's equivalence check proves every
-lane input of the final netlist equal to the synthesized one (run record
-*Hand-off*).
+lane input of the final netlist equal to the synthesized one. On the first
+routed top the tie-offs were counted and all 1,160 lane input pins were proved
+(*Hand-off*, section Exit criteria). In *Top sign-off, third* the top's
+equivalence passed, and the tie-offs were not counted again.
 
 Constraints for chip timing
 ===========================
@@ -218,15 +312,27 @@ file with their reasons.
    * - ``apb_*``
      - ``apb_clk``
      - 5.5 ns, minimum 0
-   * - every port in shift
+   * - ``dsp_rst_n``, ``afe_rx_rst_n``, ``afe_tx_rst_n``, ``apb_presetn``
+     - their own clocks
+     - 0, with the 1176 ps crossing bound to their synchronizers and no hold
+       check
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - the clock of the chain
+     - a quarter of that clock's period, minimum 0
+   * - every port in ``shift``
      - its scan clock
-     - 5 ns
+     - 5 ns, with the reset pins held at 1
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 5 fF.
 The uncertainty is 35 ps for setup and 8 ps for hold, with 5% OCV. At chip
 level the block's Liberty model carries these paths as arcs from its clock
 pins, with the clock tree's insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path``.
+``max_clock_tree_path``. Its setup and hold checks are timed with the block's
+derates against each of its four clocks. Each check is one value taken at the
+input transition that the block's view constraints give. The lane's views take
+80 ps (slow and typical) and 10 ps (fast), but the top's constraints set none,
+so the top's checks are those of a sharp edge at the pin, and the chip's drive
+on a slow wire is not in them.
 
 Hand-off views
 ==============
@@ -235,6 +341,12 @@ Hand-off views
 the final databases, with a ``SHA256SUMS`` of every file and the hashes of the
 two databases in ``sources.txt``. ``make handoff-readback`` then times the top
 from its views alone (see `Read-back`_).
+
+The release run wrote the top's three Liberty models and stopped at the
+notched LEF, so no GDS, LEF, netlist, SPEF or SDC of the release layout has
+been handed off or read back (*Hand-off, release run*). The views of
+*Hand-off* are those of the first routed top, which predates the north-edge
+transmit register, the keep-out halo and the present grid.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +399,9 @@ net without parasitics or an unexpected warning fails the check, and so does
 a difference above 10 ps. A boundary path timed through the lane's model
 should stay within a few picoseconds of the flat path as long as the top
 delivers the transition at which the model's arcs were taken, and 10 ps is
-less than a third of the setup uncertainty. The figures and the misses are in
-the run record *Hand-off*.
+less than a third of the setup uncertainty. The only read-back so far is that
+of *Hand-off*, on the first routed top, where six comparisons of the top
+missed and the lane's passed. It has not been run on the release layout.
 
 Partition budgets
 =================
@@ -307,12 +420,13 @@ PLL keep-out to the far end of column 1's FIFO slice, about 150 um, which
 takes about 100 ps at SS with repeaters. B is then at least 620.8 ps, so the
 budget is 625 ps, which leaves 516.5 ps from a register to its pin inside the
 lane. The north-edge ports that meet the ``pcs_`` pins need 470 ps plus the
-north margin's wire, which this covers. In the routed top of *Top sign-off*
-the longest such segment is one of lane 7's sample wires, 474 um with ten
-repeaters, since the placer put some of lane 7's FIFO output register bits far
-to the west, and flat timing still leaves lane 7's ``rx_sample`` group
-+601.7 ps at SS (*Visor-EQ bus plan*, section Detour round the PLL keep-out). In shift the lane keeps its 516.5 ps
-and the top takes the rest of the 10 ns, so the budget is 9445 ps.
+north margin's wire, which this covers. On the first routed top, whose wires
+were measured in *Hand-off*, the longest such segment was one of lane 7's
+sample wires, 474 um with ten repeaters, since the placer put some of lane 7's
+FIFO output register bits far to the west (*Visor-EQ bus plan*, section Detour
+round the PLL keep-out). The wires of the release layout have not been
+measured. In shift the lane keeps its 516.5 ps and the top takes the rest of
+the 10 ns, so the budget is 9445 ps.
 
 .. list-table::
    :header-rows: 1
@@ -333,26 +447,35 @@ and the top takes the rest of the 10 ns, so the budget is 9445 ps.
    * - clock latency
      - ``dsp_clk``
      - none set. The budgets count from the mean arrival at the lane's
-       registers, 203.3 ps from the clock pin at SS in the lane's sign-off.
-       The top balances its own registers against the lane pin's arrival
-       plus the lane view's mean latency, 181.1 ps early and 209.0 ps late
-       at SS, 137.3 and 158.0 ps at TT, 112.4 and 129.0 ps at FF.
-   * - **transition (being set)**
+       registers. The top balances its own registers against the lane pin's
+       arrival plus the lane view's mean latency, 190.1 ps early and 219.0 ps
+       late at SS, 144.3 and 165.7 ps at TT, 118.2 and 135.4 ps at FF
+       (*Flat timing*, section Lane views against flat timing).
+   * - transition
      - every data input
      - ``constraints/eq_lane_func.sdc`` holds no input transition. It
        drives every input with ``BUFx2_ASAP7_75t_R``. The lane's views take
        80 ps at slow and typical and 10 ps at fast, and give every data
        input a ``max_transition`` of 80 ps (``view_input_transition`` in
-       ``flow/eq_lane/setup.tcl``).
+       ``flow/eq_lane/setup.tcl``). The clock pin's transition in the views
+       is 32 ps at slow and 28 ps at typical and fast.
    * - load
      - every output
      - 5 fF
 
 Flat timing times the same hops with both levels' netlists and parasitics.
+*Flat timing, third*, on the release layout, reports the worst boundary paths
+but no table by port group. Every boundary group meets setup at SS there, the
+tightest at +80.0 ps (lane 1's ``tx_dac_valid`` to a TX FIFO clock gate). Its
+worst boundary holds at FF are the RX FIFO's output register into lane 3
+(``ft_sample_in`` -31.1 ps, ``rx_sample`` -28.6 ps) and into lane 1
+(``rx_sample`` -8.2 ps).
+
 The table gives, for each port group, the worst slack over the eight lanes of
-the paths through the group's pins in functional mode, from the run record
-*Flat timing, second* (``build/flat_timing/summary.txt``). A group that a lane leaves
-unused has no path there.
+the paths through the group's pins in functional mode, from *Flat timing,
+second* (``build/flat_timing/summary.txt``), on the layout of *Top sign-off,
+second*, before the release. A group that a lane leaves unused has no path
+there.
 
 .. list-table::
    :header-rows: 1
@@ -434,54 +557,46 @@ unused has no path there.
      - +224.4 (lane 6)
      - -27.8 (lane 1)
 
-The hops between two lanes keep 800 ps or more, so the 625 ps budgets are
-loose there. Setup holds on every group. The hold misses at FF lie where the
-top's side of a hop is short and its hold is not repaired after routing: the
-RX FIFO output into lane 5 (``rx_sample``, ``ft_sample_in``), the register
-bus and the sequencer controls into lane 5, and ``scan_in[5]`` into lane 1.
+In *Flat timing, second* the hops between two lanes keep 800 ps or more of
+setup slack, so the 625 ps budgets are loose there. Setup holds on every group
+in both runs. The hold misses at FF lie where the top's side of a hop is short
+and its hold was repaired on global route parasitics only, not after routing.
+In the release layout these are the RX FIFO's output into lanes 3 and 1, and
+inside the top the ``pcs_tx_sym`` inputs also miss hold at SS (-11.2 ps). The
+committed flow now repairs the top on its routed wires, which no recorded run
+has used yet.
 
 Power
 =====
 
-Power was taken by the power check of *Lane sign-off, second* and *Top
-sign-off* on the final netlists with extracted parasitics at TT, in functional mode, with the activity of the
-testbench's sustained workload (``+test=workload``, 32.15 us of simulation).
-The lane's run takes the activity of ``u_lane0`` in the top's workload, and
-the top's run counts each of its eight lanes with the lane run's figure.
-Every figure that includes an SRAM is an estimate. The sign-off figure of
-each SRAM is the power that its fakeram view states plus the specification's
-figure (2.0 mW for the 256x64 and 1.2 mW for the 32x46), so it counts the SRAMs
-twice. The last column uses the specification's figures alone.
+Power is taken by the power check of each level's sign-off on the final
+netlist with extracted parasitics at TT, in functional mode. The lane's run
+takes the activity of the lane's own testbench, and the block's run counts
+each of its eight lanes with the lane run's figure. Every figure that includes
+an SRAM is an estimate. The sign-off figure of each SRAM is the power that its
+fakeram view states plus the specification's figure (2.0 mW for the 256x64
+and 1.2 mW for the 32x46, 3.2 mW a lane), so it counts the SRAMs twice.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Standard cells (mW)
-     - SRAMs, views and specification (mW)
      - Sign-off figure (mW)
-     - With the specification's SRAM figures (mW)
+     - Run
    * - ``eq_lane``
-     - 6.87
-     - 7.13 + 3.20
-     - 17.19 (estimate)
-     - 10.07 (estimate)
-   * - ``visor_eq``, its own cells
-     - 6.08
-     -
-     - 6.08
-     - 6.08
+     - 19.61 (estimate)
+     - *Lane sign-off, third*, repeated by *Lane sign-off, fourth*
    * - block, top and eight lanes
-     - 61.00
-     - 57.0 + 25.6
-     - 143.61 (estimate)
-     - 86.6 (estimate)
+     - 163.9 (estimate)
+     - *Top sign-off, third*
 
-The lane's standard cells split into 1.77 mW of clock tree, 3.12 mW of
-registers and 1.98 mW of logic, 0.29 mW of it leakage. The top's split into
-2.66, 1.99 and 1.43 mW. Glitches are not counted, since the activity comes
-from a simulation without cell delays. Each lane is counted with lane 0's
-activity, and another lane can draw more.
+The block's figure less the specification's 25.6 mW for its 16 SRAMs is
+138.3 mW, which still holds the views' own SRAM power. The records of the
+release give no split into standard cells and SRAMs, so the block's power
+with the specification's SRAM figures alone is not known from them. Glitches
+are not counted, since the activity comes from a simulation without cell
+delays, and every lane is counted with one lane's activity, while another
+lane can draw more.
 
 Figures that rest on the SRAM views
 ===================================
