@@ -156,10 +156,13 @@ The ``pcs_rx_sym``, ``pcs_rx_info`` and ``pcs_tx_sym`` bits of lane L are
 placed on the north edge above column L/2, and ``pcs_rx_valid``,
 ``pcs_tx_valid``, ``pcs_tx_ready`` and ``pcs_tx_mark`` of port p above the
 port's two columns. The ``afe_rx_data`` and ``afe_tx_data`` bits of lane L are
-placed on the south edge under its column, but not under the PLL keep-out.
-The ``apb_`` pins are on the west edge beside the strip, and ``dsp_clk`` is on
-the west edge level with the row channel. North-edge and south-edge pins are
-on M5, west-edge pins on M4, at least three tracks apart.
+placed on the south edge under its column, at least 2.16 um clear of the PLL
+keep-out. In the committed floorplan column 0's bits stand at x = 122.3 to
+130.8 um, west of the keep-out, and column 1's at x = 275.2 to 283.7 um, at
+the east end of the column. The ``apb_`` pins are on the west edge beside the
+strip, and ``dsp_clk`` is on the west edge level with the row channel.
+North-edge and south-edge pins are on M5, west-edge pins on M4, at least three
+tracks apart.
 
 Layers
 ------
@@ -184,13 +187,15 @@ Layers
      - M9
 
 M1 carries cell pins and rails only, and M8 and M9 carry supply only. The
-lane's abstract blocks every layer that the lane occupies over its whole area,
+lane's abstract blocks M1 to M6 over the whole lane but its east 0.54 um,
 which confines the top's wires over a lane to M7. The scripts assign no bus to
 a layer. The global router chooses within the ranges above, and clock wires
-are estimated on M5 at both levels. Because the feedthroughs carry the buses
-through the lanes, no bus segment of the top needs a track over a lane. The
-vertical bus wires of the top are the hops across the row channel and the
-short runs in the strip and the north margin.
+are estimated on M5 at both levels. Global routing gives the clock layers only
+to clock nets that drive no register, so the leaf nets of the top's trees
+route on the signal layers (*Top route, third*). Because the feedthroughs
+carry the buses through the lanes, no bus segment of the top needs a track
+over a lane. The vertical bus wires of the top are the hops across the row
+channel and the short runs in the strip and the north margin.
 
 PLL keep-out
 ------------
@@ -199,31 +204,41 @@ The keep-out is 45 x 35 um on the south edge and starts one lane width (w)
 from the west corner. Column 1 starts at the west margin plus w plus a column
 channel, about w + 18 um, so the keep-out lies under the west 27 um of
 column 1, where the whole pin band of lane 3 is. The keep-out blocks cells and
-all routing layers, and the rows are cut at its edges. Column 1's ``afe_``
-pins lie east of the keep-out. The band between the top of the keep-out and
-the south row carries lane 3's south pins and every east-west net of the strip
-that crosses the keep-out, 101 nets in the routed top. With a strip of
-45.36 um the band was 10.36 um high and global routing overflowed there, so
-the strip is 49.68 um high and the band 14.68 um, of which the keep-out's
-routing halo of 1.08 um takes the lowest part. In the run record *Top
-route* the keep-out runs from (133.056, 0) to (178.092, 35) um, its edge snapped to the sites.
+all routing layers, with a routing halo of 1.08 um, and the rows and pins stop
+2.16 um from it. Column 1's ``afe_`` pins lie east of the keep-out. The band
+between the top of the keep-out and the south row carries lane 3's south pins
+and every east-west net of the strip that crosses the keep-out, 101 nets in
+the first routed top (*Top route*). With a strip of 45.36 um the band was
+10.36 um high and global routing overflowed there, so the strip is 49.68 um
+high and the band 14.68 um. The halo takes the lowest 1.08 um of the band, and
+no row stands in the lowest 2.16 um. In the committed floorplan the keep-out
+runs from (133.056, 0) to (178.092, 35) um, its east edge snapped to the
+sites, and the halo's obstruction on every routing layer from (131.976, 0) to
+(179.172, 36.08) um.
 
 Segment slack
 =============
 
 The figures in the segment tables below come from the functional mode of the
 flat timing that ``make flat-timing`` runs on the extracted netlists of both
-levels, setup at the SS corner and hold at the FF corner. That run reports, for
-each lane instance and port group, the worst slack of the paths through the
-group's pins. The figures below are those of the run record *Flat timing,
-second*. The
-figure in a row is
-the worst of its group's figures over the lanes named in that row. The unused
-half of each feedthrough has no path and is reported as unconstrained, which is
-why the rows leave those lanes out. The path from a feedthrough's entry station
-to its exit station lies inside the lane and passes no port, so it has no row.
-It is timed in the lane's sign-off and within the overall figures of the
-flat run.
+levels, setup at the SS corner and hold at the FF corner. That run reports,
+for each lane instance and port group, the worst slack of the paths through
+the group's pins. The figures below are those of the run record *Flat timing,
+second*, on the layout of *Top sign-off, second* and *Lane sign-off, third*,
+unless a row or paragraph names another run. The release layout was timed in
+*Flat timing, third*, whose record gives the worst boundary paths but no
+figure by segment. Every boundary group met setup at SS there, the tightest at
++80.0 ps (lane 1's ``tx_dac_valid`` to a TX FIFO clock gate), and the worst
+boundary holds at FF were the RX FIFO's output register into lane 3
+(``ft_sample_in`` -31.1 ps, ``rx_sample`` -28.6 ps) and into lane 1
+(``rx_sample`` -8.2 ps).
+
+The figure in a row is the worst of its group's figures over the lanes named
+in that row. The unused half of each feedthrough has no path and is reported
+as unconstrained, which is why the rows leave those lanes out. The path from a
+feedthrough's entry station to its exit station lies inside the lane and
+passes no port, so it has no row. It is timed in the lane's sign-off and
+within the overall figures of the flat run.
 
 Receive samples
 ===============
@@ -586,10 +601,14 @@ Segments
      - +80.6
 
 The segment from the ``pcs_tx_`` pins into the north-edge registers lies in
-the top alone. Its hold misses by -40.2 ps at FF (``pcs_tx_sym[0]`` into
-``transfer_sym[0]``) in flat timing and in the top's sign-off, since those
-registers are clocked after the ports' mean reference and their hold was not
-repaired after routing; its setup is above the design's worst of +7.4 ps.
+the top alone. Those registers are clocked after the ports' mean reference,
+where the inputs' minimum delay of 0 counts, and their hold was not repaired
+on the routed wires. In *Flat timing, second* and *Top sign-off, second* its
+hold missed by -40.2 ps at FF (``pcs_tx_sym[0]`` into ``transfer_sym[0]``),
+and its setup stayed above the design's worst of +7.4 ps. In *Top sign-off,
+third* and *Flat timing, third* it misses hold by -11.2 ps at SS
+(``pcs_tx_sym[10]`` into ``transfer_sym[10]``), and the top's record gives
+-17.3 ps at TT.
 
 Register bus
 ============
@@ -605,17 +624,22 @@ request through a two-stage synchronizer and copies the held access into its
 loads ``cfg_req[L]`` for the addressed lane and ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata``, which all eight lanes share. The lane reads only bits 11:0 of
 ``cfg_wdata``. Its answer returns on ``cfg_ack``, ``cfg_err`` and
-``cfg_rdata``, and the bank selects the addressed lane's answer into
-``acknowledge``, ``response_error`` and ``response_data``, which reach the APB
-side through a two-stage synchronizer.
+``cfg_rdata``. For each column the bank holds a set of answer registers
+(``column_ack``, ``column_error``, ``column_data``), which takes the answer of
+that column's lane in the row that the address selects. One cycle later the
+bank loads the addressed column's registers into ``acknowledge``,
+``response_error`` and ``response_data``, which reach the APB side through a
+two-stage synchronizer. The column registers were added because the bank's
+answer multiplexer across the die's width missed setup by -243.8 ps at global
+route after slew repair (*Top route, second*).
 
-The bus has no feedthrough and no station between the bank and the lanes. The
-lane's ``cfg_*`` pins are on its west edge above the clock pin, so the bus
-runs from the bank up the west margin and the column channels, one cycle in
-each direction. Its longest run reaches lane 6 at the west edge of column 3 in
-the north row. The floorplan keeps the top's logic out of the channels by soft
-blockages but sets no region for the bank, so its place in the strip comes
-from the placer.
+The bus has no feedthrough and no station in the lanes' way. The lane's
+``cfg_*`` pins are on its west edge above the clock pin, so the bus runs from
+the bank up the west margin and the column channels, one cycle in each
+direction. Its longest run reaches lane 6 at the west edge of column 3 in the
+north row. The floorplan keeps the top's logic out of the channels by soft
+blockages but sets no region for the bank or its column registers, so their
+place comes from the placer.
 
 Stations
 --------
@@ -641,6 +665,9 @@ Edge a is the edge on which the bank sends a lane request.
      - ``cfg_ack``, ``cfg_err``, ``cfg_rdata``
      - lane, output registers
    * - a + 4
+     - ``u_bank_dsp.column_ack``, ``column_error``, ``column_data``
+     - top, one set for each column
+   * - a + 5
      - ``u_bank_dsp.acknowledge``, ``response_error``, ``response_data``
      - top
 
@@ -678,7 +705,8 @@ Segments
      - cfg_in
      - -52.1
      - +41.4
-   * - Lane's output registers to the bank's answer registers
+   * - Lane's output registers to the bank's answer registers, before the
+       column registers
      - 0 to 7
      - cfg_out
      - +73.1
@@ -695,60 +723,88 @@ Segments
      - +641.4
      - +32.3
 
+The figures of this table come from the first flat run (*Flat timing*), on the
+layout of *Top sign-off*, which predates the column answer registers. They
+have not been replaced from a later run. The group figures of *Flat timing,
+second* for the same ports are in *Visor-EQ integration*, section Partition
+budgets.
+
 Clock
 =====
 
 ``dsp_clk`` enters on the west edge level with the row channel, where a pin
-buffer stands beside the pin. The lanes' clock pins are taken off the net
-before the tree is built, so the tree builder sees only the top's own
-registers. A trunk of ``BUFx12_ASAP7_75t_L`` buffers runs east along the
-middle of the row channel and splits twice at equal lengths into four drops.
-Each drop drives the ``dsp_clk`` pins of the two lanes of its column. The
-lane's clock pin is at mid-height of its west edge and the drop stands at the
-middle of the row channel, so the wires from a drop to its north and south
-lane are equally long.
+buffer stands beside the pin. The lanes' clock pins and the registers that
+stand above the strip are taken off the net before the tree is built, so the
+tree builder sees only the strip's registers. A clock gate whose registers
+stand under several columns is first cloned once for each further column. A
+trunk of four ``BUFx24_ASAP7_75t_SL`` stages runs east along the middle of the
+row channel and splits twice at equal lengths into four drops. Each drop
+drives the ``dsp_clk`` pins of the two lanes of its column. The lane's clock
+pin is at mid-height of its west edge and the drop stands at the middle of the
+row channel, so the wires from a drop to its north and south lane are equally
+long. The trunk's wires keep the default rule, since a double-width rule
+stopped the global route of timing repair (*Top route, second*).
 
 .. list-table::
    :header-rows: 1
 
    * - Buffer
+     - Cell
      - Position
    * - ``clkbuf_pin_dsp_clk``
+     - ``BUFx12_ASAP7_75t_L``
      - beside the pin
    * - ``clkbuf_trunk_feed``
-     - halfway from the pin to the trunk's middle
+     - ``BUFx24_ASAP7_75t_SL``
+     - halfway from the pin buffer to the trunk's middle
    * - ``clkbuf_trunk_middle``
+     - ``BUFx24_ASAP7_75t_SL``
      - midway between the two splits
-   * - ``clkbuf_trunk_west_feed``, ``clkbuf_trunk_east_feed``
-     - halfway from the middle to each split
    * - ``clkbuf_trunk_west``, ``clkbuf_trunk_east``
-     - midway between drops 0 and 1, and between drops 2 and 3
+     - ``BUFx24_ASAP7_75t_SL``
+     - the splits, midway between drops 0 and 1 and between drops 2 and 3
    * - ``clkbuf_drop_0``
+     - ``BUFx24_ASAP7_75t_SL``
      - in the west margin, west of column 0
    * - ``clkbuf_drop_1`` to ``clkbuf_drop_3``
+     - ``BUFx24_ASAP7_75t_SL``
      - in the column channel west of columns 1 to 3
 
-All trunk buffers stand at the middle of the row channel. Inside the lane a
-tree of ``BUFx12_ASAP7_75t_L`` with clusters of 20 registers carries the clock
-from its pin, with an insertion delay of 203 ps at TT in the run record
-*Lane sign-off, first*.
+All trunk buffers stand at the middle of the row channel, y = 118.1 um in the
+committed floorplan. Inside the lane a tree of ``BUFx12_ASAP7_75t_L`` with
+clusters of 20 registers carries the clock from its pin. The lane's views give
+a mean register arrival of 165.7 ps late at TT and 219.0 ps at SS from the pin
+(*Flat timing*, section Lane views against flat timing), and the lane's clock
+slew was 31.9 ps in *Lane sign-off, fourth*.
 
-The strip's registers hang on trees of their own, whose roots are moved behind a
-chain of ``BUFx4_ASAP7_75t_L`` buffers (``clkbuf_strip_chain_*``) on the net
-``clknet_strip``. The chain is spread evenly along a path from the pin buffer
-down the west margin to 2 um below the south row and east along the top of the
-strip to the roots. Where that path passes over the keep-out, it runs in the
-band above it. Buffers are added one at a time until the mean late arrival at SS of
-the strip's registers is within half a buffer delay of the lanes' registers,
-taken as the arrival at the lane pin plus the lane's mean clock latency from
-its timing view. When the strip arrives later than the lanes, the buffers go
-into a chain ahead of the trunk instead (``clkbuf_trunk_chain_*``, in the row
-channel next to the pin). The chains together hold at most 24 buffers, and the
-clock step of the top reports the two mean arrivals for each trial in its log.
-In the run record *Top route* the balance took one strip buffer and five trunk
-buffers, for mean arrivals of 706.8 ps (strip) and 694.8 ps (lane registers)
-at SS. The routed top's own registers then showed a skew of 264 ps at TT
-(*Top sign-off*), mostly from leaf nets that routing took round the lanes.
+The registers above the strip hang on the nearest drop. They are the
+north-edge transmit registers beside the ``pcs_`` pins and a few status
+registers that the placer puts in the channels. Each group, by drop and by
+north margin or channel, gets a leaf ``BUFx12_ASAP7_75t_L`` at its registers,
+split into leaves of at most 20 registers, behind a chain of
+``BUFx4_ASAP7_75t_L`` buffers along the channel from the drop. The chain grows
+until the group's mean late arrival at SS is level with the lanes' registers
+on that drop. In *Top route, second* 106 registers stood above the strip, in
+six groups.
+
+The strip's registers hang on trees of their own, whose roots are moved
+behind ``clkbuf_strip_chain_0`` (``BUFx24_ASAP7_75t_SL``) on the net
+``clknet_strip``. Delay buffers (``BUFx4_ASAP7_75t_L``) are then added one at a
+time until the mean late arrival at SS of the strip's registers is level with
+that of the lanes' registers, taken as the arrival at the lane pin plus the
+lane's mean clock latency from its view. While the strip is early, they join
+the strip's chain (``clkbuf_strip_chain_*``), spread evenly along a path from
+the pin buffer down the west margin to 2 um below the south row and east along
+the top of the strip to the roots. Where that path passes over the keep-out,
+it runs in the band above it. While the strip is late, they go into a chain
+ahead of the trunk (``clkbuf_trunk_chain_*``, in the row channel between the
+pin buffer and ``clkbuf_trunk_feed``). The two chains together hold at most 24
+buffers, and the clock step of the top reports the two mean arrivals for each
+trial in its log. In *Top route, second* the balance took three trunk delay
+buffers, for mean arrivals of 604.4 ps (strip) and 593.9 ps (lane registers)
+at SS. The records of the release run give no balance figures. In *Top
+sign-off, third* the worst clock slew at TT was 45.6 ps and the port skew
+33.1 ps at SS.
 
 Detour round the PLL keep-out
 =============================
@@ -757,7 +813,7 @@ The keep-out lies under the west 27 um of column 1, where lane 3's whole pin
 band stands, so lane 3's own samples and lane 2's samples, which pass through
 lane 3, rise from the strip through the band above the keep-out. The RX FIFO
 writes them from column 1's ``afe_rx_data`` pins east of the keep-out. In the
-routed top of *Top sign-off* the output register bits of lanes 2 and 3
+first routed top (*Top sign-off*) the output register bits of lanes 2 and 3
 (``u_rx_fifo.read_data[79:40]``) stand east of the keep-out at x = 171 to
 213 um, and lane 3's ``rx_sample`` and ``ft_sample_in`` pins at x = 163 to
 169 um, so the detour falls on the ``dsp_clk`` segment from the output
@@ -792,10 +848,12 @@ register to lane 3 and not on the FIFO's crossing.
 The detour lengthens the wires of one register-to-register segment and adds
 no register, so lanes 2 and 3 have the stations and edges of every other
 column, and the bench measures 15 receive cycles on all eight lanes
-(*Top sign-off*). The cost shows in wire length and slack only.
-``scripts/handoff/receive_segments.py`` measured the routed wires from the
+(*Top sign-off, third*). The cost shows in wire length and slack only.
+``scripts/handoff/receive_segments.py`` measures the routed wires from the
 output register to the pins that take each lane's 20 sample bits, with the
-nets joined through repeaters::
+nets joined through repeaters. The table gives its figures on the first routed
+top (*Top sign-off*), measured in *Hand-off*. The release layout has not been
+measured::
 
     openroad -python -no_init -no_splash scripts/handoff/receive_segments.py
 
@@ -857,11 +915,15 @@ nets joined through repeaters::
      - 10
      - 1
 
-The detour is not the longest segment. The placer put lane 7's output register
-bits as far west as x = 221 um, so one of lane 7's sample wires runs 474 um
-with ten repeaters. In flat timing lane 3's two segments keep setup slacks of
-+685.5 and +686.9 ps at SS, against +553.9 and +531.9 ps for the same segments
-in the other columns (see Segments under Receive samples).
+On that layout the detour was not the longest segment. The placer put lane
+7's output register bits as far west as x = 221 um, so one of lane 7's sample
+wires ran 474 um with ten repeaters. In the flat timing of the same layout
+(*Flat timing*) lane 3's two segments kept setup slacks of +685.5 and
++686.9 ps at SS, against +553.9 and +531.9 ps for the same segments in the
+other columns. In *Flat timing, third*, on the release layout, lane 3's two
+segments carry the worst boundary holds at FF, -31.1 ps (``ft_sample_in``)
+and -28.6 ps (``rx_sample``), since their hold was repaired on global route
+parasitics only.
 
 Vertical tracks
 ===============
@@ -887,13 +949,20 @@ The need at a cut is the number of signals that have a pin on each side of it,
 with nets joined through buffers and inverters. In a channel these are the
 signals with a pin on the west edge of the column east of it, in the row
 channel the hops between the column's two lanes, and in the lane the
-feedthrough bits from input pin through both stations to output pin. A channel reaches from the east end
-of the lane abstract's obstruction, 0.54 um inside the lane, to the next lane,
-12.204 um in all. The tables give the largest need in the region, and the free
-and used tracks at the cut where wires take the most. M3 is vertical too and
-carries most of the channel wiring, so it is listed beside M5 and M7. M6 runs
-east to west. The figures are those of the databases of *Top sign-off* and
-*Lane sign-off, second*, measured in the run record *Hand-off*.
+feedthrough bits from input pin through both stations to output pin. A channel
+reaches from the east end of the lane abstract's obstruction, 0.54 um inside
+the lane, to the next lane, 12.204 um in all. The tables give the largest need
+in the region, and the free and used tracks at the cut where wires take the
+most. M3 is vertical too and carries most of the channel wiring, so it is
+listed beside M5 and M7. M6 runs east to west. The figures are those of the
+databases of *Top sign-off* and *Lane sign-off, second*, measured in the run
+record *Hand-off*. The lane of the release (*Lane sign-off, fourth*) has the
+layout of *Lane sign-off, second*. The top's grid has changed since its first
+routed layout. Its M7 straps then ran at 10.8 um everywhere, and they now run
+at 9.0 um outside the lanes with a pair in each column channel, and at 10.8 um
+with a pair astride the middle over each lane. The M7 figures of the top
+therefore do not describe the committed grid, and the release layout has not
+been measured.
 
 .. list-table:: Top, free and used tracks at the busiest cut
    :header-rows: 1
@@ -966,10 +1035,11 @@ east to west. The figures are those of the databases of *Top sign-off* and
      - none
 
 In every channel the wires take at most 35% of the free tracks of M3, M5 and
-M7 together at the busiest cut, and M7 carries at most 10 of them. The column channels also carry
-the top's own signals that run between the strip and the north margin,
-up to 117 at the busiest cut of channel 0-1. Across the row channel the 54
-hops of each column take 54 M5 tracks. No wire of the top crosses a lane.
+M7 together at the busiest cut, and M7 carries at most 10 of them. The column
+channels also carry the top's own signals that run between the strip and the
+north margin, up to 117 at the busiest cut of channel 0-1. Across the row
+channel the 54 hops of each column take 54 M5 tracks. No wire of the top
+crosses a lane.
 
 .. list-table:: Lane, free and used tracks at the busiest cut
    :header-rows: 1
@@ -1025,6 +1095,8 @@ Open points
 The scripts fix the pins, the channels and the keep-out, but they do not place
 the stations or assign the buses to layers. The measurements above show where
 the placer and the router put them in the databases of *Top sign-off* and
-*Lane sign-off, second*. The top's M5 straps (4.32 um pitch) are not aligned
-with the lane's slot grid, so a hop across the row channel can need a jog
-around a strap. Whether any hop has such a jog has not been checked.
+*Lane sign-off, second*, and neither the track budget nor the detour wires
+have been measured on the release layout. The top's M5 straps (4.32 um pitch)
+are not aligned with the lane's slot grid, so a hop across the row channel can
+need a jog around a strap. Whether any hop has such a jog has not been
+checked.
