@@ -173,8 +173,13 @@ the west corner. It runs from (133.056, 0) to (178.092, 35) um, its east side
 snapped to the sites. Inside it the block has no cell, no wire on any layer
 and no part of its grid. An obstruction on every routing layer (M1 to M9 and
 ``Pad``) adds a routing halo of 1.08 um on its west, north and east sides,
-from (131.976, 0) to (179.172, 36.08) um, which the grid also avoids. Rows and
-pins stop 2.16 um from the keep-out. The chip may place its transmit PLL
+from (131.976, 0) to (179.172, 36.08) um, which the grid also avoids. On the
+signal layers (M2 to M7) the obstruction reaches 0.1 um further across the
+wires' direction, to y = 36.18 um on M2, M4 and M6 and to x = 131.876 and
+179.272 um on M3, M5 and M7, because the pad of a via under a wire on the
+first free track beside the halo otherwise stands closer to the obstruction on
+the layer across than the wide-metal spacing allows. Rows and pins stop
+2.16 um from the keep-out. The chip may place its transmit PLL
 there, with the PLL's own supply and signals, which reach it from the south.
 The chip must not join the PLL supply to the block's grid inside the keep-out.
 

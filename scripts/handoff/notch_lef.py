@@ -28,7 +28,7 @@ dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 
 # the keep-out: the placement blockage on the south edge. Every routing layer has an obstruction
-# that holds it and the routing halo round it, from the south edge.
+# from the south edge that holds it and its routing halo, which differs between layers.
 notches = [blockage.getBBox() for blockage in block.getBlockages()
            if not blockage.isSoft() and blockage.getBBox().yMin() == die.yMin()]
 if len(notches) != 1:
@@ -44,11 +44,9 @@ for obstruction in block.getObstructions():
             (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 if set(halos) != routing:
     stop(f"the keep-out is obstructed on {sorted(halos)}, not on every routing layer {sorted(routing)}")
-if len({tuple(boxes) for boxes in halos.values()}) != 1:
-    stop(f"the keep-out's obstructions differ between layers: {halos}")
-halo = next(iter(halos.values()))[0]
-print("keep-out's obstruction on every routing layer ({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um".format(
-    *(value / dbu for value in halo)))
+for name in sorted(halos):
+    for box in halos[name]:
+        print("{} obstruction ({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um".format(name, *(value / dbu for value in box)))
 x1, y1, x2, y2 = (value / dbu for value in (notch.xMin(), notch.yMin(), notch.xMax(), notch.yMax()))
 print(f"keep-out ({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f}) um")
 
