@@ -46,7 +46,8 @@ $(call stage_rule,$(1),5_cts,flow/lib/cts.tcl,4_place.odb,flow/lib/clock_tree.tc
 $(call stage_rule,$(1),5_1_grt,flow/lib/route_global.tcl,5_cts.odb,)
 $(call stage_rule,$(1),5_2_route,flow/lib/route_detail.tcl,5_1_grt.odb,)
 $(call stage_rule,$(1),5_3_eco,flow/lib/route_eco.tcl,5_2_route.odb,)
-$(call stage_rule,$(1),6_final,flow/lib/finish.tcl,5_3_eco.odb,)
+$(call stage_rule,$(1),5_4_eco,flow/lib/route_eco_second.tcl,5_3_eco.odb,flow/lib/route_eco.tcl)
+$(call stage_rule,$(1),6_final,flow/lib/finish.tcl,5_4_eco.odb,)
 
 build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/6_final.spef build/$(1)/6_final.v: build/$(1)/6_final.odb ;
 
@@ -79,7 +80,7 @@ $(1)-place: build/$(1)/4_place.odb
 $(1)-cts: build/$(1)/5_cts.odb
 $(1)-grt: build/$(1)/5_1_grt.odb
 $(1)-route: build/$(1)/5_2_route.odb
-$(1)-eco: build/$(1)/5_3_eco.odb
+$(1)-eco: build/$(1)/5_4_eco.odb
 $(1)-final: build/$(1)/6_final.odb
 $(1)-views: build/$(1)/views.done
 

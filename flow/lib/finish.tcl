@@ -1,6 +1,6 @@
 source flow/lib/init.tcl
 set ::clock_tree_built 1
-load_stage 5_3_eco
+load_stage 5_4_eco
 
 # fill cells close every row
 filler_placement $fill_cells

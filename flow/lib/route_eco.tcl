@@ -1,6 +1,10 @@
 source flow/lib/init.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route
+if {![info exists eco_input]} {
+  set eco_input 5_2_route
+  set eco_stage 5_3_eco
+}
+load_stage $eco_input
 if {[info exists route_threads]} {
   set_thread_count $route_threads
 }
@@ -13,13 +17,13 @@ foreach port $free_in_repair {
 # saved without them lost 12,164 via enclosures on M2 in its GDS).
 set repair [expr {![info exists eco_repair] || $eco_repair}]
 if {!$repair} {
-  save_stage 5_3_eco
+  save_stage $eco_stage
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/5_3_eco.spef
+  write_spef $out/$eco_stage.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $out/5_3_eco.spef
+    read_spef -corner $corner $out/$eco_stage.spef
   }
-  report_stage 5_3_eco
+  report_stage $eco_stage
   exit
 }
 
@@ -41,12 +45,12 @@ foreach net [$block getNets] {
 # routed parasitics of each corner, over placement estimates, which the nets that the repair
 # changes fall back to
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_3_eco.before.spef
+write_spef $out/$eco_stage.before.spef
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/5_3_eco.before.spef
+  read_spef -corner $corner $out/$eco_stage.before.spef
 }
-report_stage 5_3_eco_before
+report_stage ${eco_stage}_before
 
 # each net's pins and their places, to find the nets that the repair touches
 proc net_pins {} {
@@ -118,7 +122,7 @@ dict for {name wire} $routed_wires {
   }
 }
 
-global_route -end_incremental -congestion_report_file $out/reports/5_3_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $out/reports/$eco_stage.congestion.rpt
 
 # The router's own schedule routes every net again (its first three iterations take up every
 # net in each window), so its steps are given one by one: window size, offset, maze iterations,
@@ -133,7 +137,7 @@ if {![info exists eco_route_steps]} {
   set eco_route_steps $route_iterations
 }
 if {[llength $touched]} {
-  detailed_route -single_step_dr -output_drc $out/reports/5_3_eco.drc.rpt -verbose 1
+  detailed_route -single_step_dr -output_drc $out/reports/$eco_stage.drc.rpt -verbose 1
   drt::step_dr 28 0 3 8 0 8 0.95 3 1
   set steps 1
   foreach {maze drc marker shape decay} {
@@ -158,22 +162,22 @@ if {[llength $touched]} {
   set violations [detailed_route_num_drvs]
   puts "detailed route violations after the repair: $violations"
   if {$violations > 0 && !([info exists route_markers_kept] && $route_markers_kept)} {
-    save_stage 5_3_eco_failed
-    error "the repair's detailed route left $violations violations, see $out/reports/5_3_eco.drc.rpt"
+    save_stage ${eco_stage}_failed
+    error "the repair's detailed route left $violations violations, see $out/reports/$eco_stage.drc.rpt"
   }
 }
 
 # With nothing touched the routed database stands as it was written, router's patches included.
 if {[llength $touched]} {
-  save_stage 5_3_eco
+  save_stage $eco_stage
 } else {
-  file copy -force $out/5_2_route.odb $out/5_3_eco.odb
+  file copy -force $out/$eco_input.odb $out/$eco_stage.odb
   # the copy keeps the routed database's time in whole seconds, which make would take as older
-  file mtime $out/5_3_eco.odb [clock seconds]
+  file mtime $out/$eco_stage.odb [clock seconds]
 }
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_3_eco.spef
+write_spef $out/$eco_stage.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/5_3_eco.spef
+  read_spef -corner $corner $out/$eco_stage.spef
 }
-report_stage 5_3_eco
+report_stage $eco_stage
