@@ -68,6 +68,7 @@ set groups {
   ctl_out {ctl_locked ctl_frozen ctl_data_mode ctl_capture_busy ctl_marker ctl_frame*}
   reset dsp_rst_n scan {scan_in scan_out}
 }
+set visible [dict create max {} min {}]
 foreach lane $lanes {
   foreach {group patterns} $groups {
     set pins {}
@@ -84,11 +85,31 @@ foreach lane $lanes {
         continue
       }
       set path [lindex $paths 0]
+      dict lappend visible $side [$path slack]
       puts $out [format "boundary %s %s %s %.1f %s %s" $lane $group $side \
         [expr {[$path slack] * 1e12}] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
   }
+}
+
+# The top's read-back times the lanes by their views, so it sees the paths that end outside the
+# lanes and those that cross a lane's boundary, and none that stays inside one lane.
+foreach {side name} {max top_setup_wns_ps min top_hold_wns_ps} {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set inside 0
+    foreach lane $lanes {
+      if {[string first $lane/ $endpoint] == 0} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      dict lappend visible $side [$path slack]
+      break
+    }
+  }
+  puts $out [format "%s %.1f" $name [expr {[tcl::mathfunc::min {*}[dict get $visible $side]] * 1e12}]]
 }
 close $out
 

@@ -11,6 +11,8 @@ setup_wns_ps 12.5
 setup_tns_ps 0.0
 hold_wns_ps 3.1
 hold_tns_ps 0.0
+top_setup_wns_ps 40.1
+top_hold_wns_ps 5.2
 boundary u_lane0 rx_sample max 150.2 u_rx_fifo.read_data[0] u_lane0.u_rx.sample[0]
 boundary u_lane0 rx_sample min 20.4 u_rx_fifo.read_data[0] u_lane0.u_rx.sample[0]
 boundary u_lane1 ft_dac_in max unconstrained
@@ -58,3 +60,9 @@ def test_missing_report_fails(tmp_path):
     result = subprocess.run([sys.executable, str(SUMMARY), str(tmp_path / "none.txt"), "--out",
                              str(tmp_path / "summary.txt")], capture_output=True, text=True)
     assert result.returncode == 1
+
+
+def test_missing_top_figures_fail(tmp_path):
+    result = run(tmp_path, GOOD.replace("top_hold_wns_ps 5.2\n", ""))
+    assert result.returncode == 1
+    assert "no top_hold_wns_ps" in result.stdout

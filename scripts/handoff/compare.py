@@ -87,6 +87,20 @@ def flat_summary():
     return rows
 
 
+# the worst flat paths that the top's views can time, which leave out the paths inside a lane
+def flat_visible():
+    if not os.path.isfile(args.flat):
+        return {}
+    rows = {}
+    pattern = re.compile(r"^top\s+(func|shift)\s+(slow|fast)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*$")
+    with open(args.flat) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match:
+                rows[(match.group(1), match.group(2))] = {"setup": float(match.group(3)), "hold": float(match.group(4))}
+    return rows
+
+
 def signoff_report(design):
     path = os.path.join(args.signoff, design, "report.json")
     if not os.path.isfile(path):
@@ -126,18 +140,19 @@ for design, report in reports.items():
         else:
             print(f"PASS {design}: hand-off database {recorded[database][:12]} is the sign-off run's")
 
-# top: against flat timing of both levels
+# top: against the flat paths of both levels that its views can time
 flat = flat_summary()
+visible = flat_visible()
 for mode in args.modes:
     for corner in CORNERS:
         result = read_back("visor_eq", mode, corner)
-        if (mode, corner) not in flat:
+        if (mode, corner) not in flat or (mode, corner) not in visible:
             fail_read(f"{args.flat} has no row for {mode} {corner}")
             continue
         if result is None:
             continue
         for side in ("setup", "hold"):
-            compare(f"visor_eq {mode} {corner} {side} against flat timing", result[side], flat[(mode, corner)][side])
+            compare(f"visor_eq {mode} {corner} {side} against flat timing", result[side], visible[(mode, corner)][side])
 
 # lane: against its own sign-off run
 lane = reports["eq_lane"]
