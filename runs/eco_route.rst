@@ -122,3 +122,70 @@ Not done or not met
   stage and the lane's settings (4 threads) it touched no net, took 124 s and
   wrote a database equal byte for byte to the routed one, with the same timing
   on its extraction (setup +43.5 ps at SS, hold +10.0 ps at FF).
+
+On the routed top
+=================
+
+Commit: ``a01eb37``, in the run of *Top route, fifth*, which turned the
+repair on at the top with a hold margin of 5 ps, a slew margin of 10% and up
+to 56 marker steps, at 14 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Repair
+     - Touched nets
+     - Markers after the incremental pass
+     - Markers at the end
+     - Hold at FF (ps)
+     - Setup at SS (ps)
+     - Time
+   * - before
+     -
+     -
+     -
+     - 1
+     - -33.2 (TNS -1,839.7)
+     - +80.3
+     -
+   * - first (``5_3_eco``)
+     - 27 slew buffers for 34 nets, 161 hold buffers for 304 endpoints
+     - 808
+     - 1,258 (9 min 32 s)
+     - 1
+     - -13.1 (TNS -19.6)
+     - +78.0
+     - 2,982 s
+   * - second, trial (``5_4_eco``)
+     - 1 slew buffer for 8 nets, 34 hold buffers for 59 endpoints
+     - 82
+     - 536
+     - 0
+     - +0.1 (TNS 0)
+     - +77.7
+     - 2,202 s at 6 threads
+
+The first pass left four hold misses on ``pcs_tx_sym`` into
+``g_tx[0].u_tx_credit.transfer_sym`` and three slew misses (*Top sign-off,
+fourth*), which it had repaired on placement estimates of the new nets. The
+sign-off timed the same layout 8 ps better on hold than the stage (-5.1
+against -13.1 ps), with one endpoint left. A second pass of the same stage on
+the first pass's routed result, run by hand on a copy of its database with 6
+threads beside other runs, repaired what the new wires had moved. Its marker
+steps also cleared the spacing at the keep-out's halo, which the first pass
+and the detailed route had left, by routing ``net8688`` another way. The flow
+now runs that pass as the stage ``5_4_eco`` (``flow/lib/route_eco_second.tcl``),
+which the finish stage reads. On the lane it touches no net and copies the
+database.
+
+Not done or not met
+===================
+
+- The second pass has not run inside a whole build. Its figures above are the
+  stage's own, from a copy, and those that the sign-off gave on it are in
+  *Top sign-off, fourth*.
+- A marker that the steps cannot clear keeps them running to the end of the
+  schedule. The first pass logged 16 steps on the one marker at the halo,
+  about 4 minutes in all. Why it logged 20 steps and not the 56 that its
+  settings allow was not traced.

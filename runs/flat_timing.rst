@@ -337,3 +337,62 @@ Every boundary group meets setup at SS, the tightest at 80.0 ps (lane 1's
 sign-off within 2.1 ps on the worst hold at FF (-31.1 against -33.2 ps) and
 is the same at SS (-11.2 ps). The shift-mode runs had not finished when this
 record was written and are not reported.
+
+Fourth
+======
+
+Commit: ``a01eb37``, on the netlists and parasitics of *Top sign-off,
+fourth* and *Lane sign-off, fifth*, both modes (``make flat-timing``,
+``build/flat_timing/summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - func
+     - SS
+     - +43.5
+     - 0
+     - +16.3
+     - 0
+   * - func
+     - FF
+     - +369.1
+     - 0
+     - -5.1
+     - -5.7
+   * - shift
+     - SS
+     - +954.3
+     - 0
+     - +26.2
+     - 0
+   * - shift
+     - FF
+     - +1,063.0
+     - 0
+     - +3.4
+     - 0
+
+Three paths miss hold at FF in functional mode: the top's own miss of
+*Top sign-off, fourth* and two RX FIFO outputs into lane 5, which the top's
+sign-off times through the lane's Liberty view and finds met::
+
+    pcs_tx_sym[4] -> g_tx[0].u_tx_credit.transfer_sym[4]$_DFF_P_ -5.1
+    u_rx_fifo.read_data[107]$_DFF_P_ -> u_lane5/rx_pair_q[7]$_DFF_P_ -0.4
+    u_rx_fifo.read_data[112]$_DFF_P_ -> u_lane5/rx_pair_q[12]$_DFF_P_ -0.2
+
+The RX FIFO's holds into lanes 3 and 1 (-31.1 ps in the third run) are met
+after the ECO stage's repair. The tightest setup across a lane boundary at SS
+is 77.9 ps (lane 1's ``tx_dac_valid`` to a TX FIFO clock gate). Shift mode
+meets setup and hold at both corners. The summary lists 280 port groups
+without a constrained path, at both corners: in each mode the four
+feedthrough groups that each lane's position leaves tied off (128 in
+functional mode), and in shift mode also the DAC feedthrough outputs of lanes
+1, 3, 5 and 7 and the DAC outputs of lanes 3 and 7 (24 more). Why shift mode
+leaves those DAC groups without a constrained path was not traced.

@@ -261,3 +261,57 @@ Not done or not met
 - The GDS files hold the keep-out marker on layer 31/0 and empty SRAM cells.
 - Whether a hop across the row channel jogs round an M5 strap was not
   checked.
+
+Release candidate
+=================
+
+Commit: ``a01eb37``, on the databases of *Top sign-off, fourth* and *Lane
+sign-off, fifth*, with ``scripts/handoff/notch_lef.py`` of ``172baa8`` and the
+flat timing and read-back scripts of ``9a5bcf3`` put into that checkout by
+hand. ``make handoff`` wrote the top's three Liberty models (99, 88 and 125 s)
+and then every view of both levels::
+
+    gds/eq_lane.gds gds/visor_eq.gds lef/eq_lane.lef lef/visor_eq.lef
+    lib/eq_lane_{fast,slow,typical}.lib lib/visor_eq_{fast,slow,typical}.lib
+    netlist/eq_lane.v netlist/visor_eq.v spef/eq_lane.spef spef/visor_eq.spef
+    sdc/{eq_lane,visor_eq}_{func,shift}_{fast,slow,typical}.sdc
+
+The notch script of the release run had looked for obstructions equal to the
+keep-out, and the routing halo makes each one 1.08 um larger, which was the
+cause of the stop in the release run. It now takes on each routing layer the
+obstruction that holds the keep-out from the south edge, and cuts the
+abstract's obstructions at the keep-out itself::
+
+    M1 obstruction (131.976, 0.000) to (179.172, 36.080) um
+    keep-out (133.056, 0.000) to (178.092, 35.000) um
+    16 obstruction rectangles cut round the keep-out in build/handoff/lef/visor_eq.lef
+
+The first read-back failed one comparison::
+
+    FAIL visor_eq func slow setup against flat timing: read-back +78.0 ps, reference +43.5 ps, difference +34.5 ps (within 10)
+
+The reference was flat timing's worst path overall, which here lies inside a
+lane (the lane's own +43.5 ps), and the top's read-back cannot see a path
+inside a lane, since it times the lanes by their views. Flat timing now also
+reports the worst paths that the top's views can time, those that end outside
+the lanes or cross a lane's boundary, and the read-back is compared with
+those. Run again on the same views, every comparison passed::
+
+    PASS visor_eq func slow setup against flat timing: read-back +78.0 ps, reference +77.9 ps, difference +0.1 ps (within 10)
+    PASS visor_eq func fast hold against flat timing: read-back -5.1 ps, reference -5.1 ps, difference +0.0 ps (within 10)
+    PASS visor_eq shift slow hold against flat timing: read-back +26.5 ps, reference +26.2 ps, difference +0.3 ps (within 10)
+    PASS eq_lane shift slow hold against its sign-off run: read-back +31.0 ps, reference +26.8 ps, difference +4.2 ps (within 10)
+    handoff read-back: 0 comparisons outside 10 ps
+
+The comparison failed as it should on a summary without the new rows ("has no
+row for func slow", 4 inputs unread) and on one whose functional SS setup was
+changed to +40.0 ps (difference +38.0 ps).
+
+Not done or not met
+===================
+
+- The databases are those of the release candidate, whose top is not signed
+  off (hold -5.1 ps, 3 slew pins, 1 marker).
+- The hand-off ran with three scripts newer than the run's commit, as above.
+- The GDS files hold empty cells for the SRAMs, which have no drawn layout in
+  the kit, and the notched LEF has not been used by a chip placement.

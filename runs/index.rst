@@ -209,3 +209,57 @@ names the commit whose RTL and scripts it ran.
      -
      -
      -
+   * - `Lane sign-off, fifth <lane_signoff.rst>`_, at ``a01eb37``
+     - ``eq_lane``
+     - whole sign-off run, SIGNOFF PASS
+     - +43.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 25,183 cells, 52.9%
+   * - `Top route, fifth <top_route.rst>`_, at ``a01eb37``
+     - ``visor_eq``
+     - detailed route at 14 threads (3,704 s) and the ECO stage's repair (2,982 s)
+     - +78.0
+     - 0
+     - -13.1
+     - 0
+     - 1 router marker
+     - 19,709 cells, 3,194 um2
+   * - `ECO route <eco_route.rst>`_, on the routed top
+     - ``visor_eq``
+     - second pass of the repair on the first pass's result, by hand
+     - +77.7
+     - 0
+     - +0.1
+     -
+     - 0
+     - 19,750 cells
+   * - `Top sign-off, fourth <top_signoff.rst>`_, at ``a01eb37``
+     - ``visor_eq``
+     - whole sign-off run, SIGNOFF OPEN (routing, slack, electrical)
+     - +78.0
+     - 0
+     - -5.1
+     - 0
+     - 1 router marker
+     - 19,709 cells, 3,194 um2
+   * - `Flat timing, fourth <flat_timing.rst>`_, at ``a01eb37``
+     - both
+     - flat extracted timing, both modes, SS and FF
+     - +43.5
+     - 0
+     - -5.1
+     -
+     -
+     -
+   * - `Hand-off <handoff.rst>`_, release candidate
+     - both
+     - every view written; read-back within 10 ps on all 18 comparisons
+     -
+     -
+     -
+     -
+     -
+     -

@@ -411,3 +411,148 @@ routed database (``eco_repair 0``), and its extraction gave:
 Hold repaired on global route parasitics does not hold on the routed wires,
 and the miss is wider than the second route's (-29.7 ps, TNS -320.2). The
 ECO stage's repair on the routed top is the fix that this calls for.
+
+Fifth: repair on the routed wires
+=================================
+
+Commit: ``a01eb37``, on a clean clone with an empty build folder. The lane's
+flow and views ran first (22 min), and the lane's sign-off then ran beside the
+top's flow. ``a01eb37`` turns on the ECO stage's repair at the top, with a
+10% slew margin and the whole marker schedule of the stage, and gives the
+detailed route and the ECO stage 14 threads. The stages before the detailed
+route kept 8 threads and repeated the fourth run's figures to the picosecond
+(``5_1_grt``: +61.5 ps setup, +0.4 ps hold, 19,283 cells).
+
+The detailed route repeated the fourth route's markers in every iteration
+(6,952, 842, 505, 30, 11, 11, 1, 1, 1) and ended on the same marker at
+(165.55, 36.08) um, in 3,704 s against 11,613 s at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Elapsed
+   * - 0
+     - 6,952
+     - 11:36
+   * - 1
+     - 842
+     - 16:47
+   * - 2
+     - 505
+     - 9:53
+   * - 3
+     - 30
+     - 5:59
+   * - 4, 5 (guide tiles)
+     - 11, 11
+     - 5:54
+   * - 6 (stubborn tiles)
+     - 1
+     - 8:46
+   * - 7, 8
+     - 1, 1
+     - 1:35
+
+The ECO stage (``5_3_eco``, 2,982 s) read the routed wires' parasitics and
+found hold at -33.2 ps at FF (TNS -1,839.7 ps), as in *Top sign-off, third*.
+Its repair found 34 slew misses with the margin and added 27 buffers, found no
+setup miss, and added 161 hold buffers for 304 endpoints. 808 nets changed.
+The incremental pass of its detailed route left 1,258 markers (9 min 32 s),
+and the marker steps brought them to 243 in the first step and to 1 in the
+fourth. The one left is the same spacing as before, on ``net8688`` after its
+reroute at (133.78, 36.08) um, the halo's top edge again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold at FF (ps)
+     - Hold at SS (ps)
+     - Cells
+   * - ``5_3_eco`` before repair
+     - +80.3
+     - -33.2 (TNS -1,839.7)
+     - -13.5
+     - 19,283
+   * - ``5_3_eco``
+     - +78.0
+     - -13.1 (TNS -19.6)
+     - +8.4
+     - 19,709
+
+Four endpoints still missed hold at FF after the stage, all on
+``pcs_tx_sym`` into ``g_tx[0].u_tx_credit.transfer_sym``. The worst has two
+hold buffers and 450 ps of setup slack at SS, so the repair was not stopped by
+setup. The repair timed the new nets at placement estimates, and their routed
+wires are the likely cause, which was not traced further. A second pass of the
+repair on the routed and extracted result is tried in *ECO route*. *Top
+sign-off, fourth* has the sign-off's figures of this layout.
+
+The marker is a VIA56 pad on M5 under an M6 wire on the first free track above
+the halo (M6 from y = 36.160 um, the pad from 36.149 um), 69 nm from the M5
+obstruction against the 72 nm that M5 needs beside a shape wider than 25 nm::
+
+    M5     165.552 36.164 165.576 37.468
+    M6     165.548 36.160 191.884 36.192
+    VIA56  165.541 36.149 165.587 36.203
+
+The router treats the M6 track as free, since the M6 wire keeps its spacing to
+the M6 obstruction, and then cannot move the pad. The floorplan now gives the
+signal layers an obstruction that reaches 0.1 um further across their wires
+(``172baa8``), so the first free M6 track is one pitch higher and its pads
+stand clear of the M5 obstruction.
+
+Keep-out halo trial
+===================
+
+Commit: ``172baa8``, whose floorplan widens the keep-out's obstruction by
+0.1 um across the wires on the signal layers, run stage by stage from the
+floorplan of *Top route, fifth*'s synthesis and lane views, beside other runs
+at low priority. The ECO passes ran with the stage of ``28888b2`` at 6
+threads.
+
+Placement and the clock tree came out as in *Top route, fifth* to the
+picosecond (``4_place`` +209.3 ps, ``5_cts`` +16.0 ps, 18,379 cells), since
+neither reads the routing obstructions. The global route did, and it settled
+differently: M7 carried 951 routed units against 2,747, and the timing on its
+parasitics moved far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fifth route: setup at SS (ps)
+     - Trial: setup at SS (ps)
+     - Fifth route: hold at FF (ps)
+     - Trial: hold at FF (ps)
+   * - ``5_1_grt`` before repair
+     - -148.6 (TNS -3,447.8)
+     - -101.4 (TNS -189.6)
+     - -12.2 (TNS -205.5)
+     - -87.3 (TNS -7,623.5)
+   * - ``5_1_grt``
+     - +61.5
+     - -74.3 (TNS -555.6)
+     - +0.4
+     - +2.4
+   * - ``5_3_eco`` before repair (extracted)
+     - +80.3
+     - -38.7 (TNS -62.9)
+     - -33.2
+     - -25.3
+
+The repair at global route added 854 hold buffers for 706 endpoints (224 in
+the fifth route) and ended with 19,898 cells. The fresh global route after it
+left lane 1's ``tx_dac_valid`` to a TX FIFO clock gate at -74.3 ps, a path
+whose wire from ``place4495`` to ``_12567_`` took 440.6 ps.
+
+The detailed route ended with no marker (7,382, 833, 459, 26, 6, 4, 4 and 0
+violations, 3,046 s at 14 threads at low priority). The halo's marker is gone.
+
+The ECO stage then found no setup miss to repair, although its own extracted
+report had -38.7 ps at SS just before. Its repair therefore does not time the
+routed nets by their extracted parasitics, which fits the slew pins that it
+left in *Top sign-off, fourth*.

@@ -322,3 +322,86 @@ lanes. Bench, coverage (99.79% lines, 99.48% branches), mutants (100%),
 equivalence, RTL and gate simulation, crossings, placement, grid, drop,
 macros, power, parasitics, corners, the constraint checks, levels and goals
 passed.
+
+Fourth
+======
+
+Commit: ``a01eb37``, the run of *Top route, fifth*, whose ECO stage repaired
+hold and slew on the routed wires. ``make visor_eq-signoff
+SIGNOFF_FLAGS=--record`` ran on a clean clone after *Lane sign-off, fifth*
+(SIGNOFF PASS, the fourth's figures to the last digit)::
+
+    OPEN  electrical   7 of 13 items passed, 688 s
+            fail slew/func/SS: 3 pins over; worst place4143/A 0.3726 ns (at most 0.32),
+              u_lane0/cfg_wdata[11] 0.09626 ns (at most 0.08)
+    OPEN  slack        31 of 33 items passed, 691 s
+            fail hold/func/FF: -0.005077 ns (at least 0), pcs_tx_sym[4] to
+              g_tx[0].u_tx_credit.transfer_sym[4]$_DFF_P_/D; 1 of 9029 endpoints miss
+    OPEN  routing      5 of 6 items passed, 1711 s
+            fail rules/Metal_Spacing/M5: 1 ... net8688 and obstruction ... at 133.788 36.114 um
+    SIGNOFF OPEN visor_eq (not signed off): 26 passed; open: routing, slack, electrical;
+      not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third
+     - Fourth
+   * - setup at SS, func
+     - +80.3 ps
+     - +78.0 ps
+   * - hold at FF, func and shift
+     - -33.2 ps, 133 endpoints
+     - -5.1 ps, 1 endpoint (``pcs_tx_sym[4]`` to ``transfer_sym[4]``)
+   * - hold at SS and TT
+     - -11.2 and -17.3 ps
+     - +16.3 and +4.2 ps
+   * - signal slew at SS
+     - 0.497 ns at ``_11604_/B``, 18 pins over
+     - 0.373 ns at ``place4143/A`` against 0.32 ns, and
+       ``u_lane0/cfg_wdata[11]`` at 0.096 ns against 0.08 ns, 3 pins over
+   * - clock slew at TT, port skew at SS
+     - 45.6 ps, 33.1 ps
+     - 45.6 ps, 34.2 ps
+   * - router markers, LVS, DRC
+     - 1, pass, pass
+     - 1 (the same spacing at (133.79, 36.11) um), pass, pass
+   * - static drop, worst rail
+     - 1.42%
+     - 1.42%
+   * - cells (top), power at TT
+     - 19,283, 163.9 mW
+     - 19,709, 164.0 mW (SRAMs by the sign-off's rule, an estimate)
+
+Bench, coverage (99.79% lines, 99.48% branches), mutants (100%),
+equivalence, RTL and gate simulation, crossings, placement, grid, LVS, DRC,
+drop, clocks, constraints, macros, power, parasitics, corners, levels and
+goals passed. The hold miss, the slew misses and the marker are those that
+the ECO stage left (*Top route, fifth*). The scan shift simulations (all
+twelve chains, 256 bits each, no wrong bit), the four-state simulations of
+both levels and every own check passed on this layout, apart from flat
+timing (*Flat timing, fourth*).
+
+The ECO stage's second pass (*ECO route*) was run by hand on a copy of this
+run's ``5_3_eco.odb``, the finish stage on its result, and then ``signoff run
+--only slack,electrical,routing`` on a scratch checkout of ``9a5bcf3`` with
+this run's lane::
+
+    FAIL  slack        33 of 34 items passed, 260 s
+            fail pending/*: nothing fails under the pending row visor_eq:slack: remove the row
+    FAIL  routing      6 of 7 items passed, 516 s
+            fail pending/*: nothing fails under the pending row visor_eq:routing: remove the row
+    OPEN  electrical   7 of 13 items passed, 260 s
+            fail slew/func/SS: 2 pins over; worst place4143/A 0.3726 ns (at most 0.32), u_lane0/cfg_wdata[11] 0.09626 ns (at most 0.08)
+    figures: wire_length_um=2.8547e+05 period_ns=1.1765 setup_slack_ns=0.077701 hold_slack_ns=0.000939
+
+Hold (+0.9 ps at FF) and routing (no marker) pass on that database, and the
+two rows fail only because the pending file of that checkout still carried
+them. The two slew pins stay. ``place4143/A`` ends a single-load net of
+136 um along the row channel from ``place4144``, and ``cfg_wdata[11]`` is one
+``BUFx24`` driving the pins of lanes 0 and 1. Neither pass of the stage's
+repair added a buffer to either net. Placement estimates of the two nets give
+0.148 and 0.048 ns at those pins against 0.373 and 0.096 ns extracted, and
+the likely cause is that the repair judges its buffering on such estimates,
+which was not traced inside the tool. That is open.

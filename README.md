@@ -12,14 +12,16 @@ PHY carries two Visor-EQ blocks.
 ![Routed top: eight lanes in two rows, the south strip and the PLL keep-out](runs/visor_eq_route.png)
 
 The partition `eq_lane` is signed off (SIGNOFF PASS). The top `visor_eq` is
-**not signed off**. Both were built and judged in one release run of
-`make signoff` on a clean checkout at commit `2df9dd1`. The top's setup, clock
-slew, port skew, drop, crossings, equivalence, bench, LVS and DRC pass, while
-hold at FF misses by 33 ps on 133 endpoints, 18 pins miss their slew limits
-and one router marker stands at the PLL keep-out's halo, as the table shows.
-The run's verdict was SIGNOFF FAIL and not OPEN, because the commit still
-listed three misses of the run before that this run no longer had. Open items
-stand in `signoff/pending`, runs in `runs/`.
+**not signed off**. Both were built and judged in one run of the targets of
+`make signoff` on a clean checkout at commit `a01eb37`, the first with the
+ECO stage's repair on the routed top. The top's sign-off verdict was SIGNOFF
+OPEN: setup, clock slew, port skew, drop, crossings, equivalence, bench, LVS
+and DRC pass, while hold at FF misses by 5.1 ps on one endpoint, three pins
+miss their slew limits and one router marker stands at the PLL keep-out's
+halo. The commits after that run add a second pass of the ECO repair and
+widen the keep-out's obstruction on the signal layers, each tried on that
+run's databases and not yet in a whole run. Open items stand in
+`signoff/pending`, runs in `runs/`.
 
 ## RTL freeze
 
@@ -37,45 +39,41 @@ that it yields is 579.312 x 196.830 um (114,026.0 um2, 2.94:1).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| receive latency, FIFO output to `pcs_rx_sym` | at most 17 cycles | 15 on every lane | top sign-off, third (bench) |
-| transmit latency, `pcs_tx_sym` to TX FIFO | at most 11 cycles | 10 on every lane | top sign-off, third (bench) |
-| latency spread over the eight lanes | 0 | 0 and 0 | top sign-off, third (bench) |
-| receive throughput per lane | 799 Msym/s at least | 799.99 | top sign-off, third (bench) |
-| lane size | about 25,000 cells | 24,913 at synthesis, 25,183 placed (`PRECODER_TAPS` = 16) | lane sign-off, fourth |
-| top size | about 14,000 cells of its own | 12,373 at synthesis, 19,283 placed | top sign-off, third |
-| setup at SS, lane | 0 or better | +43.5 ps (hold +8.0 ps at FF) | lane sign-off, fourth |
-| setup at SS, top | 0 or better | +80.3 ps | top sign-off, third |
-| hold at FF, top | 0 or better | -33.2 ps over 133 endpoints, TNS -1.544 ns; -11.2 ps at SS and -17.3 ps at TT on `pcs_tx_sym[10]` (miss) | top sign-off, third |
-| flat extracted timing across both levels | met | functional mode: setup +43.5 ps at SS; hold -31.1 ps at FF, RX FIFO into lanes 3 and 1 (miss); shift mode not run to the end | flat timing, third |
-| lane utilization | 53% | 52.9% | lane sign-off, fourth |
-| channels between lanes | at most 12 um | 11.664 um (columns), 9.990 um (rows) | top route, second |
-| outline | about 3:1 | 579.312 x 196.830 um, 2.94:1 | top route, second |
-| SLVT share | at most 28% per level | 0.06% lane, 1.00% top | top sign-off, second |
-| static IR drop, lane | 1% of the 3% per rail | 0.51% VDD, 0.69% VSS | lane sign-off, third; 0.69% on the worse rail in lane sign-off, fourth |
-| static IR drop, top | 2% of the 3% per rail | 1.42% on the worse rail | top sign-off, third |
-| static IR drop, both levels | at most 3% per rail | 1.93% VDD, 2.04% VSS | top sign-off, second (`make own-checks`) |
-| PLL keep-out | no cell, routing or grid | none in the database or the GDS | top sign-off, second (`make own-checks`) |
-| lane DRC, LVS, equivalence, gate simulation | pass | pass | lane sign-off, fourth |
-| top DRC, LVS | pass | pass (DRC on 232 of the die's 1,160 windows); 1 router marker, an M5 spacing to the keep-out's blockage (miss) | top sign-off, third |
-| top equivalence, gate simulation, crossings | pass | pass | top sign-off, third |
-| signal slew | Liberty's limits, 80 ps at the lanes' data inputs | 18 pins over at SS, worst 0.497 ns against 0.32 ns on a top net; 14 lane register bus inputs at up to 0.106 ns (miss) | top sign-off, third |
-| clock slew at TT | at most 60 ps | 45.6 ps | top sign-off, third |
-| coverage, lines and branches | 90% | lane 99.64%, 99.49%; top 99.79%, 99.48% | lane sign-off, fourth; top sign-off, third |
-| scan shift of the final netlists, four-state simulation | pass | 12 of 12 chains, with register outputs 50 ps after the clock (the zero-delay run failed chain 1); 654 cycles with no unknown control output | top sign-off, scan shift of chain 1; `make visor_eq-four-state` on top sign-off, second |
+| receive latency, FIFO output to `pcs_rx_sym` | at most 17 cycles | 15 on every lane | top sign-off, fourth (bench) |
+| transmit latency, `pcs_tx_sym` to TX FIFO | at most 11 cycles | 10 on every lane | top sign-off, fourth (bench) |
+| latency spread over the eight lanes | 0 | 0 and 0 | top sign-off, fourth (bench) |
+| receive throughput per lane | 799 Msym/s at least | 799.99 | top sign-off, fourth (bench) |
+| lane size | about 25,000 cells | 24,913 at synthesis, 25,183 placed (`PRECODER_TAPS` = 16) | lane sign-off, fifth |
+| top size | about 14,000 cells of its own | 12,373 at synthesis, 19,709 placed | top sign-off, fourth |
+| setup at SS, lane | 0 or better | +43.5 ps (hold +8.0 ps at FF) | lane sign-off, fifth |
+| setup at SS, top | 0 or better | +78.0 ps | top sign-off, fourth |
+| hold at FF, top | 0 or better | -5.1 ps on 1 endpoint, `pcs_tx_sym[4]` (miss); +16.3 ps at SS, +4.2 ps at TT | top sign-off, fourth |
+| flat extracted timing across both levels | met | setup +43.5 ps at SS (functional), +954.3 ps (shift); hold at FF -5.1 ps in functional mode (miss), +3.4 ps in shift mode | flat timing, fourth |
+| lane utilization | 53% | 52.87% | lane sign-off, fifth (`make own-checks`) |
+| channels between lanes | at most 12 um | 11.664 um (columns), 9.990 um (rows) | top sign-off, fourth (`make own-checks`) |
+| outline | about 3:1 | 579.312 x 196.830 um, 2.94:1 | top sign-off, fourth (`make own-checks`) |
+| SLVT share | at most 28% per level | 0.06% lane, 1.03% top | top sign-off, fourth (`make own-checks`) |
+| static IR drop, lane | 1% of the 3% per rail | 0.51% VDD, 0.69% VSS | lane sign-off, fifth (`make own-checks`) |
+| static IR drop, top | 2% of the 3% per rail | 1.42% VDD, 1.35% VSS | top sign-off, fourth |
+| static IR drop, both levels | at most 3% per rail | 1.93% VDD, 2.04% VSS | top sign-off, fourth (`make own-checks`) |
+| PLL keep-out | no cell, routing or grid | none in the database or on any of the GDS's 43 layers | top sign-off, fourth (`make own-checks`) |
+| lane DRC, LVS, equivalence, gate simulation | pass | pass | lane sign-off, fifth |
+| top DRC, LVS | pass | pass; 1 router marker, an M5 spacing to the keep-out's halo obstruction (miss) | top sign-off, fourth |
+| top equivalence, gate simulation, crossings | pass | pass | top sign-off, fourth |
+| signal slew | Liberty's limits, 80 ps at the lanes' data inputs | 3 pins over at SS, 0.373 ns against 0.32 ns on a top net and 0.096 ns at `u_lane0/cfg_wdata[11]` (miss) | top sign-off, fourth |
+| clock slew at TT | at most 60 ps | 45.6 ps | top sign-off, fourth |
+| coverage, lines and branches | 90% | lane 99.64%, 99.49%; top 99.79%, 99.48% | lane sign-off, fourth; top sign-off, fourth |
+| scan shift of the final netlists, four-state simulation | pass | 12 of 12 chains, 256 bits each, no wrong bit; 654 cycles (top) and 192 (lane) with no unknown control output | top sign-off, fourth (`make visor_eq-scan-shift`, `make visor_eq-four-state`) |
 
 Figures that rest on the fakeram and fakeregfile views (typical only, abstract)
 are estimates. Each run record in `runs/` names the commit that made it.
 
-The release run took close to six hours at 8 threads, with other runs
-beside it, 3 h 14 min of it in the top's detailed route, whose last
-iterations work on one thread. Release 1.0 is
-not declared. The top's hold was repaired on global route parasitics, and the
-ECO stage, which repairs on the routed wires, is off at the top. Its detailed
-route now keeps the wires of the nets that its repair leaves alone (*ECO
-route*, measured on the lane), and turning it on for the top is the next
-change. The release's hand-off wrote the top's Liberty models and stopped at
-the notched LEF, so the latest full hand-off is that of the first routed top
-(*Hand-off*).
+The run at `a01eb37` took about four hours on an otherwise idle machine: the
+lane's flow 22 min, the top to global route 33 min, its detailed route 62 min
+at 14 threads and the ECO stage 50 min. Release 1.0 is not declared. Its
+hand-off (`make handoff`) wrote every view, and the read-back agreed with flat
+timing within 10 ps on every comparison once the comparison was limited to
+the paths that the top's views can time (*Hand-off*, release candidate).
 
 ## Building
 
