@@ -552,7 +552,12 @@ whose wire from ``place4495`` to ``_12567_`` took 440.6 ps.
 The detailed route ended with no marker (7,382, 833, 459, 26, 6, 4, 4 and 0
 violations, 3,046 s at 14 threads at low priority). The halo's marker is gone.
 
-The ECO stage then found no setup miss to repair, although its own extracted
-report had -38.7 ps at SS just before. Its repair therefore does not time the
-routed nets by their extracted parasitics, which fits the slew pins that it
-left in *Top sign-off, fourth*.
+The routed wires of that global route carry long detours: on the extracted
+parasitics 42 pins exceed their slew limit, the worst ``place3618/A`` at
+1.088 ns against 0.32 ns. The ECO stage's first pass found 49 slew misses with
+its 10% margin, resized 5 cells and added 25 buffers. A session that repeated
+its steps on the same database showed setup at SS move from -38.7 to +50.3 ps
+with that electrical repair alone, timed with the repaired nets at placement
+estimates, so the setup repair that follows found nothing to do. Hold stayed
+at -25.3 ps until the hold repair (254 buffers for 229 endpoints). Whether
+the setup holds on the routed wires is for the stage's own extraction.

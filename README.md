@@ -18,10 +18,13 @@ ECO stage's repair on the routed top. The top's sign-off verdict was SIGNOFF
 OPEN: setup, clock slew, port skew, drop, crossings, equivalence, bench, LVS
 and DRC pass, while hold at FF misses by 5.1 ps on one endpoint, three pins
 miss their slew limits and one router marker stands at the PLL keep-out's
-halo. The commits after that run add a second pass of the ECO repair and
-widen the keep-out's obstruction on the signal layers, each tried on that
-run's databases and not yet in a whole run. Open items stand in
-`signoff/pending`, runs in `runs/`.
+halo. The commits after that run add a second pass of the ECO repair, which
+on a copy of that run's database met hold and cleared the marker, and widen
+the keep-out's obstruction on the signal layers, which in a trial route left
+no marker. Neither has been in a whole run. Two slew pins on long nets are
+left by both passes of the ECO repair, likely because its buffering of a net rests on
+placement estimates of it. Open items stand in `signoff/pending`, runs in
+`runs/`.
 
 ## RTL freeze
 
