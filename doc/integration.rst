@@ -16,10 +16,13 @@ writes. The floorplan and grid scripts are the same as in the release run at
 commit ``2df9dd1``. Every other figure names the run record that it comes
 from. In the release run the partition signed off (*Lane sign-off, fourth*),
 the top did not (*Top route, fourth* and *Top sign-off, third*), and both
-levels were timed together in *Flat timing, third*. The misses stand in
-``signoff/pending``. The release's hand-off stopped at the notched LEF, so the
-latest hand-off that was written whole and read back is that of the first
-routed top (*Hand-off*), whose layout is older than the release.
+levels were timed together in *Flat timing, third*. The later run at
+``a01eb37`` is recorded in *Top sign-off, fourth* and *Flat timing, fourth*,
+and the figures below that name the release run have not been brought to it.
+The misses stand in
+``signoff/pending``. The latest hand-off, written whole and read back, is that
+of the release candidate at commit ``a01eb37`` (*Hand-off*, section Release
+candidate), whose top is not signed off either (*Top sign-off, fourth*).
 
 Placement
 =========
@@ -194,11 +197,11 @@ it fails if a pin reaches into the keep-out. The LEF still gives the block as
 a rectangle (``SIZE``), since the kit's technology LEF has no overlap layer,
 so the chip's placer must allow the PLL to overlap the block's outline there.
 
-The script in this form has not been run on a routed top. In the release run
-the hand-off stopped at the notched LEF (*Hand-off, release run*), because the
+The script in this form cut the release candidate's abstract into 16
+rectangles round the keep-out (*Hand-off*, section Release candidate). In the
+release run before it the hand-off had stopped at the notched LEF, because the
 script then looked for obstructions equal to the keep-out, and the halo makes
-every obstruction larger than that. The notched LEF of *Hand-off* is that of
-the first routed top, which had no halo.
+every obstruction larger than that.
 
 The stream leaves placement blockages out of the top's GDS. The own check of
 the GDS (``scripts/own_checks/keepout_gds.py``) found no shape inside the
@@ -347,11 +350,8 @@ the final databases, with a ``SHA256SUMS`` of every file and the hashes of the
 two databases in ``sources.txt``. ``make handoff-readback`` then times the top
 from its views alone (see `Read-back`_).
 
-The release run wrote the top's three Liberty models and stopped at the
-notched LEF, so no GDS, LEF, netlist, SPEF or SDC of the release layout has
-been handed off or read back (*Hand-off, release run*). The views of
-*Hand-off* are those of the first routed top, which predates the north-edge
-transmit register, the keep-out halo and the present grid.
+The latest views are those of the release candidate at ``a01eb37``, whose top
+is not signed off (*Hand-off*, section Release candidate).
 
 .. list-table::
    :header-rows: 1
@@ -398,15 +398,19 @@ Read-back
 
 The read-back reads the top's netlist, the lane's Liberty model, the top's
 SPEF and the hand-off SDC into a fresh sta session for each mode at SS and FF,
-and compares the worst setup and hold slack with flat timing. The lane is read
+and compares the worst setup and hold slack with those of the flat paths
+that the top's views can time, the paths that end outside the lanes or cross a
+lane's boundary, which flat timing reports apart. The lane is read
 back from its own views against its sign-off run. A read that fails, a loaded
 net without parasitics or an unexpected warning fails the check, and so does
 a difference above 10 ps. A boundary path timed through the lane's model
 should stay within a few picoseconds of the flat path as long as the top
 delivers the transition at which the model's arcs were taken, and 10 ps is
-less than a third of the setup uncertainty. The only read-back so far is that
-of *Hand-off*, on the first routed top, where six comparisons of the top
-missed and the lane's passed. It has not been run on the release layout.
+less than a third of the setup uncertainty. On the release candidate all 18
+comparisons passed, the largest difference 4.2 ps on the lane's shift-mode
+hold at SS (*Hand-off*, section Release candidate). The first read-back of
+that run compared the top with flat timing's worst path overall, which lay
+inside a lane, and failed on it.
 
 Partition budgets
 =================
