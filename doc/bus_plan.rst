@@ -225,14 +225,13 @@ flat timing that ``make flat-timing`` runs on the extracted netlists of both
 levels, setup at the SS corner and hold at the FF corner. That run reports,
 for each lane instance and port group, the worst slack of the paths through
 the group's pins. The figures below are those of the run record *Flat timing,
-second*, on the layout of *Top sign-off, second* and *Lane sign-off, third*,
-unless a row or paragraph names another run. The release layout was timed in
-*Flat timing, third*, whose record gives the worst boundary paths but no
-figure by segment. Every boundary group met setup at SS there, the tightest at
-+80.0 ps (lane 1's ``tx_dac_valid`` to a TX FIFO clock gate), and the worst
-boundary holds at FF were the RX FIFO's output register into lane 3
-(``ft_sample_in`` -31.1 ps, ``rx_sample`` -28.6 ps) and into lane 1
-(``rx_sample`` -8.2 ps).
+fourth* (``build/flat_timing/func.slow.txt`` and ``func.fast.txt``), on the
+layout of *Top sign-off, fourth* and *Lane sign-off, fifth*, unless a row or
+paragraph names another run. Every boundary group meets setup at SS there, the
+tightest at +77.9 ps (lane 1's ``tx_dac_valid`` to a TX FIFO clock gate). The
+only boundary hold misses at FF are two RX FIFO output bits into lane 5's
+``rx_sample``, -0.4 and -0.2 ps, which the top's sign-off times through the
+lane's Liberty view and finds met.
 
 The figure in a row is the worst of its group's figures over the lanes named
 in that row. The unused half of each feedthrough has no path and is reported
@@ -317,30 +316,30 @@ Segments
    * - FIFO output register to S's input register
      - 1, 5, 7
      - rx_sample
-     - +590.6
-     - -25.8
+     - +585.4
+     - -0.4
    * - FIFO output register to S's input register, through the band above
        the keep-out
      - 3
      - rx_sample
-     - +601.7
-     - +32.2
+     - +681.2
+     - +4.6
    * - FIFO output register to S's entry station
      - 1, 5, 7
      - ft_sample_in
-     - +592.0
-     - -31.3
+     - +586.8
+     - +1.1
    * - FIFO output register to S's entry station, through the band above the
        keep-out
      - 3
      - ft_sample_in
-     - +695.8
-     - +30.1
+     - +806.0
+     - +5.7
    * - S's exit station across the row channel to N's input register
      - 1, 3, 5, 7
      - ft_sample_out
-     - +849.6
-     - +57.6
+     - +847.7
+     - +57.3
 
 DAC words
 =========
@@ -416,28 +415,28 @@ Segments
    * - N's output register across the row channel to S's entry station
      - 1, 3, 5, 7
      - ft_dac_in
-     - +861.6
-     - +55.4
+     - +861.2
+     - +53.9
    * - S's exit station to the TX FIFO
      - 1, 5, 7
      - ft_dac_out
-     - +653.0
-     - +47.2
+     - +669.4
+     - +45.1
    * - S's exit station to the TX FIFO, above the keep-out
      - 3
      - ft_dac_out
-     - +730.4
-     - +44.4
+     - +734.4
+     - +54.3
    * - S's output register to the TX FIFO
      - 1, 5, 7
      - tx_dac
-     - +7.4
-     - +42.3
+     - +77.9
+     - +43.9
    * - S's output register to the TX FIFO, above the keep-out
      - 3
      - tx_dac
-     - +712.2
-     - +41.9
+     - +718.7
+     - +54.7
 
 Soft symbols
 ============
@@ -502,19 +501,19 @@ Segments
        ``pcs_rx_valid``
      - 0, 2, 4, 6
      - rx_sym
-     - +247.1
-     - +76.2
+     - +260.7
+     - +64.2
    * - S's output register across the row channel to N's entry station
      - 0, 2, 4, 6
      - ft_sym_in
-     - +859.8
-     - +58.5
+     - +857.8
+     - +58.1
    * - N's exit station to ``pcs_rx_sym``, ``pcs_rx_info`` and
        ``pcs_rx_valid``
      - 0, 2, 4, 6
      - ft_sym_out
-     - +266.9
-     - +76.6
+     - +285.1
+     - +64.6
 
 Transmit symbols
 ================
@@ -588,28 +587,26 @@ Segments
    * - The north-edge registers to N's input register
      - 0, 2, 4, 6
      - tx_sym
-     - +511.7
-     - +26.3
+     - +479.9
+     - +35.0
    * - The north-edge registers to N's entry station
      - 0, 2, 4, 6
      - ft_txsym_in
-     - +528.6
-     - +26.0
+     - +496.9
+     - +35.4
    * - N's exit station across the row channel to S's input register
      - 0, 2, 4, 6
      - ft_txsym_out
-     - +805.1
-     - +80.6
+     - +804.7
+     - +78.5
 
 The segment from the ``pcs_tx_`` pins into the north-edge registers lies in
 the top alone. Those registers are clocked after the ports' mean reference,
-where the inputs' minimum delay of 0 counts, and their hold was not repaired
-on the routed wires. In *Flat timing, second* and *Top sign-off, second* its
-hold missed by -40.2 ps at FF (``pcs_tx_sym[0]`` into ``transfer_sym[0]``),
-and its setup stayed above the design's worst of +7.4 ps. In *Top sign-off,
-third* and *Flat timing, third* it misses hold by -11.2 ps at SS
-(``pcs_tx_sym[10]`` into ``transfer_sym[10]``), and the top's record gives
--17.3 ps at TT.
+where the inputs' minimum delay of 0 counts. The ECO stage repaired their hold
+on the routed wires (*Top route, fifth*), but in *Top sign-off, fourth* and
+*Flat timing, fourth* one endpoint still misses hold by -5.1 ps at FF
+(``pcs_tx_sym[4]`` into ``transfer_sym[4]``). Hold at SS and TT is met there,
+and the segment's setup lies above the top's worst of +78.0 ps at SS.
 
 Register bus
 ============
@@ -704,31 +701,28 @@ Segments
    * - Bank request registers to the lane's input registers
      - 0 to 7
      - cfg_in
-     - -52.1
-     - +41.4
-   * - Lane's output registers to the bank's answer registers, before the
-       column registers
+     - +226.6
+     - +15.9
+   * - Lane's output registers to the bank's column registers
      - 0 to 7
      - cfg_out
-     - +73.1
-     - +111.0
+     - +452.6
+     - +35.7
    * - Sequencer, capture delay and deskew registers to the lane's input
        registers
      - 0 to 7
      - ctl_in
-     - +405.8
-     - +143.0
+     - +440.5
+     - +16.8
    * - Lane's status registers to the top's status registers
      - 0 to 7
      - ctl_out
-     - +641.4
-     - +32.3
+     - +668.6
+     - +38.7
 
-The figures of this table come from the first flat run (*Flat timing*), on the
-layout of *Top sign-off*, which predates the column answer registers. They
-have not been replaced from a later run. The group figures of *Flat timing,
-second* for the same ports are in *Visor-EQ integration*, section Partition
-budgets.
+The tightest ``cfg_in`` path at SS runs from ``u_bank_dsp.cfg_wdata[7]`` to
+lane 6, at the far end of the bus, and the tightest ``cfg_out`` path ends at a
+column register of column 1.
 
 Clock
 =====
@@ -776,7 +770,7 @@ committed floorplan. Inside the lane a tree of ``BUFx12_ASAP7_75t_L`` with
 clusters of 20 registers carries the clock from its pin. The lane's views give
 a mean register arrival of 165.7 ps late at TT and 219.0 ps at SS from the pin
 (*Flat timing*, section Lane views against flat timing), and the lane's clock
-slew was 31.9 ps in *Lane sign-off, fourth*.
+slew was 31.9 ps in *Lane sign-off, fifth*.
 
 The registers above the strip hang on the nearest drop. They are the
 north-edge transmit registers beside the ``pcs_`` pins and a few status
@@ -785,8 +779,8 @@ north margin or channel, gets a leaf ``BUFx12_ASAP7_75t_L`` at its registers,
 split into leaves of at most 20 registers, behind a chain of
 ``BUFx4_ASAP7_75t_L`` buffers along the channel from the drop. The chain grows
 until the group's mean late arrival at SS is level with the lanes' registers
-on that drop. In *Top route, second* 106 registers stood above the strip, in
-six groups.
+on that drop. In *Top route, fifth* 96 registers stood above the strip, in
+seven groups (the tree stage's log, ``5_cts.log``).
 
 The strip's registers hang on trees of their own, whose roots are moved
 behind ``clkbuf_strip_chain_0`` (``BUFx24_ASAP7_75t_SL``) on the net
@@ -801,11 +795,10 @@ it runs in the band above it. While the strip is late, they go into a chain
 ahead of the trunk (``clkbuf_trunk_chain_*``, in the row channel between the
 pin buffer and ``clkbuf_trunk_feed``). The two chains together hold at most 24
 buffers, and the clock step of the top reports the two mean arrivals for each
-trial in its log. In *Top route, second* the balance took three trunk delay
-buffers, for mean arrivals of 604.4 ps (strip) and 593.9 ps (lane registers)
-at SS. The records of the release run give no balance figures. In *Top
-sign-off, third* the worst clock slew at TT was 45.6 ps and the port skew
-33.1 ps at SS.
+trial in its log. In *Top route, fifth* the balance took one strip delay
+buffer and three trunk delay buffers, for mean arrivals of 606.3 ps (strip)
+and 603.7 ps (lane registers) at SS. In *Top sign-off, fourth* the worst clock
+slew at TT was 45.6 ps and the port skew 34.2 ps at SS.
 
 Detour round the PLL keep-out
 =============================
@@ -814,9 +807,9 @@ The keep-out lies under the west 27 um of column 1, where lane 3's whole pin
 band stands, so lane 3's own samples and lane 2's samples, which pass through
 lane 3, rise from the strip through the band above the keep-out. The RX FIFO
 writes them from column 1's ``afe_rx_data`` pins east of the keep-out. In the
-first routed top (*Top sign-off*) the output register bits of lanes 2 and 3
-(``u_rx_fifo.read_data[79:40]``) stand east of the keep-out at x = 171 to
-213 um, and lane 3's ``rx_sample`` and ``ft_sample_in`` pins at x = 163 to
+database of *Top sign-off, fourth* the output register bits of lanes 2 and 3
+(``u_rx_fifo.read_data[79:40]``) stand east of the keep-out at x = 180 to
+271 um, and lane 3's ``rx_sample`` and ``ft_sample_in`` pins at x = 163 to
 169 um, so the detour falls on the ``dsp_clk`` segment from the output
 register to lane 3 and not on the FIFO's crossing.
 
@@ -849,12 +842,11 @@ register to lane 3 and not on the FIFO's crossing.
 The detour lengthens the wires of one register-to-register segment and adds
 no register, so lanes 2 and 3 have the stations and edges of every other
 column, and the bench measures 15 receive cycles on all eight lanes
-(*Top sign-off, third*). The cost shows in wire length and slack only.
+(*Top sign-off, fourth*). The cost shows in wire length and slack only.
 ``scripts/handoff/receive_segments.py`` measures the routed wires from the
 output register to the pins that take each lane's 20 sample bits, with the
-nets joined through repeaters. The table gives its figures on the first routed
-top (*Top sign-off*), measured in *Hand-off*. The release layout has not been
-measured::
+nets joined through repeaters. The table gives its figures on the database of
+*Top sign-off, fourth*::
 
     openroad -python -no_init -no_splash scripts/handoff/receive_segments.py
 
@@ -869,62 +861,60 @@ measured::
      - Bits over the band
    * - 0
      - lane 1 ``ft_sample_in``
-     - 67.2
-     - 136.7
-     - 3
-     - 0
+     - 100.9
+     - 155.2
+     - 7
+     - 1
    * - 1
      - lane 1 ``rx_sample``
-     - 85.2
-     - 153.5
-     - 2
-     - 0
+     - 99.8
+     - 206.0
+     - 4
+     - 1
    * - 2
      - lane 3 ``ft_sample_in``
-     - 53.8
-     - 79.9
-     - 2
+     - 68.0
+     - 147.0
+     - 8
      - 20
    * - 3
      - lane 3 ``rx_sample``
-     - 79.0
-     - 168.3
-     - 2
+     - 109.0
+     - 426.1
+     - 9
      - 20
    * - 4
      - lane 5 ``ft_sample_in``
-     - 42.7
-     - 129.0
-     - 3
+     - 39.4
+     - 77.8
+     - 5
      - 0
    * - 5
      - lane 5 ``rx_sample``
-     - 45.9
-     - 164.2
-     - 1
+     - 54.7
+     - 142.6
+     - 7
      - 0
    * - 6
      - lane 7 ``ft_sample_in``
-     - 29.7
-     - 49.0
-     - 2
+     - 47.0
+     - 149.8
+     - 4
      - 0
    * - 7
      - lane 7 ``rx_sample``
-     - 69.1
-     - 473.7
-     - 10
-     - 1
+     - 55.4
+     - 174.1
+     - 4
+     - 0
 
-On that layout the detour was not the longest segment. The placer put lane
-7's output register bits as far west as x = 221 um, so one of lane 7's sample
-wires ran 474 um with ten repeaters. In the flat timing of the same layout
-(*Flat timing*) lane 3's two segments kept setup slacks of +685.5 and
-+686.9 ps at SS, against +553.9 and +531.9 ps for the same segments in the
-other columns. In *Flat timing, third*, on the release layout, lane 3's two
-segments carry the worst boundary holds at FF, -31.1 ps (``ft_sample_in``)
-and -28.6 ps (``rx_sample``), since their hold was repaired on global route
-parasitics only.
+On that layout the detour carries the longest sample wire, 426 um to one of
+lane 3's ``rx_sample`` pins, whose bits take up to nine repeaters. All 40 bits
+of lanes 2 and 3 pass over the band, with one bit each of lanes 0 and 1. In
+*Flat timing, fourth* lane 3's two segments keep setup slacks of +681.2 ps
+(``rx_sample``) and +806.0 ps (``ft_sample_in``) at SS, against +585.4 and
++586.8 ps for the same segments in the other columns, and hold at FF of +4.6
+and +5.7 ps after the ECO stage's repair on the routed wires.
 
 Vertical tracks
 ===============
@@ -956,14 +946,11 @@ the lane, to the next lane, 12.204 um in all. The tables give the largest need
 in the region, and the free and used tracks at the cut where wires take the
 most. M3 is vertical too and carries most of the channel wiring, so it is
 listed beside M5 and M7. M6 runs east to west. The figures are those of the
-databases of *Top sign-off* and *Lane sign-off, second*, measured in the run
-record *Hand-off*. The lane of the release (*Lane sign-off, fourth*) has the
-layout of *Lane sign-off, second*. The top's grid has changed since its first
-routed layout. Its M7 straps then ran at 10.8 um everywhere, and they now run
-at 9.0 um outside the lanes with a pair in each column channel, and at 10.8 um
-with a pair astride the middle over each lane. The M7 figures of the top
-therefore do not describe the committed grid, and the release layout has not
-been measured.
+databases of *Top sign-off, fourth* and *Lane sign-off, fifth*. The lane
+figures are unchanged from the lane of *Lane sign-off, second*. The top's M7
+straps in that layout run at 9.0 um outside the lanes with a pair in each
+column channel, and at 10.8 um with a pair astride the middle over each lane,
+as in the committed grid.
 
 .. list-table:: Top, free and used tracks at the busiest cut
    :header-rows: 1
@@ -975,70 +962,71 @@ been measured.
      - M7
      - Other signals at that cut
    * - west margin, south row
-     - 110
-     - 168, 85
-     - 118, 38
-     - 75, 1
-     - 43, mostly the top's own logic
-   * - west margin, north row
-     - 77
-     - 168, 72
-     - 118, 12
+     - 88
+     - 168, 99
+     - 110, 43
      - 75, 0
-     - 5
+     - 37, mostly the top's own logic
+   * - west margin, north row
+     - 106
+     - 168, 88
+     - 110, 33
+     - 75, 0
+     - 15
    * - channel 0-1, south row
-     - 114
-     - 338, 181
-     - 237, 54
-     - 170, 10
-     - 117, of which 64 of the top's own logic
+     - 112
+     - 338, 169
+     - 237, 48
+     - 170, 8
+     - 108, of which 97 of the top's own logic
    * - channel 0-1, north row
-     - 87
-     - 338, 140
-     - 237, 25
+     - 71
+     - 338, 105
+     - 237, 18
      - 170, 2
-     - 68
+     - 48
    * - channel 1-2, south row
-     - 126
-     - 338, 146
-     - 237, 31
-     - 172, 1
-     - 61
+     - 129
+     - 338, 160
+     - 229, 39
+     - 170, 0
+     - 76
    * - channel 1-2, north row
      - 96
-     - 338, 117
-     - 237, 5
-     - 172, 0
-     - 26
+     - 338, 108
+     - 229, 17
+     - 170, 0
+     - 23
    * - channel 2-3, south row
-     - 121
-     - 338, 72
-     - 237, 2
+     - 123
+     - 338, 89
+     - 237, 14
+     - 170, 0
+     - 13
+   * - channel 2-3, north row
+     - 98
+     - 338, 87
+     - 237, 15
      - 170, 0
      - 1
-   * - channel 2-3, north row
-     - 82
-     - 338, 79
-     - 237, 3
-     - 170, 0
-     - 2
    * - row channel, each column
      - 54
      -
      - 2761, 75
-     - 1816 to 1837, 0
+     - 1972 to 1973, 0
      - 21 tie-off wires of the unused feedthrough inputs
    * - over each lane
      - 0
      - 0, 0
      - 0, 0
-     - 1816 to 1837, 0
+     - 1943 to 1944, 0
      - none
 
-In every channel the wires take at most 35% of the free tracks of M3, M5 and
-M7 together at the busiest cut, and M7 carries at most 10 of them. The column
-channels also carry the top's own signals that run between the strip and the
-north margin, up to 117 at the busiest cut of channel 0-1. Across the row
+In every channel and margin the wires take at most 41% of the free tracks of
+M3, M5 and M7 together at the busiest cut (the west margin beside the south
+row), and M7 carries at most 8 of them. The column channels also carry the
+top's own signals that run between the strip and the north margin, up to 97
+at the busiest cut of channel 0-1. Across the row
 channel the 54 hops of each column take 54 M5 tracks. No wire of the top
 crosses a lane.
 
@@ -1095,9 +1083,8 @@ Open points
 
 The scripts fix the pins, the channels and the keep-out, but they do not place
 the stations or assign the buses to layers. The measurements above show where
-the placer and the router put them in the databases of *Top sign-off* and
-*Lane sign-off, second*, and neither the track budget nor the detour wires
-have been measured on the release layout. The top's M5 straps (4.32 um pitch)
+the placer and the router put them in the databases of *Top sign-off, fourth*
+and *Lane sign-off, fifth*. The top of that run is not signed off. The top's M5 straps (4.32 um pitch)
 are not aligned with the lane's slot grid, so a hop across the row channel can
 need a jog around a strap. Whether any hop has such a jog has not been
 checked.
