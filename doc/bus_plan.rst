@@ -1084,7 +1084,7 @@ Open points
 The scripts fix the pins, the channels and the keep-out, but they do not place
 the stations or assign the buses to layers. The measurements above show where
 the placer and the router put them in the databases of *Top sign-off, fourth*
-and *Lane sign-off, fifth*. The top of that run is not signed off. The top's M5 straps (4.32 um pitch)
-are not aligned with the lane's slot grid, so a hop across the row channel can
-need a jog around a strap. Whether any hop has such a jog has not been
-checked.
+and *Lane sign-off, fifth*. The top of that run is not signed off. The top's
+M5 straps (4.32 um pitch) are not aligned with the lane's slot grid, so a hop
+across the row channel can need a jog around a strap. Whether any hop has such
+a jog has not been checked.

@@ -12,17 +12,14 @@ the long buses in *Visor-EQ bus plan*.
 
 Pin, grid and keep-out positions below are those of the committed floorplan
 and grid, read from the grid database (``3_pdn.odb``) that the committed flow
-writes. The floorplan and grid scripts are the same as in the release run at
-commit ``2df9dd1``. Every other figure names the run record that it comes
-from. In the release run the partition signed off (*Lane sign-off, fourth*),
-the top did not (*Top route, fourth* and *Top sign-off, third*), and both
-levels were timed together in *Flat timing, third*. The later run at
-``a01eb37`` is recorded in *Top sign-off, fourth* and *Flat timing, fourth*,
-and the figures below that name the release run have not been brought to it.
-The misses stand in
-``signoff/pending``. The latest hand-off, written whole and read back, is that
-of the release candidate at commit ``a01eb37`` (*Hand-off*, section Release
-candidate), whose top is not signed off either (*Top sign-off, fourth*).
+writes. Every other figure names the run record that it comes from. The latest
+whole run, at commit ``a01eb37``, used the committed grid and a floorplan
+that lacked only the 0.1 um widening of the keep-out's obstruction on the
+signal layers (see `PLL keep-out`_). In that run the partition signed off (*Lane
+sign-off, fifth*), the top did not (*Top route, fifth* and *Top sign-off,
+fourth*), and both levels were timed together in *Flat timing, fourth*. The
+misses stand in ``signoff/pending``. The latest hand-off, written whole and
+read back, is that of the same run (*Hand-off*, section Release candidate).
 
 Placement
 =========
@@ -150,18 +147,16 @@ bumps, since the drop figures hold only for this feed.
    * - ``eq_lane``
      - 0.51% ``VDD``, 0.69% ``VSS``
      - 1%
-     - *Lane sign-off, third*, whose layout *Lane sign-off, fourth* rebuilt
-       (0.69% on the worse rail)
+     - *Lane sign-off, fifth*
    * - ``visor_eq``
-     - 1.42% on the worse rail
+     - 1.42% ``VDD``, 1.35% ``VSS``
      - 2%
-     - *Top sign-off, third*
+     - *Top sign-off, fourth*
    * - both levels
      - 1.93% ``VDD``, 2.04% ``VSS``
      - 3%
-     - *Top sign-off, second* (``make own-checks``)
+     - *Top sign-off, fourth* (``make own-checks``)
 
-The drop of both levels together was not recorded for the release layout.
 Every drop figure rests on the SRAM power estimates.
 
 The chip may route no signal over the block on any layer, since the abstract
@@ -205,9 +200,10 @@ every obstruction larger than that.
 
 The stream leaves placement blockages out of the top's GDS. The own check of
 the GDS (``scripts/own_checks/keepout_gds.py``) found no shape inside the
-keep-out on any of the layout's 43 layers in *Top sign-off, second*. The
-records of the release run do not report the own checks, so the release's GDS
-has not been checked for the keep-out.
+keep-out on any of the layout's 43 layers in *Top sign-off, fourth*. That
+layout predates the obstruction's 0.1 um widening, which only keeps wires
+further from the keep-out, and the GDS of the committed floorplan has not been
+checked.
 
 Clocks and resets
 =================
@@ -244,12 +240,12 @@ counts from the clock pin and is the reference of every port budget.
      - west
      - a tree in the strip
 
-No record of the release layout gives the mean arrivals. At the tree stage of
-*Top route, second* the strip's ``dsp_clk`` registers arrived at 604.4 ps at
-SS on average and the lanes' registers at 593.9 ps. The hand-off SDC names the
-register that stands for each clock's mean arrival at each corner. In *Top
-sign-off, third* the worst clock slew at TT was 45.6 ps against 60 ps and the
-port skew 33.1 ps at SS.
+At the tree stage of *Top route, fifth* the strip's ``dsp_clk`` registers
+arrived at 606.3 ps at SS on average and the lanes' registers at 603.7 ps, as
+the stage's log gives them. The hand-off SDC names the register that stands
+for each clock's mean arrival at each corner. In *Top sign-off, fourth* the
+worst clock slew at TT was 45.6 ps against 60 ps and the port skew 34.2 ps at
+SS.
 
 In scan shift every clock pin carries a 10 ns scan clock, ``scan_en`` and
 ``test_mode`` are 1, and every reset pin is held at 1. In functional mode
@@ -288,9 +284,9 @@ the chip sees none of them.
 
 The 216 tied bits are lane inputs, and the top's equivalence check proves every
 lane input of the final netlist equal to the synthesized one. On the first
-routed top the tie-offs were counted and all 1,160 lane input pins were proved
-(*Hand-off*, section Exit criteria). In *Top sign-off, third* the top's
-equivalence passed, and the tie-offs were not counted again.
+routed top the tie-offs were counted (*Hand-off*, section Exit criteria). In
+*Top sign-off, fourth* the top's equivalence proved all 1,160 lane input pins,
+and the tie-offs were not counted again.
 
 Constraints for chip timing
 ===========================
@@ -429,13 +425,12 @@ PLL keep-out to the far end of column 1's FIFO slice, about 150 um, which
 takes about 100 ps at SS with repeaters. B is then at least 620.8 ps, so the
 budget is 625 ps, which leaves 516.5 ps from a register to its pin inside the
 lane. The north-edge ports that meet the ``pcs_`` pins need 470 ps plus the
-north margin's wire, which this covers. On the first routed top, whose wires
-were measured in *Hand-off*, the longest such segment was one of lane 7's
-sample wires, 474 um with ten repeaters, since the placer put some of lane 7's
-FIFO output register bits far to the west (*Visor-EQ bus plan*, section Detour
-round the PLL keep-out). The wires of the release layout have not been
-measured. In shift the lane keeps its 516.5 ps and the top takes the rest of
-the 10 ns, so the budget is 9445 ps.
+north margin's wire, which this covers. In the database of *Top sign-off,
+fourth* the longest such segment is one of lane 3's sample wires round the
+keep-out, 426 um (*Visor-EQ bus plan*, section Detour round the PLL keep-out),
+and it keeps +681.2 ps of setup slack at SS in *Flat timing, fourth*. In
+shift the lane keeps its 516.5 ps and the top takes the rest of the 10 ns, so
+the budget is 9445 ps.
 
 .. list-table::
    :header-rows: 1
@@ -473,18 +468,11 @@ the 10 ns, so the budget is 9445 ps.
      - 5 fF
 
 Flat timing times the same hops with both levels' netlists and parasitics.
-*Flat timing, third*, on the release layout, reports the worst boundary paths
-but no table by port group. Every boundary group meets setup at SS there, the
-tightest at +80.0 ps (lane 1's ``tx_dac_valid`` to a TX FIFO clock gate). Its
-worst boundary holds at FF are the RX FIFO's output register into lane 3
-(``ft_sample_in`` -31.1 ps, ``rx_sample`` -28.6 ps) and into lane 1
-(``rx_sample`` -8.2 ps).
-
 The table gives, for each port group, the worst slack over the eight lanes of
 the paths through the group's pins in functional mode, from *Flat timing,
-second* (``build/flat_timing/summary.txt``), on the layout of *Top sign-off,
-second*, before the release. A group that a lane leaves unused has no path
-there.
+fourth* (``build/flat_timing/summary.txt``), on the layout of *Top sign-off,
+fourth* and *Lane sign-off, fifth*. A group that a lane leaves unused has no
+path there.
 
 .. list-table::
    :header-rows: 1
@@ -495,85 +483,85 @@ there.
      - Hold at FF (ps)
    * - ``rx_sample``
      - south in
-     - +590.6 (lane 7)
-     - -25.8 (lane 5)
+     - +585.4 (lane 7)
+     - -0.4 (lane 5)
    * - ``ft_sample_in``
      - south in
-     - +592.0 (lane 7)
-     - -31.3 (lane 5)
+     - +586.8 (lane 7)
+     - +1.1 (lane 5)
    * - ``ft_sym_in``
      - south in
-     - +859.8 (lane 4)
-     - +58.5 (lane 0)
+     - +857.8 (lane 6)
+     - +58.1 (lane 0)
    * - ``tx_dac``
      - south out
-     - +7.4 (lane 1)
-     - +41.9 (lane 3)
+     - +77.9 (lane 1)
+     - +43.9 (lane 5)
    * - ``ft_dac_out``
      - south out
-     - +653.0 (lane 1)
-     - +44.4 (lane 3)
+     - +669.4 (lane 1)
+     - +45.1 (lane 5)
    * - ``ft_txsym_out``
      - south out
-     - +805.1 (lane 0)
-     - +80.6 (lane 4)
+     - +804.7 (lane 0)
+     - +78.5 (lane 6)
    * - ``tx_sym``
      - north in
-     - +511.7 (lane 0)
-     - +26.3 (lane 2)
+     - +479.9 (lane 0)
+     - +35.0 (lane 0)
    * - ``ft_dac_in``
      - north in
-     - +861.6 (lane 1)
-     - +55.4 (lane 5)
+     - +861.2 (lane 1)
+     - +53.9 (lane 7)
    * - ``ft_txsym_in``
      - north in
-     - +528.6 (lane 0)
-     - +26.0 (lane 2)
+     - +496.9 (lane 0)
+     - +35.4 (lane 0)
    * - ``rx_sym``
      - north out
-     - +247.1 (lane 0)
-     - +58.5 (lane 1)
+     - +260.7 (lane 0)
+     - +58.1 (lane 1)
    * - ``ft_sample_out``
      - north out
-     - +849.6 (lane 5)
-     - +57.6 (lane 1)
+     - +847.7 (lane 5)
+     - +57.3 (lane 1)
    * - ``ft_sym_out``
      - north out
-     - +266.9 (lane 0)
-     - +76.6 (lane 6)
+     - +285.1 (lane 0)
+     - +64.6 (lane 6)
    * - ``cfg_*`` inputs
      - west in
-     - +197.7 (lane 6)
-     - -6.6 (lane 5)
+     - +226.6 (lane 6)
+     - +15.9 (lane 5)
    * - ``cfg_*`` outputs
      - west out
-     - +505.1 (lane 2)
-     - +37.8 (lane 1)
+     - +452.6 (lane 2)
+     - +35.7 (lane 3)
    * - ``ctl_*`` inputs
      - west in
-     - +490.7 (lane 6)
-     - -8.2 (lane 5)
+     - +440.5 (lane 6)
+     - +16.8 (lane 5)
    * - ``ctl_*`` outputs
      - west out
-     - +609.6 (lane 6)
-     - +29.4 (lane 0)
+     - +668.6 (lane 6)
+     - +38.7 (lane 3)
    * - ``dsp_rst_n``
      - west in
-     - +503.5 (lane 0)
-     - +37.2 (lane 5)
+     - +525.5 (lane 0)
+     - +62.7 (lane 5)
    * - ``scan_in``, ``scan_out``
      - west
-     - +224.4 (lane 6)
-     - -27.8 (lane 1)
+     - +212.3 (lane 6)
+     - +13.5 (lane 0)
 
-In *Flat timing, second* the hops between two lanes keep 800 ps or more of
-setup slack, so the 625 ps budgets are loose there. Setup holds on every group
-in both runs. The hold misses at FF lie where the top's side of a hop is short
-and its hold was repaired on global route parasitics only, not after routing.
-In the release layout these are the RX FIFO's output into lanes 3 and 1, and
-inside the top the ``pcs_tx_sym`` inputs also miss hold at SS (-11.2 ps). The
-committed flow now repairs the top on its routed wires, which no recorded run
-has used yet.
+In *Flat timing, fourth* the hops between two lanes keep 800 ps or more of
+setup slack, so the 625 ps budgets are loose there. Setup holds on every group.
+The ECO stage of that run repaired hold on the top's routed wires (*Top route,
+fifth*), which cleared the misses of the RX FIFO's output into lanes 3 and 1
+that the earlier runs had. The one boundary group that still misses hold at FF
+is lane 5's ``rx_sample``, by -0.4 ps, which the top's sign-off times through
+the lane's Liberty view and finds met. Inside the top one ``pcs_tx_sym``
+input misses hold at FF by -5.1 ps (*Top sign-off, fourth*).
 
 Power
 =====
@@ -594,18 +582,18 @@ and 1.2 mW for the 32x46, 3.2 mW a lane), so it counts the SRAMs twice.
      - Run
    * - ``eq_lane``
      - 19.61 (estimate)
-     - *Lane sign-off, third*, repeated by *Lane sign-off, fourth*
+     - *Lane sign-off, fifth*
    * - block, top and eight lanes
-     - 163.9 (estimate)
-     - *Top sign-off, third*
+     - 164.0 (estimate)
+     - *Top sign-off, fourth*
 
-The block's figure less the specification's 25.6 mW for its 16 SRAMs is
-138.3 mW, which still holds the views' own SRAM power. The records of the
-release give no split into standard cells and SRAMs, so the block's power
-with the specification's SRAM figures alone is not known from them. Glitches
-are not counted, since the activity comes from a simulation without cell
-delays, and every lane is counted with one lane's activity, while another
-lane can draw more.
+The report of *Lane sign-off, fifth* counts 10.33 mW for the lane's two SRAMs
+and 9.29 mW for its standard cells, and that of *Top sign-off, fourth* counts
+7.07 mW for the top's own cells. Taking the specification's 3.2 mW a lane for
+the SRAMs in place of the sign-off figure gives 8 x (9.29 + 3.2) + 7.07 =
+107.0 mW for the block, still an estimate. Glitches are not counted, since
+the activity comes from a simulation without cell delays, and every lane is
+counted with one lane's activity, while another lane can draw more.
 
 Figures that rest on the SRAM views
 ===================================
