@@ -303,6 +303,12 @@ those. Run again on the same views, every comparison passed::
     PASS eq_lane shift slow hold against its sign-off run: read-back +31.0 ps, reference +26.8 ps, difference +4.2 ps (within 10)
     handoff read-back: 0 comparisons outside 10 ps
 
+The track budget and the detour segments of *Visor-EQ bus plan* were measured
+on the same databases with ``scripts/handoff/track_budget.py`` and
+``scripts/handoff/receive_segments.py``. The longest wire from the RX FIFO's
+output register to a lane's sample pins is now 426.1 um, to lane 3's
+``rx_sample``, where the first routed top had 474 um to lane 7.
+
 The comparison failed as it should on a summary without the new rows ("has no
 row for func slow", 4 inputs unread) and on one whose functional SS setup was
 changed to +40.0 ps (difference +38.0 ps).

@@ -455,6 +455,14 @@ The detailed route repeated the fourth route's markers in every iteration
      - 1, 1
      - 1:35
 
+The tree stage took the clock pins of 96 registers above the strip off the
+tree in seven branches (45, 3 and 6 registers at the channels, 8, 10, 16 and
+8 at the margins) and balanced the strip behind one chain buffer and the lanes
+behind three trunk delay buffers, for mean arrivals of 606.3 ps (strip) and
+603.7 ps (lane registers) at SS (``5_cts.log``)::
+
+    strip chain 1, trunk chain 3: strip registers 606.3 ps, lane registers 603.7 ps at SS
+
 The ECO stage (``5_3_eco``, 2,982 s) read the routed wires' parasitics and
 found hold at -33.2 ps at FF (TNS -1,839.7 ps), as in *Top sign-off, third*.
 Its repair found 34 slew misses with the margin and added 27 buffers, found no
@@ -561,3 +569,6 @@ with that electrical repair alone, timed with the repaired nets at placement
 estimates, so the setup repair that follows found nothing to do. Hold stayed
 at -25.3 ps until the hold repair (254 buffers for 229 endpoints). Whether
 the setup holds on the routed wires is for the stage's own extraction.
+
+The first ECO pass (2,371 s) ended with no marker, setup +57.8 ps at SS and
+hold -12.6 ps at FF (TNS -40.0 ps), 20,177 cells.
