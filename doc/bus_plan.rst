@@ -214,8 +214,7 @@ high and the band 14.68 um. The halo takes the lowest 1.08 um of the band, and
 no row stands in the lowest 2.16 um. In the committed floorplan the keep-out
 runs from (133.056, 0) to (178.092, 35) um, its east edge snapped to the
 sites, and the halo's obstruction on every routing layer from (131.976, 0) to
-(179.172, 36.08) um, 0.1 um more across the wires on the signal layers
-(*Visor-EQ integration*, section PLL keep-out).
+(179.172, 36.08) um.
 
 Segment slack
 =============

@@ -13,9 +13,8 @@ the long buses in *Visor-EQ bus plan*.
 Pin, grid and keep-out positions below are those of the committed floorplan
 and grid, read from the grid database (``3_pdn.odb``) that the committed flow
 writes. Every other figure names the run record that it comes from. The latest
-whole run, at commit ``a01eb37``, used the committed grid and a floorplan
-that lacked only the 0.1 um widening of the keep-out's obstruction on the
-signal layers (see `PLL keep-out`_). In that run the partition signed off (*Lane
+whole run, at commit ``a01eb37``, used the committed floorplan and grid. In
+that run the partition signed off (*Lane
 sign-off, fifth*), the top did not (*Top route, fifth* and *Top sign-off,
 fourth*), and both levels were timed together in *Flat timing, fourth*. The
 misses stand in ``signoff/pending``. The latest hand-off, written whole and
@@ -171,13 +170,8 @@ the west corner. It runs from (133.056, 0) to (178.092, 35) um, its east side
 snapped to the sites. Inside it the block has no cell, no wire on any layer
 and no part of its grid. An obstruction on every routing layer (M1 to M9 and
 ``Pad``) adds a routing halo of 1.08 um on its west, north and east sides,
-from (131.976, 0) to (179.172, 36.08) um, which the grid also avoids. On the
-signal layers (M2 to M7) the obstruction reaches 0.1 um further across the
-wires' direction, to y = 36.18 um on M2, M4 and M6 and to x = 131.876 and
-179.272 um on M3, M5 and M7, because the pad of a via under a wire on the
-first free track beside the halo otherwise stands closer to the obstruction on
-the layer across than the wide-metal spacing allows. Rows and pins stop
-2.16 um from the keep-out. The chip may place its transmit PLL
+from (131.976, 0) to (179.172, 36.08) um, which the grid also avoids. Rows and
+pins stop 2.16 um from the keep-out. The chip may place its transmit PLL
 there, with the PLL's own supply and signals, which reach it from the south.
 The chip must not join the PLL supply to the block's grid inside the keep-out.
 
@@ -200,10 +194,7 @@ every obstruction larger than that.
 
 The stream leaves placement blockages out of the top's GDS. The own check of
 the GDS (``scripts/own_checks/keepout_gds.py``) found no shape inside the
-keep-out on any of the layout's 43 layers in *Top sign-off, fourth*. That
-layout predates the obstruction's 0.1 um widening, which only keeps wires
-further from the keep-out, and the GDS of the committed floorplan has not been
-checked.
+keep-out on any of the layout's 43 layers in *Top sign-off, fourth*.
 
 Clocks and resets
 =================

@@ -263,3 +263,12 @@ names the commit whose RTL and scripts it ran.
      -
      -
      -
+   * - `Top route <top_route.rst>`_, keep-out halo trial
+     - ``visor_eq``
+     - detailed route and both ECO passes with the obstruction widened on the signal layers (not committed)
+     - +57.4
+     - 0
+     - +1.0
+     - 0
+     - 0; 21 slew pins over
+     - 20,240 cells

@@ -572,3 +572,15 @@ the setup holds on the routed wires is for the stage's own extraction.
 
 The first ECO pass (2,371 s) ended with no marker, setup +57.8 ps at SS and
 hold -12.6 ps at FF (TNS -40.0 ps), 20,177 cells.
+The second pass (2,410 s) added 3 hold buffers and 1 slew buffer and ended
+with no marker, setup +57.4 ps at SS, hold +1.0 ps at FF and 20,240 cells. On
+its extracted parasitics 21 pins exceed their slew limit, the worst
+``place3618/A`` at 0.983 ns against 0.32 ns, all on the long detours of this
+trial's global route, which neither pass buffered.
+
+The widened obstruction cures the marker at its cause, but through the global
+route it moves the whole layout, and the ECO stage as it stands cannot repair
+the slews of the detours that came with it. The floorplan change is therefore
+taken out again, so that the next whole run repeats the fifth route up to the
+ECO stage, whose second pass cleared the marker on that layout. It can return
+once the ECO stage buffers long nets on their routed parasitics.

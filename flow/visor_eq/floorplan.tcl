@@ -99,30 +99,10 @@ set routing_x1 [expr {$keepout_x1 - $keepout_routing_halo}]
 set routing_x2 [expr {$keepout_x2 + $keepout_routing_halo}]
 set routing_y2 [expr {$keepout_y2 + $keepout_routing_halo}]
 set routing_keepout [lmap value [list $routing_x1 0 $routing_x2 $routing_y2] { expr {round($value * $dbu)} }]
-
-# A wire that runs along the halo's edge on the first free track puts the pads of its vias on
-# the layers across, beyond its own edges. A VIA56 pad under an M6 wire just above the halo
-# stood 69 nm from the M5 obstruction against the 72 nm that wide M5 needs, and ten router
-# iterations left it. On the signal layers the obstruction therefore reaches 0.1 um further
-# across the wires' direction: upwards on horizontal layers, east and west on vertical ones.
-set routing_levels [list [[[ord::get_db_tech] findLayer $min_routing_layer] getRoutingLevel] \
-  [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]]
-set edge_reach [expr {round(0.1 * $dbu)}]
 foreach layer [[ord::get_db_tech] getLayers] {
-  set level [$layer getRoutingLevel]
-  if {$level == 0} {
-    continue
+  if {[$layer getRoutingLevel] > 0} {
+    odb::dbObstruction_create $block $layer {*}$routing_keepout
   }
-  lassign $routing_keepout x1 y1 x2 y2
-  if {$level >= [lindex $routing_levels 0] && $level <= [lindex $routing_levels 1]} {
-    if {[$layer getDirection] eq "HORIZONTAL"} {
-      incr y2 $edge_reach
-    } else {
-      incr x1 -$edge_reach
-      incr x2 $edge_reach
-    }
-  }
-  odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
 }
 
 # Rows and pins stop a macro halo short of the obstruction, as they do at the lanes. Cells

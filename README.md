@@ -19,12 +19,13 @@ OPEN: setup, clock slew, port skew, drop, crossings, equivalence, bench, LVS
 and DRC pass, while hold at FF misses by 5.1 ps on one endpoint, three pins
 miss their slew limits and one router marker stands at the PLL keep-out's
 halo. The commits after that run add a second pass of the ECO repair, which
-on a copy of that run's database met hold and cleared the marker, and widen
-the keep-out's obstruction on the signal layers, which in a trial route left
-no marker. Neither has been in a whole run. Two slew pins on long nets are
-left by both passes of the ECO repair, likely because its buffering of a net rests on
-placement estimates of it. Open items stand in `signoff/pending`, runs in
-`runs/`.
+on a copy of that run's database met hold and cleared the marker, and which
+has not yet been in a whole run. Two slew pins on long nets are left by both
+passes of the ECO repair, likely because its buffering of a net rests on
+placement estimates of it. A floorplan that keeps wires further from the
+keep-out's halo cleared the marker in a trial route but left 21 slew pins, up
+to 0.98 ns, and is not committed (*Top route*, keep-out halo trial). Open items
+stand in `signoff/pending`, runs in `runs/`.
 
 ## RTL freeze
 
