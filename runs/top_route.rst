@@ -508,10 +508,11 @@ obstruction against the 72 nm that M5 needs beside a shape wider than 25 nm::
     VIA56  165.541 36.149 165.587 36.203
 
 The router treats the M6 track as free, since the M6 wire keeps its spacing to
-the M6 obstruction, and then cannot move the pad. The floorplan now gives the
-signal layers an obstruction that reaches 0.1 um further across their wires
-(``172baa8``), so the first free M6 track is one pitch higher and its pads
-stand clear of the M5 obstruction.
+the M6 obstruction, and then cannot move the pad. Commit ``172baa8`` gave the
+signal layers an obstruction that reaches 0.1 um further across their wires,
+so that the first free M6 track is one pitch higher and its pads stand clear
+of the M5 obstruction. It was tried in the keep-out halo trial below and taken
+out again.
 
 Keep-out halo trial
 ===================
