@@ -189,3 +189,73 @@ Not done or not met
   schedule. The first pass logged 16 steps on the one marker at the halo,
   about 4 minutes in all. Why it logged 20 steps and not the 56 that its
   settings allow was not traced.
+
+Slew repeaters on the routed wires
+==================================
+
+Commit: the commit of this record, on a copy of the first pass's database of
+*Top route, fifth* (``5_3_eco`` of the run at ``a01eb37``), with the second
+pass (``flow/lib/route_eco_second.tcl``) at 6 threads beside the next release
+run, so the time is approximate.
+
+Cause. Both passes left ``place4143/A`` at 0.373 ns against 0.32 ns and
+``u_lane0/cfg_wdata[11]`` at 0.096 ns against 0.08 ns. A scratch session on
+the second pass's database, with the sign-off's own figures in its extraction,
+ran ``repair_design -slew_margin 10 -verbose`` on the extracted parasitics. It
+reported 7 slew violations (8 in the stage, with placement estimates under
+them) and inserted no buffer and resized no cell: the repair judges each net's
+buffering on its own estimate of the wire, on which these nets are within
+their limits. ``net4144`` runs 136 um along the row channel from a BUFx5 to
+a BUFx3 with 34.4 fF of wire; ``net4146`` runs from a BUFx24 beside lane 1 to
+the register bus pins of lanes 1 and 0, 73 um apart.
+
+Fix. ``flow/lib/slew_buffer.tcl`` reads every load pin's slew from
+``report_check_types -max_slew`` on the parasitics in force (extracted on
+every net that the repair left alone) and gives each pin within the slew
+margin of its limit repeaters on the straight line from its driver: evenly
+spaced, one for each started 100 um, on a single-load net whose load allows
+0.2 ns or more, and otherwise one repeater 10 um before the pin, for that pin
+alone. The ECO stage calls it after ``repair_design`` and before the timing
+repair, so that the hold repair sees the new cells, in both passes, since
+``flow/visor_eq/eco.tcl`` names the repeater cell (BUFx6f). The lane names
+none and is unchanged. An unparsed report line stops the stage. Without
+explicit names ``insert_buffer`` crashed in the tool (signal 11 in
+``makeNewInstName``), so the repeaters are named after the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second pass on the first pass's database
+     - Slew buffers
+     - Repeaters
+     - Hold buffers
+     - Touched nets
+     - Violations at the end
+     - Hold at FF (ps)
+     - Setup at SS (ps)
+   * - without repeaters (trial above)
+     - 1
+     - 0
+     - 34
+     - 82
+     - 0
+     - +0.1
+     - +77.7
+   * - with repeaters
+     - 1
+     - 7
+     - 34
+     - 96
+     - 0
+     - +0.6
+     - +77.6
+
+The repeaters went to ``place4143/A``, ``place4017/A`` and ``place4098/A``
+(spaced, one each on nets of 136 to 140 um) and to ``cfg_wdata[11]``,
+``cfg_wdata[5]``, ``cfg_wdata[9]`` and ``cfg_we`` of lane 0 (one each, 10 um
+before the pin). The finish stage and ``signoff run --only
+electrical,slack,routing`` then ran on the result, with the pending rows of
+these checks taken out of that scratch copy. All three passed: no pin over
+its slew or capacitance limit at SS, TT and FF in either mode, setup +77.6 ps
+and hold +1.0 ps, and no router marker. The next whole run (*Top route,
+sixth*) carries the change in both passes.

@@ -88,6 +88,15 @@ if {![info exists eco_slew_margin]} {
   set eco_slew_margin 0
 }
 repair_electrical -slew_margin $eco_slew_margin
+# repair_design judges its buffering on its own estimate of each wire and leaves some nets over
+# their limit on the routed wires; a block that names a repeater cell gets repeaters on those
+# nets from their extracted slew (flow/lib/slew_buffer.tcl).
+if {[info exists eco_slew_repeater]} {
+  source flow/lib/slew_buffer.tcl
+  lassign $eco_slew_repeater cell spacing near spaced_limit
+  set repeaters [buffer_extracted_slew $eco_slew_margin $cell $spacing $near $spaced_limit $eco_stage]
+  puts "slew repeaters inserted: $repeaters"
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

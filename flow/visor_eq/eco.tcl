@@ -12,6 +12,14 @@ set eco_hold_margin 5
 # tenth of margin on slew keeps the sign-off's own extraction from differing by a few percent.
 set eco_repair 1
 set eco_slew_margin 10
+# Repeaters on nets that stay within the slew margin of their limit on the extracted wires after
+# repair_design: cell, spacing of repeaters on a single-load net (um), distance of a repeater
+# before any other pin (um), and the least limit (ps) for spaced repeaters. Both ECO passes of the
+# fifth route left place4143/A at 0.373 ns against 0.32 ns (a 136 um net along the row channel)
+# and u_lane0/cfg_wdata[11] at 0.096 ns against 0.08 ns; repair_design found these nets over its
+# margin and added no buffer. In a trial of the second pass with them (ECO route, slew repeaters
+# on the routed wires) they put in 7 repeaters, and the sign-off's electrical check passed.
+set eco_slew_repeater {BUFx6f_ASAP7_75t_L 100 10 200}
 # A trial of the stage on that routed top with a 5 ps hold margin added 12 slew and 161 hold
 # buffers and left 1,241 markers after the incremental pass, where the lane left 93; the marker
 # steps may therefore run through the whole schedule of route_eco.tcl.
