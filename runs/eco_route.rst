@@ -259,3 +259,9 @@ these checks taken out of that scratch copy. All three passed: no pin over
 its slew or capacitance limit at SS, TT and FF in either mode, setup +77.6 ps
 and hold +1.0 ps, and no router marker. The next whole run (*Top route,
 sixth*) carries the change in both passes.
+
+Flat timing could not read that trial's netlist: the repeaters and their nets
+were named after the stage (``5_4_eco_slew_net9767``), and ``write_verilog``
+wrote these names, which start with a digit, without escaping them (sta:
+syntax error at the first of them). The names now start with ``eco_5_3`` or
+``eco_5_4``. The trial was not run again with them.

@@ -94,7 +94,9 @@ repair_electrical -slew_margin $eco_slew_margin
 if {[info exists eco_slew_repeater]} {
   source flow/lib/slew_buffer.tcl
   lassign $eco_slew_repeater cell spacing near spaced_limit
-  set repeaters [buffer_extracted_slew $eco_slew_margin $cell $spacing $near $spaced_limit $eco_stage]
+  # names must start with a letter: write_verilog leaves a name such as 5_4_eco_slew_net1 as it is
+  set repeaters [buffer_extracted_slew $eco_slew_margin $cell $spacing $near $spaced_limit \
+    eco_[string map {_eco {}} $eco_stage]]
   puts "slew repeaters inserted: $repeaters"
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

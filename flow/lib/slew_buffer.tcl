@@ -11,7 +11,7 @@
 #    one for each started spacing of its driver-to-load distance, at least one;
 #  - any other pin (a lane's input, limited to 0.08 ns, or one load of several) gets one repeater
 #    for that pin alone, near_distance before it, so that the wire into the pin is short.
-# Repeaters and their nets are named after prefix (the tool appends a number; without a name
+# Repeaters and their nets are named after prefix, which must start with a letter (the tool appends a number; without a name
 # the tool crashed). It returns the number of repeaters inserted. A report that it can't read stops the stage.
 
 proc slew_pins_over {margin_percent count} {
