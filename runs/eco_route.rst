@@ -187,8 +187,13 @@ Not done or not met
   *Top sign-off, fourth*.
 - A marker that the steps cannot clear keeps them running to the end of the
   schedule. The first pass logged 16 steps on the one marker at the halo,
-  about 4 minutes in all. Why it logged 20 steps and not the 56 that its
-  settings allow was not traced.
+  about 4 minutes in all. Its log (``logs/5_3_eco.log`` of the run at
+  ``a01eb37``) shows why fewer than 56 steps were logged: the stage gave all
+  56 iterations after the incremental one. The router ran iterations 1 and 2
+  as given and, once few violations were left, only guides-tiles and
+  stubborn-tiles iterations (two in each later row of seven offsets), and
+  skipped the others with ``DRT-0200 Skipping iteration N``: 21 iterations
+  ran with the incremental one, 35 were skipped.
 
 Slew repeaters on the routed wires
 ==================================

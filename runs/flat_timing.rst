@@ -394,5 +394,17 @@ meets setup and hold at both corners. The summary lists 280 port groups
 without a constrained path, at both corners: in each mode the four
 feedthrough groups that each lane's position leaves tied off (128 in
 functional mode), and in shift mode also the DAC feedthrough outputs of lanes
-1, 3, 5 and 7 and the DAC outputs of lanes 3 and 7 (24 more). Why shift mode
-leaves those DAC groups without a constrained path was not traced.
+1, 3, 5 and 7 and the DAC outputs of lanes 3 and 7 (24 more).
+
+Traced after the run, from its netlist and resolved shift SDC: these groups
+end at the TX FIFO's storage registers, whose clock passes through ICG column
+gates (``_18841__column0``, an ICGx1 with ``SE`` on ``scan_enable_195``). The
+shift SDC holds ``scan_en`` at 1, and OpenSTA passes no rising edge through an
+ICG whose ``SE`` is held at 1, so flat timing's shift mode leaves every
+register behind a clock gate without a clock, and the paths into them, scan
+links included, untimed. This is a gap of the project's flat timing in shift
+mode. The sign-off command times these registers: the slack table of its
+top run at ``a01eb37`` (shift mode, FF) holds 5,120 rows that end at the TX
+FIFO's storage, among them ``u_lane1/ft_dac_out[2]`` into ``storage[402]``
+(setup 9.68 ns), and that run met shift-mode hold. Those rows are timed on the
+lane's Liberty view, not flat. Flat timing was not changed for it.
