@@ -272,3 +272,12 @@ names the commit whose RTL and scripts it ran.
      - 0
      - 0; 21 slew pins over
      - 20,240 cells
+   * - `ECO route <eco_route.rst>`_, slew repeaters on the routed wires
+     - ``visor_eq``
+     - second pass with repeaters on the first pass's result of ``a01eb37``, and ``signoff run --only electrical,slack,routing``
+     - +77.6
+     - 0
+     - +1.0
+     -
+     - 0
+     - 19,757 cells
