@@ -408,3 +408,61 @@ top run at ``a01eb37`` (shift mode, FF) holds 5,120 rows that end at the TX
 FIFO's storage, among them ``u_lane1/ft_dac_out[2]`` into ``storage[402]``
 (setup 9.68 ns), and that run met shift-mode hold. Those rows are timed on the
 lane's Liberty view, not flat. Flat timing was not changed for it.
+
+Fifth
+=====
+
+Commit: the run of *Top route, sixth* (``01a8f3f`` from the ECO stage on), on
+the netlists and parasitics of *Top sign-off, fifth* and *Lane sign-off,
+sixth*, both modes (``make flat-timing``, ``build/flat_timing/summary.txt``,
+``misses: none``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - func
+     - SS
+     - +43.5
+     - 0
+     - +18.1
+     - 0
+   * - func
+     - FF
+     - +367.4
+     - 0
+     - +1.6
+     - 0
+   * - shift
+     - SS
+     - +954.3
+     - 0
+     - +26.2
+     - 0
+   * - shift
+     - FF
+     - +1,063.0
+     - 0
+     - +5.3
+     - 0
+
+Every target is met in both modes at SS and FF. The setup WNS at SS (+43.5 ps)
+lies inside a lane, as in every run since the lane's fifth sign-off. The
+tightest paths across a lane boundary are the RX FIFO's outputs into lanes 5
+and 1 at FF::
+
+    u_rx_fifo.read_data[118]$_DFF_P_ -> u_lane5/rx_pair_q[18]$_DFF_P_                +1.6
+    u_rx_fifo.read_data[96]$_DFF_P_  -> u_lane5/u_ft_sample.entry_station[16]$_DFF_P_ +2.0
+    u_rx_fifo.read_data[4]$_DFF_P_   -> u_lane1/u_ft_sample.entry_station[4]$_DFF_P_  +2.7
+
+The last is the path of the top's worst hold at sign-off (+0.6 ps through the
+lane's Liberty view), which flat timing reads 2.1 ps better. The tightest
+setup across a boundary at SS is +75.7 ps (lane 1's ``tx_dac_valid`` to a TX
+FIFO column gate), the top's sign-off figure (+75.4 ps) within 0.3 ps. The
+same 64 (functional) and 76 (shift) port groups a corner are without a
+constrained path as in the fourth run, for the reasons given there.

@@ -585,3 +585,68 @@ the slews of the detours that came with it. The floorplan change is therefore
 taken out again, so that the next whole run repeats the fifth route up to the
 ECO stage, whose second pass cleared the marker on that layout. It can return
 once the ECO stage buffers long nets on their routed parasitics.
+
+Sixth: both ECO passes with slew repeaters
+==========================================
+
+Commit: a clean clone of ``3a8bace`` with an empty build folder, started at
+23:24 UTC on an otherwise idle machine. The lane's flow and views took 17 min,
+and its sign-off ran beside the top's flow. While the top's detailed route
+ran, the checkout was moved to ``01a8f3f``, which adds the slew repeaters to
+both passes of the ECO stage (*ECO route*, slew repeaters on the routed
+wires) and names them from a letter. The dates of the files that it changed
+were set back to the checkout's, so that make did not build again the stages
+already built. Of those files only ``flow/lib/route_eco.tcl`` and
+``flow/visor_eq/eco.tcl`` are read by stages before the ECO stage, by the
+rule that makes every stage depend on the block's ``eco.tcl``: the lane's
+ECO stage reads the new lines of ``route_eco.tcl`` only where a block names
+a repeater cell, which the lane does not, and the top's stages before the ECO
+stage don't read ``eco_slew_repeater``. The run is therefore expected to equal
+a clean run of ``01a8f3f``; that was not run.
+
+Through the detailed route the run repeated the fifth route: ``5_1_grt`` at
++61.5 ps setup and +0.4 ps hold with 19,283 cells (the report files are
+equal), and the detailed route's violations in every iteration (6,952, 842,
+505, 30, 11, 11, 1, 1, 1), in 3,037 s at 14 threads against 3,704 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Repair
+     - Touched nets
+     - Markers at the end
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Time
+   * - ``5_3_eco``
+     - 27 slew buffers for 34 nets, 7 repeaters, 161 hold buffers for 304 endpoints
+     - 822
+     - 1 (the spacing at (133.78, 36.08) um)
+     - +76.4
+     - -12.6 (TNS -17.4)
+     - 2,521 s
+   * - ``5_4_eco``
+     - 2 slew buffers for 4 nets, 2 repeaters, 1 hold buffer for 60 endpoints
+     - 88
+     - 0
+     - +75.4
+     - -2.4 (TNS -5.9)
+     - 1,434 s
+
+The first pass put repeaters on ``place4143/A`` (0.337 ns), ``place4017/A``
+and ``place4098/A`` (spaced, one each) and before ``cfg_wdata[11]``,
+``cfg_wdata[5]`` and ``cfg_we`` of lane 0 and ``cfg_wdata[21]`` of lane 7.
+The second put one on the 141 um net into ``_11604_/B`` (0.372 ns) and one
+before lane 0's ``cfg_wdata[9]``. The second pass's hold repair reported its
+60 endpoints repaired (+5.2 ps on its estimates) with one buffer, and on the
+routed wires the input ``afe_rx_data[65]`` still missed by 2.4 ps into the RX
+FIFO's storage at the stage's extraction. The sign-off read
+the same layout at +0.6 ps, with no endpoint missing (*Top sign-off, fifth*).
+The run took 3 h 0 min to the top's sign-off verdict (02:24 UTC).
+
+A third pass of the same stage, run by hand on a copy of this run's
+``5_4_eco.odb`` at 6 threads beside the sign-off, added 17 hold buffers for
+30 endpoints, touched 42 nets, routed clean and reached +1.5 ps hold and
++75.8 ps setup at the stage. The flow does not run it, since the sign-off
+passed without it.

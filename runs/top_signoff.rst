@@ -405,3 +405,56 @@ repair added a buffer to either net. Placement estimates of the two nets give
 0.148 and 0.048 ns at those pins against 0.373 and 0.096 ns extracted, and
 the likely cause is that the repair judges its buffering on such estimates,
 which was not traced inside the tool. That is open.
+
+Fifth
+=====
+
+Commit: the run of *Top route, sixth*. It began on a clean clone of
+``3a8bace`` with an empty build folder, and the checkout moved to ``01a8f3f``
+while the top's detailed route ran, before its ECO stage (see that record).
+``make visor_eq-signoff SIGNOFF_FLAGS=--record`` ran after *Lane sign-off,
+sixth* (SIGNOFF PASS)::
+
+    PASS  electrical   13 of 13 items passed, 737 s
+    PASS  slack        33 of 33 items passed, 740 s
+    PASS  drc          3 of 3 items passed, 1287 s
+    PASS  ir           2 of 2 items passed, 1522 s
+    PASS  routing      6 of 6 items passed, 1707 s
+    figures: ... placed_cells=19760 ... power_mw=163.99 period_ns=1.1765
+      setup_slack_ns=0.075357 hold_slack_ns=0.000566 timed_endpoints=18735
+    SIGNOFF PASS visor_eq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth
+     - Fifth
+   * - setup at SS, func
+     - +78.0 ps
+     - +75.4 ps (``u_lane1/tx_dac_valid`` to a TX FIFO column gate)
+   * - hold at FF, func and shift
+     - -5.1 ps, 1 endpoint
+     - +0.6 ps (``u_rx_fifo.read_data[4]`` to ``u_lane1/ft_sample_in[4]``)
+   * - hold at SS and TT
+     - +16.3 and +4.2 ps
+     - +18.1 and +11.1 ps
+   * - signal slew at SS
+     - 3 pins over, worst 0.373 ns against 0.32 ns
+     - none over; worst 0.0785 ns at ``u_lane7/cfg_wdata[28]`` against 0.08 ns
+   * - clock slew at TT, port skew at SS
+     - 45.6 ps, 34.2 ps
+     - 45.6 ps, 33.6 ps (at most 58.8 ps)
+   * - router markers, LVS, DRC
+     - 1, pass, pass
+     - 0, pass, pass
+   * - static drop, worst rail
+     - 1.42%
+     - 1.42% (VDD at ``u_lane7``), 1.35% VSS
+   * - cells (top), power at TT
+     - 19,709, 164.0 mW
+     - 19,760, 164.0 mW (SRAMs by the sign-off's rule, an estimate)
+
+Every check passed. The hold margin at FF is thin (+0.6 ps on a path into
+lane 1, timed through the lane's Liberty view); flat timing of the same
+layout has it at +2.7 ps and its worst at +1.6 ps (*Flat timing, fifth*).
