@@ -224,13 +224,12 @@ flat timing that ``make flat-timing`` runs on the extracted netlists of both
 levels, setup at the SS corner and hold at the FF corner. That run reports,
 for each lane instance and port group, the worst slack of the paths through
 the group's pins. The figures below are those of the run record *Flat timing,
-fourth* (``build/flat_timing/func.slow.txt`` and ``func.fast.txt``), on the
-layout of *Top sign-off, fourth* and *Lane sign-off, fifth*, unless a row or
-paragraph names another run. Every boundary group meets setup at SS there, the
-tightest at +77.9 ps (lane 1's ``tx_dac_valid`` to a TX FIFO clock gate). The
-only boundary hold misses at FF are two RX FIFO output bits into lane 5's
-``rx_sample``, -0.4 and -0.2 ps, which the top's sign-off times through the
-lane's Liberty view and finds met.
+fifth* (``build/flat_timing/func.slow.txt`` and ``func.fast.txt``), on the
+layout of *Top sign-off, fifth* and *Lane sign-off, sixth*, unless a row or
+paragraph names another run. Both levels of that layout are signed off. Every
+boundary group meets setup at SS there, the tightest at +75.7 ps (lane 1's
+``tx_dac_valid`` to a TX FIFO clock gate), and hold at FF, the tightest at
++1.6 ps (an RX FIFO output bit into lane 5's ``rx_sample``).
 
 The figure in a row is the worst of its group's figures over the lanes named
 in that row. The unused half of each feedthrough has no path and is reported
@@ -315,30 +314,30 @@ Segments
    * - FIFO output register to S's input register
      - 1, 5, 7
      - rx_sample
-     - +585.4
-     - -0.4
+     - +586.6
+     - +1.6
    * - FIFO output register to S's input register, through the band above
        the keep-out
      - 3
      - rx_sample
-     - +681.2
-     - +4.6
+     - +679.9
+     - +5.9
    * - FIFO output register to S's entry station
      - 1, 5, 7
      - ft_sample_in
-     - +586.8
-     - +1.1
+     - +588.0
+     - +2.0
    * - FIFO output register to S's entry station, through the band above the
        keep-out
      - 3
      - ft_sample_in
-     - +806.0
-     - +5.7
+     - +807.3
+     - +5.1
    * - S's exit station across the row channel to N's input register
      - 1, 3, 5, 7
      - ft_sample_out
      - +847.7
-     - +57.3
+     - +56.8
 
 DAC words
 =========
@@ -414,28 +413,28 @@ Segments
    * - N's output register across the row channel to S's entry station
      - 1, 3, 5, 7
      - ft_dac_in
-     - +861.2
+     - +860.5
      - +53.9
    * - S's exit station to the TX FIFO
      - 1, 5, 7
      - ft_dac_out
-     - +669.4
-     - +45.1
+     - +666.0
+     - +45.4
    * - S's exit station to the TX FIFO, above the keep-out
      - 3
      - ft_dac_out
-     - +734.4
-     - +54.3
+     - +732.6
+     - +56.0
    * - S's output register to the TX FIFO
      - 1, 5, 7
      - tx_dac
-     - +77.9
-     - +43.9
+     - +75.7
+     - +44.4
    * - S's output register to the TX FIFO, above the keep-out
      - 3
      - tx_dac
-     - +718.7
-     - +54.7
+     - +717.0
+     - +54.1
 
 Soft symbols
 ============
@@ -500,19 +499,19 @@ Segments
        ``pcs_rx_valid``
      - 0, 2, 4, 6
      - rx_sym
-     - +260.7
-     - +64.2
+     - +259.9
+     - +65.5
    * - S's output register across the row channel to N's entry station
      - 0, 2, 4, 6
      - ft_sym_in
      - +857.8
-     - +58.1
+     - +57.6
    * - N's exit station to ``pcs_rx_sym``, ``pcs_rx_info`` and
        ``pcs_rx_valid``
      - 0, 2, 4, 6
      - ft_sym_out
-     - +285.1
-     - +64.6
+     - +284.3
+     - +65.8
 
 Transmit symbols
 ================
@@ -586,26 +585,26 @@ Segments
    * - The north-edge registers to N's input register
      - 0, 2, 4, 6
      - tx_sym
-     - +479.9
+     - +484.3
      - +35.0
    * - The north-edge registers to N's entry station
      - 0, 2, 4, 6
      - ft_txsym_in
-     - +496.9
+     - +501.2
      - +35.4
    * - N's exit station across the row channel to S's input register
      - 0, 2, 4, 6
      - ft_txsym_out
-     - +804.7
+     - +804.0
      - +78.5
 
 The segment from the ``pcs_tx_`` pins into the north-edge registers lies in
 the top alone. Those registers are clocked after the ports' mean reference,
-where the inputs' minimum delay of 0 counts. The ECO stage repaired their hold
-on the routed wires (*Top route, fifth*), but in *Top sign-off, fourth* and
-*Flat timing, fourth* one endpoint still misses hold by -5.1 ps at FF
-(``pcs_tx_sym[4]`` into ``transfer_sym[4]``). Hold at SS and TT is met there,
-and the segment's setup lies above the top's worst of +78.0 ps at SS.
+where the inputs' minimum delay of 0 counts. After the ECO stage's hold repair
+on the routed wires (*Top route, sixth*), the segment meets hold at every
+corner in *Top sign-off, fifth*, since the top's worst hold at FF there is
++0.6 ps on another path. Its setup lies above the top's worst of +75.4 ps at
+SS.
 
 Register bus
 ============
@@ -700,24 +699,24 @@ Segments
    * - Bank request registers to the lane's input registers
      - 0 to 7
      - cfg_in
-     - +226.6
-     - +15.9
+     - +233.7
+     - +14.7
    * - Lane's output registers to the bank's column registers
      - 0 to 7
      - cfg_out
-     - +452.6
-     - +35.7
+     - +453.3
+     - +36.8
    * - Sequencer, capture delay and deskew registers to the lane's input
        registers
      - 0 to 7
      - ctl_in
      - +440.5
-     - +16.8
+     - +15.5
    * - Lane's status registers to the top's status registers
      - 0 to 7
      - ctl_out
-     - +668.6
-     - +38.7
+     - +668.9
+     - +42.6
 
 The tightest ``cfg_in`` path at SS runs from ``u_bank_dsp.cfg_wdata[7]`` to
 lane 6, at the far end of the bus, and the tightest ``cfg_out`` path ends at a
@@ -766,10 +765,11 @@ stopped the global route of timing repair (*Top route, second*).
 
 All trunk buffers stand at the middle of the row channel, y = 118.1 um in the
 committed floorplan. Inside the lane a tree of ``BUFx12_ASAP7_75t_L`` with
-clusters of 20 registers carries the clock from its pin. The lane's views give
-a mean register arrival of 165.7 ps late at TT and 219.0 ps at SS from the pin
-(*Flat timing*, section Lane views against flat timing), and the lane's clock
-slew was 31.9 ps in *Lane sign-off, fifth*.
+clusters of 20 registers carries the clock from its pin. In the lane's views
+of *Lane sign-off, sixth* the mean register arrival is 165.7 ps late at TT and
+219.0 ps at SS from the pin, and that run's clock slew is 31.9 ps. *Flat
+timing*, section Lane views against flat timing, compares these arrivals with
+flat timing.
 
 The registers above the strip hang on the nearest drop. They are the
 north-edge transmit registers beside the ``pcs_`` pins and a few status
@@ -778,7 +778,7 @@ north margin or channel, gets a leaf ``BUFx12_ASAP7_75t_L`` at its registers,
 split into leaves of at most 20 registers, behind a chain of
 ``BUFx4_ASAP7_75t_L`` buffers along the channel from the drop. The chain grows
 until the group's mean late arrival at SS is level with the lanes' registers
-on that drop. In *Top route, fifth* 96 registers stood above the strip, in
+on that drop. In *Top route, sixth* 96 registers stood above the strip, in
 seven groups (the tree stage's log, ``5_cts.log``).
 
 The strip's registers hang on trees of their own, whose roots are moved
@@ -794,10 +794,10 @@ it runs in the band above it. While the strip is late, they go into a chain
 ahead of the trunk (``clkbuf_trunk_chain_*``, in the row channel between the
 pin buffer and ``clkbuf_trunk_feed``). The two chains together hold at most 24
 buffers, and the clock step of the top reports the two mean arrivals for each
-trial in its log. In *Top route, fifth* the balance took one strip delay
+trial in its log. In *Top route, sixth* the balance took one strip delay
 buffer and three trunk delay buffers, for mean arrivals of 606.3 ps (strip)
-and 603.7 ps (lane registers) at SS. In *Top sign-off, fourth* the worst clock
-slew at TT was 45.6 ps and the port skew 34.2 ps at SS.
+and 603.7 ps (lane registers) at SS. In *Top sign-off, fifth* the worst clock
+slew at TT was 45.6 ps and the port skew 33.6 ps at SS.
 
 Detour round the PLL keep-out
 =============================
@@ -806,8 +806,8 @@ The keep-out lies under the west 27 um of column 1, where lane 3's whole pin
 band stands, so lane 3's own samples and lane 2's samples, which pass through
 lane 3, rise from the strip through the band above the keep-out. The RX FIFO
 writes them from column 1's ``afe_rx_data`` pins east of the keep-out. In the
-database of *Top sign-off, fourth* the output register bits of lanes 2 and 3
-(``u_rx_fifo.read_data[79:40]``) stand east of the keep-out at x = 180 to
+database of *Top sign-off, fifth* the output register bits of lanes 2 and 3
+(``u_rx_fifo.read_data[79:40]``) stand east of the keep-out at x = 181 to
 271 um, and lane 3's ``rx_sample`` and ``ft_sample_in`` pins at x = 163 to
 169 um, so the detour falls on the ``dsp_clk`` segment from the output
 register to lane 3 and not on the FIFO's crossing.
@@ -841,11 +841,11 @@ register to lane 3 and not on the FIFO's crossing.
 The detour lengthens the wires of one register-to-register segment and adds
 no register, so lanes 2 and 3 have the stations and edges of every other
 column, and the bench measures 15 receive cycles on all eight lanes
-(*Top sign-off, fourth*). The cost shows in wire length and slack only.
+(*Top sign-off, fifth*). The cost shows in wire length and slack only.
 ``scripts/handoff/receive_segments.py`` measures the routed wires from the
 output register to the pins that take each lane's 20 sample bits, with the
 nets joined through repeaters. The table gives its figures on the database of
-*Top sign-off, fourth*::
+*Top sign-off, fifth*::
 
     openroad -python -no_init -no_splash scripts/handoff/receive_segments.py
 
@@ -872,14 +872,14 @@ nets joined through repeaters. The table gives its figures on the database of
      - 1
    * - 2
      - lane 3 ``ft_sample_in``
-     - 68.0
-     - 147.0
+     - 67.9
+     - 147.1
      - 8
      - 20
    * - 3
      - lane 3 ``rx_sample``
      - 109.0
-     - 426.1
+     - 426.2
      - 9
      - 20
    * - 4
@@ -890,8 +890,8 @@ nets joined through repeaters. The table gives its figures on the database of
      - 0
    * - 5
      - lane 5 ``rx_sample``
-     - 54.7
-     - 142.6
+     - 54.5
+     - 141.3
      - 7
      - 0
    * - 6
@@ -902,7 +902,7 @@ nets joined through repeaters. The table gives its figures on the database of
      - 0
    * - 7
      - lane 7 ``rx_sample``
-     - 55.4
+     - 55.3
      - 174.1
      - 4
      - 0
@@ -910,10 +910,10 @@ nets joined through repeaters. The table gives its figures on the database of
 On that layout the detour carries the longest sample wire, 426 um to one of
 lane 3's ``rx_sample`` pins, whose bits take up to nine repeaters. All 40 bits
 of lanes 2 and 3 pass over the band, with one bit each of lanes 0 and 1. In
-*Flat timing, fourth* lane 3's two segments keep setup slacks of +681.2 ps
-(``rx_sample``) and +806.0 ps (``ft_sample_in``) at SS, against +585.4 and
-+586.8 ps for the same segments in the other columns, and hold at FF of +4.6
-and +5.7 ps after the ECO stage's repair on the routed wires.
+*Flat timing, fifth* lane 3's two segments keep setup slacks of +679.9 ps
+(``rx_sample``) and +807.3 ps (``ft_sample_in``) at SS, against +586.6 and
++588.0 ps for the same segments in the other columns, and hold at FF of +5.9
+and +5.1 ps after the ECO stage's repair on the routed wires.
 
 Vertical tracks
 ===============
@@ -945,7 +945,7 @@ the lane, to the next lane, 12.204 um in all. The tables give the largest need
 in the region, and the free and used tracks at the cut where wires take the
 most. M3 is vertical too and carries most of the channel wiring, so it is
 listed beside M5 and M7. M6 runs east to west. The figures are those of the
-databases of *Top sign-off, fourth* and *Lane sign-off, fifth*. The lane
+databases of *Top sign-off, fifth* and *Lane sign-off, sixth*. The lane
 figures are unchanged from the lane of *Lane sign-off, second*. The top's M7
 straps in that layout run at 9.0 um outside the lanes with a pair in each
 column channel, and at 10.8 um with a pair astride the middle over each lane,
@@ -962,26 +962,26 @@ as in the committed grid.
      - Other signals at that cut
    * - west margin, south row
      - 88
-     - 168, 99
-     - 110, 43
+     - 168, 97
+     - 110, 45
      - 75, 0
      - 37, mostly the top's own logic
    * - west margin, north row
      - 106
-     - 168, 88
-     - 110, 33
+     - 168, 85
+     - 110, 36
      - 75, 0
      - 15
    * - channel 0-1, south row
      - 112
-     - 338, 169
+     - 338, 170
      - 237, 48
-     - 170, 8
+     - 170, 7
      - 108, of which 97 of the top's own logic
    * - channel 0-1, north row
      - 71
-     - 338, 105
-     - 237, 18
+     - 338, 106
+     - 237, 17
      - 170, 2
      - 48
    * - channel 1-2, south row
@@ -1023,7 +1023,7 @@ as in the committed grid.
 
 In every channel and margin the wires take at most 41% of the free tracks of
 M3, M5 and M7 together at the busiest cut (the west margin beside the south
-row), and M7 carries at most 8 of them. The column channels also carry the
+row), and M7 carries at most 7 of them. The column channels also carry the
 top's own signals that run between the strip and the north margin, up to 97
 at the busiest cut of channel 0-1. Across the row
 channel the 54 hops of each column take 54 M5 tracks. No wire of the top
@@ -1082,8 +1082,8 @@ Open points
 
 The scripts fix the pins, the channels and the keep-out, but they do not place
 the stations or assign the buses to layers. The measurements above show where
-the placer and the router put them in the databases of *Top sign-off, fourth*
-and *Lane sign-off, fifth*. The top of that run is not signed off. The top's
+the placer and the router put them in the databases of *Top sign-off, fifth*
+and *Lane sign-off, sixth*, on which both levels are signed off. The top's
 M5 straps (4.32 um pitch) are not aligned with the lane's slot grid, so a hop
 across the row channel can need a jog around a strap. Whether any hop has such
 a jog has not been checked.

@@ -13,12 +13,15 @@ the long buses in *Visor-EQ bus plan*.
 Pin, grid and keep-out positions below are those of the committed floorplan
 and grid, read from the grid database (``3_pdn.odb``) that the committed flow
 writes. Every other figure names the run record that it comes from. The latest
-whole run, at commit ``a01eb37``, used the committed floorplan and grid. In
-that run the partition signed off (*Lane
-sign-off, fifth*), the top did not (*Top route, fifth* and *Top sign-off,
-fourth*), and both levels were timed together in *Flat timing, fourth*. The
-misses stand in ``signoff/pending``. The latest hand-off, written whole and
-read back, is that of the same run (*Hand-off*, section Release candidate).
+whole run, at commit ``3a8bace`` with ``01a8f3f`` from the top's ECO stage on
+(*Top route, sixth*), used the committed floorplan and grid. Both levels
+signed off in that run (*Lane sign-off, sixth* and *Top sign-off, fifth*),
+flat timing of both levels together met every target in both modes (*Flat
+timing, fifth*), and the project's own checks passed (``make own-checks``).
+``signoff/pending`` lists no miss. The latest hand-off in the record, written
+whole and read back, is older. It is that of the release candidate at
+``a01eb37``, whose top was not signed off (*Hand-off*, section Release
+candidate).
 
 Placement
 =========
@@ -146,15 +149,15 @@ bumps, since the drop figures hold only for this feed.
    * - ``eq_lane``
      - 0.51% ``VDD``, 0.69% ``VSS``
      - 1%
-     - *Lane sign-off, fifth*
+     - *Lane sign-off, sixth*
    * - ``visor_eq``
      - 1.42% ``VDD``, 1.35% ``VSS``
      - 2%
-     - *Top sign-off, fourth*
+     - *Top sign-off, fifth*
    * - both levels
      - 1.93% ``VDD``, 2.04% ``VSS``
      - 3%
-     - *Top sign-off, fourth* (``make own-checks``)
+     - *Top sign-off, fifth* (``make own-checks``)
 
 Every drop figure rests on the SRAM power estimates.
 
@@ -194,7 +197,7 @@ every obstruction larger than that.
 
 The stream leaves placement blockages out of the top's GDS. The own check of
 the GDS (``scripts/own_checks/keepout_gds.py``) found no shape inside the
-keep-out on any of the layout's 43 layers in *Top sign-off, fourth*.
+keep-out on any of the layout's 43 layers in *Top sign-off, fifth*.
 
 Clocks and resets
 =================
@@ -231,11 +234,11 @@ counts from the clock pin and is the reference of every port budget.
      - west
      - a tree in the strip
 
-At the tree stage of *Top route, fifth* the strip's ``dsp_clk`` registers
+At the tree stage of *Top route, sixth* the strip's ``dsp_clk`` registers
 arrived at 606.3 ps at SS on average and the lanes' registers at 603.7 ps, as
 the stage's log gives them. The hand-off SDC names the register that stands
-for each clock's mean arrival at each corner. In *Top sign-off, fourth* the
-worst clock slew at TT was 45.6 ps against 60 ps and the port skew 34.2 ps at
+for each clock's mean arrival at each corner. In *Top sign-off, fifth* the
+worst clock slew at TT was 45.6 ps against 60 ps and the port skew 33.6 ps at
 SS.
 
 In scan shift every clock pin carries a 10 ns scan clock, ``scan_en`` and
@@ -276,7 +279,7 @@ the chip sees none of them.
 The 216 tied bits are lane inputs, and the top's equivalence check proves every
 lane input of the final netlist equal to the synthesized one. On the first
 routed top the tie-offs were counted (*Hand-off*, section Exit criteria). In
-*Top sign-off, fourth* the top's equivalence proved all 1,160 lane input pins,
+*Top sign-off, fifth* the top's equivalence proved all 1,160 lane input pins,
 and the tie-offs were not counted again.
 
 Constraints for chip timing
@@ -337,8 +340,9 @@ the final databases, with a ``SHA256SUMS`` of every file and the hashes of the
 two databases in ``sources.txt``. ``make handoff-readback`` then times the top
 from its views alone (see `Read-back`_).
 
-The latest views are those of the release candidate at ``a01eb37``, whose top
-is not signed off (*Hand-off*, section Release candidate).
+The latest views in the record are those of the release candidate at
+``a01eb37``, whose top was not signed off (*Hand-off*, section Release
+candidate). The views of the signed-off run are not recorded there.
 
 .. list-table::
    :header-rows: 1
@@ -417,9 +421,9 @@ takes about 100 ps at SS with repeaters. B is then at least 620.8 ps, so the
 budget is 625 ps, which leaves 516.5 ps from a register to its pin inside the
 lane. The north-edge ports that meet the ``pcs_`` pins need 470 ps plus the
 north margin's wire, which this covers. In the database of *Top sign-off,
-fourth* the longest such segment is one of lane 3's sample wires round the
+fifth* the longest such segment is one of lane 3's sample wires round the
 keep-out, 426 um (*Visor-EQ bus plan*, section Detour round the PLL keep-out),
-and it keeps +681.2 ps of setup slack at SS in *Flat timing, fourth*. In
+and it keeps +679.9 ps of setup slack at SS in *Flat timing, fifth*. In
 shift the lane keeps its 516.5 ps and the top takes the rest of the 10 ns, so
 the budget is 9445 ps.
 
@@ -444,8 +448,9 @@ the budget is 9445 ps.
      - none set. The budgets count from the mean arrival at the lane's
        registers. The top balances its own registers against the lane pin's
        arrival plus the lane view's mean latency, 190.1 ps early and 219.0 ps
-       late at SS, 144.3 and 165.7 ps at TT, 118.2 and 135.4 ps at FF
-       (*Flat timing*, section Lane views against flat timing).
+       late at SS, 144.3 and 165.7 ps at TT, 118.2 and 135.4 ps at FF, in
+       the lane's views of *Lane sign-off, sixth* (compared with flat timing
+       in *Flat timing*, section Lane views against flat timing).
    * - transition
      - every data input
      - ``constraints/eq_lane_func.sdc`` holds no input transition. It
@@ -461,8 +466,8 @@ the budget is 9445 ps.
 Flat timing times the same hops with both levels' netlists and parasitics.
 The table gives, for each port group, the worst slack over the eight lanes of
 the paths through the group's pins in functional mode, from *Flat timing,
-fourth* (``build/flat_timing/summary.txt``), on the layout of *Top sign-off,
-fourth* and *Lane sign-off, fifth*. A group that a lane leaves unused has no
+fifth* (``build/flat_timing/summary.txt``), on the layout of *Top sign-off,
+fifth* and *Lane sign-off, sixth*. A group that a lane leaves unused has no
 path there.
 
 .. list-table::
@@ -474,85 +479,84 @@ path there.
      - Hold at FF (ps)
    * - ``rx_sample``
      - south in
-     - +585.4 (lane 7)
-     - -0.4 (lane 5)
+     - +586.6 (lane 7)
+     - +1.6 (lane 5)
    * - ``ft_sample_in``
      - south in
-     - +586.8 (lane 7)
-     - +1.1 (lane 5)
+     - +588.0 (lane 7)
+     - +2.0 (lane 5)
    * - ``ft_sym_in``
      - south in
      - +857.8 (lane 6)
-     - +58.1 (lane 0)
+     - +57.6 (lane 0)
    * - ``tx_dac``
      - south out
-     - +77.9 (lane 1)
-     - +43.9 (lane 5)
+     - +75.7 (lane 1)
+     - +44.4 (lane 5)
    * - ``ft_dac_out``
      - south out
-     - +669.4 (lane 1)
-     - +45.1 (lane 5)
+     - +666.0 (lane 1)
+     - +45.4 (lane 5)
    * - ``ft_txsym_out``
      - south out
-     - +804.7 (lane 0)
+     - +804.0 (lane 0)
      - +78.5 (lane 6)
    * - ``tx_sym``
      - north in
-     - +479.9 (lane 0)
+     - +484.3 (lane 0)
      - +35.0 (lane 0)
    * - ``ft_dac_in``
      - north in
-     - +861.2 (lane 1)
+     - +860.5 (lane 1)
      - +53.9 (lane 7)
    * - ``ft_txsym_in``
      - north in
-     - +496.9 (lane 0)
+     - +501.2 (lane 0)
      - +35.4 (lane 0)
    * - ``rx_sym``
      - north out
-     - +260.7 (lane 0)
-     - +58.1 (lane 1)
+     - +259.9 (lane 0)
+     - +57.6 (lane 1)
    * - ``ft_sample_out``
      - north out
      - +847.7 (lane 5)
-     - +57.3 (lane 1)
+     - +56.8 (lane 1)
    * - ``ft_sym_out``
      - north out
-     - +285.1 (lane 0)
-     - +64.6 (lane 6)
+     - +284.3 (lane 0)
+     - +65.8 (lane 6)
    * - ``cfg_*`` inputs
      - west in
-     - +226.6 (lane 6)
-     - +15.9 (lane 5)
+     - +233.7 (lane 6)
+     - +14.7 (lane 5)
    * - ``cfg_*`` outputs
      - west out
-     - +452.6 (lane 2)
-     - +35.7 (lane 3)
+     - +453.3 (lane 2)
+     - +36.8 (lane 3)
    * - ``ctl_*`` inputs
      - west in
      - +440.5 (lane 6)
-     - +16.8 (lane 5)
+     - +15.5 (lane 5)
    * - ``ctl_*`` outputs
      - west out
-     - +668.6 (lane 6)
-     - +38.7 (lane 3)
+     - +668.9 (lane 6)
+     - +42.6 (lane 3)
    * - ``dsp_rst_n``
      - west in
-     - +525.5 (lane 0)
-     - +62.7 (lane 5)
+     - +509.6 (lane 0)
+     - +61.1 (lane 5)
    * - ``scan_in``, ``scan_out``
      - west
-     - +212.3 (lane 6)
-     - +13.5 (lane 0)
+     - +213.3 (lane 6)
+     - +18.0 (lane 0)
 
-In *Flat timing, fourth* the hops between two lanes keep 800 ps or more of
-setup slack, so the 625 ps budgets are loose there. Setup holds on every group.
-The ECO stage of that run repaired hold on the top's routed wires (*Top route,
-fifth*), which cleared the misses of the RX FIFO's output into lanes 3 and 1
-that the earlier runs had. The one boundary group that still misses hold at FF
-is lane 5's ``rx_sample``, by -0.4 ps, which the top's sign-off times through
-the lane's Liberty view and finds met. Inside the top one ``pcs_tx_sym``
-input misses hold at FF by -5.1 ps (*Top sign-off, fourth*).
+In *Flat timing, fifth* the hops between two lanes keep 800 ps or more of
+setup slack, so the 625 ps budgets are loose there. Every group meets setup
+and hold. The tightest hold at FF is +1.6 ps, from the RX FIFO's output
+register into lane 5's ``rx_sample``. The top's sign-off, which times the same
+paths through the lane's Liberty view, has its worst hold at FF on the RX
+FIFO's output into lane 1's ``ft_sample_in``, +0.6 ps (*Top sign-off,
+fifth*).
 
 Power
 =====
@@ -573,15 +577,15 @@ and 1.2 mW for the 32x46, 3.2 mW a lane), so it counts the SRAMs twice.
      - Run
    * - ``eq_lane``
      - 19.61 (estimate)
-     - *Lane sign-off, fifth*
+     - *Lane sign-off, sixth*
    * - block, top and eight lanes
      - 164.0 (estimate)
-     - *Top sign-off, fourth*
+     - *Top sign-off, fifth*
 
-The report of *Lane sign-off, fifth* counts 10.33 mW for the lane's two SRAMs
-and 9.29 mW for its standard cells, and that of *Top sign-off, fourth* counts
-7.07 mW for the top's own cells. Taking the specification's 3.2 mW a lane for
-the SRAMs in place of the sign-off figure gives 8 x (9.29 + 3.2) + 7.07 =
+The report of *Lane sign-off, sixth* counts 10.33 mW for the lane's two SRAMs
+and 9.29 mW for its standard cells, and that of *Top sign-off, fifth* counts
+7.08 mW for the top's own cells. Taking the specification's 3.2 mW a lane for
+the SRAMs in place of the sign-off figure gives 8 x (9.29 + 3.2) + 7.08 =
 107.0 mW for the block, still an estimate. Glitches are not counted, since
 the activity comes from a simulation without cell delays, and every lane is
 counted with one lane's activity, while another lane can draw more.
