@@ -18,10 +18,8 @@ whole run, at commit ``3a8bace`` with ``01a8f3f`` from the top's ECO stage on
 signed off in that run (*Lane sign-off, sixth* and *Top sign-off, fifth*),
 flat timing of both levels together met every target in both modes (*Flat
 timing, fifth*), and the project's own checks passed (``make own-checks``).
-``signoff/pending`` lists no miss. The latest hand-off in the record, written
-whole and read back, is older. It is that of the release candidate at
-``a01eb37``, whose top was not signed off (*Hand-off*, section Release
-candidate).
+``signoff/pending`` lists no miss. The hand-off of that run was written whole
+and read back within tolerance (*Hand-off*, section Signed-off run).
 
 Placement
 =========
@@ -189,8 +187,8 @@ it fails if a pin reaches into the keep-out. The LEF still gives the block as
 a rectangle (``SIZE``), since the kit's technology LEF has no overlap layer,
 so the chip's placer must allow the PLL to overlap the block's outline there.
 
-The script in this form cut the release candidate's abstract into 16
-rectangles round the keep-out (*Hand-off*, section Release candidate). In the
+The script in this form cut the signed-off run's abstract into 16
+rectangles round the keep-out (*Hand-off*, section Signed-off run). In the
 release run before it the hand-off had stopped at the notched LEF, because the
 script then looked for obstructions equal to the keep-out, and the halo makes
 every obstruction larger than that.
@@ -340,9 +338,8 @@ the final databases, with a ``SHA256SUMS`` of every file and the hashes of the
 two databases in ``sources.txt``. ``make handoff-readback`` then times the top
 from its views alone (see `Read-back`_).
 
-The latest views in the record are those of the release candidate at
-``a01eb37``, whose top was not signed off (*Hand-off*, section Release
-candidate). The views of the signed-off run are not recorded there.
+The latest views in the record are those of the signed-off run (*Hand-off*,
+section Signed-off run).
 
 .. list-table::
    :header-rows: 1
@@ -397,11 +394,12 @@ net without parasitics or an unexpected warning fails the check, and so does
 a difference above 10 ps. A boundary path timed through the lane's model
 should stay within a few picoseconds of the flat path as long as the top
 delivers the transition at which the model's arcs were taken, and 10 ps is
-less than a third of the setup uncertainty. On the release candidate all 18
+less than a third of the setup uncertainty. On the signed-off run all 18
 comparisons passed, the largest difference 4.2 ps on the lane's shift-mode
-hold at SS (*Hand-off*, section Release candidate). The first read-back of
-that run compared the top with flat timing's worst path overall, which lay
-inside a lane, and failed on it.
+hold at SS, and the top's hold at FF read 1.0 ps below flat timing's
+(*Hand-off*, section Signed-off run). The first read-back of the release
+candidate compared the top with flat timing's worst path overall, which lay
+inside a lane, and failed on it (*Hand-off*, section Release candidate).
 
 Partition budgets
 =================

@@ -182,9 +182,9 @@ database.
 Not done or not met
 ===================
 
-- The second pass has not run inside a whole build. Its figures above are the
-  stage's own, from a copy, and those that the sign-off gave on it are in
-  *Top sign-off, fourth*.
+- The second pass's figures above are the stage's own, from a copy, and
+  those that the sign-off gave on it are in *Top sign-off, fourth*. It ran
+  inside a whole build in *Top route, sixth*.
 - A marker that the steps cannot clear keeps them running to the end of the
   schedule. The first pass logged 16 steps on the one marker at the halo,
   about 4 minutes in all. Its log (``logs/5_3_eco.log`` of the run at
@@ -198,7 +198,7 @@ Not done or not met
 Slew repeaters on the routed wires
 ==================================
 
-Commit: the commit of this record, on a copy of the first pass's database of
+Commit: ``0fdf504``, on a copy of the first pass's database of
 *Top route, fifth* (``5_3_eco`` of the run at ``a01eb37``), with the second
 pass (``flow/lib/route_eco_second.tcl``) at 6 threads beside the next release
 run, so the time is approximate.
@@ -269,4 +269,13 @@ Flat timing could not read that trial's netlist: the repeaters and their nets
 were named after the stage (``5_4_eco_slew_net9767``), and ``write_verilog``
 wrote these names, which start with a digit, without escaping them (sta:
 syntax error at the first of them). The names now start with ``eco_5_3`` or
-``eco_5_4``. The trial was not run again with them.
+``eco_5_4``. The trial was not run again with them, and in the whole run
+of *Top route, sixth* flat timing read the netlist with the new names.
+
+In that run both passes put in repeaters (7 and 2) and the top's sign-off
+passed its electrical check with no pin over (*Top sign-off, fifth*). The
+report parser was seen to stop on a bad line, in a Tcl session with the
+report replaced by a stub (``slew_pins_over: unparsed line of
+report_check_types``). The procedure puts each repeater on the straight line
+from driver to pin and leaves it to the legalizer, so a repeater whose line
+crosses a lane can land far from that line. That was not seen in these runs.

@@ -313,11 +313,46 @@ The comparison failed as it should on a summary without the new rows ("has no
 row for func slow", 4 inputs unread) and on one whose functional SS setup was
 changed to +40.0 ps (difference +38.0 ps).
 
+Signed-off run
+==============
+
+Commit: the run of *Top route, sixth* (``01a8f3f`` from the top's ECO stage
+on, and ``186a533`` for the records when the hand-off ran, which changes no
+script that it reads), on the databases of *Top sign-off, fifth* and *Lane
+sign-off, sixth*, both SIGNOFF PASS. ``make handoff`` wrote the top's three
+Liberty models (212, 209 and 208 s, beside the release sign-off runs) and
+every view of both levels, the same list as the release candidate's::
+
+    gds/eq_lane.gds gds/visor_eq.gds lef/eq_lane.lef lef/visor_eq.lef
+    lib/eq_lane_{fast,slow,typical}.lib lib/visor_eq_{fast,slow,typical}.lib
+    netlist/eq_lane.v netlist/visor_eq.v spef/eq_lane.spef spef/visor_eq.spef
+    sdc/{eq_lane,visor_eq}_{func,shift}_{fast,slow,typical}.sdc
+    16 obstruction rectangles cut round the keep-out in build/handoff/lef/visor_eq.lef
+
+``make handoff-readback`` read the views into fresh sta sessions, and all 18
+comparisons lay within 10 ps, the largest the lane's shift-mode hold at SS
+(+4.2 ps, as before)::
+
+    PASS visor_eq func slow setup against flat timing: read-back +75.4 ps, reference +75.7 ps, difference -0.3 ps (within 10)
+    PASS visor_eq func fast hold against flat timing: read-back +0.6 ps, reference +1.6 ps, difference -1.0 ps (within 10)
+    PASS visor_eq shift fast hold against flat timing: read-back +5.3 ps, reference +5.3 ps, difference +0.0 ps (within 10)
+    PASS eq_lane shift slow hold against its sign-off run: read-back +31.0 ps, reference +26.8 ps, difference +4.2 ps (within 10)
+    handoff read-back: 0 comparisons outside 10 ps
+
+The track budget and the detour segments of *Visor-EQ bus plan* were measured
+on the same databases with ``scripts/handoff/track_budget.py`` and
+``scripts/handoff/receive_segments.py``, one thread each, both ending with
+``done``. The longest wire from the RX FIFO's output register to a lane's
+sample pins is 426.2 um, to lane 3's ``rx_sample``.
+
 Not done or not met
 ===================
 
-- The databases are those of the release candidate, whose top is not signed
-  off (hold -5.1 ps, 3 slew pins, 1 marker).
-- The hand-off ran with three scripts newer than the run's commit, as above.
+- The release candidate's hand-off used databases whose top was not signed
+  off (hold -5.1 ps, 3 slew pins, 1 marker) and three scripts newer than its
+  commit. The signed-off run's hand-off used the scripts of its checkout.
+- The signed-off run's build began at ``3a8bace`` and took ``01a8f3f`` before
+  the top's ECO stage (*Top route, sixth*). A hand-off from a clean checkout
+  at one commit, which release 1.0 needs, has not run.
 - The GDS files hold empty cells for the SRAMs, which have no drawn layout in
   the kit, and the notched LEF has not been used by a chip placement.

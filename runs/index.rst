@@ -281,3 +281,57 @@ names the commit whose RTL and scripts it ran.
      -
      - 0
      - 19,757 cells
+   * - `Lane sign-off, sixth <lane_signoff.rst>`_, at ``3a8bace``
+     - ``eq_lane``
+     - whole sign-off run, SIGNOFF PASS
+     - +43.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 25,183 cells, 3,516 um2
+   * - `Top route, sixth <top_route.rst>`_, ``3a8bace`` and ``01a8f3f`` from the ECO stage on
+     - ``visor_eq``
+     - detailed route and both ECO passes with slew repeaters
+     - +75.4
+     - 0
+     - -2.4 (stage)
+     - 0
+     - 0
+     - 19,760 cells
+   * - `Top sign-off, fifth <top_signoff.rst>`_, same run
+     - ``visor_eq``
+     - whole sign-off run, SIGNOFF PASS
+     - +75.4
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 19,760 cells, 3,198 um2
+   * - `Flat timing, fifth <flat_timing.rst>`_, same run
+     - both
+     - flat extracted timing, both modes, SS and FF, every target met
+     - +43.5
+     - 0
+     - +1.6
+     -
+     -
+     -
+   * - `Hand-off <handoff.rst>`_, signed-off run
+     - both
+     - every view written; read-back within 10 ps on all 18 comparisons
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Top route <top_route.rst>`_, third ECO pass by hand
+     - ``visor_eq``
+     - a third pass of the ECO stage on a copy of the sixth route's result (not in the flow)
+     - +75.8
+     - 0
+     - +1.5 (stage)
+     -
+     - 0
+     - 19,781 cells

@@ -11,21 +11,15 @@ PHY carries two Visor-EQ blocks.
 
 ![Routed top: eight lanes in two rows, the south strip and the PLL keep-out](runs/visor_eq_route.png)
 
-The partition `eq_lane` is signed off (SIGNOFF PASS). The top `visor_eq` is
-**not signed off**. Both were built and judged in one run of the targets of
-`make signoff` on a clean checkout at commit `a01eb37`, the first with the
-ECO stage's repair on the routed top. The top's sign-off verdict was SIGNOFF
-OPEN: setup, clock slew, port skew, drop, crossings, equivalence, bench, LVS
-and DRC pass, while hold at FF misses by 5.1 ps on one endpoint, three pins
-miss their slew limits and one router marker stands at the PLL keep-out's
-halo. The commits after that run add a second pass of the ECO repair, which
-on a copy of that run's database met hold and cleared the marker, and which
-has not yet been in a whole run. Two slew pins on long nets are left by both
-passes of the ECO repair, likely because its buffering of a net rests on
-placement estimates of it. A floorplan that keeps wires further from the
-keep-out's halo cleared the marker in a trial route but left 21 slew pins, up
-to 0.98 ns, and is not committed (*Top route*, keep-out halo trial). Open items
-stand in `signoff/pending`, runs in `runs/`.
+Both levels are signed off. In one run from an empty build folder, `eq_lane`
+and `visor_eq` each gave SIGNOFF PASS, flat extracted timing of the top with
+its eight lanes met every target in both modes at SS and FF, and every own
+check passed (*Top sign-off, fifth*; *Flat timing, fifth*). That run began on
+a clean clone of `3a8bace`, and its checkout moved to `01a8f3f` before the
+top's ECO stage, which that commit changes (*Top route, sixth* says which
+files each stage read). `signoff/pending` is empty. Release 1.0 is not
+declared yet: it needs `make signoff` and `make handoff` from a clean
+checkout at one commit. Runs and their records are in `runs/`.
 
 ## RTL freeze
 
@@ -43,41 +37,48 @@ that it yields is 579.312 x 196.830 um (114,026.0 um2, 2.94:1).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| receive latency, FIFO output to `pcs_rx_sym` | at most 17 cycles | 15 on every lane | top sign-off, fourth (bench) |
-| transmit latency, `pcs_tx_sym` to TX FIFO | at most 11 cycles | 10 on every lane | top sign-off, fourth (bench) |
-| latency spread over the eight lanes | 0 | 0 and 0 | top sign-off, fourth (bench) |
-| receive throughput per lane | 799 Msym/s at least | 799.99 | top sign-off, fourth (bench) |
-| lane size | about 25,000 cells | 24,913 at synthesis, 25,183 placed (`PRECODER_TAPS` = 16) | lane sign-off, fifth |
-| top size | about 14,000 cells of its own | 12,373 at synthesis, 19,709 placed | top sign-off, fourth |
-| setup at SS, lane | 0 or better | +43.5 ps (hold +8.0 ps at FF) | lane sign-off, fifth |
-| setup at SS, top | 0 or better | +78.0 ps | top sign-off, fourth |
-| hold at FF, top | 0 or better | -5.1 ps on 1 endpoint, `pcs_tx_sym[4]` (miss); +16.3 ps at SS, +4.2 ps at TT | top sign-off, fourth |
-| flat extracted timing across both levels | met | setup +43.5 ps at SS (functional), +954.3 ps (shift); hold at FF -5.1 ps in functional mode (miss), +3.4 ps in shift mode | flat timing, fourth |
-| lane utilization | 53% | 52.87% | lane sign-off, fifth (`make own-checks`) |
-| channels between lanes | at most 12 um | 11.664 um (columns), 9.990 um (rows) | top sign-off, fourth (`make own-checks`) |
-| outline | about 3:1 | 579.312 x 196.830 um, 2.94:1 | top sign-off, fourth (`make own-checks`) |
-| SLVT share | at most 28% per level | 0.06% lane, 1.03% top | top sign-off, fourth (`make own-checks`) |
-| static IR drop, lane | 1% of the 3% per rail | 0.51% VDD, 0.69% VSS | lane sign-off, fifth (`make own-checks`) |
-| static IR drop, top | 2% of the 3% per rail | 1.42% VDD, 1.35% VSS | top sign-off, fourth |
-| static IR drop, both levels | at most 3% per rail | 1.93% VDD, 2.04% VSS | top sign-off, fourth (`make own-checks`) |
-| PLL keep-out | no cell, routing or grid | none in the database or on any of the GDS's 43 layers | top sign-off, fourth (`make own-checks`) |
-| lane DRC, LVS, equivalence, gate simulation | pass | pass | lane sign-off, fifth |
-| top DRC, LVS | pass | pass; 1 router marker, an M5 spacing to the keep-out's halo obstruction (miss) | top sign-off, fourth |
-| top equivalence, gate simulation, crossings | pass | pass | top sign-off, fourth |
-| signal slew | Liberty's limits, 80 ps at the lanes' data inputs | 3 pins over at SS, 0.373 ns against 0.32 ns on a top net and 0.096 ns at `u_lane0/cfg_wdata[11]` (miss) | top sign-off, fourth |
-| clock slew at TT | at most 60 ps | 45.6 ps | top sign-off, fourth |
-| coverage, lines and branches | 90% | lane 99.64%, 99.49%; top 99.79%, 99.48% | lane sign-off, fourth; top sign-off, fourth |
-| scan shift of the final netlists, four-state simulation | pass | 12 of 12 chains, 256 bits each, no wrong bit; 654 cycles (top) and 192 (lane) with no unknown control output | top sign-off, fourth (`make visor_eq-scan-shift`, `make visor_eq-four-state`) |
+| receive latency, FIFO output to `pcs_rx_sym` | at most 17 cycles | 15 on every lane | top sign-off, fifth (bench) |
+| transmit latency, `pcs_tx_sym` to TX FIFO | at most 11 cycles | 10 on every lane | top sign-off, fifth (bench) |
+| latency spread over the eight lanes | 0 | 0 and 0 | top sign-off, fifth (bench) |
+| receive throughput per lane | 799 Msym/s at least | 799.99 | top sign-off, fifth (bench) |
+| lane size | about 25,000 cells | 24,913 at synthesis, 25,183 placed (`PRECODER_TAPS` = 16) | lane sign-off, sixth |
+| top size | about 14,000 cells of its own | 12,373 at synthesis, 19,760 placed | top sign-off, fifth |
+| setup at SS, lane | 0 or better | +43.5 ps (hold +8.0 ps at FF) | lane sign-off, sixth |
+| setup at SS, top | 0 or better | +75.4 ps | top sign-off, fifth |
+| hold at FF, top | 0 or better | +0.6 ps; +18.1 ps at SS, +11.1 ps at TT | top sign-off, fifth |
+| flat extracted timing across both levels | met | setup +43.5 ps at SS (functional), +954.3 ps (shift); hold at FF +1.6 ps (functional), +5.3 ps (shift) | flat timing, fifth |
+| lane utilization | 53% | 52.87% | lane sign-off, sixth (`make own-checks`) |
+| channels between lanes | at most 12 um | 11.664 um (columns), 9.990 um (rows) | top sign-off, fifth (`make own-checks`) |
+| outline | about 3:1 | 579.312 x 196.830 um, 2.94:1 | top sign-off, fifth (`make own-checks`) |
+| SLVT share | at most 28% per level | 0.06% lane, 1.03% top | top sign-off, fifth (`make own-checks`) |
+| static IR drop, lane | 1% of the 3% per rail | 0.51% VDD, 0.69% VSS | lane sign-off, sixth (`make own-checks`) |
+| static IR drop, top | 2% of the 3% per rail | 1.42% VDD, 1.35% VSS | top sign-off, fifth |
+| static IR drop, both levels | at most 3% per rail | 1.93% VDD, 2.04% VSS | top sign-off, fifth (`make own-checks`) |
+| PLL keep-out | no cell, routing or grid | none in the database or on any of the GDS's 43 layers | top sign-off, fifth (`make own-checks`) |
+| lane DRC, LVS, equivalence, gate simulation | pass | pass | lane sign-off, sixth |
+| top DRC, LVS, router markers | pass, pass, none | pass, pass, none | top sign-off, fifth |
+| top equivalence, gate simulation, crossings | pass | pass | top sign-off, fifth |
+| signal slew | Liberty's limits, 80 ps at the lanes' data inputs | no pin over; worst 78.5 ps at `u_lane7/cfg_wdata[28]` at SS | top sign-off, fifth |
+| clock slew at TT | at most 60 ps | 45.6 ps | top sign-off, fifth |
+| coverage, lines and branches | 90% | lane 99.64%, 99.49%; top 99.79%, 99.48% | lane sign-off, sixth; top sign-off, fifth |
+| scan shift of the final netlists, four-state simulation | pass | 12 of 12 chains, 256 bits each, no wrong bit; 654 cycles (top) and 192 (lane) with no unknown control output | top sign-off, fifth (`make visor_eq-scan-shift`, `make visor_eq-four-state`) |
+
+The top's sign-off counts 194,885 cells of both levels (`all_levels_cells`).
+That figure takes logic cells alone, buffers and ties aside: 22,913 in each of
+the eight lanes and 11,581 in the top. The placed counts in the table (25,183
+a lane, 19,760 in the top) also hold the buffers, ties, hold buffers and clock
+tree, with taps and macros apart.
 
 Figures that rest on the fakeram and fakeregfile views (typical only, abstract)
 are estimates. Each run record in `runs/` names the commit that made it.
 
-The run at `a01eb37` took about four hours on an otherwise idle machine: the
-lane's flow 22 min, the top to global route 33 min, its detailed route 62 min
-at 14 threads and the ECO stage 50 min. Release 1.0 is not declared. Its
-hand-off (`make handoff`) wrote every view, and the read-back agreed with flat
-timing within 10 ps on every comparison once the comparison was limited to
-the paths that the top's views can time (*Hand-off*, release candidate).
+The signed-off run took 3 h 0 min to the top's verdict on an otherwise idle
+machine: the lane's flow 17 min, the top to global route 15 min, its detailed
+route 51 min at 14 threads and the two ECO passes 42 and 24 min. Flat timing,
+the scan shift and four-state simulations and the own checks took another
+30 min. Its hand-off (`make handoff`) wrote every view, and the read-back
+agreed with flat timing within 10 ps on all 18 comparisons (*Hand-off*,
+signed-off run).
 
 ## Building
 
