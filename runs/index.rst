@@ -335,3 +335,12 @@ names the commit whose RTL and scripts it ran.
      -
      - 0
      - 19,781 cells
+   * - `Top sign-off, fifth <top_signoff.rst>`_ and `Lane sign-off, sixth <lane_signoff.rst>`_, release bars
+     - both
+     - ``signoff run --release`` on each level at ``186a533``, same build: SIGNOFF PASS on both
+     - +75.4
+     - 0
+     - +0.6
+     -
+     - 0
+     -

@@ -458,3 +458,14 @@ sixth* (SIGNOFF PASS)::
 Every check passed. The hold margin at FF is thin (+0.6 ps on a path into
 lane 1, timed through the lane's Liberty view); flat timing of the same
 layout has it at +2.7 ps and its worst at +1.6 ps (*Flat timing, fifth*).
+
+The release bars (``signoff run signoff/visor_eq.toml --release``, at
+``186a533`` with ``signoff/pending`` empty, on the same build) passed as
+well::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS visor_eq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its DRC check ran the deck on 232 of the die's 1,160 windows, which the
+command draws by seed, and left out 215,722 markers in 19 rules that stock
+blocks break too, as it does in every top run.
