@@ -468,4 +468,5 @@ well::
 
 Its DRC check ran the deck on 232 of the die's 1,160 windows, which the
 command draws by seed, and left out 215,722 markers in 19 rules that stock
-blocks break too, as it does in every top run.
+blocks break too, as the top's sign-off runs of this build and of the
+fourth did (215,722 and 215,682).
