@@ -42,6 +42,8 @@ foreach lane $lanes {
 
 set ::clock_tree_built 1
 read_sdc $sdc
+source scripts/flat_timing/clock_gates.tcl
+release_clock_gates $mode
 set_propagated_clock [all_clocks]
 # The lane's SRAM views are typical only, and the lane's own constraints give their delays a
 # wider derate, which holds here too.

@@ -31,6 +31,8 @@ read_verilog $netlist
 link_design $design
 read_spef $parasitics
 read_sdc $constraints
+source scripts/flat_timing/clock_gates.tcl
+release_clock_gates $mode
 
 # Every driver whose net has a load must carry parasitics. Unread inputs and the clock tree's
 # dummy loads drive nothing and are listed without any.
