@@ -13,6 +13,9 @@ TOLERANCE_PS = 10.0
 
 CORNERS = {"slow": "SS", "fast": "FF"}
 KNOWN_WARNINGS = ("Warning 1212:",)
+# In shift mode each clock gate's SE is held at 0 against the 1 that scan_en propagates
+# (scripts/flat_timing/clock_gates.tcl), and sta warns once a gate.
+GATE_RELEASE = re.compile(r"^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin \S+/SE\.$")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", default="build/handoff")
@@ -47,6 +50,8 @@ def read_back(design, mode, corner):
         return None
     with open(log) as handle:
         for line in handle:
+            if mode == "shift" and GATE_RELEASE.match(line.strip()):
+                continue
             if (line.startswith("Warning") or line.startswith("Error")) and not line.startswith(KNOWN_WARNINGS):
                 fail_read(f"{design} {mode} {corner}: {log}: {line.strip()}")
                 return None
