@@ -395,9 +395,11 @@ a difference above 10 ps. A boundary path timed through the lane's model
 should stay within a few picoseconds of the flat path as long as the top
 delivers the transition at which the model's arcs were taken, and 10 ps is
 less than a third of the setup uncertainty. On the signed-off run all 18
-comparisons passed, the largest difference 4.2 ps on the lane's shift-mode
-hold at SS, and the top's hold at FF read 1.0 ps below flat timing's
-(*Hand-off*, section Signed-off run). The first read-back of the release
+comparisons passed, the largest difference 1.0 ps, the top's hold at FF
+below flat timing's (*Hand-off*, section Signed-off run). In shift mode both
+sessions hold every clock gate's SE at 0, since OpenSTA passes no clock edge
+through an ICG whose SE is held at 1, and a chip team that times the block
+in OpenSTA needs the same to time the registers behind the gates. The first read-back of the release
 candidate compared the top with flat timing's worst path overall, which lay
 inside a lane, and failed on it (*Hand-off*, section Release candidate).
 

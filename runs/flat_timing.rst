@@ -407,7 +407,8 @@ mode. The sign-off command times these registers: the slack table of its
 top run at ``a01eb37`` (shift mode, FF) holds 5,120 rows that end at the TX
 FIFO's storage, among them ``u_lane1/ft_dac_out[2]`` into ``storage[402]``
 (setup 9.68 ns), and that run met shift-mode hold. Those rows are timed on the
-lane's Liberty view, not flat. Flat timing was not changed for it.
+lane's Liberty view, not flat. The gap was closed later (*Flat timing, fifth*,
+run again with the clock gates released).
 
 Fifth
 =====
@@ -466,3 +467,43 @@ setup across a boundary at SS is +75.7 ps (lane 1's ``tx_dac_valid`` to a TX
 FIFO column gate), the top's sign-off figure (+75.4 ps) within 0.3 ps. The
 same 64 (functional) and 76 (shift) port groups a corner are without a
 constrained path as in the fourth run, for the reasons given there.
+
+Run again with the clock gates released (``8a204a7``)
+-----------------------------------------------------
+
+The shift-mode gap traced after the fourth run was fixed in the project's
+own scripts: ``scripts/flat_timing/clock_gates.tcl`` holds the SE pin of
+each of the 199 ICG cells at 0 in shift mode, against the 1 that
+``scan_en`` propagates, so that the clock passes with the enables left free.
+Flat timing and the hand-off read-back both call it. The script stops when a
+design has no ICG cell, which was seen on a one-flop netlist. ``make
+flat-timing`` ran again on the same netlists and parasitics, and the
+functional reports came out equal to the first to the byte::
+
+    mode   corner  setup WNS  setup TNS  hold WNS  hold TNS
+    func   slow         43.5        0.0      18.1       0.0
+    func   fast        367.4        0.0       1.6       0.0
+    shift  slow        750.6        0.0      18.1       0.0
+    shift  fast        950.8        0.0       1.6       0.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift mode
+     - Before
+     - After
+   * - setup WNS at SS
+     - +954.3 ps
+     - +750.6 ps (``g_tx[0].u_tx_fifo.storage[392]`` to ``afe_data[32]``)
+   * - hold WNS at FF
+     - +5.3 ps
+     - +1.6 ps (the RX FIFO's output into lane 5, as in functional mode)
+   * - port groups without a constrained path, a corner
+     - 76
+     - 64, the tied-off feedthrough groups alone
+
+The shift-mode setup at SS now equals the top's sign-off figure (+750.6 ps,
+``setup/shift/SS`` in *Top sign-off, fifth*), which times those registers.
+Every target stays met. sta warns once a gate that the held 0 differs from
+the propagated 1 (warning 1521), and the read-back comparison accepts that
+warning on an SE pin in shift mode alone.

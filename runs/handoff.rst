@@ -339,6 +339,20 @@ comparisons lay within 10 ps, the largest the lane's shift-mode hold at SS
     PASS eq_lane shift slow hold against its sign-off run: read-back +31.0 ps, reference +26.8 ps, difference +4.2 ps (within 10)
     handoff read-back: 0 comparisons outside 10 ps
 
+After flat timing and the read-back released the clock gates in shift mode
+(*Flat timing, fifth*), ``make handoff-readback`` ran again on the same views
+at ``0234de8``. Its first try failed all four shift-mode reads on the new
+warning 1521, which the comparison then learned to accept on an SE pin in
+shift mode alone (a functional log with it, and one on an ENA pin, still
+failed when tried). All 18 comparisons passed, the largest difference now
+-1.0 ps, and the lane's shift-mode hold at SS read +26.8 ps, equal to its
+sign-off run, where it had read +31.0 ps::
+
+    PASS visor_eq shift slow setup against flat timing: read-back +750.6 ps, reference +750.6 ps, difference +0.0 ps (within 10)
+    PASS visor_eq shift fast hold against flat timing: read-back +0.6 ps, reference +1.6 ps, difference -1.0 ps (within 10)
+    PASS eq_lane shift slow hold against its sign-off run: read-back +26.8 ps, reference +26.8 ps, difference +0.0 ps (within 10)
+    handoff read-back: 0 comparisons outside 10 ps
+
 The track budget and the detour segments of *Visor-EQ bus plan* were measured
 on the same databases with ``scripts/handoff/track_budget.py`` and
 ``scripts/handoff/receive_segments.py``, one thread each, both ending with

@@ -46,7 +46,7 @@ that it yields is 579.312 x 196.830 um (114,026.0 um2, 2.94:1).
 | setup at SS, lane | 0 or better | +43.5 ps (hold +8.0 ps at FF) | lane sign-off, sixth |
 | setup at SS, top | 0 or better | +75.4 ps | top sign-off, fifth |
 | hold at FF, top | 0 or better | +0.6 ps; +18.1 ps at SS, +11.1 ps at TT | top sign-off, fifth |
-| flat extracted timing across both levels | met | setup +43.5 ps at SS (functional), +954.3 ps (shift); hold at FF +1.6 ps (functional), +5.3 ps (shift) | flat timing, fifth |
+| flat extracted timing across both levels | met | setup +43.5 ps at SS (functional), +750.6 ps (shift); hold at FF +1.6 ps in both modes | flat timing, fifth (run again with the clock gates released) |
 | lane utilization | 53% | 52.87% | lane sign-off, sixth (`make own-checks`) |
 | channels between lanes | at most 12 um | 11.664 um (columns), 9.990 um (rows) | top sign-off, fifth (`make own-checks`) |
 | outline | about 3:1 | 579.312 x 196.830 um, 2.94:1 | top sign-off, fifth (`make own-checks`) |
@@ -77,8 +77,8 @@ machine: the lane's flow 17 min, the top to global route 15 min, its detailed
 route 51 min at 14 threads and the two ECO passes 42 and 24 min. Flat timing,
 the scan shift and four-state simulations and the own checks took another
 30 min. Its hand-off (`make handoff`) wrote every view, and the read-back
-agreed with flat timing within 10 ps on all 18 comparisons (*Hand-off*,
-signed-off run).
+agreed with flat timing within 10 ps on all 18 comparisons, the largest
+difference 1.0 ps (*Hand-off*, signed-off run).
 
 ## Building
 
