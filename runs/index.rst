@@ -344,3 +344,12 @@ names the commit whose RTL and scripts it ran.
      -
      - 0
      -
+   * - `Flat timing, fifth <flat_timing.rst>`_, run again with the clock gates released
+     - both
+     - flat extracted timing at ``8a204a7`` on the same netlists, shift mode with every clock gate's SE held at 0; read-back at ``0234de8``
+     - +43.5
+     - 0
+     - +1.6
+     -
+     -
+     -
