@@ -353,3 +353,12 @@ names the commit whose RTL and scripts it ran.
      -
      -
      -
+   * - `Top route, seventh <top_route.rst>`_ and `Lane sign-off, seventh <lane_signoff.rst>`_
+     - both
+     - release run of ``ae10554``: lane SIGNOFF PASS; top through detailed route, equal to the sixth run; stopped in the ECO stage without a verdict
+     - +80.3 (top, routed, before ECO)
+     - 0
+     - -33.2 (top, before ECO)
+     -
+     - 1 marker after detailed route
+     - 19,283 cells

@@ -207,3 +207,15 @@ well::
 
     PASS  record       14 of 14 items passed, 0 s
     SIGNOFF PASS eq_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Seventh
+=======
+
+Commit: ``ae10554``, on a clean clone with an empty build folder, as the
+first part of the run of *Top route, seventh*. On a machine about 2.5 times
+slower, the lane's flow and views took 43 min (detailed route 1,391 s at 8
+threads). The sign-off gave the sixth run's verdict and figures to the last
+digit, and ``--record`` left ``runs/signoff.csv`` unchanged::
+
+    figures: synth_cells=24913 die_area_um2=8442.4 core_area_um2=8231.3 cell_area_um2=3516 wire_length_um=1.03e+05 power_mw=19.614 period_ns=1.1765 setup_slack_ns=0.043543 hold_slack_ns=0.008028 timed_endpoints=11648 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS eq_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -650,3 +650,29 @@ A third pass of the same stage, run by hand on a copy of this run's
 30 endpoints, touched 42 nets, routed clean and reached +1.5 ps hold and
 +75.8 ps setup at the stage. The flow does not run it, since the sign-off
 passed without it.
+
+Seventh: the release run of ``ae10554``, not finished
+=====================================================
+
+Commit: a clean clone of ``ae10554`` with an empty build folder, started at
+10:02 UTC as the release run (``make signoff`` with ``--record`` on both
+levels, then ``make handoff`` and ``make handoff-readback``). No file of the
+checkout changed during the run. The machine had 15 cores at 2.0 GHz, and
+each stage took about 2.5 times as long as in the sixth run: the lane's
+detailed route 1,391 s against 548 s at 8 threads, the lane's flow and views
+43 min against 17, the top's global route with its repair 996 s, and the
+top's detailed route 7,786 s against 3,037 s at 14 threads.
+
+Through the detailed route the run repeated the sixth: ``5_1_grt`` at
++61.5 ps setup and +0.4 ps hold with 19,283 cells, 203 of them SLVT, and the
+detailed route's violations in every iteration (6,952, 842, 505, 30, 11, 11,
+1, 1, 1, 1). The ECO stage read the routed wires at +80.3 ps setup and
+-33.2 ps hold at FF (TNS -1,839.7 ps), as the sixth run's did. The lane's
+sign-off gave SIGNOFF PASS with the sixth run's figures to the last digit
+(*Lane sign-off*, seventh), and the scan shift of the lane, the four-state
+simulations of both levels and the parity-fault bench passed on this build.
+
+The ECO stage was still running at 14:27 UTC, when this record was written.
+At that speed the top's verdict, flat timing and the hand-off come after the
+time the run had, so the release run has no verdict: release 1.0 is not
+declared, and the figures of the README stay those of the sixth run.

@@ -19,7 +19,11 @@ a clean clone of `3a8bace`, and its checkout moved to `01a8f3f` before the
 top's ECO stage, which that commit changes (*Top route, sixth* says which
 files each stage read). `signoff/pending` is empty. Release 1.0 is not
 declared yet: it needs `make signoff` and `make handoff` from a clean
-checkout at one commit. Runs and their records are in `runs/`.
+checkout at one commit. The release run of `ae10554` repeated the sixth run
+through the top's detailed route, with the lane's SIGNOFF PASS to the last
+digit, but on a machine about 2.5 times slower it had not reached the top's
+verdict in the time it had (*Top route, seventh*). Runs and their records
+are in `runs/`.
 
 ## RTL freeze
 
