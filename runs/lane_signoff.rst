@@ -219,3 +219,25 @@ digit, and ``--record`` left ``runs/signoff.csv`` unchanged::
 
     figures: synth_cells=24913 die_area_um2=8442.4 core_area_um2=8231.3 cell_area_um2=3516 wire_length_um=1.03e+05 power_mw=19.614 period_ns=1.1765 setup_slack_ns=0.043543 hold_slack_ns=0.008028 timed_endpoints=11648 exceptions=4 excepted_endpoints=0
     SIGNOFF PASS eq_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Eighth
+======
+
+Commit: ``4f909d3``, on a clean clone with an empty build folder, as the
+first part of the release run (*Top route, eighth*). On a machine with 15
+cores, the lane's flow and views took 31 min (detailed route 1,011 s at 8
+threads). The sign-off gave the sixth run's verdict and figures to the last
+digit, and ``--record`` left ``runs/signoff.csv`` unchanged::
+
+    figures: synth_cells=24913 die_area_um2=8442.4 core_area_um2=8231.3 cell_area_um2=3516 wire_length_um=1.03e+05 power_mw=19.614 period_ns=1.1765 setup_slack_ns=0.043543 hold_slack_ns=0.008028 timed_endpoints=11648 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS eq_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release bars (``signoff run signoff/eq_lane.toml --release``) on the same
+build, with ``signoff/pending`` empty, passed::
+
+    PASS  record       14 of 14 items passed, 0 s
+    SIGNOFF PASS eq_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+On the same build the lane's scan shift (one chain of 2,778 flops, 256 bits,
+0 wrong), its four-state simulation and the parity-fault bench
+(``make bench-parity-fault``) passed.

@@ -676,3 +676,36 @@ The ECO stage was still running at 14:27 UTC, when this record was written.
 At that speed the top's verdict, flat timing and the hand-off come after the
 time the run had, so the release run has no verdict: release 1.0 is not
 declared, and the figures of the README stay those of the sixth run.
+
+Eighth: the release run of ``4f909d3``
+======================================
+
+Commit: a clean clone of ``4f909d3`` with an empty build folder, started at
+15:48 UTC as the release run: ``make build/eq_lane/views.done``, then the
+lane's sign-off with ``--record`` and its release bars beside the top's flow
+to GDS, then the top's sign-off with ``--record``, and beside it the top's
+views and ``make handoff``; after the verdict the top's release bars, flat
+timing, the scan shift and the own checks side by side, then
+``make handoff-readback``. These are the steps of ``make signoff`` and
+``make handoff``, started one by one so that independent steps overlap. No
+file of the checkout changed during the run. The flow, constraints, RTL and
+Makefile of ``4f909d3`` equal those of ``ae10554`` (the commits between them
+change records only).
+
+The machine had 15 cores. The lane's flow and views took 31 min (detailed
+route 1,011 s at 8 threads), the top to global route 30 min, its detailed
+route 4,892 s at 14 threads, and the two ECO passes 4,272 s and 2,262 s. The
+top's GDS was written at 20:04 UTC, 4 h 16 min after the start.
+
+Through every stage the run repeated the sixth: ``5_1_grt`` at +61.5 ps setup
+and +0.4 ps hold with 19,283 cells, 203 of them SLVT; the detailed route's
+violations in every iteration (6,952, 842, 505, 30, 11, 11, 1, 1, 1, 1); the
+ECO stage read the routed wires at +80.3 ps setup and -33.2 ps hold at FF
+(TNS -1,839.7 ps) before repair; its first pass inserted 27 slew buffers in 34
+nets, 7 slew repeaters and 161 hold buffers, touched 822 nets and ended at
++76.4 ps setup and -12.6 ps hold (TNS -17.4 ps); the second inserted 2 slew
+buffers, 2 repeaters (``_11604_/B``, 0.372 ns, and lane 0's
+``cfg_wdata[9]``) and 1 hold buffer for 60 endpoints, touched 88 nets, routed
+with no marker (555, 43, 0) and ended at +75.4 ps setup and -2.4 ps hold
+(TNS -5.9 ps) on the stage's extraction, with 19,760 cells. These are the
+sixth run's figures to the last digit.
