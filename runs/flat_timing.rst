@@ -507,3 +507,24 @@ The shift-mode setup at SS now equals the top's sign-off figure (+750.6 ps,
 Every target stays met. sta warns once a gate that the held 0 differs from
 the propagated 1 (warning 1521), and the read-back comparison accepts that
 warning on an SE pin in shift mode alone.
+
+Sixth: the release run
+======================
+
+Commit: the release run of ``4f909d3`` (*Top route, eighth*), on the netlists
+and parasitics of *Top sign-off, sixth* and *Lane sign-off, eighth*.
+``make flat-timing`` ran beside the top's release bars and gave the fifth
+run's figures (with the clock gates released in shift mode) to the last
+digit::
+
+    mode   corner  setup WNS  setup TNS  hold WNS  hold TNS
+    func   slow         43.5        0.0      18.1       0.0
+    func   fast        367.4        0.0       1.6       0.0
+    shift  slow        750.6        0.0      18.1       0.0
+    shift  fast        950.8        0.0       1.6       0.0
+
+Every target is met in both modes at SS and FF. The paths that the top's
+views can time read +75.7 ps setup at SS and +1.6 ps hold at FF in
+functional mode, as before. The same run's ``make visor_eq-scan-shift``
+shifted 256 bits through each of the 12 chains (26,350 flops) with no wrong
+bit, and ``make own-checks`` passed every item.

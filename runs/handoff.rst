@@ -247,6 +247,28 @@ notch script expects before it cuts the notch. The cause was not traced, so
 the release has no hand-off and no read-back. The hand-off above, of the
 first routed top, is the latest.
 
+Release run
+===========
+
+Commit: the release run of ``4f909d3`` (*Top route, eighth*), on the
+databases of *Top sign-off, sixth* and *Lane sign-off, eighth*, both SIGNOFF
+PASS with their release bars. ``make handoff`` ran beside the top's sign-off,
+once the top's views were written (20:21 UTC), and wrote the same 26 files
+as the signed-off run's, with 16 obstruction rectangles cut round the
+keep-out in ``lef/visor_eq.lef``. ``make handoff-readback`` ran after flat
+timing; it found both hand-off databases to be the sign-off runs', and all
+18 comparisons lay within 10 ps, the largest difference -1.0 ps::
+
+    PASS visor_eq func slow setup against flat timing: read-back +75.4 ps, reference +75.7 ps, difference -0.3 ps (within 10)
+    PASS visor_eq func fast hold against flat timing: read-back +0.6 ps, reference +1.6 ps, difference -1.0 ps (within 10)
+    PASS visor_eq shift slow setup against flat timing: read-back +750.6 ps, reference +750.6 ps, difference +0.0 ps (within 10)
+    PASS eq_lane shift slow setup against its sign-off run: read-back +283.6 ps, reference +284.1 ps, difference -0.5 ps (within 10)
+    handoff read-back: 0 comparisons outside 10 ps
+
+The track budget and the detour segments of *Visor-EQ bus plan* were not
+measured again on this build; they come from the signed-off run's databases,
+to which this build is equal in every reported figure.
+
 Not done or not met
 ===================
 
@@ -366,7 +388,7 @@ Not done or not met
   off (hold -5.1 ps, 3 slew pins, 1 marker) and three scripts newer than its
   commit. The signed-off run's hand-off used the scripts of its checkout.
 - The signed-off run's build began at ``3a8bace`` and took ``01a8f3f`` before
-  the top's ECO stage (*Top route, sixth*). A hand-off from a clean checkout
-  at one commit, which release 1.0 needs, has not run.
+  the top's ECO stage (*Top route, sixth*). The release run of ``4f909d3``
+  is a hand-off from a clean checkout at one commit.
 - The GDS files hold empty cells for the SRAMs, which have no drawn layout in
   the kit, and the notched LEF has not been used by a chip placement.

@@ -362,3 +362,48 @@ names the commit whose RTL and scripts it ran.
      -
      - 1 marker after detailed route
      - 19,283 cells
+   * - `Lane sign-off, eighth <lane_signoff.rst>`_, release run
+     - ``eq_lane``
+     - release run of ``4f909d3``: whole sign-off run and release bars, SIGNOFF PASS on both
+     - +43.5
+     - 0
+     - +8.0
+     -
+     - 0
+     - 24,913 cells, 8,442.4 um2
+   * - `Top route, eighth <top_route.rst>`_, release run
+     - ``visor_eq``
+     - release run of ``4f909d3``: every stage to GDS, equal to the sixth run
+     - +75.4 (stage)
+     - 0
+     - -2.4 (stage)
+     -
+     - 0 markers
+     - 19,760 cells
+   * - `Top sign-off, sixth <top_signoff.rst>`_, release run
+     - ``visor_eq``
+     - whole sign-off run and release bars, SIGNOFF PASS on both
+     - +75.4
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 19,760 cells, 3,198 um2
+   * - `Flat timing, sixth <flat_timing.rst>`_, release run
+     - both
+     - flat extracted timing, both modes, SS and FF, every target met
+     - +43.5
+     - 0
+     - +1.6
+     -
+     -
+     -
+   * - `Hand-off <handoff.rst>`_, release run
+     - both
+     - every view written; read-back within 10 ps on all 18 comparisons
+     -
+     -
+     -
+     -
+     -
+     -

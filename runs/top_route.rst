@@ -709,3 +709,9 @@ buffers, 2 repeaters (``_11604_/B``, 0.372 ns, and lane 0's
 with no marker (555, 43, 0) and ended at +75.4 ps setup and -2.4 ps hold
 (TNS -5.9 ps) on the stage's extraction, with 19,760 cells. These are the
 sixth run's figures to the last digit.
+
+The top's sign-off gave SIGNOFF PASS at 20:40 UTC (*Top sign-off, sixth*),
+flat timing met every target (*Flat timing, sixth*), the hand-off read back
+within 10 ps (*Hand-off*, release run), and the release bars passed on both
+levels. The last step ended at 21:20 UTC, 5 h 32 min after the start. This
+run is release 1.0.

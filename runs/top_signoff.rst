@@ -470,3 +470,39 @@ Its DRC check ran the deck on 232 of the die's 1,160 windows, which the
 command draws by seed, and left out 215,722 markers in 19 rules that stock
 blocks break too, as the top's sign-off runs of this build and of the
 fourth did (215,722 and 215,682).
+
+Sixth: the release run
+======================
+
+Commit: the release run of ``4f909d3`` (*Top route, eighth*), a clean clone
+with an empty build folder and no file changed during the run.
+``make visor_eq-signoff SIGNOFF_FLAGS=--record`` ran after *Lane sign-off,
+eighth* and its release bars (both SIGNOFF PASS) and gave its verdict at
+20:40 UTC, 4 h 52 min after the start::
+
+    PASS  electrical   13 of 13 items passed, 1269 s
+    PASS  slack        33 of 33 items passed, 1273 s
+    PASS  ir           2 of 2 items passed, 1707 s
+    PASS  drc          3 of 3 items passed, 1777 s
+    PASS  routing      6 of 6 items passed, 2186 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: ... placed_cells=19760 ... power_mw=163.99 period_ns=1.1765
+      setup_slack_ns=0.075357 hold_slack_ns=0.000566 timed_endpoints=18735
+    SIGNOFF PASS visor_eq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure equals the fifth sign-off's, and ``--record`` left
+``runs/signoff.csv`` unchanged: setup +75.4 ps at SS (``u_lane1/tx_dac_valid``
+to a TX FIFO column gate), hold +0.6 ps at FF (``u_rx_fifo.read_data[4]`` to
+``u_lane1/ft_sample_in[4]``), +18.1 ps at SS and +11.1 ps at TT; shift-mode
+setup +750.6 ps at SS; no slew or capacitance pin over, the worst slew
+78.5 ps at ``u_lane7/cfg_wdata[28]`` at SS against 80 ps; clock slew 45.6 ps
+at TT; port skew 33.6 ps at SS against 58.8 ps on ``dsp_clk``; static drop
+1.42% on VDD at ``u_lane7`` and 1.35% on VSS; power 164.0 mW at TT on the
+bench's workload (SRAMs by the sign-off's rule, an estimate); 0 router
+markers, LVS and DRC passed. The ``levels`` item read the lane's verdict from
+the lane's release-bar run of the same build, which had finished before.
+
+Its DRC check ran the deck on 232 of the die's 1,160 windows, which the
+command draws by seed, and left out 215,722 markers in 19 rules that stock
+blocks break too, as in the fifth run.

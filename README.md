@@ -11,19 +11,16 @@ PHY carries two Visor-EQ blocks.
 
 ![Routed top: eight lanes in two rows, the south strip and the PLL keep-out](runs/visor_eq_route.png)
 
-Both levels are signed off. In one run from an empty build folder, `eq_lane`
-and `visor_eq` each gave SIGNOFF PASS, flat extracted timing of the top with
-its eight lanes met every target in both modes at SS and FF, and every own
-check passed (*Top sign-off, fifth*; *Flat timing, fifth*). That run began on
-a clean clone of `3a8bace`, and its checkout moved to `01a8f3f` before the
-top's ECO stage, which that commit changes (*Top route, sixth* says which
-files each stage read). `signoff/pending` is empty. Release 1.0 is not
-declared yet: it needs `make signoff` and `make handoff` from a clean
-checkout at one commit. The release run of `ae10554` repeated the sixth run
-through the top's detailed route, with the lane's SIGNOFF PASS to the last
-digit, but on a machine about 2.5 times slower it had not reached the top's
-verdict in the time it had (*Top route, seventh*). Runs and their records
-are in `runs/`.
+Both levels are signed off, and this is release 1.0. The release run, a
+clean clone of `4f909d3` with an empty build folder and no file changed
+during the run, gave SIGNOFF PASS on `eq_lane` and on `visor_eq`, passed the
+release bars (`signoff run --release`) on both levels, met every target of
+flat extracted timing in both modes at SS and FF, passed every own check, and
+wrote the hand-off views, which read back into fresh sta sessions within the
+stated tolerance (*Top sign-off, sixth*; *Lane sign-off, eighth*; *Flat
+timing, sixth*; *Hand-off*, release run). Every figure below comes from that
+run; each equals the earlier signed-off run's to the last digit.
+`signoff/pending` is empty. Runs and their records are in `runs/`.
 
 ## RTL freeze
 
@@ -41,31 +38,31 @@ that it yields is 579.312 x 196.830 um (114,026.0 um2, 2.94:1).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| receive latency, FIFO output to `pcs_rx_sym` | at most 17 cycles | 15 on every lane | top sign-off, fifth (bench) |
-| transmit latency, `pcs_tx_sym` to TX FIFO | at most 11 cycles | 10 on every lane | top sign-off, fifth (bench) |
-| latency spread over the eight lanes | 0 | 0 and 0 | top sign-off, fifth (bench) |
-| receive throughput per lane | 799 Msym/s at least | 799.99 | top sign-off, fifth (bench) |
-| lane size | about 25,000 cells | 24,913 at synthesis, 25,183 placed (`PRECODER_TAPS` = 16) | lane sign-off, sixth |
-| top size | about 14,000 cells of its own | 12,373 at synthesis, 19,760 placed | top sign-off, fifth |
-| setup at SS, lane | 0 or better | +43.5 ps (hold +8.0 ps at FF) | lane sign-off, sixth |
-| setup at SS, top | 0 or better | +75.4 ps | top sign-off, fifth |
-| hold at FF, top | 0 or better | +0.6 ps; +18.1 ps at SS, +11.1 ps at TT | top sign-off, fifth |
-| flat extracted timing across both levels | met | setup +43.5 ps at SS (functional), +750.6 ps (shift); hold at FF +1.6 ps in both modes | flat timing, fifth (run again with the clock gates released) |
-| lane utilization | 53% | 52.87% | lane sign-off, sixth (`make own-checks`) |
-| channels between lanes | at most 12 um | 11.664 um (columns), 9.990 um (rows) | top sign-off, fifth (`make own-checks`) |
-| outline | about 3:1 | 579.312 x 196.830 um, 2.94:1 | top sign-off, fifth (`make own-checks`) |
-| SLVT share | at most 28% per level | 0.06% lane, 1.03% top | top sign-off, fifth (`make own-checks`) |
-| static IR drop, lane | 1% of the 3% per rail | 0.51% VDD, 0.69% VSS | lane sign-off, sixth (`make own-checks`) |
-| static IR drop, top | 2% of the 3% per rail | 1.42% VDD, 1.35% VSS | top sign-off, fifth |
-| static IR drop, both levels | at most 3% per rail | 1.93% VDD, 2.04% VSS | top sign-off, fifth (`make own-checks`) |
-| PLL keep-out | no cell, routing or grid | none in the database or on any of the GDS's 43 layers | top sign-off, fifth (`make own-checks`) |
-| lane DRC, LVS, equivalence, gate simulation | pass | pass | lane sign-off, sixth |
-| top DRC, LVS, router markers | pass, pass, none | pass, pass, none | top sign-off, fifth |
-| top equivalence, gate simulation, crossings | pass | pass | top sign-off, fifth |
-| signal slew | Liberty's limits, 80 ps at the lanes' data inputs | no pin over; worst 78.5 ps at `u_lane7/cfg_wdata[28]` at SS | top sign-off, fifth |
-| clock slew at TT | at most 60 ps | 45.6 ps | top sign-off, fifth |
-| coverage, lines and branches | 90% | lane 99.64%, 99.49%; top 99.79%, 99.48% | lane sign-off, sixth; top sign-off, fifth |
-| scan shift of the final netlists, four-state simulation | pass | 12 of 12 chains, 256 bits each, no wrong bit; 654 cycles (top) and 192 (lane) with no unknown control output | top sign-off, fifth (`make visor_eq-scan-shift`, `make visor_eq-four-state`) |
+| receive latency, FIFO output to `pcs_rx_sym` | at most 17 cycles | 15 on every lane | top sign-off, sixth (bench) |
+| transmit latency, `pcs_tx_sym` to TX FIFO | at most 11 cycles | 10 on every lane | top sign-off, sixth (bench) |
+| latency spread over the eight lanes | 0 | 0 and 0 | top sign-off, sixth (bench) |
+| receive throughput per lane | 799 Msym/s at least | 799.99 | top sign-off, sixth (bench) |
+| lane size | about 25,000 cells | 24,913 at synthesis, 25,183 placed (`PRECODER_TAPS` = 16) | lane sign-off, eighth |
+| top size | about 14,000 cells of its own | 12,373 at synthesis, 19,760 placed | top sign-off, sixth |
+| setup at SS, lane | 0 or better | +43.5 ps (hold +8.0 ps at FF) | lane sign-off, eighth |
+| setup at SS, top | 0 or better | +75.4 ps | top sign-off, sixth |
+| hold at FF, top | 0 or better | +0.6 ps; +18.1 ps at SS, +11.1 ps at TT | top sign-off, sixth |
+| flat extracted timing across both levels | met | setup +43.5 ps at SS (functional), +750.6 ps (shift); hold at FF +1.6 ps in both modes | flat timing, sixth |
+| lane utilization | 53% | 52.87% | lane sign-off, eighth (`make own-checks`) |
+| channels between lanes | at most 12 um | 11.664 um (columns), 9.990 um (rows) | top sign-off, sixth (`make own-checks`) |
+| outline | about 3:1 | 579.312 x 196.830 um, 2.94:1 | top sign-off, sixth (`make own-checks`) |
+| SLVT share | at most 28% per level | 0.06% lane, 1.03% top | top sign-off, sixth (`make own-checks`) |
+| static IR drop, lane | 1% of the 3% per rail | 0.51% VDD, 0.69% VSS | lane sign-off, eighth (`make own-checks`) |
+| static IR drop, top | 2% of the 3% per rail | 1.42% VDD, 1.35% VSS | top sign-off, sixth |
+| static IR drop, both levels | at most 3% per rail | 1.93% VDD, 2.04% VSS | top sign-off, sixth (`make own-checks`) |
+| PLL keep-out | no cell, routing or grid | none in the database or on any of the GDS's 43 layers | top sign-off, sixth (`make own-checks`) |
+| lane DRC, LVS, equivalence, gate simulation | pass | pass | lane sign-off, eighth |
+| top DRC, LVS, router markers | pass, pass, none | pass, pass, none | top sign-off, sixth |
+| top equivalence, gate simulation, crossings | pass | pass | top sign-off, sixth |
+| signal slew | Liberty's limits, 80 ps at the lanes' data inputs | no pin over; worst 78.5 ps at `u_lane7/cfg_wdata[28]` at SS | top sign-off, sixth |
+| clock slew at TT | at most 60 ps | 45.6 ps | top sign-off, sixth |
+| coverage, lines and branches | 90% | lane 99.64%, 99.49%; top 99.79%, 99.48% | lane sign-off, eighth; top sign-off, sixth |
+| scan shift of the final netlists, four-state simulation | pass | 12 of 12 chains, 256 bits each, no wrong bit; 654 cycles (top) and 192 (lane) with no unknown control output | top sign-off, sixth (`make visor_eq-scan-shift`, `make visor_eq-four-state`) |
 
 The top's sign-off counts 194,885 cells of both levels (`all_levels_cells`).
 That figure takes logic cells alone, buffers and ties aside: 22,913 in each of
@@ -76,13 +73,22 @@ tree, with taps and macros apart.
 Figures that rest on the fakeram and fakeregfile views (typical only, abstract)
 are estimates. Each run record in `runs/` names the commit that made it.
 
-The signed-off run took 3 h 0 min to the top's verdict on an otherwise idle
-machine: the lane's flow 17 min, the top to global route 15 min, its detailed
-route 51 min at 14 threads and the two ECO passes 42 and 24 min. Flat timing,
-the scan shift and four-state simulations and the own checks took another
-30 min. Its hand-off (`make handoff`) wrote every view, and the read-back
-agreed with flat timing within 10 ps on all 18 comparisons, the largest
-difference 1.0 ps (*Hand-off*, signed-off run).
+The release run took 4 h 52 min to the top's verdict on a machine of 15
+cores: the lane's flow and views 31 min, the top to global route 30 min, its
+detailed route 82 min at 14 threads and the two ECO passes 71 and 38 min
+(the earlier signed-off run, on a faster machine, took 3 h 0 min). Its
+hand-off (`make handoff`) wrote every view, and the read-back agreed with
+flat timing within 10 ps on all 18 comparisons, the largest difference
+1.0 ps (*Hand-off*, release run).
+
+What stays open, though no target misses: the top's hold margin at FF is
+thin (+0.6 ps through the lane's Liberty view, +1.6 ps in flat timing); the
+ECO stage's slew repeaters are put on a straight line from the driver and
+left to the legalizer; global routing of the top changes much under small
+changes of its input; the sign-off's DRC check runs the deck on 232 of the
+die's 1,160 windows, drawn by seed; the SRAMs are abstract views (typical
+only), so their power and timing are estimates and the GDS holds empty cells
+for them; and `flow/lib/slew_buffer.tcl` repeats a short block.
 
 ## Building
 
