@@ -28,7 +28,17 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeregfile_32x46 = 1.2
+workload = "test=workload"
 
 [[goal]]
 figure = "die_area_um2"
 max = 8485
+
+[[goal]]
+figure = "power_mw"
+max = 15.7
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 7.9

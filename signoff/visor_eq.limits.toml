@@ -65,6 +65,9 @@ load_ff = 5.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+[power]
+workload = "test=workload"
+
 [[goal]]
 figure = "bench_rx_msym_per_s"
 min = 799.0
@@ -88,3 +91,12 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 114600
+
+[[goal]]
+figure = "power_mw"
+max = 132
+
+[[goal]]
+figure = "top_logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 6.0
