@@ -42,7 +42,7 @@ $(call stage_rule,$(1),3_pdn,flow/lib/pdn.tcl,2_floorplan.odb,)
 $(call stage_rule,$(1),4_1_gplace,flow/lib/place_global.tcl,3_pdn.odb,flow/lib/scan_stitch.tcl)
 $(call stage_rule,$(1),4_2_repair,flow/lib/place_repair.tcl,4_1_gplace.odb,)
 $(call stage_rule,$(1),4_place,flow/lib/place_detail.tcl,4_2_repair.odb,)
-$(call stage_rule,$(1),5_cts,flow/lib/cts.tcl,4_place.odb,flow/lib/clock_tree.tcl $(wildcard flow/$(1)/clock_tree.tcl))
+$(call stage_rule,$(1),5_cts,flow/lib/cts.tcl,4_place.odb,flow/lib/clock_tree.tcl flow/lib/gate_split.tcl $(wildcard flow/$(1)/clock_tree.tcl))
 $(call stage_rule,$(1),5_1_grt,flow/lib/route_global.tcl,5_cts.odb,)
 $(call stage_rule,$(1),5_2_route,flow/lib/route_detail.tcl,5_1_grt.odb,)
 $(call stage_rule,$(1),5_3_eco,flow/lib/route_eco.tcl,5_2_route.odb,flow/lib/slew_buffer.tcl)
@@ -124,12 +124,13 @@ ci-early: build/eq_lane/4_1_gplace.odb build/visor_eq/1_synth.v
 
 # Sign-off of both levels: each block to GDS and its whole sign-off run, the lane first, since the
 # top's run reads the lane's verdict. Then the flat timing of the top with its eight lanes, the
-# scan shift and four-state simulations, and the project's own checks of the other targets.
+# scan shift and four-state simulations, the project's own checks of the other targets, and the
+# outputs of both levels against release 1.0.
 .PHONY: signoff flat-timing own-checks own-checks-test handoff
 signoff:
 	$(MAKE) eq_lane-signoff
 	$(MAKE) visor_eq-signoff
-	$(MAKE) -k flat-timing eq_lane-scan-shift visor_eq-scan-shift eq_lane-four-state visor_eq-four-state own-checks bench-parity-fault
+	$(MAKE) -k flat-timing eq_lane-scan-shift visor_eq-scan-shift eq_lane-four-state visor_eq-four-state own-checks bench-parity-fault output-compare
 
 # Flat timing reads the netlists and parasitics that the sign-off runs wrote. Its constraints are
 # the top's with each mean-arrival reference resolved on the top alone, as its sign-off reads
@@ -166,6 +167,18 @@ own-checks:
 
 own-checks-test:
 	python3 -m pytest scripts -q
+
+# every output port of both levels against release 1.0, cycle for cycle, on every bench run
+OUTPUT_COMPARE_COMMIT ?= 4f909d3
+.PHONY: output-compare
+output-compare:
+	@mkdir -p build/output_compare
+	status=0; \
+	for level in eq_lane visor_eq; do \
+	  python3 scripts/output_compare/output_compare.py --level $$level --commit $(OUTPUT_COMPARE_COMMIT) \
+	    --out build/output_compare 2>&1 | tee build/output_compare/$$level.log || status=1; \
+	done; \
+	exit $$status
 
 # parity error injection in the lane bench, which reaches into the deskew macro and so stays
 # outside the sign-off bench; LANE_RTL lets it run on another copy of the lane's RTL

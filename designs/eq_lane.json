@@ -1,6 +1,7 @@
 {
   "top": "eq_lane",
   "files": [
+    "rtl/common/clock_gate.sv",
     "rtl/lane/adapt_queue.sv",
     "rtl/lane/deskew_buffer.sv",
     "rtl/lane/dfe.sv",

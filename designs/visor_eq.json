@@ -1,6 +1,7 @@
 {
   "top": "visor_eq",
   "files": [
+    "rtl/common/clock_gate.sv",
     "rtl/common/reset_synchronizer.sv",
     "rtl/common/synchronizer.sv",
     "rtl/top/deskew_control.sv",

@@ -7,7 +7,9 @@ who had no part in it. Each fault below was worked as a concrete case. The
 first twelve come from the review of the plan, the next four from a second
 review of the plan and the specification, and the last two from the review of
 the north-edge transmit register, which was read against the requirements and
-the specification alone. The last column names the test or run
+the specification alone. The rows P1 to P10 come from the review of the clock
+gating of release 1.1, read against the requirements, the specification and
+the power plan alone. The last column names the test or run
 that covers the case; a test not yet written is marked as such.
 
 .. list-table::
@@ -174,3 +176,88 @@ that covers the case; a test not yet written is marked as such.
        rows of the interface's table of requests that meet.
      - bench run ``tapchange`` (one armed mark); the two meetings have no test
        yet
+   * - P1
+     - The table of gated groups gave no reset term. Read so, a register
+       written before ``dsp_rst_n`` keeps its value through the reset, since
+       the bank ends every access with ``apb_pslverr`` then and no write opens
+       the gate, and the training position misses a restart on an invalid
+       slot.
+     - serious
+     - The specification states that every group's enable is its load
+       condition OR its synchronous reset or clear, as synthesis maps it, and
+       the table marks reset and restart.
+     - output comparison with release 1.0 on every bench run, the reset runs
+       among them (``make output-compare``); equivalence in sign-off; a
+       restart on an invalid slot has no test yet
+   * - P2
+     - Read answer and ``cfg_rdata`` without a reset: a reset on the edge that
+       loads a read answer clears the mark, and the clearing edge never comes,
+       so ``cfg_rdata`` keeps the answer.
+     - minor
+     - Both answer stages and their marks take the lane's reset, which is in
+       their enable.
+     - output comparison with release 1.0 (``registers``, ``reset``);
+       four-state simulation of the lane
+   * - P3
+     - LMS steps with one enable for the whole queue: at a DFE freeze the
+       entries stop with the steps of the last seven symbols inside, and their
+       updates apply a stale step.
+     - serious in that reading
+     - Each step register has its own enable: the slicer's step loads with
+       the symbol's update bit, each queue entry's step with the update bit
+       written beside it, and each head's step with the update bit that the
+       head takes.
+     - output comparison with release 1.0 (``startup_skew0``,
+       ``startup_skew96``, ``startup_limits``)
+   * - P4
+     - The deskew read rule is not written down per cycle, so a gate enable
+       built from another term than the macro's own enable could stop a read.
+     - minor
+     - The specification states that each SRAM gate's enable is the macro's
+       own enable of the same cycle. The read rule itself is unchanged.
+     - bench runs ``deskew``, ``startup_skew96`` and ``registers`` (delay
+       96); the register file model stops on a same-address read and write
+   * - P5
+     - "Contents are kept through a scan test" is false for a capture cycle,
+       in which ``scan_en`` is 0 and the chains' values drive the enables.
+     - minor
+     - The claim is limited to shift.
+     - scan-shift simulation, which fails on any macro model error; a capture
+       cycle is not simulated
+   * - P6
+     - Where the SRAM gate is clocked was ambiguous: at the macro's old tap
+       point the macro pin moves later by the gate's delay and eats its hold
+       margin; a full level earlier costs the enable a level of setup.
+     - minor
+     - The gate's clock is fed two levels above the nearest register leaf,
+       so the macro pin stays about one level ahead, and the enable pays two
+       levels of setup.
+     - lane sign-off, setup at SS and hold at FF
+   * - P7
+     - A capture RAM gate enabled by the read request would stop a read that a
+       capture write deferred by a cycle, and the answer would be the write's
+       old word.
+     - minor (serious if built so)
+     - The enable is the macro's chip enable after arbitration, deferred read
+       included.
+     - bench run ``capture`` (reads during a capture)
+   * - P8
+     - Outputs on invalid cycles were undefined, so "unchanged cycle for
+       cycle" could not be checked for ``tx_dac`` between valid words.
+     - minor
+     - Every output is compared in every cycle, valid or not. The precoder's
+       loop held its word on invalid cycles in release 1.0 already.
+     - output comparison with release 1.0 on every bench run
+   * - P9
+     - Column answer registers that keep an old answer would corrupt a later
+       read if the bank ORed the columns.
+     - minor
+     - The bank reads only the addressed column's registers, and only behind
+       their acknowledge; the specification says so.
+     - output comparison with release 1.0 (``registers``)
+   * - P10
+     - The latch phase of the ICG was stated inverted.
+     - minor
+     - Corrected to transparent while the clock is low; the wrapper
+       instantiates the kit's cell.
+     - bench and gate-level runs in sign-off, which model the kit's cell

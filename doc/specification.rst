@@ -615,8 +615,108 @@ west edge to the far lanes timed.
      - lane L, ``dsp_clk``
 
 The eight flops of the four reset synchronizers have an asynchronous reset and
-no scan twin, so they stay out of the chains. The SRAMs are not blocked during
-shift, so their contents are not kept through a scan test.
+no scan twin, so they stay out of the chains. Each SRAM's enables are held at
+0 while ``scan_en`` is 1, so shift neither reads nor writes an SRAM, and its
+contents are kept through shift. A capture cycle of a scan test (``scan_en``
+at 0) can read or write an SRAM at whatever address the chains hold.
+
+Clock gating
+------------
+
+A register group is clocked only in the cycles in which it can take a new
+value. Each gate is an ICG cell, whose latch is transparent while the clock is
+low and holds while it is high, so an enable that is 1 in a cycle gives the
+rising edge at the end of that cycle to the group, and the first edge after a
+gated stretch is the one that ends the cycle in which the enable rose. Every
+gate takes ``scan_en`` as its test enable. A gated register keeps its value,
+and no output of either level differs in any cycle, valid or not, from
+release 1.0.
+
+Synthesis gates every group of at least eight flops that shares a load
+condition in the RTL. A group's enable is its load condition OR its
+synchronous reset or clear, so every group that has a reset value takes it
+whether or not its load condition is true. The table lists the groups. Most
+load conditions are release 1.0's; the request fields, the read answer, the
+LMS steps, the deskew control pipeline and the column answer registers have
+new ones, and the SRAM clocks have gates that the RTL places behind the SRAM
+wrappers. Each SRAM gate's enable is the macro's own enable of the same cycle
+as driven after arbitration: the read enable and the write enable of the
+register file, and the chip enable of the capture RAM, whether a capture
+write, a firmware read or a read deferred by a write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Clocked when
+   * - ``eq_lane``
+     - deskew register file, read port
+     - a read of the ring (stage 9 of the deskew path), and ``scan_en`` is 0
+   * - ``eq_lane``
+     - deskew register file, write port
+     - a completed word is written, and ``scan_en`` is 0
+   * - ``eq_lane``
+     - capture RAM
+     - a capture write or a firmware read, and ``scan_en`` is 0
+   * - ``eq_lane``
+     - FFE coefficients, DFE taps
+     - a firmware write, an LMS update, a restart (DFE) or reset
+   * - ``eq_lane``
+     - LMS step of the slicer
+     - the symbol in slicer stage 2 adapts that filter (its update bit is 1)
+   * - ``eq_lane``
+     - LMS step of each update queue entry
+     - the entry is written with its update bit at 1
+   * - ``eq_lane``
+     - LMS step at each queue head
+     - the entry that the head takes has its update bit at 1
+   * - ``eq_lane``
+     - precoder taps in use, each tap
+     - that tap's apply step, or reset
+   * - ``eq_lane``
+     - precoder loop and output word
+     - a valid symbol in the loop, or reset
+   * - ``eq_lane``
+     - shadow taps, ``LANE_CTRL`` fields, capture address and high word
+     - a register write or a capture read
+   * - ``eq_lane``
+     - register request fields (write, address, data)
+     - a request on ``cfg_req``, or reset
+   * - ``eq_lane``
+     - read answer and ``cfg_rdata``
+     - a read answer and the cycle after it, or reset, since the answer is zero
+       otherwise
+   * - ``eq_lane``
+     - capture word, training history and position, deskew assembly
+     - a sample pair taken, a symbol counted, a slot filled, or reset (and
+       restart for the training position)
+   * - ``visor_eq``
+     - RX and TX FIFO words
+     - a write to that word
+   * - ``visor_eq``
+     - deskew control pipeline
+     - a marker stamp taken, and the four cycles after it as it moves down the
+       pipeline
+   * - ``visor_eq``
+     - the bank's column answer registers
+     - an acknowledge from the addressed lane of that column (the bank reads
+       only the addressed column's registers, and only behind their
+       acknowledge)
+   * - ``visor_eq``
+     - the bank's registers, sequencer and deskew fields
+     - a write or a state change
+
+The SRAM gates stand beside the macros' clock pins. Each gate's clock input
+is fed two tree levels above the register leaf nearest to it, so that with the
+gate's own delay the macro pin is clocked about one level ahead of the
+registers around it, as in release 1.0, and the macro's hold time at its
+inputs is met without delay cells. The enables meet the gate's setup two
+levels earlier than a register would.
+
+A gate whose registers are more than a leaf cluster (20 registers) is cloned
+beside each part of them before the clock tree is built, so that every gate
+drives its registers directly, as a leaf buffer does.
 
 Timing targets, at SS (0.63 V, 100 C) and at FF for hold, with 5% OCV:
 

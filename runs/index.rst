@@ -407,3 +407,12 @@ names the commit whose RTL and scripts it ran.
      -
      -
      -
+   * - `Power profile <power_profile.rst>`_, release 1.0 build of ``4f909d3``
+     - both
+     - power by unit and group, register hold shares and SRAM access on the workload, from the release build without a new one
+     -
+     -
+     -
+     -
+     -
+     -

@@ -10,5 +10,9 @@ set cts_pin_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 30
 
-# macros are clocked one tree level ahead of the registers beside them
-set macro_clock_lead 1
+# Macros are clocked one tree level ahead of the registers beside them. Each hangs behind its
+# own clock gate, whose delay is about one level, so the gate is fed two levels up.
+set macro_clock_lead 2
+
+# the gate in front of each macro drives its 25 fF clock pin alone
+set macro_gate_cell ICGx4_ASAP7_75t_L

@@ -1,5 +1,5 @@
 set design eq_lane
-set rtl_files [lsort [glob rtl/lane/*.sv]]
+set rtl_files [concat rtl/common/clock_gate.sv [lsort [glob rtl/lane/*.sv]]]
 set macros {fakeram_256x64 fakeregfile_32x46}
 set sdc_file constraints/eq_lane_func.sdc
 set threads 8

@@ -13,15 +13,35 @@ foreach inst [$block getInsts] {
       continue
     }
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    # A macro behind its own clock gate moves with the gate, whose clock pin is taken instead.
+    # The gate stands beside the macro's pin and is sized to drive it, since a small gate gave
+    # the 25 fF pin 270 ps of slew.
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      set iterm [$gate findITerm CLK]
+      if {[lsearch -exact $macro_clocks $iterm] >= 0} {
+        continue
+      }
+      $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+      lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found pin_x pin_y
+      set micron [[ord::get_db_block] getDbUnitsPerMicron]
+      $gate setLocation [expr {$pin_x - 2 * $micron - [[$gate getMaster] getWidth]}] $pin_y
+      $gate setPlacementStatus PLACED
+    }
     lappend macro_clocks $iterm
     $iterm disconnect
   }
 }
 puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 
+source flow/lib/gate_split.tcl
+
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_cluster_diameter \
+  -repair_clock_nets
 
 # buffer beside each clock pin
 # The port then drives one input next to it rather than the wire to the tree's roots in
@@ -54,7 +74,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set upper $inst
-  while {[string match clkbuf_* [$upper getName]]} {
+  while {[string match clkbuf_* [$upper getName]] || [string match delaybuf_* [$upper getName]]} {
     set input_net [[$upper findITerm A] getNet]
     if {[llength [$input_net getBTerms]] || [$input_net getFirstOutput] eq "NULL"} {
       break

@@ -80,7 +80,11 @@ if {$gated} {
 techmap
 
 # No opt runs until the clock gates are in, since opt_dff folds the resets back into the flops.
+# The map gives every flop its own enable gate, so equal gates are merged first: clockgate
+# groups flops by the enable net, and unmerged it found groups of one behind every reset.
 # The test enable is tied low until scan stitching connects it to scan_en.
+opt_merge t:\$_NOT_ t:\$_OR_ t:\$_AND_
+opt_clean
 dfflegalize -cell {$_DFF_P_} x -cell {$_DFFE_PP_} x -cell {$_DFF_PN0_} x
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 

@@ -126,10 +126,14 @@ foreach gate [$block getInsts] {
 puts "clock gate clones: $cloned"
 detailed_placement
 
+source flow/lib/gate_split.tcl
+
 # trees of the top's own registers, for every clock
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets {*}$cts_extra
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_cluster_diameter \
+  -repair_clock_nets {*}$cts_extra
 
 # leaf buffers beside the keep-out
 # The tree's branch points can fall inside the pll keep-out, and legalizing then leaves a leaf

@@ -53,10 +53,21 @@ module adapt_queue (
   assign dfe_step = dfe_head_step;
 
   // entries
+  // A step is read only behind its update bit, so it is written only with that bit set.
   always_ff @(posedge clk) begin
     if (push) begin
       entry_ffe[write_pointer] <= push_ffe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && push_ffe) begin
       entry_ffe_step[write_pointer] <= push_ffe_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && push_dfe) begin
       entry_dfe_step[write_pointer] <= push_dfe_step;
     end
   end
@@ -72,13 +83,20 @@ module adapt_queue (
 
   // heads
   // An entry reaches the DFE read point at least two cycles after its push, so its head needs no bypass.
+  logic ffe_head_next;
+  logic ffe_head_pushed;
+
+  assign ffe_head_pushed = push && write_pointer == ffe_pointer_next;
+  assign ffe_head_next = ffe_head_pushed ? push_ffe : entry_ffe[ffe_pointer_next];
+
   always_ff @(posedge clk) begin
-    if (push && write_pointer == ffe_pointer_next) begin
-      ffe_head <= push_ffe;
-      ffe_head_step <= push_ffe_step;
-    end else begin
-      ffe_head <= entry_ffe[ffe_pointer_next];
-      ffe_head_step <= entry_ffe_step[ffe_pointer_next];
+    ffe_head <= ffe_head_next;
+  end
+
+  // each head step loads only behind a set head bit, the one case in which it is read
+  always_ff @(posedge clk) begin
+    if (ffe_head_next) begin
+      ffe_head_step <= ffe_head_pushed ? push_ffe_step : entry_ffe_step[ffe_pointer_next];
     end
   end
 
@@ -91,7 +109,9 @@ module adapt_queue (
   end
 
   always_ff @(posedge clk) begin
-    dfe_head_step <= entry_dfe_step[dfe_pointer_next];
+    if (entry_dfe[dfe_pointer_next]) begin
+      dfe_head_step <= entry_dfe_step[dfe_pointer_next];
+    end
   end
 
   // pointers and warm-up counts

@@ -1,6 +1,7 @@
 module deskew_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
   input  logic        symbol_valid,
   input  logic [14:0] symbol,
@@ -152,6 +153,7 @@ module deskew_buffer (
 
   sram_deskew u_sram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),

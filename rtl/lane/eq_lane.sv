@@ -44,8 +44,8 @@ module eq_lane #(
   output logic        ctl_capture_busy,
   output logic        ctl_marker,
   output logic [3:0]  ctl_frame,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic        test_mode,
   input  logic        scan_in,
   // verilator lint_on UNUSEDSIGNAL
@@ -89,9 +89,6 @@ module eq_lane #(
       tx_mark_q <= 1'b0;
       tx_sym_q <= '0;
       cfg_req_q <= 1'b0;
-      cfg_we_q <= 1'b0;
-      cfg_addr_q <= '0;
-      cfg_wdata_q <= '0;
       run_q <= 1'b0;
       restart_q <= 1'b0;
       freeze_q <= 1'b0;
@@ -107,9 +104,6 @@ module eq_lane #(
       tx_mark_q <= tx_sym_mark;
       tx_sym_q <= tx_sym;
       cfg_req_q <= cfg_req;
-      cfg_we_q <= cfg_we;
-      cfg_addr_q <= cfg_addr;
-      cfg_wdata_q <= cfg_wdata[11:0];
       run_q <= ctl_run;
       restart_q <= ctl_restart;
       freeze_q <= ctl_freeze;
@@ -118,6 +112,20 @@ module eq_lane #(
       force_data_q <= ctl_force_data;
       capture_start_q <= ctl_capture_start;
       deskew_q <= ctl_deskew;
+    end
+  end
+
+  // The register bus carries noise between requests, and the register block reads the
+  // request fields only with cfg_req_q, so they load with a request alone.
+  always_ff @(posedge dsp_clk) begin
+    if (!rst_n) begin
+      cfg_we_q <= 1'b0;
+      cfg_addr_q <= '0;
+      cfg_wdata_q <= '0;
+    end else if (cfg_req) begin
+      cfg_we_q <= cfg_we;
+      cfg_addr_q <= cfg_addr;
+      cfg_wdata_q <= cfg_wdata[11:0];
     end
   end
 
@@ -148,6 +156,7 @@ module eq_lane #(
   ) u_rx (
     .clk(dsp_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_pair(rx_pair_q),
     .in_valid(rx_valid_q),
     .out_sym(rx_out_sym),
@@ -210,6 +219,7 @@ module eq_lane #(
   lane_capture u_capture (
     .clk(dsp_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(capture_start_q),
     .sample_valid(rx_valid_q),
     .sample(rx_pair_q),
@@ -225,6 +235,7 @@ module eq_lane #(
   logic        answer;
   logic        answer_error;
   logic [31:0] answer_data;
+  logic        answer_live;
 
   lane_registers #(
     .TAPS(PRECODER_TAPS)
@@ -238,6 +249,7 @@ module eq_lane #(
     .ack(answer),
     .error(answer_error),
     .read_data(answer_data),
+    .read_live(answer_live),
     .ffe_adapt_en(ffe_adapt_en),
     .dfe_adapt_en(dfe_adapt_en),
     .mu_ffe(mu_ffe),
@@ -302,6 +314,23 @@ module eq_lane #(
     .out_data(ft_txsym_out)
   );
 
+  // read data output
+  // The answer is zero outside the cycle of a read answer, so the output register loads in
+  // that cycle and the one after it.
+  logic answer_live_q;
+
+  always_ff @(posedge dsp_clk) begin
+    if (!rst_n) begin
+      answer_live_q <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      answer_live_q <= answer_live;
+      if (answer_live | answer_live_q) begin
+        cfg_rdata <= answer_data;
+      end
+    end
+  end
+
   // output registers
   always_ff @(posedge dsp_clk) begin
     if (!rst_n) begin
@@ -312,7 +341,6 @@ module eq_lane #(
       tx_dac_valid <= 1'b0;
       cfg_ack <= 1'b0;
       cfg_err <= 1'b0;
-      cfg_rdata <= '0;
       ctl_locked <= 1'b0;
       ctl_frozen <= 1'b0;
       ctl_data_mode <= 1'b0;
@@ -327,7 +355,6 @@ module eq_lane #(
       tx_dac_valid <= dac_valid;
       cfg_ack <= answer;
       cfg_err <= answer_error;
-      cfg_rdata <= answer_data;
       ctl_locked <= locked;
       ctl_frozen <= frozen;
       ctl_data_mode <= data_mode;

@@ -1,6 +1,7 @@
 module lane_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        sample_valid,
   input  logic [19:0] sample,
@@ -88,6 +89,7 @@ module lane_capture (
 
   sram_capture u_sram (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(write_pending | read_now),
     .write(write_pending),
     .address(write_pending ? word_address : read_address),

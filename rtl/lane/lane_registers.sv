@@ -11,6 +11,7 @@ module lane_registers #(
   output logic              ack,
   output logic              error,
   output logic [31:0]       read_data,
+  output logic              read_live,
 
   output logic              ffe_adapt_en,
   output logic              dfe_adapt_en,
@@ -139,6 +140,7 @@ module lane_registers #(
   // within four cycles at the pins.
   logic        answer;
   logic        answer_error;
+  logic        answer_read;
   logic [31:0] answer_data;
 
   assign capture_read = req & ~write & is_capture_low;
@@ -147,10 +149,19 @@ module lane_registers #(
     if (!rst_n) begin
       answer <= 1'b0;
       answer_error <= 1'b0;
-      answer_data <= '0;
+      answer_read <= 1'b0;
     end else begin
       answer <= req & ~capture_read;
       answer_error <= req & (~listed | precoder_refused);
+      answer_read <= req & ~write;
+    end
+  end
+
+  // read data is zero except after a read, so it loads for a read and clears after one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_data <= '0;
+    end else if ((req & ~write) | answer_read) begin
       answer_data <= (req & ~write) ? selected : '0;
     end
   end
@@ -158,6 +169,7 @@ module lane_registers #(
   assign ack = answer | capture_read_done;
   assign error = answer_error;
   assign read_data = capture_read_done ? capture_read_data[31:0] : answer_data;
+  assign read_live = capture_read_done | answer_read;
 
   // register writes
   always_ff @(posedge clk) begin

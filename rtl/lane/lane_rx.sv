@@ -3,6 +3,7 @@ module lane_rx #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [19:0]       in_pair,
   input  logic              in_valid,
   output logic [11:0]       out_sym,
@@ -165,6 +166,7 @@ module lane_rx #(
   deskew_buffer u_deskew (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .restart            (restart),
     .symbol_valid       (stage_valid[7]),
     .symbol             (sliced_symbol),

@@ -58,9 +58,20 @@ module slicer (
     symbol <= {symbol_frame_start, class_value, soft_value};
     data <= symbol_data;
     ffe_adapt <= symbol_ffe_adapt;
-    ffe_step <= $signed(error) >>> mu_ffe;
     dfe_adapt <= symbol_dfe_adapt;
-    dfe_step <= $signed(error) >>> mu_dfe;
+  end
+
+  // a step is read only with its adapt bit, so it loads only for a symbol that adapts
+  always_ff @(posedge clk) begin
+    if (symbol_ffe_adapt) begin
+      ffe_step <= $signed(error) >>> mu_ffe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (symbol_dfe_adapt) begin
+      dfe_step <= $signed(error) >>> mu_dfe;
+    end
   end
 
 endmodule

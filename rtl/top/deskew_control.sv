@@ -32,13 +32,26 @@ module deskew_control (
     end
   end
 
+  // The stamps change only when one is taken, so each stage below loads only in the cycles
+  // in which its inputs can have changed, as a new stamp moves down the pipeline.
+  logic [3:0] stamp_moving;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      stamp_moving <= '0;
+    else
+      stamp_moving <= {stamp_moving[2:0], |(marker & ~stamped)};
+  end
+
   // stage 1: arrival against pair A
   logic [3:1][11:0] relative;
 
   always_ff @(posedge clock) begin
-    relative[1] <= stamp[1] - stamp[0];
-    relative[2] <= stamp[2] - stamp[0];
-    relative[3] <= stamp[3] - stamp[0];
+    if (stamp_moving[0]) begin
+      relative[1] <= stamp[1] - stamp[0];
+      relative[2] <= stamp[2] - stamp[0];
+      relative[3] <= stamp[3] - stamp[0];
+    end
   end
 
   // stage 2: partial extremes
@@ -48,10 +61,12 @@ module deskew_control (
   logic [11:0] low_cd;
 
   always_ff @(posedge clock) begin
-    high_ab <= relative[1][11] ? 12'd0 : relative[1];
-    low_ab <= relative[1][11] ? relative[1] : 12'd0;
-    high_cd <= ($signed(relative[2]) > $signed(relative[3])) ? relative[2] : relative[3];
-    low_cd <= ($signed(relative[2]) > $signed(relative[3])) ? relative[3] : relative[2];
+    if (stamp_moving[1]) begin
+      high_ab <= relative[1][11] ? 12'd0 : relative[1];
+      low_ab <= relative[1][11] ? relative[1] : 12'd0;
+      high_cd <= ($signed(relative[2]) > $signed(relative[3])) ? relative[2] : relative[3];
+      low_cd <= ($signed(relative[2]) > $signed(relative[3])) ? relative[3] : relative[2];
+    end
   end
 
   // stage 3: extremes
@@ -59,8 +74,10 @@ module deskew_control (
   logic [11:0] low;
 
   always_ff @(posedge clock) begin
-    high <= ($signed(high_ab) > $signed(high_cd)) ? high_ab : high_cd;
-    low <= ($signed(low_ab) < $signed(low_cd)) ? low_ab : low_cd;
+    if (stamp_moving[2]) begin
+      high <= ($signed(high_ab) > $signed(high_cd)) ? high_ab : high_cd;
+      low <= ($signed(low_ab) < $signed(low_cd)) ? low_ab : low_cd;
+    end
   end
 
   // stage 4: delays and spread; the arrivals are static once all four stamps
@@ -69,12 +86,15 @@ module deskew_control (
   logic [3:0][6:0] difference;
   logic [11:0]     spread;
 
+  // stage 4 reads stage 1 as well as stage 3
   always_ff @(posedge clock) begin
-    difference[0] <= high[6:0];
-    difference[1] <= 7'(high - relative[1]);
-    difference[2] <= 7'(high - relative[2]);
-    difference[3] <= 7'(high - relative[3]);
-    spread <= high - low;
+    if (stamp_moving[1] || stamp_moving[3]) begin
+      difference[0] <= high[6:0];
+      difference[1] <= 7'(high - relative[1]);
+      difference[2] <= 7'(high - relative[2]);
+      difference[3] <= 7'(high - relative[3]);
+      spread <= high - low;
+    end
   end
 
   // stage 5: result, taken once when the stamps have passed the pipeline

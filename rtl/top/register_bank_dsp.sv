@@ -169,14 +169,17 @@ module register_bank_dsp (
 
   assign column = lane[2:1];
 
+  // error and data are read only behind the acknowledge, so they load only with it
   always_ff @(posedge clock) begin
     for (int index = 0; index < 4; index++) begin
       if (!reset_n)
         column_ack[index] <= 1'b0;
       else
         column_ack[index] <= cfg_ack[2 * index + lane[0]];
-      column_error[index] <= cfg_err[2 * index + lane[0]];
-      column_data[index] <= cfg_rdata[32 * (2 * index + lane[0]) +: 32];
+      if (cfg_ack[2 * index + lane[0]]) begin
+        column_error[index] <= cfg_err[2 * index + lane[0]];
+        column_data[index] <= cfg_rdata[32 * (2 * index + lane[0]) +: 32];
+      end
     end
   end
 

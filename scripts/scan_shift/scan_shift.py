@@ -284,9 +284,12 @@ def main():
         detail = f", first at edge {match.group(6)}" if errors else ""
         print(f"{verdict} chain {chain['in']} -> {chain['out']}: length {chain['length']}, "
               f"{match.group(4)} bits, {errors} wrong{detail}")
-    # The macros' enables come from shifting flops, so their models may object during shift.
+    # Shift holds every SRAM enable off, so any error from a macro model fails the run.
     if model_errors:
-        print(f"note: {model_errors} errors from macro models during shift, see {log}")
+        print(f"FAIL macro models: {model_errors} errors during shift, see {log}")
+        failures += 1
+    else:
+        print("PASS macro models: no error during shift")
     total = sum(chain["length"] for chain in simulated)
     print(f"{len(simulated)} chains, {total} flops, {failures} failing")
     sys.exit(1 if failures else 0)
