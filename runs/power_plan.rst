@@ -92,10 +92,13 @@ Lane size and outline
 =====================
 
 Merging the enable terms takes the lane from 24,988 to 22,945 cells and from
-4,025 to 3,842 um2 at synthesis. The lane's core is sized from the netlist for
-53% utilization, which is the specification's target, so the lane shrinks from
-133.056 x 63.45 um to 130.734 x 61.83 um and the top's outline with it, still
-about 3:1. Keeping release 1.0's outline would leave the lane near 50.6%.
+4,025 to 3,842 um2 at synthesis, and the netlist then derives a lane of
+130.734 x 61.83 um for 53%. The first gated lane built at that size grew 7.2%
+from synthesis to routing, against 1.7% in release 1.0, since its clock tree
+took more hold buffers and the split gates, and reached 55.16% utilization
+(*Lane sign-off, release 1.1 trial*). Release 1.1 therefore holds release
+1.0's lane of 133.056 x 63.45 um, where the same cells give about 52.8%, and
+the block keeps release 1.0's outline of 579.312 x 196.83 um.
 
 Not changed
 ===========

@@ -33,6 +33,19 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set lane_width [expr {$core_width + 2 * $core_margin}]
 set lane_height [expr {$core_height + 2 * $core_margin}]
+
+# A held outline replaces the derived one, if it is no smaller.
+if {[info exists lane_outline]} {
+  puts [format "derived lane %.3f x %.3f um, held at %.3f x %.3f um" $lane_width $lane_height {*}$lane_outline]
+  lassign $lane_outline held_width held_height
+  if {$held_width < $lane_width || $held_height < $lane_height} {
+    error "the held lane outline is smaller than the derived one"
+  }
+  set lane_width $held_width
+  set lane_height $held_height
+  set core_width [expr {$lane_width - 2 * $core_margin}]
+  set core_height [expr {$lane_height - 2 * $core_margin}]
+}
 set top_width [expr {6 + 4 * $lane_width + 3 * 12 + 6}]
 set top_height [expr {45 + 2 * $lane_height + 12 + 10}]
 puts [format "cells %.1f um2 (%d flops, %.1f um2 for scan), macros %.1f um2" $cell_area $flop_count $scan_area $macro_area]

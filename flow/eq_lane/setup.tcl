@@ -22,6 +22,12 @@ set pin_pitch_tracks 3
 # placement with little repair.
 set cell_growth 1.01
 
+# Release 1.1 holds release 1.0's lane, so that the block keeps its outline. Its clock gates take
+# the enable multiplexers out, and the netlist derives a lane of 130.734 x 61.830 um, but the
+# first gated lane grew 7.2% from synthesis to routing (hold buffers and gate clones) and reached
+# 55.2% there, so release 1.0's lane brings it back to about 53%.
+set lane_outline {133.056 63.450}
+
 # power grid
 set grid_pin_layers {M6}
 set grid_rails {M1 M2}
