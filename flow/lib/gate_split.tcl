@@ -1,3 +1,5 @@
+source flow/lib/gate_clone.tcl
+
 # clock gates split to leaf size
 # The tree builder takes each clock gate as a sink whose delay is the tree below it, and delays
 # the ungated registers to match the deepest gate. With 88 gates of up to 256 registers the lane
@@ -35,25 +37,7 @@ foreach gate [$block getInsts] {
   }
   set parts [split_sinks $loads $cts_cluster_size]
   foreach part [lrange $parts 1 end] {
-    set name [$gate getName]_part$gate_clones
-    set clone [odb::dbInst_create $block [$gate getMaster] $name]
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block ${name}_gclk]
-    $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
-    set x_total 0
-    set y_total 0
-    foreach load $part {
-      $load disconnect
-      $load connect $net
-      lassign [$load getAvgXY] found x y
-      incr x_total $x
-      incr y_total $y
-    }
-    $clone setLocation [expr {$x_total / [llength $part]}] [expr {$y_total / [llength $part]}]
-    $clone setPlacementStatus PLACED
+    clone_gate $gate $part [$gate getName]_part$gate_clones
     incr gate_clones
   }
 }

@@ -76,6 +76,7 @@ proc nearest_column {x centers} {
   }
   return $best
 }
+source flow/lib/gate_clone.tcl
 set cloned 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -101,25 +102,7 @@ foreach gate [$block getInsts] {
     if {$column == $largest} {
       continue
     }
-    set name [$gate getName]_column$column
-    set clone [odb::dbInst_create $block [$gate getMaster] $name]
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block ${name}_gclk]
-    $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
-    set x_total 0
-    set y_total 0
-    foreach load $loads {
-      $load disconnect
-      $load connect $net
-      lassign [$load getAvgXY] found x y
-      incr x_total $x
-      incr y_total $y
-    }
-    $clone setLocation [expr {$x_total / [llength $loads]}] [expr {$y_total / [llength $loads]}]
-    $clone setPlacementStatus PLACED
+    clone_gate $gate $loads [$gate getName]_column$column
     incr cloned
   }
 }

@@ -1,0 +1,119 @@
+=======================
+Power closure, release 1.1
+=======================
+
+Commit: ``1604ceb`` (RTL, synthesis and the clock tree of release 1.1), with
+the lane at the size that its netlist derives.
+
+The gated lane was taken from synthesis to its views with ``make
+build/eq_lane/views.done`` and ``make eq_lane-signoff`` was run whole on it.
+It passed every check but the two that follow from the change itself, the
+pending rows of the lane's two goals, which nothing failed under any more, and
+the record, whose figures were release 1.0's::
+
+    FAIL  goals   fail pending/power_mw: nothing fails under the pending row eq_lane:goals:power_mw: remove the row
+    FAIL  record  fail power_mw: 11.092, recorded as 19.614 (within 0.392)
+    figures: synth_cells=22943 ... power_mw=11.092 setup_slack_ns=0.047945 hold_slack_ns=0.007566 logic_power_mw=6.9192
+
+With the rows removed, ``make eq_lane-signoff SIGNOFF_FLAGS=--record`` gave
+SIGNOFF PASS (28 passed). The lane's scan shift (one chain of 2,789 flops,
+no wrong bit, no macro model error) and its four-state run (192 cycles, no
+unknown control bit) passed. The lane's utilization did not: the netlist
+derived a lane of 130.734 x 61.83 um for 53%, and the routed lane came out at
+55.16%, since it grew 7.2% from synthesis to routing against 1.7% in release
+1.0. The lane therefore holds release 1.0's outline from commit ``234a94d``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (TT, workload)
+     - Release 1.0
+     - Gated lane
+   * - ``power_mw``
+     - 19.61
+     - 11.09
+   * - standard cells (``logic_power_mw``)
+     - 9.29
+     - 6.92
+   * - clock network
+     - 1.77
+     - 1.63
+   * - flops
+     - 3.63
+     - 2.35
+   * - combinational and hold buffers
+     - 3.89
+     - 2.93
+   * - SRAMs, views and the specification's 3.2 mW (estimate)
+     - 10.33
+     - 4.17
+   * - setup at SS, hold at FF
+     - +43.5 ps, +8.0 ps
+     - +47.9 ps, +7.6 ps
+   * - cells at synthesis
+     - 24,913
+     - 22,943
+   * - flops behind clock gates at synthesis
+     - 304 of 2,778
+     - 1,689 of 2,789
+   * - clock gates, clock buffers, hold buffers in the routed lane
+     - 11, 216, 1,141
+     - 131, 466, 2,003
+   * - utilization
+     - 52.87%
+     - 55.16%
+
+The SRAMs give most of the saving, 6.2 mW, as the profile foresaw. The lane's
+standard cells fall by 2.37 mW, more than the profile's bound for flop power
+alone, because the request fields and the LMS steps no longer drive their
+logic. The clock network falls less than its sinks do: every gate drives its
+registers through a leaf buffer of its own, and a chain of four delay buffers
+ahead of the register tree matches the ungated registers to the gated ones.
+Those, and the hold buffers that the wider skew brings (1,131 in the tree
+stage against 533), are the next places to look.
+
+Clock gates in the tree
+=======================
+
+The first tree of the gated lane failed, with ``no leaf buffer of the tree``
+for the capture RAM's gate. The tree builder had taken the 88 clock gates as
+sinks whose delay is the tree below them and put 13 delay buffers ahead of the
+register tree to match the gate of the DFE's 256 taps, and the search for a
+leaf buffer stopped at the first of them. Splitting every gate to a leaf
+cluster of 20 registers (40 clones) cut the chain to four, and the search now
+passes delay buffers. The second tree gave each SRAM 270 ps of clock slew,
+since its ``ICGx1`` drove the macro's 25 fF pin alone, and clocked the macros
+100 ps after their registers; the gate in front of each macro is now an
+``ICGx4`` beside the macro's pin. The lane's first tree stage then inserted
+1,131 hold buffers, against 1,725 before the gates were sized.
+
+At the top the same split gave 59 delay buffers on the tree stage's registers
+(release 1.0: 31). Three variants were run from the same placement to the end
+of the tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Delay buffers
+     - Hold buffers
+     - Setup at SS (ps)
+   * - no split, release 1.0 settings
+     - 60
+     - 3,088
+     - +45.6
+   * - split, tree builder's macro clusters
+     - 83
+     - 3,375
+     - +53.4
+   * - split, leaf-sized macro clusters (this run)
+     - 59
+     - 3,347
+     - +19.7
+   * - split, leaf-sized macro clusters, no insertion delay
+     - 0
+     - 3,648
+     - +25.8
+
+No variant gives both fewer delay buffers and fewer hold buffers. The run
+went on with the split and leaf-sized macro clusters.
