@@ -168,6 +168,13 @@ own-checks:
 own-checks-test:
 	python3 -m pytest scripts -q
 
+# power by unit and group, register hold shares and SRAM access rates, from the sign-off runs of
+# both levels in build/ and the working tree's RTL
+.PHONY: power-profile
+power-profile:
+	@mkdir -p build/power_profile
+	python3 scripts/power_profile build --work build/power_profile --source . --rows 15 | tee build/power_profile/profile.rst
+
 # every output port of both levels against release 1.0, cycle for cycle, on every bench run
 OUTPUT_COMPARE_COMMIT ?= 4f909d3
 .PHONY: output-compare

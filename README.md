@@ -11,16 +11,21 @@ PHY carries two Visor-EQ blocks.
 
 ![Routed top: eight lanes in two rows, the south strip and the PLL keep-out](runs/visor_eq_route.png)
 
-Both levels are signed off, and this is release 1.0. The release run, a
-clean clone of `4f909d3` with an empty build folder and no file changed
-during the run, gave SIGNOFF PASS on `eq_lane` and on `visor_eq`, passed the
-release bars (`signoff run --release`) on both levels, met every target of
-flat extracted timing in both modes at SS and FF, passed every own check, and
-wrote the hand-off views, which read back into fresh sta sessions within the
-stated tolerance (*Top sign-off, sixth*; *Lane sign-off, eighth*; *Flat
-timing, sixth*; *Hand-off*, release run). Every figure below comes from that
-run; each equals the earlier signed-off run's to the last digit.
-`signoff/pending` is empty. Runs and their records are in `runs/`.
+Release 1.0, commit `4f909d3`, is signed off at both levels. Its release
+run, a clean clone with an empty build folder and no file changed during the
+run, gave SIGNOFF PASS on `eq_lane` and on `visor_eq`, passed the release bars
+(`signoff run --release`) on both levels, met every target of flat extracted
+timing in both modes at SS and FF, passed every own check, and wrote the
+hand-off views, which read back into fresh sta sessions within the stated
+tolerance (*Top sign-off, sixth*; *Lane sign-off, eighth*; *Flat timing,
+sixth*; *Hand-off*, release run). The targets table below gives that run's
+figures.
+
+The checkout holds release 1.1 in progress: the same design at the same
+clocks, outline, latency and throughput, with its clocks gated to save power
+(see *Release 1.1: power*). It is not signed off yet, and `signoff/pending`
+lists the top's two power goals, which no run of release 1.1 has measured.
+Runs and their records are in `runs/`.
 
 ## RTL freeze
 
@@ -30,11 +35,12 @@ equivalence run again: the transmit entry registered at the north edge
 (`0997c77`, from the top's setup miss of -78.3 ps), the register answer held
 through a `dsp_clk` reset (`6415a2b`, from the crossing review), and the lane
 answers registered beside each column (`8dba5fc`, from the global route's
--243.8 ps). The last commit that changed `rtl/` is `8dba5fc`.
+-243.8 ps). The last commit of release 1.0 that changed `rtl/` is `8dba5fc`;
+release 1.1's clock gating changed it in `1604ceb`.
 At 53% utilization the lane is 133.056 x 63.45 um (8,442.4 um2), and the die
 that it yields is 579.312 x 196.830 um (114,026.0 um2, 2.94:1).
 
-## Targets and results
+## Targets and results, release 1.0
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -90,6 +96,51 @@ die's 1,160 windows, drawn by seed; the SRAMs are abstract views (typical
 only), so their power and timing are estimates and the GDS holds empty cells
 for them; and `flow/lib/slew_buffer.tcl` repeats a short block.
 
+## Release 1.1: power
+
+Release 1.1 clocks each register group and each SRAM only in the cycles that
+can change it. Each SRAM wrapper gates the macro's clocks (the register
+file's read and write clocks apart) with the macro's own enables, and holds
+the enables off while `scan_en` is 1. Synthesis merges the reset-and-enable
+terms before it extracts clock gates, which release 1.0 did not, so 1,689 of
+the lane's 2,789 flops sit behind gates (304 in release 1.0). The lane's
+register request fields, read answer and LMS steps, and the top's deskew
+control pipeline and column answer registers load only when they can change.
+The plan, its figures and its review are in `runs/power_plan.rst`,
+`runs/power_profile.rst` and the rows P1 to P10 of `doc/design_review.rst`.
+Every output of both levels equals release 1.0's in every cycle of every
+bench run (`make output-compare`).
+
+| Figure, TT, workload run | Goal | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| `eq_lane` `power_mw` | at most 15.7 | 19.61 | 11.09 | power closure, gated lane |
+| `eq_lane` `logic_power_mw` (standard cells) | at most 7.9 | 9.29 | 6.92 | power closure, gated lane |
+| lane clock network, flops, combinational | | 1.77, 3.63, 3.89 | 1.63, 2.35, 2.93 | power closure, gated lane |
+| lane SRAMs, views and the specification's 3.2 mW | | 10.33 | 4.17 | power closure, gated lane |
+| `visor_eq` `power_mw` | at most 132 | 164.0 | not measured | |
+| `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | not measured | |
+
+Every power figure rests on the SRAM views (typical only, abstract) and on
+the workload's activity without cell delays, so each is an estimate. The
+lane figures come from the gated lane at the size that its netlist derives
+(130.734 x 61.83 um), which passed the lane's sign-off (SIGNOFF PASS, setup
++47.9 ps at SS, hold +7.6 ps at FF) but came out at 55.16% utilization; the
+lane now holds release 1.0's outline, where the same cells give about 53%.
+The top has not been run to its sign-off with the gated lane. Its first tree
+stage took 59 delay buffers ahead of the ungated registers and 3,347 hold
+buffers, and its global route found 520 hold misses of up to -79.5 ps at the
+RX FIFO's storage, whose repair had not ended after 45 minutes; that run was
+stopped (*Power closure, release 1.1*).
+
+Weak points found so far: the top's mutants leave two survivors in the new
+enables, `~scan_en` inverted in lane 2's deskew write enable (the top bench
+never reads lane 2's deskew ring, whose delay is 0 there; the lane bench does)
+and the read answer's mark inverted in lane 4 (it keeps an old answer on the
+lane's `cfg_rdata`, which the bank reads only behind an acknowledge); the
+lane's clock network fell less than its sinks, since every gate drives its
+registers through a leaf buffer of its own and four delay buffers lead the
+ungated registers; and the lane took 2,003 hold buffers against 1,141.
+
 ## Building
 
 The project needs these installed tools: the sign-off command `signoff`, which
@@ -116,6 +167,8 @@ placement with the flow's checks and the floorplan check, and `signoff run
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
 | `make handoff-readback` | reads the hand-off views into a fresh sta session and compares them with flat timing |
 | `make bench-parity-fault` | the lane bench with a parity fault injected into the deskew SRAM model, which the sign-off bench may not reach |
+| `make output-compare` | every output of both levels against release 1.0, cycle for cycle, on every bench run (`scripts/output_compare`) |
+| `make power-profile` | power by unit and group, register hold shares and SRAM access rates from a sign-off build (`scripts/power_profile`) |
 | `make bumps` | the top's supply bumps for the drop analysis (`signoff/visor_eq_bumps.toml`) |
 
 ## Layout of the repository
