@@ -416,3 +416,21 @@ names the commit whose RTL and scripts it ran.
      -
      -
      -
+   * - `Power closure, release 1.1 <power_closure.rst>`_, gated lane
+     - ``eq_lane``
+     - whole sign-off run at the derived size, SIGNOFF PASS; 11.09 mW, utilization 55.16%
+     - +47.9
+     - 0
+     - +7.6
+     -
+     - 0
+     - 22,943 cells, 8,083.3 um2
+   * - `Power closure, release 1.1 <power_closure.rst>`_, gated top
+     - ``visor_eq``
+     - tree stage, then global route stopped in hold repair
+     - +19.7 (tree stage)
+     -
+     - -79.5 (global route, before repair)
+     - 0
+     -
+     - 18,600 cells

@@ -117,3 +117,29 @@ of the tree stage:
 
 No variant gives both fewer delay buffers and fewer hold buffers. The run
 went on with the split and leaf-sized macro clusters.
+
+The top went on from the tree stage to global route, where, before repair,
+setup stood at -49.0 ps and hold at -42.0 ps at FF, against -148.6 and -12.2
+ps in release 1.0. Setup repair closed to +12.4 ps, and hold repair then found
+520 endpoints to mend, the worst -79.5 ps at ``u_rx_fifo.storage[27]``. After
+45 minutes it had not finished its first iteration, on a machine shared with
+the lane's run, and the run was stopped. The same variants of the tree, taken
+to global route, read -47.5 ps (release 1.0 settings) and -50.1 ps (no
+insertion delay) before repair, so the tree's settings are not the cause. The
+worst paths are scan paths between the RX FIFO's storage words, from one
+word's flop to the next word's scan input::
+
+    Startpoint: u_rx_fifo.storage[1004]$_DFF_P_ (clocked by afe_rx_clk)
+    Endpoint: u_rx_fifo.storage[843]$_DFF_P_ (clocked by afe_rx_clk)
+     210.7  210.7   clock network delay (propagated)
+       0.3  241.5 v u_rx_fifo.storage[843]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+     284.7  284.7   clock network delay (propagated)
+            -47.5   slack (VIOLATED)
+
+In the gated lane, too, 1,140 of the 2,003 hold buffers end at a scan input.
+A scan flop's output drives its scan input's hold buffers in every functional
+cycle, so those buffers cost power as well as repair time. The chains are
+stitched in a serpentine over all the flops of a clock, so that a chain runs
+from one gated branch to another at almost every flop and meets the skew
+between them there. The stitch now takes each clock's branches in a
+serpentine order and the flops of each branch in a run of their own.

@@ -204,6 +204,46 @@ proc scan_serpentine {insts start} {
   return $order
 }
 
+# Serpentine order of the clock branches, each branch's flops in a run of their own, where a block
+# sets scan_branch_runs. Flops behind one clock gate share a branch, and a chain that runs from
+# branch to branch at every flop meets the skew between them at every flop: in the first gated
+# lane 1,140 of 2,003 hold buffer chains ended at a scan input.
+proc scan_branch_order {insts start} {
+  set branches {}
+  foreach inst $insts {
+    dict lappend branches [[$inst findITerm CLK] getNet] $inst
+  }
+  if {[dict size $branches] < 2} {
+    return [scan_serpentine $insts $start]
+  }
+  set leads {}
+  dict for {net members} $branches {
+    set x_total 0.0
+    set y_total 0.0
+    foreach inst $members {
+      lassign [scan_center $inst] x y
+      set x_total [expr {$x_total + $x}]
+      set y_total [expr {$y_total + $y}]
+    }
+    set middle [list [expr {$x_total / [llength $members]}] [expr {$y_total / [llength $members]}]]
+    set lead [lindex $members 0]
+    foreach inst $members {
+      if {[scan_distance [scan_center $inst] $middle] < [scan_distance [scan_center $lead] $middle]} {
+        set lead $inst
+      }
+    }
+    dict set leads $lead $net
+  }
+  set order {}
+  set here $start
+  foreach lead [scan_serpentine [dict keys $leads] $start] {
+    set run [scan_serpentine [dict get $branches [dict get $leads $lead]] $here]
+    lappend order {*}$run
+    set here [scan_center [lindex $run end]]
+  }
+  return $order
+}
+
 # scan flops by clock
 set scan_flops_by_clock {}
 set scan_flop_count 0
@@ -285,7 +325,13 @@ dict for {clock chain_names} $scan_chains_of_clock {
     lappend scan_failures "no scan flop is clocked by $clock"
     continue
   }
-  set order [scan_serpentine [dict get $scan_flops_by_clock $clock] [scan_port_center [lindex $chain_names 0]]]
+  set flops [dict get $scan_flops_by_clock $clock]
+  set start [scan_port_center [lindex $chain_names 0]]
+  if {[info exists scan_branch_runs] && $scan_branch_runs} {
+    set order [scan_branch_order $flops $start]
+  } else {
+    set order [scan_serpentine $flops $start]
+  }
   if {[dict exists $scan_upper_runs $clock]} {
     set upper [dict get $scan_upper_runs $clock]
     set upper_order [scan_serpentine $upper [scan_center [lindex $order end]]]
