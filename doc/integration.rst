@@ -241,7 +241,11 @@ SS.
 
 In scan shift every clock pin carries a 10 ns scan clock, ``scan_en`` and
 ``test_mode`` are 1, and every reset pin is held at 1. In functional mode
-``scan_en`` and ``test_mode`` are 0 and the scan chains are idle.
+``scan_en`` and ``test_mode`` are 0 and the scan chains are idle. From release
+1.1 every clock gate takes ``scan_en`` as its test enable, and each SRAM's
+enables are held at 0 while ``scan_en`` is 1, so shift neither reads nor
+writes the SRAMs and keeps their contents. A capture cycle with ``scan_en`` at
+0 can still read or write an SRAM at the address that the chains hold.
 
 Each clock domain has its own reset pin, asserted asynchronously and released
 through a synchronizer inside the block. The resets have no timing relation to
@@ -563,32 +567,51 @@ Power
 
 Power is taken by the power check of each level's sign-off on the final
 netlist with extracted parasitics at TT, in functional mode. The lane's run
-takes the activity of the lane's own testbench, and the block's run counts
-each of its eight lanes with the lane run's figure. Every figure that includes
-an SRAM is an estimate. The sign-off figure of each SRAM is the power that its
-fakeram view states plus the specification's figure (2.0 mW for the 256x64
-and 1.2 mW for the 32x46, 3.2 mW a lane), so it counts the SRAMs twice.
+takes the activity of the lane's own testbench on its workload run, and the
+block's run counts each of its eight lanes with the lane run's figure. Every
+figure that includes an SRAM is an estimate. The sign-off figure of each SRAM
+is the power that its fakeram view states plus the specification's figure
+(2.0 mW for the 256x64 and 1.2 mW for the 32x46, 3.2 mW a lane), so it counts
+the SRAMs twice.
+
+Release 1.1 gates the clocks of the register groups and of both SRAMs of each
+lane (*Visor-EQ specification*, section Clock gating). Each SRAM is clocked
+only when it is read or written, so on the workload, which runs every lane in
+data mode at deskew delay 0 with no capture, the capture RAM and the register
+file's read port take no clock edge at all. A lane that captures samples or
+reads its deskew ring draws more: each clock edge of a fakeram view costs about
+2.7 pJ, about 2.3 mW at every cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Sign-off figure (mW)
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
      - Run
-   * - ``eq_lane``
+   * - ``eq_lane``, whole
      - 19.61 (estimate)
-     - *Lane sign-off, sixth*
+     - 11.09 (estimate)
+     - *Power closure, release 1.1*, gated lane
+   * - ``eq_lane``, standard cells
+     - 9.29
+     - 6.92
+     - *Power closure, release 1.1*, gated lane
    * - block, top and eight lanes
      - 164.0 (estimate)
-     - *Top sign-off, fifth*
+     - not measured yet
+     -
+   * - top's own cells
+     - 7.08
+     - not measured yet
+     -
 
-The report of *Lane sign-off, sixth* counts 10.33 mW for the lane's two SRAMs
-and 9.29 mW for its standard cells, and that of *Top sign-off, fifth* counts
-7.08 mW for the top's own cells. Taking the specification's 3.2 mW a lane for
-the SRAMs in place of the sign-off figure gives 8 x (9.29 + 3.2) + 7.08 =
-107.0 mW for the block, still an estimate. Glitches are not counted, since
-the activity comes from a simulation without cell delays, and every lane is
-counted with one lane's activity, while another lane can draw more.
+Release 1.0's figures come from *Lane sign-off, eighth* and *Top sign-off,
+sixth*. The release 1.1 lane figures come from the gated lane at the size that
+its netlist derives, before the lane took back release 1.0's outline. Glitches
+are not counted, since the activity comes from a simulation without cell
+delays, and every lane is counted with one lane's activity, while another
+lane can draw more.
 
 Figures that rest on the SRAM views
 ===================================
