@@ -72,6 +72,51 @@ ahead of the register tree matches the ungated registers to the gated ones.
 Those, and the hold buffers that the wider skew brings (1,131 in the tree
 stage against 533), are the next places to look.
 
+Lane at release 1.0's outline
+=============================
+
+Commit: ``234a94d``, run to its views and signed off at ``cb002f2``, whose
+changes leave the lane's stages as they were (the clones' procedure moved to
+a file of its own, and the scan stitch's branch runs are off for the lane).
+``make eq_lane-signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS (27 passed),
+with both goals met::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: synth_cells=22943 die_area_um2=8442.4 core_area_um2=8231.3 cell_area_um2=3531.2 ...
+             power_mw=11.13 setup_slack_ns=0.039701 hold_slack_ns=0.012069 logic_power_mw=6.9574
+
+The lane's own checks passed: utilization 53.05% (``lane_utilization.py``),
+scan shift of one chain of 2,789 flops with no wrong bit and no macro model
+error, and the four-state run of 192 cycles with no unknown control bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 lane
+   * - ``power_mw`` (goal at most 15.7)
+     - 19.61
+     - 11.13
+   * - ``logic_power_mw`` (goal at most 7.9)
+     - 9.29
+     - 6.96
+   * - clock network, flops, combinational
+     - 1.77, 3.63, 3.89
+     - 1.65, 2.34, 2.96
+   * - SRAMs (estimate)
+     - 10.33
+     - 4.17
+   * - setup at SS, hold at FF
+     - +43.5 ps, +8.0 ps
+     - +39.7 ps, +12.1 ps
+   * - lane, utilization
+     - 133.056 x 63.45 um, 52.87%
+     - 133.056 x 63.45 um, 53.05%
+   * - clock gates, clock buffers, hold buffers
+     - 11, 216, 1,141
+     - 131, 466, 2,259
+
 Clock gates in the tree
 =======================
 

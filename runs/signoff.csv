@@ -1,17 +1,17 @@
 name,figure,value
-eq_lane,cell_area_um2,3511.08
-eq_lane,core_area_um2,7876.48
-eq_lane,die_area_um2,8083.28
+eq_lane,cell_area_um2,3531.2
+eq_lane,core_area_um2,8231.34
+eq_lane,die_area_um2,8442.4
 eq_lane,excepted_endpoints,0
 eq_lane,exceptions,4
-eq_lane,hold_slack_ns,0.007566
-eq_lane,logic_power_mw,6.91924
+eq_lane,hold_slack_ns,0.012069
+eq_lane,logic_power_mw,6.95741
 eq_lane,period_ns,1.1765
-eq_lane,power_mw,11.0921
-eq_lane,setup_slack_ns,0.047945
+eq_lane,power_mw,11.1303
+eq_lane,setup_slack_ns,0.039701
 eq_lane,synth_cells,22943
 eq_lane,timed_endpoints,11797
-eq_lane,wire_length_um,98803.7
+eq_lane,wire_length_um,100172
 visor_eq,bench_rx_latency_cycles,15
 visor_eq,bench_rx_latency_spread_cycles,0
 visor_eq,bench_rx_msym_per_s,799.99

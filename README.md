@@ -113,19 +113,21 @@ bench run (`make output-compare`).
 
 | Figure, TT, workload run | Goal | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|---|
-| `eq_lane` `power_mw` | at most 15.7 | 19.61 | 11.09 | power closure, gated lane |
-| `eq_lane` `logic_power_mw` (standard cells) | at most 7.9 | 9.29 | 6.92 | power closure, gated lane |
-| lane clock network, flops, combinational | | 1.77, 3.63, 3.89 | 1.63, 2.35, 2.93 | power closure, gated lane |
-| lane SRAMs, views and the specification's 3.2 mW | | 10.33 | 4.17 | power closure, gated lane |
+| `eq_lane` `power_mw` | at most 15.7 | 19.61 | 11.13 | power closure, lane at release 1.0's outline |
+| `eq_lane` `logic_power_mw` (standard cells) | at most 7.9 | 9.29 | 6.96 | power closure, lane at release 1.0's outline |
+| lane clock network, flops, combinational | | 1.77, 3.63, 3.89 | 1.65, 2.34, 2.96 | power closure, lane at release 1.0's outline |
+| lane SRAMs, views and the specification's 3.2 mW | | 10.33 | 4.17 | power closure, lane at release 1.0's outline |
+| lane setup at SS, hold at FF | 0 or better | +43.5 ps, +8.0 ps | +39.7 ps, +12.1 ps | power closure, lane at release 1.0's outline |
 | `visor_eq` `power_mw` | at most 132 | 164.0 | not measured | |
 | `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | not measured | |
 
 Every power figure rests on the SRAM views (typical only, abstract) and on
-the workload's activity without cell delays, so each is an estimate. The
-lane figures come from the gated lane at the size that its netlist derives
-(130.734 x 61.83 um), which passed the lane's sign-off (SIGNOFF PASS, setup
-+47.9 ps at SS, hold +7.6 ps at FF) but came out at 55.16% utilization; the
-lane now holds release 1.0's outline, where the same cells give about 53%.
+the workload's activity without cell delays, so each is an estimate. The lane
+at release 1.0's outline (133.056 x 63.45 um, so the block keeps its outline
+of 579.312 x 196.83 um) passed its sign-off (SIGNOFF PASS with both goals met),
+its utilization check (53.05%), its scan shift and its four-state run. A first
+gated lane at the size that its netlist derives (130.734 x 61.83 um) also
+passed its sign-off, at 11.09 mW, but came out at 55.16% utilization.
 The top has not been run to its sign-off with the gated lane. Its first tree
 stage took 59 delay buffers ahead of the ungated registers and 3,347 hold
 buffers, and its global route found 520 hold misses of up to -79.5 ps at the
