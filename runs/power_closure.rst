@@ -188,3 +188,31 @@ stitched in a serpentine over all the flops of a clock, so that a chain runs
 from one gated branch to another at almost every flop and meets the skew
 between them there. The stitch now takes each clock's branches in a
 serpentine order and the flops of each branch in a run of their own.
+
+Top with the held lane
+======================
+
+Commit: ``cb002f2``, in a checkout of its own beside the lane at release 1.0's
+outline, with the top's scan chains stitched branch by branch. The block's
+outline is release 1.0's, 579.312 x 196.83 um. The tree stage inserted 650
+hold buffers, against 3,347 in the first gated top and 2,616 in release 1.0,
+and the placement stage 809; setup stood at +2.9 ps at SS after the tree
+stage. The branch runs cost scan wire: the scan inputs' nets add up to 37.7 mm
+of half-perimeter against 23.1 mm, with 171 nets over 50 um against 108.
+
+Before repair at global route, setup read -329.4 ps at SS and -33.6 ps at FF,
+on the path from ``scan_in[11]`` to lane 7's scan input, which crosses the die
+on one 536 ps wire in the functional mode's quarter-period budget, and hold
+read -90.8 ps::
+
+    setup wns slow    -329.4 ps
+    setup wns fast     -33.6 ps
+    hold wns fast      -90.8 ps
+    Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+            0 |     +0.0% |       0 |       0 |             0 |     18192
+
+Electrical repair then ran for more than 40 minutes, each new repeater
+rerouting its nets in the global router (``updateDirtyRoutes`` under
+``makeRepeater``), where the first gated top had finished the same step with
+618 buffers. The run was still in that step when these records were written,
+so the top has no routed database, sign-off or power figure of release 1.1.
