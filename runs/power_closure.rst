@@ -141,7 +141,7 @@ of the tree stage:
 
    * - Tree
      - Delay buffers
-     - Hold buffers
+     - Hold buffers after the tree stage, placement's included
      - Setup at SS (ps)
    * - no split, release 1.0 settings
      - 60
@@ -195,7 +195,7 @@ Top with the held lane
 Commit: ``cb002f2``, in a checkout of its own beside the lane at release 1.0's
 outline, with the top's scan chains stitched branch by branch. The block's
 outline is release 1.0's, 579.312 x 196.83 um. The tree stage inserted 650
-hold buffers, against 3,347 in the first gated top and 2,616 in release 1.0,
+hold buffers, against 2,970 in the first gated top and 2,917 in release 1.0,
 and the placement stage 809; setup stood at +2.9 ps at SS after the tree
 stage. The branch runs cost scan wire: the scan inputs' nets add up to 37.7 mm
 of half-perimeter against 23.1 mm, with 171 nets over 50 um against 108.
@@ -211,8 +211,58 @@ read -90.8 ps::
     Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
             0 |     +0.0% |       0 |       0 |             0 |     18192
 
-Electrical repair then ran for more than 40 minutes, each new repeater
-rerouting its nets in the global router (``updateDirtyRoutes`` under
+Electrical repair then took 50 minutes for 859 buffers on 412 nets, each new
+repeater rerouting its nets in the global router (``updateDirtyRoutes`` under
 ``makeRepeater``), where the first gated top had finished the same step with
-618 buffers. The run was still in that step when these records were written,
+618 buffers. Setup repair closed to +3.1 ps at ``u_lane7/scan_in``, and hold
+repair found 475 endpoints, the worst at the RX FIFO's data inputs rather than
+at scan inputs::
+
+    [INFO RSZ-0038] Inserted 859 buffers in 412 nets.
+        final |       3 |       9 |        3 |      0 |     0 |    +0.0% |    3.097 | ... | u_lane7/scan_in
+    [INFO RSZ-0046] Found 475 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -90.755 | -17509.551 | u_rx_fifo.storage[37]$_DFF_P_/D
+
+The first gated top's worst hold endpoint at this step was also a storage data
+input (``u_rx_fifo.storage[27]``, -79.5 ps). Each AFE sample bit is written
+into every RX FIFO word, and its hold budget counts from the ``afe_rx_clk``
+tree's arrival at the words. The delay cells behind the AFE inputs are sized
+at the tree stage, and at global route the words' arrivals spread over 115 ps
+(release 1.0: 86 ps), since the split gates gave the tree 93 gate sinks
+against 32. The run was still repairing hold when these records were written,
 so the top has no routed database, sign-off or power figure of release 1.1.
+
+A third placement of the top cut each branch into parts of 20 flops, as the
+tree cuts the gates, before ordering the runs. It took 727 hold buffers at the
+tree stage and 33.6 mm of scan input wire, between the whole branches' 650 and
+37.7 mm and the plain order's 2,970 and 23.1 mm; its global route read -67.3
+ps of hold before repair. The block's setup sets these parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, tree stage
+     - Release 1.0
+     - Plain order
+     - Whole branches
+     - Branch parts of 20
+   * - hold buffers inserted by the tree stage
+     - 2,917
+     - 2,970
+     - 650
+     - 727
+   * - scan input wire, half-perimeter
+     -
+     - 23.1 mm
+     - 37.7 mm
+     - 33.6 mm
+   * - setup at SS after the tree stage
+     - +16.0 ps
+     - +19.7 ps
+     - +2.9 ps
+     - +0.5 ps
+   * - hold at FF at global route, before repair
+     - -12.2 ps
+     - -42.0 ps
+     - -90.8 ps
+     - -67.3 ps

@@ -204,11 +204,31 @@ proc scan_serpentine {insts start} {
   return $order
 }
 
-# Serpentine order of the clock branches, each branch's flops in a run of their own, where a block
-# sets scan_branch_runs. Flops behind one clock gate share a branch, and a chain that runs from
-# branch to branch at every flop meets the skew between them at every flop: in the first gated
-# lane 1,140 of 2,003 hold buffer chains ended at a scan input.
-proc scan_branch_order {insts start} {
+# halves across the longer side until each part has at most size flops
+proc scan_parts {insts size} {
+  if {[llength $insts] <= $size} {
+    return [list $insts]
+  }
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [scan_center $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap inst $insts {list [lindex [scan_center $inst] $axis] $inst}]
+  set ordered [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
+  set half [expr {[llength $ordered] / 2}]
+  concat [scan_parts [lrange $ordered 0 [expr {$half - 1}]] $size] [scan_parts [lrange $ordered $half end] $size]
+}
+
+# Serpentine order of the clock branches' parts, each part's flops in a run of their own, where a
+# block sets scan_branch_runs to the part's size. Flops behind one clock gate share a branch, and
+# a chain that runs from branch to branch at every flop meets the skew between them at every
+# flop: in the first gated lane 1,140 of 2,003 hold buffer chains ended at a scan input. Each
+# branch is cut into parts of a leaf cluster, as the tree will cut it, so that the runs stay local.
+proc scan_branch_order {insts start size} {
   set branches {}
   foreach inst $insts {
     dict lappend branches [[$inst findITerm CLK] getNet] $inst
@@ -217,27 +237,29 @@ proc scan_branch_order {insts start} {
     return [scan_serpentine $insts $start]
   }
   set leads {}
-  dict for {net members} $branches {
-    set x_total 0.0
-    set y_total 0.0
-    foreach inst $members {
-      lassign [scan_center $inst] x y
-      set x_total [expr {$x_total + $x}]
-      set y_total [expr {$y_total + $y}]
-    }
-    set middle [list [expr {$x_total / [llength $members]}] [expr {$y_total / [llength $members]}]]
-    set lead [lindex $members 0]
-    foreach inst $members {
-      if {[scan_distance [scan_center $inst] $middle] < [scan_distance [scan_center $lead] $middle]} {
-        set lead $inst
+  foreach members [dict values $branches] {
+    foreach part [scan_parts $members $size] {
+      set x_total 0.0
+      set y_total 0.0
+      foreach inst $part {
+        lassign [scan_center $inst] x y
+        set x_total [expr {$x_total + $x}]
+        set y_total [expr {$y_total + $y}]
       }
+      set middle [list [expr {$x_total / [llength $part]}] [expr {$y_total / [llength $part]}]]
+      set lead [lindex $part 0]
+      foreach inst $part {
+        if {[scan_distance [scan_center $inst] $middle] < [scan_distance [scan_center $lead] $middle]} {
+          set lead $inst
+        }
+      }
+      dict set leads $lead $part
     }
-    dict set leads $lead $net
   }
   set order {}
   set here $start
   foreach lead [scan_serpentine [dict keys $leads] $start] {
-    set run [scan_serpentine [dict get $branches [dict get $leads $lead]] $here]
+    set run [scan_serpentine [dict get $leads $lead] $here]
     lappend order {*}$run
     set here [scan_center [lindex $run end]]
   }
@@ -328,7 +350,7 @@ dict for {clock chain_names} $scan_chains_of_clock {
   set flops [dict get $scan_flops_by_clock $clock]
   set start [scan_port_center [lindex $chain_names 0]]
   if {[info exists scan_branch_runs] && $scan_branch_runs} {
-    set order [scan_branch_order $flops $start]
+    set order [scan_branch_order $flops $start $scan_branch_runs]
   } else {
     set order [scan_serpentine $flops $start]
   }

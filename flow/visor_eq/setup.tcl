@@ -111,11 +111,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # chain behind a lockup latch.
 set scan_split_above_blocks 1
 
-# Each clock branch is a run of its own in the chain. Stitched over all of a clock's flops, the
-# chain crossed between the RX FIFO's gated storage words at almost every flop, and global route
-# found 520 hold misses of up to -79.5 ps on those scan inputs. The lane keeps the plain order:
-# there the runs took 25% fewer hold buffers, but its held outline would then fall below 53%.
-set scan_branch_runs 1
+# Each clock branch, cut into parts of a leaf cluster, is a run of its own in the chain. Stitched
+# over all of a clock's flops, the chain crossed between the RX FIFO's gated storage words at
+# almost every flop, and global route found 520 hold misses of up to -79.5 ps on those scan
+# inputs. Runs of whole branches took 650 hold buffers in the tree stage against 2,970, but 63%
+# more scan wire. The lane keeps the plain order: there the runs took 25% fewer hold buffers,
+# but its held outline would then fall below 53%.
+set scan_branch_runs 20
 
 # clock tree and routing repair
 # The scan enable stays free in repair, so that shift paths get hold repair too. The test mode

@@ -128,11 +128,13 @@ of 579.312 x 196.83 um) passed its sign-off (SIGNOFF PASS with both goals met),
 its utilization check (53.05%), its scan shift and its four-state run. A first
 gated lane at the size that its netlist derives (130.734 x 61.83 um) also
 passed its sign-off, at 11.09 mW, but came out at 55.16% utilization.
-The top has not been run to its sign-off with the gated lane. Its first tree
-stage took 59 delay buffers ahead of the ungated registers and 3,347 hold
-buffers, and its global route found 520 hold misses of up to -79.5 ps at the
-RX FIFO's storage, whose repair had not ended after 45 minutes; that run was
-stopped (*Power closure, release 1.1*).
+The top has not been run to its sign-off in release 1.1, so its two power
+goals stand open in `signoff/pending`. A first gated top took 2,970 hold
+buffers in its tree stage; with the scan chains stitched branch by branch, a
+second took 650 (release 1.0: 2,917). Both then met hold misses of up to -79.5
+and -90.8 ps at global route, at the RX FIFO's storage data inputs, whose
+repair had not ended when these records were written (*Power closure, release
+1.1*). Release 1.1's own sign-off run from a clean checkout has not been made.
 
 Weak points found so far: the top's mutants leave two survivors in the new
 enables, `~scan_en` inverted in lane 2's deskew write enable (the top bench
