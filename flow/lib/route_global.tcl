@@ -13,6 +13,19 @@ global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_1
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
+# More delay cells behind the ports whose loads span a tree, now that the routed clock's spread is
+# known. In the gated top the RX FIFO words' arrivals spread wider at global route than in the
+# tree stage, and hold repair found 475 storage data inputs to mend one by one.
+source $block_dir/clock.tcl
+if {[info exists hold_pad_ports]} {
+  set hold_margin $route_hold_margin
+  # the legalizer places each new cell, and it starts with a placement of its own
+  detailed_placement
+  source flow/lib/hold_pad.tcl
+  estimate_parasitics -global_routing
+  report_stage 5_1_grt_after_pads
+}
+
 # Repair with global route parasitics. A block that sets route_incremental 0 repairs without the
 # incremental global route and routes afresh after it: at the top, the incremental route crashed
 # in pin access (signal 11) on the cells that detailed placement moved, and the nets that the
