@@ -266,3 +266,11 @@ ps of hold before repair. The block's setup sets these parts.
      - -42.0 ps
      - -90.8 ps
      - -67.3 ps
+
+Global route now adds delay cells behind the AFE sample inputs before its
+repair, as the tree stage does, from the routed clock's arrivals. On the third
+placement it added 123 cells, and hold at FF went from -12,290.8 ps of total
+slack to -352.6 ps, the worst endpoint (-67.3 ps) outside the RX FIFO::
+
+    5_1_grt_before_repair   hold wns fast -67.3 ps   hold tns fast -12290.8 ps   cells 16967
+    5_1_grt_after_pads      hold wns fast -67.3 ps   hold tns fast   -352.6 ps   cells 17090
