@@ -117,6 +117,9 @@ error, and the four-state run of 192 cycles with no unknown control bit.
      - 11, 216, 1,141
      - 131, 466, 2,259
 
+.. image:: eq_lane_route_1_1.png
+   :alt: Routed release 1.1 lane, deskew register file at the north edge, capture RAM on the east edge
+
 Clock gates in the tree
 =======================
 
