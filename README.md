@@ -133,8 +133,12 @@ goals stand open in `signoff/pending`. A first gated top took 2,970 hold
 buffers in its tree stage; with the scan chains stitched branch by branch, a
 second took 650 (release 1.0: 2,917). Both then met hold misses of up to -79.5
 and -90.8 ps at global route, at the RX FIFO's storage data inputs, whose
-repair had not ended when these records were written (*Power closure, release
-1.1*). Release 1.1's own sign-off run from a clean checkout has not been made.
+repair had not ended when these records were written. Global route now adds
+delay cells behind the AFE inputs before its repair, which took the hold
+slack's total at FF from -12,290.8 to -352.6 ps on a third placement; that
+placement's electrical repair at global route, which took 50 minutes on the
+second, had not ended either (*Power closure, release 1.1*). Release 1.1's own
+sign-off run from a clean checkout has not been made.
 
 Weak points found so far: the top's mutants leave two survivors in the new
 enables, `~scan_en` inverted in lane 2's deskew write enable (the top bench
