@@ -277,3 +277,20 @@ slack to -352.6 ps, the worst endpoint (-67.3 ps) outside the RX FIFO::
 
     5_1_grt_before_repair   hold wns fast -67.3 ps   hold tns fast -12290.8 ps   cells 16967
     5_1_grt_after_pads      hold wns fast -67.3 ps   hold tns fast   -352.6 ps   cells 17090
+
+On the third placement, with the delay cells in, electrical repair at global
+route took 25 minutes for 768 buffers on 367 nets, setup repair closed to
++0.5 ps at ``u_lane7/scan_in``, and hold repair found 116 endpoints, the worst
+a scan input of the bank's column answers::
+
+    [INFO RSZ-0046] Found 116 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -67.311 | -414.280 | u_bank_dsp.column_data[49]$_DFF_P_/SI
+
+That repair too had not finished its first pass after 20 minutes. The top
+repairs at global route without the incremental router, and each delay cell
+that hold repair inserts makes the estimator route its nets again with the
+full router (``updateDirtyRoutes`` under ``makeHoldDelay``, then
+``FastRouteCore::run`` and its maze routing), so every inserted cell costs a
+routing pass. Release 1.0 met this step with few repairs to make. Until it is
+mended, each repair that global route still finds costs minutes, so the top
+must reach global route with as few misses as it can.
