@@ -13,6 +13,24 @@ global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_1
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
+# Repair with global route parasitics. A block that sets route_incremental 0 repairs without the
+# incremental global route and routes afresh after it: at the top, the incremental route crashed
+# in pin access (signal 11) on the cells that detailed placement moved.
+set incremental [expr {![info exists route_incremental] || $route_incremental}]
+if {$incremental} {
+  global_route -start_incremental
+} else {
+  # The global route's parasitics are read back from a file, and the nets that the repair
+  # changes fall back to placement estimates until the route afresh below. Left to the router,
+  # each repair move rerouted its nets over the whole die's grid, and then every net near any
+  # overflow that it made: at the top, hold repair of 116 endpoints had not ended in 20 minutes.
+  estimate_parasitics -global_routing -spef_file $out/5_1_grt.estimate.spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/5_1_grt.estimate_$corner.spef
+  }
+}
+
 # More delay cells behind the ports whose loads span a tree, now that the routed clock's spread is
 # known. In the gated top the RX FIFO words' arrivals spread wider at global route than in the
 # tree stage, and hold repair found 475 storage data inputs to mend one by one.
@@ -22,18 +40,12 @@ if {[info exists hold_pad_ports]} {
   # the legalizer places each new cell, and it starts with a placement of its own
   detailed_placement
   source flow/lib/hold_pad.tcl
-  estimate_parasitics -global_routing
+  if {$incremental} {
+    estimate_parasitics -global_routing
+  }
   report_stage 5_1_grt_after_pads
 }
 
-# Repair with global route parasitics. A block that sets route_incremental 0 repairs without the
-# incremental global route and routes afresh after it: at the top, the incremental route crashed
-# in pin access (signal 11) on the cells that detailed placement moved, and the nets that the
-# repair changes are then estimated from placement until the route is redone.
-set incremental [expr {![info exists route_incremental] || $route_incremental}]
-if {$incremental} {
-  global_route -start_incremental
-}
 # A block's slew margin allows for routed wires that run longer than the global route's
 if {[info exists route_slew_margin]} {
   repair_electrical -slew_margin $route_slew_margin

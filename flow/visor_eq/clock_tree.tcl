@@ -38,24 +38,8 @@ foreach lane $lanes {
   [$lane findITerm dsp_clk] disconnect
 }
 
-# registers above the strip leave dsp_clk too
-# The transmit entry registers stand beside the pcs_ pins, a lane row away from the strip, and
-# the placer puts a few status registers in the channels beside the lanes that they sample. A
-# branch of the strip's tree would cross the lanes to reach them, so they hang on the trunk's
-# column drops instead, below.
+# the strip ends below the south row of lanes
 set strip_top [lindex [bbox_um [lindex $lanes 1]] 1]
-set north_sinks {}
-foreach iterm [[[$block findBTerm dsp_clk] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    continue
-  }
-  lassign [$iterm getAvgXY] found x y
-  if {[microns $y] > $strip_top} {
-    lappend north_sinks $iterm
-    $iterm disconnect
-  }
-}
-puts "clock pins above the strip taken off the tree: [llength $north_sinks]"
 
 # clock gates cloned by column
 # The RX FIFO's output register and the FIFO storage words each sit behind one clock gate,
@@ -63,6 +47,10 @@ puts "clock pins above the strip taken off the tree: [llength $north_sinks]"
 # spanned 469 um and took eight levels of tree, and the tree builder then delayed every other
 # register of dsp_clk to match it. A gate whose registers stand under several columns gets a
 # clone for each further column, beside that column's registers, with the same inputs.
+# Registers above the strip get a clone of their own too, which then hangs on the column's drop
+# with the other registers above the strip. Left on the strip's gate, three column answer
+# registers in the row channel were reached round the south lane, 230 um of M4 that took
+# 136 ps at global route, and they failed hold by 67 ps.
 set column_centers [lmap column {0 1 2 3} {
   lassign [bbox_um [lindex $lanes [expr {2 * $column}]]] x1 y1 x2
   expr {($x1 + $x2) / 2}
@@ -89,17 +77,26 @@ foreach gate [$block getInsts] {
       continue
     }
     lassign [$load getAvgXY] found x y
-    dict lappend groups [nearest_column [microns $x] $column_centers] $load
+    set column [nearest_column [microns $x] $column_centers]
+    if {[microns $y] > $strip_top} {
+      set column ${column}_above
+    }
+    dict lappend groups $column $load
   }
   if {[dict size $groups] < 2} {
     continue
   }
-  # the gate itself keeps its largest group
+  # the gate itself keeps the largest group on its own side of the strip's edge
+  lassign [$gate getLocation] gate_x gate_y
+  set own [expr {[microns $gate_y] > $strip_top ? {*_above} : {[0-9]}}]
+  if {![llength [dict filter $groups key $own]]} {
+    set own *
+  }
   set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
-    [concat {*}[dict map {column loads} $groups {llength $loads}]]] 0]
+    [concat {*}[dict map {column loads} [dict filter $groups key $own] {llength $loads}]]] 0]
   foreach column [dict keys $groups] {
     set loads [dict get $groups $column]
-    if {$column == $largest} {
+    if {$column eq $largest} {
       continue
     }
     clone_gate $gate $loads [$gate getName]_column$column
@@ -108,6 +105,24 @@ foreach gate [$block getInsts] {
 }
 puts "clock gate clones: $cloned"
 detailed_placement
+
+# registers above the strip leave dsp_clk too
+# The transmit entry registers stand beside the pcs_ pins, a lane row away from the strip, and
+# the placer puts a few status registers in the channels beside the lanes that they sample. A
+# branch of the strip's tree would cross the lanes to reach them, so they hang on the trunk's
+# column drops instead, below.
+set north_sinks {}
+foreach iterm [[[$block findBTerm dsp_clk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {[microns $y] > $strip_top} {
+    lappend north_sinks $iterm
+    $iterm disconnect
+  }
+}
+puts "clock pins above the strip taken off the tree: [llength $north_sinks]"
 
 source flow/lib/gate_split.tcl
 
