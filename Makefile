@@ -43,7 +43,7 @@ $(call stage_rule,$(1),4_1_gplace,flow/lib/place_global.tcl,3_pdn.odb,flow/lib/s
 $(call stage_rule,$(1),4_2_repair,flow/lib/place_repair.tcl,4_1_gplace.odb,)
 $(call stage_rule,$(1),4_place,flow/lib/place_detail.tcl,4_2_repair.odb,)
 $(call stage_rule,$(1),5_cts,flow/lib/cts.tcl,4_place.odb,flow/lib/clock_tree.tcl flow/lib/gate_split.tcl flow/lib/gate_clone.tcl $(wildcard flow/$(1)/clock_tree.tcl))
-$(call stage_rule,$(1),5_1_grt,flow/lib/route_global.tcl,5_cts.odb,)
+$(call stage_rule,$(1),5_1_grt,flow/lib/route_global.tcl,5_cts.odb,flow/lib/route_global_afresh.tcl)
 $(call stage_rule,$(1),5_2_route,flow/lib/route_detail.tcl,5_1_grt.odb,)
 $(call stage_rule,$(1),5_3_eco,flow/lib/route_eco.tcl,5_2_route.odb,flow/lib/slew_buffer.tcl)
 $(call stage_rule,$(1),5_4_eco,flow/lib/route_eco_second.tcl,5_3_eco.odb,flow/lib/route_eco.tcl flow/lib/slew_buffer.tcl)

@@ -58,12 +58,16 @@ if {![info exists route_hold_repair] || $route_hold_repair} {
 }
 detailed_placement
 check_placement -verbose
-if {$incremental} {
-  global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.congestion_repair.rpt
-} else {
-  pin_access
-  global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_1_grt.congestion_repair.rpt
+
+# The route afresh runs in a session of its own, since the parasitics read back from the file
+# would stand over its estimates: in one session the route read -785.1 ps of setup and -330.1 ps
+# of hold, on nets that the repair had split.
+if {!$incremental} {
+  save_stage 5_1_grt_repair
+  exec openroad -no_init -exit flow/lib/route_global_afresh.tcl >@ stdout 2>@ stderr
+  exit
 }
+global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.congestion_repair.rpt
 estimate_parasitics -global_routing
 
 save_stage 5_1_grt

@@ -126,8 +126,12 @@ set scan_branch_runs 20
 set free_in_repair {scan_en}
 set held_in_repair {test_mode 0}
 
-# global route: the platform's reserve on every layer
-set route_adjustments {M2-M7 0.25}
+# Global route keeps the platform's reserve on M2 and M3 only. Every strip wire that passes the
+# keep-out runs in the band above it, 13.6 um high, and the gated tree's nets need M4 to M7 there
+# too. With the reserve on every layer, global route sent clock nets round the south lane, up to
+# 350 um, and hold read -135.5 ps before repair; without it on M4 to M7, -27.1 ps, with the
+# band's M4 and M6 at 63% and 64% of their tracks.
+set route_adjustments {M2-M3 0.25 M4-M7 0.0}
 set route_hold_margin 10
 # Register-bus pins of lanes 6 and 7 routed at up to 120 ps against the lanes' 80 ps limit
 # after repair to the global route's estimate, so that repair aims a quarter lower.
