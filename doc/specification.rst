@@ -837,7 +837,13 @@ the channels, hang on the nearest drop through a delay chain balanced to the
 lanes, so that no branch of the strip's tree crosses a lane. A clock gate
 whose registers stand under several columns is cloned once for each further
 column, because a single gate spanning the strip gave its subtree eight
-levels, to which the tree builder delayed every other register.
+levels, to which the tree builder delayed every other register. Its registers
+above the strip get a clone of their own on the column's drop, like the
+ungated registers there. A gate above the strip drives its registers through
+leaf buffers, at most 20 registers each, and hangs on a delay chain of its
+own, balanced on the arrival at those registers. Every strip wire that passes the keep-out runs in the
+band above it, so global route keeps no reserve on M4 to M7, the clock layers,
+and the reserve stays on M2 and M3.
 ``afe_rx_clk`` and ``afe_tx_clk`` enter on the south edge in the middle and
 run along the strip.
 

@@ -434,3 +434,21 @@ names the commit whose RTL and scripts it ran.
      - 0
      -
      - 18,600 cells
+   * - `Power closure, release 1.1 <power_closure.rst>`_, global route of the gated top
+     - ``visor_eq``
+     - global route trials on one tree; reserve on M2 and M3 only, repair on read-back parasitics
+     - +49.8
+     - 0
+     - +7.7
+     - 0
+     -
+     - 17,664 cells, 3,032.5 um2
+   * - `Power closure, release 1.1 <power_closure.rst>`_, gated top routed
+     - ``visor_eq``
+     - detailed route, then the first ECO stage stopped on a clock gate's slew
+     - +53.3 (extracted)
+     - 0
+     - -29.4 (extracted, before ECO)
+     - 0
+     - 0
+     - 17,664 cells, 3,032.5 um2

@@ -294,3 +294,154 @@ full router (``updateDirtyRoutes`` under ``makeHoldDelay``, then
 routing pass. Release 1.0 met this step with few repairs to make. Until it is
 mended, each repair that global route still finds costs minutes, so the top
 must reach global route with as few misses as it can.
+
+Global route of the gated top
+=============================
+
+Commits: ``81081b8`` and ``cdac829``. Every trial below starts from the
+third placement's database (``d85b66c``, whose stages up to detailed
+placement are unchanged since) with the held lane's views, and runs the
+global route stage at 8 threads. Three faults stood between the tree stage and
+a routed top.
+
+The first was the cost of each repair move. The top repairs without the
+incremental router, and a trace of the stalled run (gdb, six samples) showed
+every hold buffer rerouting its nets over the whole die's grid and then every
+net near any overflow that it made (``FastRouteCore::getCongestionNets``
+under ``RepairHold::makeHoldDelay``). With the incremental router the same
+electrical repair took 7.5 minutes and hold repair of 116 endpoints 16, and
+its closing route had not ended after ten more. The stage now writes the
+global route's parasitics to a file, reads them back, and lets the nets that
+the repair changes fall back to placement estimates: electrical repair then
+took 3 s for 539 buffers and hold repair 11 s for 729. Read back in one
+session, those parasitics stood over the new route's estimates (-785.1 ps of
+setup at SS on nets that the repair had split), so the route afresh after the
+repair runs in a session of its own. The lane keeps the incremental router,
+and its global route database with the new stage is byte-identical to the
+signed-off lane's.
+
+The second was three column answer registers in the row channel, which the
+tree stage left on a strip gate. Their gate's tree reached them round the
+south lane, 230 um of M4 that took 136 ps at global route, and they failed
+hold by 67.3 ps. Registers above the strip now get a gate clone of their own,
+which hangs on the column's drop with the other registers there.
+
+The third was the routing band above the keep-out. Every strip wire that
+passes the keep-out runs in that band, 13.6 um high, and the gated tree's nets
+may use M4 to M7 only. With the platform's 0.25 reserve on every layer, the
+band ran out of those tracks, and global route sent clock nets round the south
+lane: ``clknet_leaf_4_dsp_clk`` took 336 um of guides for a half-perimeter of
+98 um, and its two clock gates' registers came 190 ps late::
+
+    clkbuf_leaf_4_dsp_clk/Y (BUFx12_ASAP7_75t_L)      67.2 fF   24.5  336.9
+    _17689_/GCLK (ICGx1_ASAP7_75t_R)                   1.9 fF  210.1  547.0
+    -135.5   slack (VIOLATED)   g_tx[0].u_tx_fifo.storage[580]$_DFF_P_/SI
+
+After repair the detours grew, and the route afresh read -321.3 ps of hold on
+``afe_tx_clk``. Clock nets on M2 and M3 as well made it worse, and a zero
+reserve set on the band alone by region misread the layers' resources (the
+derated resources came out 2.1 to 3.6 times the original), so both trials were
+stopped. The reserve now stands on M2 and M3 only. The band's M4 and M6 are
+then at 63% and 64% of their tracks, and no clock net's guides exceed 1.5
+times its half-perimeter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, global route stage
+     - Reserve 0.25 on M2 to M7
+     - Reserve 0.10 on M2 to M7
+     - Reserve 0.25 on M2 and M3 only
+   * - hold at FF before repair
+     - -135.5 ps
+     - -37.8 ps
+     - -27.1 ps
+   * - hold at FF after the delay cells
+     - -135.5 ps
+     - -14.6 ps
+     - -9.4 ps
+   * - hold buffers inserted
+     - 729
+     - 139
+     - 138
+   * - setup at SS after the route afresh
+     - -312.8 ps
+     - +17.9 ps
+     - +49.8 ps
+   * - hold at FF after the route afresh
+     - -321.3 ps
+     - -6.1 ps
+     - +7.7 ps
+   * - first global route's run time
+     - 3 min 42 s
+     - 1 min 13 s
+     - 1 min 11 s
+
+Release 1.0's top read +61.5 ps and +0.4 ps after this stage. The tree stage
+of this run inserted 793 hold buffers (release 1.0: 2,917) and met setup with
++15.9 ps at SS.
+
+Top routed, first ECO stage stopped
+===================================
+
+Commit: ``cdac829``. The database of the last column above went on in the
+development build through the committed stages. Detailed route took 89
+minutes at 14 threads and ended with no violation after its ninth iteration
+(release 1.0: 82 minutes, one marker kept). On the extracted parasitics,
+before any ECO repair::
+
+    setup wns slow      53.3 ps
+    hold wns fast      -29.4 ps   pcs_tx_sym[7] to g_tx[0].u_tx_credit.transfer_sym[7]
+    hold tns fast     -226.3 ps
+    cells              17664 (taps and macros apart)
+
+The first ECO stage then stopped, after 59 s, in its repeaters for extracted
+slew. A clock gate of 33 column answer registers in the west margin stands
+above the strip, so it leaves ``dsp_clk`` before the tree stage and hangs on
+the west drop, where the tree builder never sees it. It drove its registers
+over 40 um on its own output, 0.39 ns of slew at SS against 0.32 ns at
+``u_bank_dsp.column_data[20]``. The repeater script looked the pin up by the
+timer's name, which the database holds with escaped brackets, and stopped.
+
+The script now finds its objects through the timer and stops with the clock
+net's name, since a clock net is the tree stage's to mend. The tree stage now
+gives each clock gate above the strip leaf buffers for runs of at most 20
+registers, and such gates hang on a delay chain of their own, balanced on the
+arrival at the registers behind them. On one chain with the plain registers
+beside them, the gated registers came 128 ps later at SS (``_17665_/GCLK``
+77.6 ps, its leaf buffer 50.4 ps), while their slew fell from 0.39 ns to
+25.5 ps. The top therefore has no routed release 1.1 database, and
+its power, sign-off, flat timing and hand-off were not run in this build.
+
+With both changes the top was taken again from its placement through the tree
+stage and global route (development build, 8 threads), but not further:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Routed run above
+     - Gates above the strip with leaf buffers and chains of their own
+   * - hold buffers, tree stage
+     - 793
+     - 705
+   * - setup at SS, tree stage
+     - +15.9 ps
+     - +32.7 ps
+   * - hold at FF, global route before repair
+     - -27.1 ps
+     - -41.6 ps
+   * - hold buffers, global route
+     - 138
+     - 120
+   * - setup at SS, hold at FF after the route afresh
+     - +49.8 ps, +7.7 ps
+     - +42.9 ps, -2.1 ps (one endpoint, ``scan_in[0]`` to ``u_bank_dsp.access_data[11]``)
+   * - slew at ``u_bank_dsp.column_data[20]``, tree stage, SS
+     - 390.6 ps (extracted, after route)
+     - 25.5 ps (placement estimate)
+
+No clock net's guides exceed 1.5 times its half-perimeter. The remaining hold
+miss at global route is for the ECO stage's repair on extracted parasitics.
+This run was not routed in detail, so none of its figures is a sign-off
+figure.

@@ -70,7 +70,11 @@ proc buffer_extracted_slew {margin_percent cell spacing_um near_distance_um min_
       puts "slew repeaters: $pin_name is a driver pin, left alone"
       continue
     }
-    set db_net [$block findNet $net_name]
+    # names with brackets stand escaped in the database, so the objects come through the timer
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} {
+      error "buffer_extracted_slew: $pin_name is on clock net $net_name (slew $slew against $limit), which the tree stage must mend"
+    }
     set drivers {}
     set loads {}
     foreach iterm [$db_net getITerms] {
@@ -85,7 +89,7 @@ proc buffer_extracted_slew {margin_percent cell spacing_um near_distance_um min_
       continue
     }
     lassign [[lindex $drivers 0] getAvgXY] found dx dy
-    set load_iterm [$block findITerm $pin_name]
+    set load_iterm [sta::sta_to_db_pin $pin]
     if {$load_iterm eq "NULL"} {
       error "buffer_extracted_slew: no pin $pin_name in the database"
     }

@@ -124,6 +124,74 @@ foreach iterm [[[$block findBTerm dsp_clk] getNet] getITerms] {
 }
 puts "clock pins above the strip taken off the tree: [llength $north_sinks]"
 
+# leaf buffers behind the clock gates above the strip
+# The tree builder does not see these gates, since they left dsp_clk. One gate of 33 column answer
+# registers in the west margin drove them over 40 um on its own output and reached 0.41 ns of slew
+# at its registers against 0.32 ns. Each such gate drives runs of at most a leaf cluster's
+# registers, along their longer side, through a leaf buffer beside each run.
+set gate_leaves 0
+foreach iterm $north_sinks {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads [lsearch -all -inline -not -exact [$gated getITerms] [$gate findITerm GCLK]]
+  set xs [lmap load $loads {lindex [$load getAvgXY] 1}]
+  set ys [lmap load $loads {lindex [$load getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set ordered [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
+  }} $axis] $loads]
+  set runs [expr {([llength $ordered] + $cts_cluster_size - 1) / $cts_cluster_size}]
+  set size [expr {([llength $ordered] + $runs - 1) / $runs}]
+  for {set run 0} {$run < $runs} {incr run} {
+    set members [lrange $ordered [expr {$run * $size}] [expr {($run + 1) * $size - 1}]]
+    set x_total 0
+    set y_total 0
+    foreach load $members {
+      lassign [$load getAvgXY] found x y
+      incr x_total $x
+      incr y_total $y
+    }
+    set leaf_net [clock_buffer gate_[$gate getName]_$run $cts_pin_buffer $gated \
+      [microns [expr {$x_total / [llength $members]}]] [microns [expr {$y_total / [llength $members]}]]]
+    foreach load $members {
+      $load disconnect
+      $load connect $leaf_net
+    }
+    incr gate_leaves
+  }
+}
+puts "leaf buffers behind the clock gates above the strip: $gate_leaves"
+
+# a sink's late arrival at SS, or for a clock gate the mean over the registers behind it
+proc sink_arrival {iterm} {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  }
+  set total 0.0
+  set count 0
+  foreach leaf [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$leaf isOutputSignal]} {
+      continue
+    }
+    foreach register [[[[$leaf getInst] findITerm Y] getNet] getITerms] {
+      if {[$register isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins [[$register getInst] getName]/[[$register getMTerm] getName]]
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "clock gate [$inst getName] above the strip has no registers behind its leaf buffers"
+  }
+  return [expr {$total / $count}]
+}
+
 source flow/lib/gate_split.tcl
 
 # trees of the top's own registers, for every clock
@@ -497,6 +565,11 @@ foreach iterm $north_sinks {
     }
   }
   set region [expr {[microns $y] > $north_row_top ? "margin" : "channel"}]
+  # A clock gate's registers come a gate and a leaf buffer later than the plain registers
+  # beside it, 128 ps at SS in the west margin, so gates get a chain of their own.
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set region ${region}_gated
+  }
   dict lappend north_groups "$best $region" $iterm
 }
 set_propagated_clock [all_clocks]
@@ -551,8 +624,7 @@ dict for {group sinks} $north_groups {
     estimate_parasitics -placement
     set total 0.0
     foreach iterm $sinks {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      set total [expr {$total + [sink_arrival $iterm]}]
     }
     set arrival [expr {$total / [llength $sinks]}]
     set target [expr {[get_property [get_pins [[lindex $lanes [expr {2 * $column}]] getName]/dsp_clk] arrival_max_rise] + $lane_latency}]

@@ -129,16 +129,19 @@ its utilization check (53.05%), its scan shift and its four-state run. A first
 gated lane at the size that its netlist derives (130.734 x 61.83 um) also
 passed its sign-off, at 11.09 mW, but came out at 55.16% utilization.
 The top has not been run to its sign-off in release 1.1, so its two power
-goals stand open in `signoff/pending`. A first gated top took 2,970 hold
-buffers in its tree stage; with the scan chains stitched branch by branch, a
-second took 650 (release 1.0: 2,917). Both then met hold misses of up to -79.5
-and -90.8 ps at global route, at the RX FIFO's storage data inputs, whose
-repair had not ended when these records were written. Global route now adds
-delay cells behind the AFE inputs before its repair, which took the hold
-slack's total at FF from -12,290.8 to -352.6 ps on a third placement; that
-placement's electrical repair at global route, which took 50 minutes on the
-second, had not ended either (*Power closure, release 1.1*). Release 1.1's own
-sign-off run from a clean checkout has not been made.
+goals stand open in `signoff/pending`. Its tree stage now inserts 793 hold
+buffers (release 1.0: 2,917). Global route reads the route's parasitics back
+from a file for its repairs, which took them from tens of minutes to seconds,
+and keeps the routing reserve on M2 and M3 only, since the band above the
+keep-out ran out of clock tracks and its clock nets were sent round the south
+lane. With both, the top left global route at +49.8 ps of setup at SS and
++7.7 ps of hold at FF with 138 hold buffers, and its detailed route ended with
+no violation. The first ECO stage then stopped on a clock gate in the west
+margin that drove 33 registers without a tree (0.39 ns of slew against
+0.32 ns); the tree stage now gives such gates leaf buffers, and the top must
+be run again from its tree stage (*Power closure, release 1.1*, sections
+*Global route of the gated top* and *Top routed, first ECO stage stopped*).
+Release 1.1's own sign-off run from a clean checkout has not been made.
 
 Weak points found so far: the top's mutants leave two survivors in the new
 enables, `~scan_en` inverted in lane 2's deskew write enable (the top bench
@@ -147,7 +150,12 @@ and the read answer's mark inverted in lane 4 (it keeps an old answer on the
 lane's `cfg_rdata`, which the bank reads only behind an acknowledge); the
 lane's clock network fell less than its sinks, since every gate drives its
 registers through a leaf buffer of its own and four delay buffers lead the
-ungated registers; and the lane took 2,003 hold buffers against 1,141.
+ungated registers; and the lane took 2,003 hold buffers against 1,141 (2,259
+at release 1.0's outline). At the top, the placement stage inserts 809 hold
+buffers (release 1.0: 120), the placer still fills the band above the keep-out
+with FIFO registers and clock gates although the band is meant for routing,
+and the global route's repair judges the nets that it changes on placement
+estimates until the route afresh.
 
 ## Building
 
