@@ -1,8 +1,12 @@
 import json
 import re
 import subprocess
+from pathlib import Path
 
 MODELS = ["rtl/models/fakeram_256x64.sv", "rtl/models/fakeregfile_32x46.sv"]
+# Release 1.1's clock gate wrapper instantiates the kit's ICG cell, which the benches take from
+# the output comparison's cell model; an RTL without the wrapper leaves the model unused.
+CELL_MODELS = [Path(__file__).resolve().parents[1] / "output_compare" / "icg_model.sv"]
 
 WRAPPER = """module power_profile_dump;
   {bench} bench ();
@@ -52,6 +56,7 @@ def simulate(level, work, source):
     control.write_text("\n".join(lines) + "\n")
 
     sources = [str(source / name) for name in MODELS + design["files"] + design["bench"]["files"]]
+    sources += [str(model) for model in CELL_MODELS]
     command = ["verilator", "--binary", "--timing", "--trace", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
                "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-j", "4", "--Mdir", str(work / "obj"),
