@@ -452,3 +452,21 @@ names the commit whose RTL and scripts it ran.
      - 0
      - 0
      - 17,664 cells, 3,032.5 um2
+   * - `Power closure, release 1.1 <power_closure.rst>`_, release rehearsal of ``f27768d``
+     - both
+     - lane SIGNOFF PASS; top detailed route (2 violations left), first ECO stage stopped at the session's end; top power before ECO 95.15 mW, own cells 6.107 mW
+     - +22.7 (top, extracted, before ECO)
+     - 0
+     - -10.7 (top, extracted, before ECO)
+     - 0
+     - 2 (top, detailed route)
+     - 16,957 cells at the tree stage
+   * - `Power profile, release 1.1 before top ECO <power_profile_1_1.rst>`_
+     - both
+     - power by unit and group, register hold shares and SRAM access on the workload; the top before its ECO stages
+     -
+     -
+     -
+     -
+     -
+     -

@@ -445,3 +445,133 @@ No clock net's guides exceed 1.5 times its half-perimeter. The remaining hold
 miss at global route is for the ECO stage's repair on extracted parasitics.
 This run was not routed in detail, so none of its figures is a sign-off
 figure.
+
+Release rehearsal of f27768d
+============================
+
+Commit: ``f27768d``. A clean clone with an empty build folder ran ``make
+signoff SIGNOFF_FLAGS=--record`` on 15 cores. For its first 90 minutes a
+development route of the same top shared the machine at 7 threads, and the
+session ended before the top's ECO stages were done, so the run was stopped
+there. It was not a release run, for the reason below.
+
+Lane. The flow took 50 minutes (detailed route 36.5 minutes at 8 threads,
+shared) and gave SIGNOFF PASS with the figures of *Lane at release 1.0's
+outline*: 11.13 mW, logic 6.9574 mW, setup +39.7 ps at SS, hold +12.1 ps
+at FF, 22,943 cells at synthesis.
+
+Top. The tree stage's and global route's databases are byte-identical to the
+development build's of the last section (``cmp``). Detailed route took 154
+minutes at 14 threads and left 2 violations after its last iteration (release
+1.0's run: 82 minutes). The first ECO stage's slew repair found 52 violations
+and inserted 42 buffers with no stop, so the clock gate of the last section
+no longer stands in its way. On the extracted parasitics before it::
+
+    setup wns slow      22.7 ps
+    hold wns fast      -10.7 ps   afe_rx_data[61] to u_rx_fifo.storage[1181]
+    hold tns fast     -185.0 ps
+
+Its hold repair inserted 99 hold buffers on 75 endpoints. Its detailed route was in its second iteration (1,958 violations
+after the first) when the run was stopped.
+
+Why a release run has to know the top's goals first. A pending row under
+which nothing fails fails the goals check. On the signed-off lane with a
+scratch row for ``eq_lane:goals:power_mw`` added to a throwaway clone,
+``signoff run signoff/eq_lane.toml --only goals,power,placement,size``
+printed::
+
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail pending/power_mw: nothing fails under the pending row eq_lane:goals:power_mw: remove the row
+
+At ``f27768d`` ``signoff/pending`` lists both of the top's goals, and the top
+meets ``power_mw`` by far (below), so this run's top could not have passed.
+The rows have to match the outcome before a release run starts.
+
+Top power before ECO. The routed database of this run went through the final
+stage in the development build, without the ECO stages, and ``signoff run
+signoff/visor_eq.toml --only goals,power,placement,size`` measured it::
+
+    PASS  power        6 of 6 items passed, 384 s
+            note: each eq_lane counts with the 11.13 mW of its own run
+            fail top_logic_power_mw: 6.1069 (at most 6)
+    figures: ... power_mw=95.149 top_logic_power_mw=6.1069
+
+``power_mw`` is 95.15 mW against the goal of 132 (release 1.0: 164.0).
+``top_logic_power_mw`` is 6.107 mW against 6.0 (release 1.0: 7.08), so this
+first attempt misses by 0.107 mW before the ECO stages add their cells. The
+power profile of this database (*Power profile, release 1.1 before top ECO*)
+splits the top's own cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, top's own cells (mW)
+     - Release 1.0 (*Power profile*)
+     - Release 1.1, before ECO
+   * - clock tree
+     - 3.317
+     - 3.034
+   * - flops
+     - 2.110
+     - 1.468
+   * - combinational
+     - 1.412
+     - 1.391
+   * - hold buffers
+     - 0.240
+     - 0.214
+   * - total
+     - 7.079
+     - 6.107
+
+The gating took 0.64 mW from the flops but only 0.28 mW from the clock tree,
+which is now half of the top's own power. The tree holds 1,638 cells for
+4,142 register bits. The tree builder made an H-tree for each of 271 clock
+nets, each gate and gate clone among them, and its stop criterion allows 15
+sinks a branch, so a gate of 19 registers gets a root and two branch
+buffers. Counted on the pre-ECO database with the power run's per-instance
+figures (``power/instances.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock cells (pre-ECO top)
+     - Cells
+     - mW
+   * - BUFx12 with 1 or 2 loads, all of them buffers or gates
+     - 283
+     - 0.513
+   * - BUFx12 with 1 or 2 loads, registers among them
+     - 117
+     - 0.216
+   * - BUFx12 with 3 to 8 loads
+     - 444
+     - 0.795
+   * - BUFx12 with more than 8 loads
+     - 211
+     - 0.876
+   * - BUFx4 delay chains
+     - 69
+     - 0.165
+   * - BUFx24 trunk and strip, BUFx12f, BUFx16f, BUFx6f
+     - 14
+     - 0.292
+   * - ICGx1 clock gates
+     - 267
+     - 0.131
+
+The count takes buffers and gates whose output net the database marks as a
+clock; they hold 2.989 of the tree's 3.034 mW, and the inverters of the tree
+are left out.
+
+One idea was judged at the tree stage and not taken further: the tree
+builder's buffer list at BUFx4 instead of BUFx12, leaf and root buffers
+unchanged (development build, 8 threads). The timer's default activities
+(``report_power`` at SS on placement parasitics, the same script on both
+databases) gave 2.52 mW of clock power against 2.64 mW, a saving of
+0.12 mW, while setup at SS fell from +32.7 to +7.8 ps, the strip's registers
+came 85 ps later and the stage inserted 764 hold buffers against 705. The
+saving is about what the ECO stages' hold buffers are expected to add, so the
+second attempt has to remove tree levels rather than shrink them: the
+branch buffers of the 271 small trees, where a gate's registers fit one leaf
+buffer or two.

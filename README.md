@@ -24,7 +24,8 @@ figures.
 The checkout holds release 1.1 in progress: the same design at the same
 clocks, outline, latency and throughput, with its clocks gated to save power
 (see *Release 1.1: power*). It is not signed off yet, and `signoff/pending`
-lists the top's two power goals, which no run of release 1.1 has measured.
+lists the goal for the top's own cells, which the routed top misses before
+its ECO stages (6.107 mW against 6.0).
 Runs and their records are in `runs/`.
 
 ## RTL freeze
@@ -118,8 +119,10 @@ bench run (`make output-compare`).
 | lane clock network, flops, combinational | | 1.77, 3.63, 3.89 | 1.65, 2.34, 2.96 | power closure, lane at release 1.0's outline |
 | lane SRAMs, views and the specification's 3.2 mW | | 10.33 | 4.17 | power closure, lane at release 1.0's outline |
 | lane setup at SS, hold at FF | 0 or better | +43.5 ps, +8.0 ps | +39.7 ps, +12.1 ps | power closure, lane at release 1.0's outline |
-| `visor_eq` `power_mw` | at most 132 | 164.0 | not measured | |
-| `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | not measured | |
+| `visor_eq` `power_mw` | at most 132 | 164.0 | 95.15 before the ECO stages | power closure, release rehearsal of `f27768d` |
+| `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | 6.107 before the ECO stages (missed) | power closure, release rehearsal of `f27768d` |
+| top clock tree, flops, combinational, hold buffers | | 3.317, 2.110, 1.412, 0.240 | 3.034, 1.468, 1.391, 0.214 before the ECO stages | power profile, release 1.1 before top ECO |
+| top setup at SS, hold at FF, extracted before ECO | 0 or better after ECO | +53.3 ps, -29.4 ps (release 1.0's first routed top) | +22.7 ps, -10.7 ps | power closure, release rehearsal of `f27768d` |
 
 Every power figure rests on the SRAM views (typical only, abstract) and on
 the workload's activity without cell delays, so each is an estimate. The lane
@@ -128,20 +131,22 @@ of 579.312 x 196.83 um) passed its sign-off (SIGNOFF PASS with both goals met),
 its utilization check (53.05%), its scan shift and its four-state run. A first
 gated lane at the size that its netlist derives (130.734 x 61.83 um) also
 passed its sign-off, at 11.09 mW, but came out at 55.16% utilization.
-The top has not been run to its sign-off in release 1.1, so its two power
-goals stand open in `signoff/pending`. Its tree stage now inserts 793 hold
-buffers (release 1.0: 2,917). Global route reads the route's parasitics back
-from a file for its repairs, which took them from tens of minutes to seconds,
-and keeps the routing reserve on M2 and M3 only, since the band above the
-keep-out ran out of clock tracks and its clock nets were sent round the south
-lane. With both, the top left global route at +49.8 ps of setup at SS and
-+7.7 ps of hold at FF with 138 hold buffers, and its detailed route ended with
-no violation. The first ECO stage then stopped on a clock gate in the west
-margin that drove 33 registers without a tree (0.39 ns of slew against
-0.32 ns); the tree stage now gives such gates leaf buffers, and the top must
-be run again from its tree stage (*Power closure, release 1.1*, sections
-*Global route of the gated top* and *Top routed, first ECO stage stopped*).
-Release 1.1's own sign-off run from a clean checkout has not been made.
+The top of release 1.1 has no sign-off yet. A rehearsal of the release run
+on `f27768d` (a clean clone, `make signoff`) passed the lane's sign-off with
+the figures above, routed the top in 154 minutes with 2 violations left, and
+was stopped at the session's end in the first ECO stage, whose slew repair no
+longer stops. Its routed top, taken through the final stage without the ECO
+stages, draws 95.15 mW in all, which meets its goal, but 6.107 mW in its own
+cells against the goal of 6.0. The gating took 0.64 mW from the top's flops
+and only 0.28 mW from its clock tree, which is now half of its own power:
+the tree builder makes an H-tree for each of 271 gates and gate clones, and
+283 tree buffers that drive only one or two other buffers take 0.51 mW. A
+smaller tree buffer (BUFx4) saved 0.12 mW at the tree stage and cost 25 ps
+of setup, so it was not taken (*Power closure, release 1.1*, section
+*Release rehearsal of f27768d*). A release run must also start with
+`signoff/pending` matching its outcome, since a pending row under which
+nothing fails fails the goals check. Release 1.1's own sign-off run from a
+clean checkout has not been made.
 
 Weak points found so far: the top's mutants leave two survivors in the new
 enables, `~scan_en` inverted in lane 2's deskew write enable (the top bench
@@ -154,8 +159,11 @@ ungated registers; and the lane took 2,003 hold buffers against 1,141 (2,259
 at release 1.0's outline). At the top, the placement stage inserts 809 hold
 buffers (release 1.0: 120), the placer still fills the band above the keep-out
 with FIFO registers and clock gates although the band is meant for routing,
-and the global route's repair judges the nets that it changes on placement
-estimates until the route afresh.
+the global route's repair judges the nets that it changes on placement
+estimates until the route afresh, the top's global route keeps no routing
+reserve on M4 to M7, and its detailed route took 154 minutes and left 2
+violations for the ECO stages. The whole release run, at these stage times,
+takes longer than six hours on 15 cores.
 
 ## Building
 
