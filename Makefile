@@ -127,10 +127,15 @@ ci-early: build/eq_lane/4_1_gplace.odb build/visor_eq/1_synth.v
 # scan shift and four-state simulations, the project's own checks of the other targets, and the
 # outputs of both levels against release 1.0.
 .PHONY: signoff flat-timing own-checks own-checks-test handoff
+# The lane's sign-off run stands beside the top's flow, which reads only the lane's views, and the
+# checks after the top's verdict run side by side, each in a folder of its own. The flow's stages
+# pin their own thread counts, so their results do not depend on what runs beside them.
+CHECK_JOBS ?= 4
 signoff:
-	$(MAKE) eq_lane-signoff
+	$(MAKE) eq_lane-views
+	$(MAKE) -j2 eq_lane-signoff build/visor_eq/6_final.gds
 	$(MAKE) visor_eq-signoff
-	$(MAKE) -k flat-timing eq_lane-scan-shift visor_eq-scan-shift eq_lane-four-state visor_eq-four-state own-checks bench-parity-fault output-compare
+	$(MAKE) -k -j$(CHECK_JOBS) flat-timing eq_lane-scan-shift visor_eq-scan-shift eq_lane-four-state visor_eq-four-state own-checks bench-parity-fault output-compare
 
 # Flat timing reads the netlists and parasitics that the sign-off runs wrote. Its constraints are
 # the top's with each mean-arrival reference resolved on the top alone, as its sign-off reads

@@ -15,6 +15,10 @@ set cts_cluster_size 20
 set cts_cluster_diameter 30
 set cts_extra {}
 
+# light loads of the tree: gate roots and leaves of at most cts_light_leaf_max registers
+set cts_light_buffer BUFx4_ASAP7_75t_L
+set cts_light_leaf_max 8
+
 # the strip's delay chain, which brings its registers level with the lanes' registers
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_chain_max 24

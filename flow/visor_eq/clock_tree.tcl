@@ -386,6 +386,52 @@ foreach net [$block getNets] {
 }
 puts "wide leaves: $copies buffer copies, $moved_to_part buffers moved to their registers"
 
+# light tree buffers
+# The tree builder gives every stage a BUFx12, the buffer that its trunk levels need. Below each
+# clock gate it also puts a root buffer between the gate and its one to three leaves, and the
+# wide-leaf split above leaves many leaves with a few registers. A BUFx12 draws about three times
+# a BUFx4's internal energy a cycle (2.9 against 1.0 fJ at TT in the kit's Liberty) and more than
+# twice its input capacitance. At the tree stage, on the timer's default activity at SS, the 263
+# gate roots held 0.19 mW and the 530 leaves of at most eight registers 0.61 mW of the 2.64 mW of
+# clock power. Both kinds drive a light load, so they become BUFx4; the strip's balance below and
+# the tree stage's repair then read the new delays. With leaves of up to twelve registers the
+# worst register clock slew at SS rose from 41 to 58 ps (limit 60 ps at TT), so the bound is eight.
+set light_leaves 0
+set light_roots 0
+set light_master [[ord::get_db] findMaster $cts_light_buffer]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne $cts_buffers} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set registers 0
+  set buffers 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match clkbuf_* [$load getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$load getMaster] getName]]} {
+      incr registers
+    } else {
+      incr others
+    }
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  set gate_root [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+  if {!$others && !$buffers && $registers && $registers <= $cts_light_leaf_max} {
+    $inst swapMaster $light_master
+    incr light_leaves
+  } elseif {!$others && !$registers && $buffers && $gate_root} {
+    $inst swapMaster $light_master
+    incr light_roots
+  }
+}
+puts "light tree buffers: $light_leaves leaves of at most $cts_light_leaf_max registers, $light_roots clock gate roots"
+
 # buffer beside each clock pin
 set core [$block getCoreArea]
 foreach clock [all_clocks] {
