@@ -470,3 +470,21 @@ names the commit whose RTL and scripts it ran.
      -
      -
      -
+   * - `Power closure, release 1.1 <power_closure.rst>`_, second attempt: light tree buffers
+     - both
+     - ``2b39763``: tree-stage variants; lane SIGNOFF PASS again; top routed (3 violations left), power before ECO 94.686 mW, own cells 5.644 mW; ECO stages not finished
+     - +8.9 (top, extracted, before ECO)
+     - 0
+     - -27.9 (top, extracted, before ECO)
+     - 0
+     - 3 (top, detailed route)
+     - 16,969 cells at the tree stage
+   * - `Power profile, release 1.1 with light tree buffers, before ECO <power_profile_1_1_tree.rst>`_
+     - both
+     - power by unit and group, register hold shares and SRAM access on the workload; the top of ``2b39763`` before its ECO stages
+     -
+     -
+     -
+     -
+     -
+     -

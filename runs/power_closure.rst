@@ -575,3 +575,213 @@ saving is about what the ECO stages' hold buffers are expected to add, so the
 second attempt has to remove tree levels rather than shrink them: the
 branch buffers of the 271 small trees, where a gate's registers fit one leaf
 buffer or two.
+
+Second attempt: light tree buffers
+==================================
+
+Commit: ``2b39763``. The first attempt's top drew 6.107 mW in its own cells
+before the ECO stages (*Release rehearsal of f27768d*), and half of it was
+the clock tree. The tree stage's census (every buffer and clock gate whose
+output net is a clock, ``report_power -scene slow -instances`` on placement
+parasitics with the timer's default activity, the tree stage's database of
+the development build at ``6139bf0``) placed each buffer above or below a
+clock gate and sorted it by its loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock cells at the tree stage (``6139bf0``)
+     - Cells
+     - mW at SS, default activity
+   * - BUFx12 above the gates, 1 or 2 loads, no register
+     - 56
+     - 0.306
+   * - BUFx12 above the gates, 3 or more loads, no register
+     - 44
+     - 0.585
+   * - BUFx12 above the gates, leaves
+     - 74
+     - 0.511
+   * - BUFx4 delay chains
+     - 69
+     - 0.144
+   * - BUFx24 trunk and strip, BUFx12f, BUFx16f, BUFx6f
+     - 14
+     - 0.282
+   * - ICGx1 clock gates
+     - 267
+     - 0.144
+   * - BUFx12 below the gates, roots (loads are buffers only)
+     - 263
+     - 0.187
+   * - BUFx12 below the gates, leaves
+     - 618
+     - 0.419
+   * - total
+     - 1,405
+     - 2.578
+
+Below every gate the tree builder puts a root buffer between the gate and
+its one to three leaves (a gate of 15 registers:
+``clkbuf_0__17680__part21_gclk`` drives two leaves of 1 and 9 registers),
+and the split of wide leaves then copies leaf buffers for parts of one to
+three registers. Of the tree's leaves, 534 drive at most eight registers
+(0.613 mW). Each of them and each root is a BUFx12, which draws 2.9 fJ of
+internal energy a cycle at TT against 1.0 fJ for a BUFx4 (the kit's
+Liberty, middle of the table) and has 1.25 fF of input capacitance against
+0.55 fF. These buffers drive light loads, so the change makes them BUFx4
+once the tree and its leaf moves are done, before the strip's balance, and
+leaves the levels above the gates as they are.
+
+Variants at the tree stage, each from the same placed database (4 threads,
+the experiments' own copies of the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Clock power (mW, SS, default activity)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Hold buffers
+     - Worst register clock slew at SS (ps)
+   * - as at ``6139bf0``
+     - 2.64
+     - +32.7
+     - +10.0
+     - 705
+     - 41.3
+   * - roots and leaves of at most 4 registers as BUFx4
+     - 2.38
+     - +32.2
+     - +10.1
+     - 671
+     -
+   * - the same, with BUFx2 delay chains and no dummy loads
+     - 2.26
+     - +5.4
+     - +10.0
+     - 641
+     -
+   * - roots and leaves of at most 8 registers as BUFx4 (taken)
+     - 2.20
+     - +34.1
+     - +10.0
+     - 702
+     - 41.3
+   * - roots and leaves of at most 12 registers as BUFx4
+     - 2.10
+     - +39.5
+     - +10.0
+     - 698
+     - 58.3
+   * - at most 8 as BUFx4, larger leaves as BUFx6f
+     - 2.11
+     - +12.9
+     - +10.0
+     - 722
+     -
+
+The clock power is the ``Clock`` group of ``report_power -scene slow``; the
+setup, hold and hold buffers are the tree stage's own report after its
+repair. Without dummy loads the leaves' delays part and setup loses 27 ps;
+with BUFx6f on the larger leaves the ungated registers come later and setup
+loses 21 ps. Leaves of up to twelve registers save 0.10 mW more than eight,
+but their worst clock slew at the registers rises from 41 to 58 ps at SS,
+356 clock pins over 40 ps against 26, close to the specification's 60 ps at
+TT once the wires are routed. The flow takes the bound of eight
+(``cts_light_leaf_max`` in ``flow/visor_eq/clock.tcl``).
+
+The flow at ``2b39763`` (development build, the lane rebuilt from its
+committed flow and signed off again: SIGNOFF PASS, 11.13 mW, logic
+6.9574 mW, setup +39.7 ps, hold +12.1 ps) repeated the taken variant at the
+tree stage: 530 leaves and 263 gate roots made BUFx4, setup +34.1 ps at SS,
+hold +10.0 ps at FF, 702 hold buffers, 16,969 cells. Its databases up to
+placement are byte-identical to those of ``6139bf0`` (``cmp``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (``2b39763``)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Notes
+   * - ``5_1_grt``
+     - +45.8
+     - -14.7 (TNS -17.4)
+     - ``6139bf0``: +42.9, -2.1; 17,605 cells, 2,924.2 um2
+   * - ``5_2_route``
+     - not timed
+     - not timed
+     - 12,042 s at 14 threads; violations by iteration 9,907, 1,343, 1,001,
+       181, 59, 39, 30, 24, 24, 3; the 3 left are metal spacings on M4, M5
+       and M7 at the keep-out's north edge (y 36.08 to 40.80 um)
+   * - ``5_3_eco`` before repair (extracted)
+     - +8.9
+     - -27.9 (TNS -263.7)
+     - worst hold ``afe_rx_data[43]`` to ``u_rx_fifo.storage[1163]``, -27.5 ps
+       at SS too; the repair then inserted 38 slew buffers for 46 nets,
+       slew repeaters, and 95 hold buffers for 89 endpoints
+
+The detailed route took 201 minutes, of which its first five iterations
+about 62 and the last five, which work on a few windows with one thread,
+the rest. Setup on the extracted wires before ECO is 13.8 ps below the
+rehearsal's (+22.7 ps), and hold 17.2 ps worse, all of it on AFE sample
+inputs into the RX FIFO, which the ECO stages repair.
+
+.. image:: visor_eq_route_1_1.png
+   :alt: Routed top of 2b39763 before its ECO stages: eight lanes, the south strip and the PLL keep-out
+
+Power. The routed database went through the final stage without the ECO
+stages, in a worktree of its own (its picture above, drawn by that stage), and ``signoff run signoff/visor_eq.toml
+--only goals,power,placement,size`` measured it::
+
+    PASS  power        6 of 6 items passed, 236 s
+            note: each eq_lane counts with the 11.13 mW of its own run
+    figures: ... power_mw=94.686 top_logic_power_mw=5.644
+
+Its goals check stopped on the bench figures that ``--only`` left out; the
+two power goals are met: ``power_mw`` 94.686 against 132 and
+``top_logic_power_mw`` 5.644 against 6.0. The power profile of this database
+(*Power profile, release 1.1 with light tree buffers, before ECO*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, top's own cells (mW)
+     - Release 1.0
+     - First attempt, before ECO
+     - Light tree buffers, before ECO
+   * - clock tree
+     - 3.317
+     - 3.034
+     - 2.562
+   * - flops
+     - 2.110
+     - 1.468
+     - 1.468
+   * - combinational
+     - 1.412
+     - 1.391
+     - 1.387
+   * - hold buffers
+     - 0.240
+     - 0.214
+     - 0.227
+   * - total
+     - 7.079
+     - 6.107
+     - 5.644
+
+The change took 0.472 mW from the clock tree on the workload. The ECO
+stages add hold buffers and slew repeaters (this run's first stage: 95 hold
+buffers, 38 slew buffers and the repeaters), against a margin of 0.356 mW to
+the goal; all of this database's hold buffers take 0.227 mW by
+the profile's count. So ``signoff/pending`` no longer lists ``top_logic_power_mw``.
+The figure after the ECO stages is not measured yet: the ECO stages of this
+run were still in the first stage's detailed route when this record was
+written, and the top has no sign-off run at ``2b39763``.
+
+A trial run beside it, the detailed route limited to five iterations so that
+the ECO stages' marker steps take the rest, was stopped after its second
+iteration to give the power run the machine; it has no result.

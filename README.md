@@ -23,9 +23,10 @@ figures.
 
 The checkout holds release 1.1 in progress: the same design at the same
 clocks, outline, latency and throughput, with its clocks gated to save power
-(see *Release 1.1: power*). It is not signed off yet, and `signoff/pending`
-lists the goal for the top's own cells, which the routed top misses before
-its ECO stages (6.107 mW against 6.0).
+(see *Release 1.1: power*). It is not signed off yet. The routed top of
+`2b39763` meets both power goals before its ECO stages (own cells 5.644 mW
+against 6.0), so `signoff/pending` lists nothing; the figures after the ECO
+stages and the top's sign-off run are still to come.
 Runs and their records are in `runs/`.
 
 ## RTL freeze
@@ -119,10 +120,10 @@ bench run (`make output-compare`).
 | lane clock network, flops, combinational | | 1.77, 3.63, 3.89 | 1.65, 2.34, 2.96 | power closure, lane at release 1.0's outline |
 | lane SRAMs, views and the specification's 3.2 mW | | 10.33 | 4.17 | power closure, lane at release 1.0's outline |
 | lane setup at SS, hold at FF | 0 or better | +43.5 ps, +8.0 ps | +39.7 ps, +12.1 ps | power closure, lane at release 1.0's outline |
-| `visor_eq` `power_mw` | at most 132 | 164.0 | 95.15 before the ECO stages | power closure, release rehearsal of `f27768d` |
-| `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | 6.107 before the ECO stages (missed) | power closure, release rehearsal of `f27768d` |
-| top clock tree, flops, combinational, hold buffers | | 3.317, 2.110, 1.412, 0.240 | 3.034, 1.468, 1.391, 0.214 before the ECO stages | power profile, release 1.1 before top ECO |
-| top setup at SS, hold at FF, extracted before ECO | 0 or better after ECO | +53.3 ps, -29.4 ps (release 1.0's first routed top) | +22.7 ps, -10.7 ps | power closure, release rehearsal of `f27768d` |
+| `visor_eq` `power_mw` | at most 132 | 164.0 | 94.686 before the ECO stages | power closure, second attempt: light tree buffers |
+| `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | 5.644 before the ECO stages | power closure, second attempt: light tree buffers |
+| top clock tree, flops, combinational, hold buffers | | 3.317, 2.110, 1.412, 0.240 | 2.562, 1.468, 1.387, 0.227 before the ECO stages | power profile, release 1.1 with light tree buffers, before ECO |
+| top setup at SS, hold at FF, extracted before ECO | 0 or better after ECO | +53.3 ps, -29.4 ps (release 1.0's first routed top) | +8.9 ps, -27.9 ps | power closure, second attempt: light tree buffers |
 
 Every power figure rests on the SRAM views (typical only, abstract) and on
 the workload's activity without cell delays, so each is an estimate. The lane
@@ -136,14 +137,25 @@ on `f27768d` (a clean clone, `make signoff`) passed the lane's sign-off with
 the figures above, routed the top in 154 minutes with 2 violations left, and
 was stopped at the session's end in the first ECO stage, whose slew repair no
 longer stops. Its routed top, taken through the final stage without the ECO
-stages, draws 95.15 mW in all, which meets its goal, but 6.107 mW in its own
+stages, drew 95.15 mW in all, which meets its goal, but 6.107 mW in its own
 cells against the goal of 6.0. The gating took 0.64 mW from the top's flops
 and only 0.28 mW from its clock tree, which is now half of its own power:
 the tree builder makes an H-tree for each of 271 gates and gate clones, and
 283 tree buffers that drive only one or two other buffers take 0.51 mW. A
 smaller tree buffer (BUFx4) saved 0.12 mW at the tree stage and cost 25 ps
 of setup, so it was not taken (*Power closure, release 1.1*, section
-*Release rehearsal of f27768d*). A release run must also start with
+*Release rehearsal of f27768d*). The second attempt (`2b39763`) makes the tree's light
+loads BUFx4: the root buffer that the tree builder puts below each of the 263
+clock gates, and the 530 leaves of at most eight registers. At the tree stage
+the clock power fell from 2.64 to 2.20 mW (SS, the timer's default activity)
+with setup +34.1 ps against +32.7 and 702 hold buffers against 705. The top
+of `2b39763`, routed in 201 minutes with 3 violations left and taken through
+the final stage without the ECO stages, draws 94.686 mW in all and 5.644 mW
+in its own cells, its clock tree 2.562 mW on the workload (*Power closure,
+release 1.1*, section *Second attempt: light tree buffers*). On the
+extracted wires before ECO it reads +8.9 ps of setup at SS and -27.9 ps of
+hold at FF on the AFE sample inputs, which the ECO stages repair; those
+stages were not finished in that run. A release run must start with
 `signoff/pending` matching its outcome, since a pending row under which
 nothing fails fails the goals check. Release 1.1's own sign-off run from a
 clean checkout has not been made.
@@ -161,9 +173,13 @@ buffers (release 1.0: 120), the placer still fills the band above the keep-out
 with FIFO registers and clock gates although the band is meant for routing,
 the global route's repair judges the nets that it changes on placement
 estimates until the route afresh, the top's global route keeps no routing
-reserve on M4 to M7, and its detailed route took 154 minutes and left 2
-violations for the ECO stages. The whole release run, at these stage times,
-takes longer than six hours on 15 cores.
+reserve on M4 to M7, and its detailed route took 154 minutes (rehearsal) and 201 minutes (`2b39763`),
+the last five of its ten iterations on one thread, and left 2 and 3
+violations for the ECO stages. Its setup margin on the extracted wires before
+ECO fell to +8.9 ps at `2b39763`. `make signoff` now runs the lane's
+sign-off beside the top's flow and the checks after the top's verdict four
+at a time, but the whole release run, at these stage times, still takes
+about six hours on 15 cores.
 
 ## Building
 
