@@ -99,7 +99,10 @@ if {[info exists eco_slew_repeater]} {
     eco_[string map {_eco {}} $eco_stage]]
   puts "slew repeaters inserted: $repeaters"
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin $setup_margin
+}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
@@ -151,6 +154,10 @@ if {[llength $touched]} {
   detailed_route -single_step_dr -output_drc $out/reports/$eco_stage.drc.rpt -verbose 1
   drt::step_dr 28 0 3 8 0 8 0.95 3 1
   set steps 1
+
+  # A block may stop the marker steps once the count has not fallen for eco_route_patience steps.
+  set fewest [detailed_route_num_drvs]
+  set stalled 0
   foreach {maze drc marker shape decay} {
     8 8 32 16 0.95
     8 16 32 24 0.95
@@ -165,8 +172,17 @@ if {[llength $touched]} {
       if {[detailed_route_num_drvs] == 0 || $steps >= $eco_route_steps} {
         break
       }
+      if {[info exists eco_route_patience] && $stalled >= $eco_route_patience} {
+        break
+      }
       drt::step_dr 7 $offset $maze $drc $marker $shape $decay 0 0
       incr steps
+      if {[detailed_route_num_drvs] < $fewest} {
+        set fewest [detailed_route_num_drvs]
+        set stalled 0
+      } else {
+        incr stalled
+      }
     }
   }
   drt::step_end

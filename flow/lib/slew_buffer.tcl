@@ -9,6 +9,8 @@
 # inserts repeaters on the straight line from the driver to that pin:
 #  - a single-load net whose load allows at least min_spaced_limit gets repeaters spaced evenly,
 #    one for each started spacing of its driver-to-load distance, at least one;
+#  - so does a net whose loads are all standard cells within twice near_distance of each other,
+#    with every repeater ahead of all its loads and the line ending at their centre;
 #  - any other pin (a lane's input, limited to 0.08 ns, or one load of several) gets one repeater
 #    for that pin alone, near_distance before it, so that the wire into the pin is short.
 # Repeaters and their nets are named after prefix, which must start with a letter (the tool appends a number; without a name
@@ -94,8 +96,38 @@ proc buffer_extracted_slew {margin_percent cell spacing_um near_distance_um min_
       error "buffer_extracted_slew: no pin $pin_name in the database"
     }
     lassign [$load_iterm getAvgXY] found lx ly
+
+    # loads that stand together, far from their driver, take one line of repeaters
+    set load_pins [list $pin_name]
+    set cluster 0
+    if {[llength $loads] > 1} {
+      set xs {}
+      set ys {}
+      set cells 1
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        if {[[[$iterm getInst] getMaster] getType] ne "CORE"} {
+          set cells 0
+        }
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      if {$cells && $span <= 2.0 * $near_distance_um} {
+        set cluster 1
+        set lx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+        set ly [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+        set load_pins {}
+        foreach load [get_pins -of_objects $net] {
+          if {[get_property $load direction] eq "input"} {
+            lappend load_pins [get_full_name $load]
+          }
+        }
+      }
+    }
     set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
-    set spaced [expr {[llength $loads] == 1 && $limit >= $min_spaced_limit}]
+    set spaced [expr {([llength $loads] == 1 || $cluster) && $limit >= $min_spaced_limit}]
     if {$spaced} {
       if {[dict exists $done_nets $net_name]} {
         continue
@@ -108,12 +140,12 @@ proc buffer_extracted_slew {margin_percent cell spacing_um near_distance_um min_
         set fraction [expr {double($i) / ($repeaters + 1)}]
         set x [expr {($dx + ($lx - $dx) * $fraction) / double($dbu)}]
         set y [expr {($dy + ($ly - $dy) * $fraction) / double($dbu)}]
-        insert_buffer -buffer_cell $cell -load_pins [list $pin_name] -location [list $x $y] \
+        insert_buffer -buffer_cell $cell -load_pins $load_pins -location [list $x $y] \
           -buffer_name ${prefix}_slew -net_name ${prefix}_slew_net
         incr inserted
       }
-      puts [format "slew repeaters: %s %.3f ns against %.3f ns, %.1f um from its driver, %d spaced repeaters" \
-        $pin_name [expr {$slew / 1000.0}] [expr {$limit / 1000.0}] $distance $repeaters]
+      puts [format "slew repeaters: %s %.3f ns against %.3f ns, %.1f um from its driver, %d spaced repeaters for %d loads" \
+        $pin_name [expr {$slew / 1000.0}] [expr {$limit / 1000.0}] $distance $repeaters [llength $load_pins]]
     } else {
       set back [expr {min($near_distance_um, $distance / 2.0)}]
       set fraction [expr {$distance > 0 ? 1.0 - $back / $distance : 0.0}]

@@ -140,10 +140,12 @@ set route_slew_margin 25
 # placement had moved the repaired cells, twice at the same step, so the top routes afresh.
 set route_incremental 0
 
-# Detailed route: the first iterations take six to 25 minutes each, the later ones work only
-# round the markers left. With the keep-out's routing halo the fifth iteration ended on 4
-# markers, so five more are allowed. Any marker still left is kept for sign-off to list.
-set route_iterations 10
+# Detailed route: iterations 0 to 4 take about an hour at 14 threads. In release 1.1's
+# development build they left 59 markers, and the router's own later iterations took 25 to 35
+# minutes each on one window, 140 minutes for 59 to 3 markers. The markers go instead to the
+# ECO stage's marker steps, which took 4 to 10 minutes a step on that build. The last iteration
+# is numbered here, as the router counts from 0. Any marker still left is kept for sign-off.
+set route_iterations 4
 set route_markers_kept 1
 # The top's detailed route took 3 h 14 min at 8 threads, its first four iterations 2 h 12 min at
 # 6.5 to 6.6 CPU hours per elapsed hour. The detailed route and the ECO stage take 14 of the
