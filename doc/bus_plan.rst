@@ -781,6 +781,16 @@ until the group's mean late arrival at SS is level with the lanes' registers
 on that drop. In *Top route, sixth* 96 registers stood above the strip, in
 seven groups (the tree stage's log, ``5_cts.log``).
 
+The top's own trees are built of ``BUFx12_ASAP7_75t_L`` in clusters of 20
+registers. Two kinds of tree buffer drive a light load and become
+``BUFx4_ASAP7_75t_L`` once the tree is built: the root buffer that the tree
+builder puts below each clock gate, and every leaf that drives at most eight
+registers. In the development build of release 1.1 these were 263 roots and
+530 leaves, and the clock power at the tree stage fell from 2.64 to 2.20 mW at
+SS on the timer's default activity (*Power closure, release 1.1*, section
+Second attempt: light tree buffers). Leaves of up to twelve registers would
+have raised the worst register clock slew at SS to 58 ps.
+
 The strip's registers hang on trees of their own, whose roots are moved
 behind ``clkbuf_strip_chain_0`` (``BUFx24_ASAP7_75t_SL``) on the net
 ``clknet_strip``. Delay buffers (``BUFx4_ASAP7_75t_L``) are then added one at a

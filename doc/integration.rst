@@ -599,16 +599,18 @@ reads its deskew ring draws more: each clock edge of a fakeram view costs about
      - *Power closure, release 1.1*, gated lane
    * - block, top and eight lanes
      - 164.0 (estimate)
-     - not measured yet
-     -
+     - 94.70 (estimate)
+     - *Top sign-off*, release 1.1, development build
    * - top's own cells
      - 7.08
-     - not measured yet
-     -
+     - 5.66
+     - *Top sign-off*, release 1.1, development build
 
 Release 1.0's figures come from *Lane sign-off, eighth* and *Top sign-off,
 sixth*. The release 1.1 lane figures come from the gated lane at the size that
-its netlist derives, before the lane took back release 1.0's outline. Glitches
+its netlist derives, before the lane took back release 1.0's outline. The
+release 1.1 block figures come from a top that failed its sign-off on setup,
+slew and port skew, so they will move with the repair. Glitches
 are not counted, since the activity comes from a simulation without cell
 delays, and every lane is counted with one lane's activity, while another
 lane can draw more.

@@ -506,3 +506,172 @@ the lane's release-bar run of the same build, which had finished before.
 Its DRC check ran the deck on 232 of the die's 1,160 windows, which the
 command draws by seed, and left out 215,722 markers in 19 rules that stock
 blocks break too, as in the fifth run.
+
+Release 1.1, development build
+==============================
+
+Commit: ``2b39763`` for the flow (the light tree buffers of *Power closure,
+release 1.1*, section Second attempt: light tree buffers), with records up to
+``07c7a47``. The development build of that section ran on through both ECO
+stages and the final stage, each stage started by hand with the committed
+scripts, and ``signoff run signoff/visor_eq.toml`` then judged the top with the
+lane of that build. The stages ran beside other runs, the first ECO stage at
+low priority, so their times are long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Repair
+     - Touched nets
+     - Markers after the incremental pass
+     - Markers at the end
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Time
+   * - ``5_3_eco``
+     - 38 slew buffers for 46 nets, 24 repeaters, 95 hold buffers for 89 endpoints
+     - 292
+     - 2,481
+     - 1 (M5 at (170.11, 36.08) um, against the keep-out's obstruction)
+     - -10.5 (TNS -10.5)
+     - -10.4 (TNS -23.9)
+     - 7,196 s
+   * - ``5_4_eco``
+     - 4 slew buffers for 7 nets, 6 repeaters, 1 cell to another threshold voltage, 11 hold buffers for 14 endpoints
+     - 41
+     - 1,395
+     - 0
+     - +1.3
+     - +4.8
+     - 3,927 s
+
+The final stage counted 17,783 cells (2,943.9 um2) and a worst register
+clock slew of 43.9 ps. The sign-off::
+
+    FAIL  electrical   7 of 13 items passed, 746 s
+        fail slew/func/SS: 2 pins over; worst eco_5_4_slew7931/A 0.4647 ns (at most 0.32),
+          eco_5_4_slew7932/A 0.4646 ns (at most 0.32)
+    FAIL  slack        32 of 33 items passed, 749 s
+        fail setup/func/SS: -0.007916 ns (at least 0), scan_in[10] to u_lane6/scan_in;
+          1 of 9286 endpoints miss, by 0.007916 ns in all
+    PASS  power        6 of 6 items passed, 818 s
+    FAIL  clocks       26 of 28 items passed, 962 s
+        fail port_skew/func/SS/afe_rx_clk: 0.067753 ns (at most 0.0625),
+          u_rx_fifo.storage[985]$_DFF_P_/CLK at 0.3642, mean 0.2965; 40 of 1280 port registers over
+        fail port_skew/func/TT/afe_rx_clk: 0.064592 ns (at most 0.0625), ...; 16 of 1280 over
+    PASS  drc          3 of 3 items passed, 1448 s
+    PASS  ir           2 of 2 items passed, 1520 s
+    figures: ... cell_area_um2=2943.9 wire_length_um=2.8986e+05 power_mw=94.698
+      setup_slack_ns=-0.007916 hold_slack_ns=0.005156 ... top_logic_power_mw=5.6552
+    SIGNOFF FAIL visor_eq (not signed off): 26 passed; failed: slack, clocks, electrical,
+      record; not applicable: frozen, antenna, rebuilt, faults
+
+Bench, equivalence, crossings, coverage, mutants, gate simulation, LVS, DRC,
+the grid and static drop, placement, macros, the constraint checks and power
+passed. The record check compares with release 1.0's figures in
+``runs/signoff.csv``, which a release run with ``--record`` rewrites. Both
+power goals hold after the ECO stages: ``power_mw`` 94.698 against 132 and
+``top_logic_power_mw`` 5.655 against 6.0 (5.644 before the ECO stages). Hold
+at FF is +5.2 ps, above release 1.0's +0.6 ps.
+
+The three misses:
+
+- Slew. A net from ``wire7294`` (BUFx16f, y = 187.7 um) runs 140 um south to
+  two loads 1.4 um apart at y = 48 um. The first ECO stage's repeater script
+  gave each load a repeater of its own 10 um before it, since it spaces
+  repeaters only on single-load nets. The long wire stayed ahead of both, and
+  the second stage did the same again, so its two repeaters read 0.46 ns.
+- Setup. The input delays hang on the register whose clock arrival is
+  nearest the mean. The second ECO stage's extraction picked
+  ``g_port[0].u_deskew.computed[13]`` (586.9 ps) and the sign-off
+  ``g_tx[1].u_tx_fifo.storage[343]`` (596.1 ps), so the same path from
+  ``scan_in[10]`` met by 1.3 ps in the stage and missed by 7.9 ps at sign-off.
+  The repair used a setup margin of 0.
+- Port skew on ``afe_rx_clk``. At the tree stage (placement parasitics) the
+  RX FIFO's 1,280 registers see clock arrivals from 185.7 to 261.0 ps at SS,
+  42.4 ps from their mean. The latest hang below the column gate
+  ``_17709__column2``, fed by ``delaybuf_0_afe_rx_clk``, a delay buffer of
+  the tree builder that drives 17 loads. The earliest hang below ``_17706_``
+  with fewer levels. Routing added about 25 ps to the spread. With the AFE
+  clocks' trees kept out of the light-buffer swap, the tree stage gave
+  37.7 ps (4.7 ps less) for 0.10 mW more clock power at SS on the timer's
+  default activity, short of what the routed top needs. That change was
+  not taken. A balance of the RX FIFO's 91 gates inside the tree step, a
+  delay buffer ahead of each gate that lay further below the registers' mean
+  than the latest gate lay above it, put in 5 buffers. The order of the
+  branches at the end of the stage differed from the order that the tree
+  step measured (``_17705__part48`` was 20 ps above the mean there and 33 ps
+  below it at the end), and the stage's spread stayed at 41.4 ps. That change
+  was not taken either.
+
+Fixes that follow, in the flow after this record (not yet run through
+sign-off):
+
+- ``flow/lib/slew_buffer.tcl``: a net whose loads are all standard cells
+  within twice the near distance of each other gets spaced repeaters from
+  its driver to the loads' centre, each ahead of every load.
+- ``eco_setup_margin`` of 10 ps in ``flow/visor_eq/eco.tcl`` for the ECO
+  stages' setup repair, which covers the 9.2 ps between the two reference
+  registers.
+- The port skew of ``afe_rx_clk`` needs the RX FIFO's gated branches
+  balanced after the tree is built. It stays open.
+
+Length of the top's run
+-----------------------
+
+A release run of ``07c7a47`` (``make signoff SIGNOFF_FLAGS=--record`` from a
+clean clone) gave the lane SIGNOFF PASS with the same figures as before
+(11.13 mW, logic 6.9574 mW, setup +39.7 ps, hold +12.1 ps), reached the
+top's detailed route after 46 minutes and was stopped there. Its detailed
+route would have repeated the development build's, which ran at the same
+thread count, and the whole run, with about 200 minutes of detailed route
+and the ECO stages above, would have run past the working day. The top's
+detailed route of the development build spent its time as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - Markers at the end
+     - Time (min)
+   * - 0 to 4
+     - 9,907, 1,343, 1,001, 181, 59
+     - 62
+   * - 5 to 8 (guides tiles)
+     - 39, 30, 24, 24
+     - 121
+   * - 9 (stubborn tiles), 10
+     - 3, 3
+     - 18
+
+Iterations 5 to 8 each ran most of their time in one window on one thread.
+The three markers left are metal spacings at the keep-out's north edge, two
+of them a vertical wire's end 69 nm above the routing obstruction on M5 and
+M7, where the kit's spacing table asks 72 nm from a shape wider than 25 nm.
+
+- Obstruction of minimum width. The routing obstruction was given each
+  layer's minimum width as its effective width, so that the router would
+  space wires from it as from a narrow wire, and the detailed route ran on
+  the development build's global route. Iterations 0 to 4 gave the same
+  marker counts as before, and iteration 5 the same pace, so the router does
+  not read the setting. The run was stopped.
+- Five iterations. The flow now ends the top's detailed route after
+  iteration 4 (``route_iterations 4`` in ``flow/visor_eq/setup.tcl``, the
+  router's last iteration, counted from 0) and leaves its markers to the
+  first ECO stage's marker steps, which cleared 2,481 to 1 on the routed top.
+  The trial of this, a detailed route of iterations 0 to 5 followed by the
+  ECO stage, was killed by the kernel's out-of-memory killer in iteration 5
+  while two other runs and the sign-off shared the machine. It has no
+  result.
+- Patience. The first ECO stage held its last marker through its last 14
+  steps (31 minutes). The marker steps of the top now stop after six steps
+  without fewer markers (``eco_route_patience``). The marker lies against the
+  obstruction, which is not drawn, so the sign-off's DRC does not see it.
+
+With these, the top's run is estimated at about 46 minutes to the detailed
+route, 62 for it, and the two ECO stages, about 66 minutes in release 1.0's
+release run, plus 31 for the sign-off.
+
+.. image:: visor_eq_route_1_1_eco.png
+   :alt: Routed top of 2b39763 after both ECO stages: eight lanes, the south strip and the PLL keep-out

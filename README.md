@@ -23,10 +23,12 @@ figures.
 
 The checkout holds release 1.1 in progress: the same design at the same
 clocks, outline, latency and throughput, with its clocks gated to save power
-(see *Release 1.1: power*). It is not signed off yet. The routed top of
-`2b39763` meets both power goals before its ECO stages (own cells 5.644 mW
-against 6.0), so `signoff/pending` lists nothing; the figures after the ECO
-stages and the top's sign-off run are still to come.
+(see *Release 1.1: power*). It is not signed off yet. The top of `2b39763`,
+taken through both ECO stages in a development build, meets both power goals
+at its sign-off (94.698 mW in all, 5.655 mW in its own cells against 6.0), but
+that sign-off failed on a setup miss of 7.9 ps, the slew at two ECO repeaters
+and the port skew of `afe_rx_clk`, which `signoff/pending` lists (*Top
+sign-off*, section Release 1.1, development build).
 Runs and their records are in `runs/`.
 
 ## RTL freeze
@@ -120,10 +122,12 @@ bench run (`make output-compare`).
 | lane clock network, flops, combinational | | 1.77, 3.63, 3.89 | 1.65, 2.34, 2.96 | power closure, lane at release 1.0's outline |
 | lane SRAMs, views and the specification's 3.2 mW | | 10.33 | 4.17 | power closure, lane at release 1.0's outline |
 | lane setup at SS, hold at FF | 0 or better | +43.5 ps, +8.0 ps | +39.7 ps, +12.1 ps | power closure, lane at release 1.0's outline |
-| `visor_eq` `power_mw` | at most 132 | 164.0 | 94.686 before the ECO stages | power closure, second attempt: light tree buffers |
-| `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | 5.644 before the ECO stages | power closure, second attempt: light tree buffers |
+| `visor_eq` `power_mw` | at most 132 | 164.0 | 94.698 (94.686 before the ECO stages) | top sign-off, release 1.1, development build |
+| `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | 5.655 (5.644 before the ECO stages) | top sign-off, release 1.1, development build |
 | top clock tree, flops, combinational, hold buffers | | 3.317, 2.110, 1.412, 0.240 | 2.562, 1.468, 1.387, 0.227 before the ECO stages | power profile, release 1.1 with light tree buffers, before ECO |
 | top setup at SS, hold at FF, extracted before ECO | 0 or better after ECO | +53.3 ps, -29.4 ps (release 1.0's first routed top) | +8.9 ps, -27.9 ps | power closure, second attempt: light tree buffers |
+| top setup at SS, hold at FF, sign-off | 0 or better | +75.4 ps, +0.6 ps | -7.9 ps, +5.2 ps | top sign-off, release 1.1, development build |
+| top port skew at SS, `afe_rx_clk` | at most 62.5 ps | within the limit | 67.8 ps | top sign-off, release 1.1, development build |
 
 Every power figure rests on the SRAM views (typical only, abstract) and on
 the workload's activity without cell delays, so each is an estimate. The lane
@@ -155,7 +159,19 @@ in its own cells, its clock tree 2.562 mW on the workload (*Power closure,
 release 1.1*, section *Second attempt: light tree buffers*). On the
 extracted wires before ECO it reads +8.9 ps of setup at SS and -27.9 ps of
 hold at FF on the AFE sample inputs, which the ECO stages repair; those
-stages were not finished in that run. A release run must start with
+stages were not finished in that run. The same build, taken on through both
+ECO stages by hand, passed 26 checks of the top's sign-off with hold at
++5.2 ps, and failed on setup (-7.9 ps from `scan_in[10]` into lane 6, where
+the sign-off's input-delay reference register arrives 9.2 ps after the ECO
+stage's), on slew (0.46 ns at two repeaters that the ECO stages put before two
+loads at the end of a 140 um net) and on the port skew of `afe_rx_clk`
+(67.8 ps against 62.5 ps at SS, the RX FIFO's gated branches being
+unbalanced). The flow after it repairs setup in the ECO stages with a 10 ps
+margin and spaces repeaters towards loads that stand together, and the skew
+stays open. The top's detailed route now ends after iteration 4 and the ECO
+stages' marker steps stop after six steps without fewer markers, so that a
+release run fits in about five hours; neither change has run through a whole
+build yet. A release run must start with
 `signoff/pending` matching its outcome, since a pending row under which
 nothing fails fails the goals check. Release 1.1's own sign-off run from a
 clean checkout has not been made.
