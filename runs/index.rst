@@ -490,7 +490,7 @@ names the commit whose RTL and scripts it ran.
      -
    * - `Top sign-off <top_signoff.rst>`_, release 1.1, development build
      - ``visor_eq``
-     - ``2b39763`` through both ECO stages and sign-off: SIGNOFF FAIL on setup, slew at two ECO repeaters and ``afe_rx_clk`` port skew (67.8 ps); power 94.698 mW, own cells 5.655 mW; release run of ``07c7a47`` stopped in the top's detailed route
+     - ``2b39763`` through both ECO stages and sign-off: SIGNOFF FAIL on setup, slew at two ECO repeaters and ``afe_rx_clk`` port skew (67.8 ps); power 94.698 mW, own cells 5.655 mW; release run of ``07c7a47`` stopped in the top's detailed route; the second ECO stage again with ``b09472b``: the 0.46 ns pins gone, setup -32.3 ps
      - -7.9
      - -7.9
      - +5.2

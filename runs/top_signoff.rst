@@ -617,6 +617,32 @@ sign-off):
 - The port skew of ``afe_rx_clk`` needs the RX FIFO's gated branches
   balanced after the tree is built. It stays open.
 
+The second ECO stage ran again with the first two fixes (the flow of
+``b09472b``), on a copy of the first stage's database. Loads that stand
+together took spaced repeaters (``eco_5_3_slew7806/A``, two loads 140 um from
+their driver), and the stage otherwise repaired as before: 4 slew buffers,
+6 repeaters, 1 cell to another threshold voltage, 11 hold buffers, 41 touched
+nets. Its marker steps went 1,369, 51, 2, 2 and 0 in 3,343 s, so the patience
+did not come into play. ``signoff run --only electrical,slack,clocks`` on
+that layout::
+
+    FAIL  electrical   11 of 13 items passed, 315 s
+        fail slew/func/SS: 1 pins over; worst eco_5_3_slew7814/A 0.323 ns (at most 0.32)
+    FAIL  slack        32 of 33 items passed, 315 s
+        fail setup/func/SS: -0.032251 ns (at least 0), scan_in[10] to u_lane6/scan_in
+    FAIL  clocks       26 of 28 items passed, 454 s
+        fail port_skew/func/SS/afe_rx_clk: 0.067754 ns (at most 0.0625), ...
+
+The two pins at 0.46 ns are gone. The setup miss grew to 32.3 ps on the same
+path, whose wire from ``wire7619`` to ``eco_5_3_slew7814`` was routed again
+and now takes 162.8 ps against 139.4 ps, with its repeater's input at
+0.323 ns. The stage's setup repair read +68.5 ps after its one change of
+threshold voltage, because it times the nets that it changes on placement
+estimates, and the margin of 10 ps did not reach the routed figure. The
+path from ``scan_in[10]`` at the west edge to lane 6 crosses most of the die
+with eight buffers and needs buffering on its routed wires, as the slew
+repeaters have, rather than a margin.
+
 Length of the top's run
 -----------------------
 

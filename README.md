@@ -166,9 +166,11 @@ the sign-off's input-delay reference register arrives 9.2 ps after the ECO
 stage's), on slew (0.46 ns at two repeaters that the ECO stages put before two
 loads at the end of a 140 um net) and on the port skew of `afe_rx_clk`
 (67.8 ps against 62.5 ps at SS, the RX FIFO's gated branches being
-unbalanced). The flow after it repairs setup in the ECO stages with a 10 ps
-margin and spaces repeaters towards loads that stand together, and the skew
-stays open. The top's detailed route now ends after iteration 4 and the ECO
+unbalanced). The flow after it spaces repeaters towards loads that stand
+together, which cleared those two pins when the second ECO stage ran again,
+and repairs setup in the ECO stages with a 10 ps margin, which did not help:
+the stage rerouted the `scan_in[10]` path's long wire and missed by 32.3 ps.
+The skew stays open. The top's detailed route now ends after iteration 4 and the ECO
 stages' marker steps stop after six steps without fewer markers, so that a
 release run fits in about five hours; neither change has run through a whole
 build yet. A release run must start with
