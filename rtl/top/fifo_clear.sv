@@ -9,6 +9,7 @@ module fifo_clear (
   output logic zero
 );
 
+  logic request_held;
   logic acknowledge_in;
   logic acknowledge_delayed;
 
@@ -23,10 +24,14 @@ module fifo_clear (
   // own request, raised by reset and dropped once the far side has answered
   always_ff @(posedge clock) begin
     if (!reset_n)
-      request <= 1'b1;
+      request_held <= 1'b1;
     else if (acknowledge_in)
-      request <= 1'b0;
+      request_held <= 1'b0;
   end
+
+  // The reset is sent as a level too, since it is asserted without a clock edge and this
+  // side's clock may be stopped then.
+  assign request = request_held || !reset_n;
 
   // the far side zeroes its pointers on the edge that drops its request, so
   // the clear is held one cycle longer until those pointers have passed the
@@ -35,7 +40,7 @@ module fifo_clear (
     acknowledge_delayed <= acknowledge;
   end
 
-  assign clear = !reset_n || request || acknowledge_in || acknowledge || acknowledge_delayed;
+  assign clear = request || acknowledge_in || acknowledge || acknowledge_delayed;
 
   // pointers are zeroed only once both sides are known to be cleared
   assign zero = acknowledge_in || acknowledge;

@@ -16,7 +16,9 @@ module register_bank_apb #(
   output logic [10:2] address,
   output logic        write,
   output logic [31:0] write_data,
+  output logic        tag,
   input  logic        acknowledge,
+  input  logic        answer_tag,
   input  logic        blocked,
   input  logic        response_error,
   input  logic [31:0] response_data
@@ -44,22 +46,25 @@ module register_bank_apb #(
   logic is_id;
   logic acknowledge_synced;
   logic blocked_synced;
+  logic answer_tag_synced;
+  logic to_dsp;
   logic waiting;
   logic ready;
   logic [1:0] patience;
 
   synchronizer #(
-    .WIDTH(2)
+    .WIDTH(3)
   ) u_sync (
     .clock(apb_clock),
-    .data_in({blocked, acknowledge}),
-    .data_out({blocked_synced, acknowledge_synced})
+    .data_in({answer_tag, blocked, acknowledge}),
+    .data_out({answer_tag_synced, blocked_synced, acknowledge_synced})
   );
 
   // an access starts in its setup phase, or in its access phase when the
   // setup fell into the last cycles of a reset
   assign start = apb_psel && !waiting && (!apb_penable || !ready);
   assign is_id = apb_paddr[15:2] == 14'd0;
+  assign to_dsp = start && listed(apb_paddr) && !is_id;
 
   // access registers, held from request to acknowledge, have no reset
   always_ff @(posedge apb_clock) begin
@@ -69,6 +74,17 @@ module register_bank_apb #(
       write <= apb_pwrite;
       write_data <= apb_pwdata;
     end
+  end
+
+  // Each access carries the opposite of the tag that the dsp side holds, and an answer with
+  // another tag belongs to an access from before an APB reset, which the dsp side may still
+  // hold while dsp_clk is stopped. The tag follows the dsp side's while no access waits, so
+  // it needs no reset of its own.
+  always_ff @(posedge apb_clock) begin
+    if (to_dsp && apb_reset_n)
+      tag <= !answer_tag_synced;
+    else if (!waiting)
+      tag <= answer_tag_synced;
   end
 
   // a dsp side found in reset answers with an error once it has stayed so for
@@ -107,6 +123,8 @@ module register_bank_apb #(
           end else begin
             patience <= patience - 2'd1;
           end
+        end else if (request && acknowledge_synced && answer_tag_synced != tag) begin
+          request <= 1'b0;
         end else if (request && acknowledge_synced) begin
           request <= 1'b0;
           waiting <= 1'b0;

@@ -6,7 +6,9 @@ module register_bank_dsp (
   input  logic [10:2]  address,
   input  logic         write,
   input  logic [31:0]  write_data,
+  input  logic         tag,
   output logic         acknowledge,
+  output logic         answer_tag,
   output logic         blocked,
   output logic         response_error,
   output logic [31:0]  response_data,
@@ -36,6 +38,7 @@ module register_bank_dsp (
   localparam logic [1:0] ANSWER = 2'd3;
 
   logic request_synced;
+  logic blocked_held;
 
   synchronizer #(
     .WIDTH(1)
@@ -48,10 +51,13 @@ module register_bank_dsp (
   // a request left over from before the reset is never executed
   always_ff @(posedge clock) begin
     if (!reset_n)
-      blocked <= 1'b1;
+      blocked_held <= 1'b1;
     else if (!request_synced)
-      blocked <= 1'b0;
+      blocked_held <= 1'b0;
   end
+
+  // the reset is sent as a level too, so that the APB side learns of it while dsp_clk is stopped
+  assign blocked = blocked_held || !reset_n;
 
   // access copied from the held APB side registers
   logic [1:0]  state;
@@ -60,8 +66,17 @@ module register_bank_dsp (
   logic        access_write;
   logic [31:0] access_data;
 
+  // The tag goes back beside the acknowledge. The APB side gives each access the opposite of
+  // the tag held here, so an answer to an access from before an APB reset is told apart.
   always_ff @(posedge clock) begin
-    if (state == IDLE && request_synced && !blocked) begin
+    if (!reset_n)
+      answer_tag <= 1'b0;
+    else if (state == IDLE && request_synced && !blocked_held)
+      answer_tag <= tag;
+  end
+
+  always_ff @(posedge clock) begin
+    if (state == IDLE && request_synced && !blocked_held) begin
       access_lane_space <= lane_space;
       access_address <= address;
       access_write <= write;
@@ -198,7 +213,7 @@ module register_bank_dsp (
       cfg_req <= '0;
       case (state)
         IDLE: begin
-          if (request_synced && !blocked)
+          if (request_synced && !blocked_held)
             state <= EXECUTE;
         end
         EXECUTE: begin
