@@ -12,14 +12,7 @@ the long buses in *Visor-EQ bus plan*.
 
 Pin, grid and keep-out positions below are those of the committed floorplan
 and grid, read from the grid database (``3_pdn.odb``) that the committed flow
-writes. Every other figure names the run record that it comes from. The latest
-whole run, at commit ``3a8bace`` with ``01a8f3f`` from the top's ECO stage on
-(*Top route, sixth*), used the committed floorplan and grid. Both levels
-signed off in that run (*Lane sign-off, sixth* and *Top sign-off, fifth*),
-flat timing of both levels together met every target in both modes (*Flat
-timing, fifth*), and the project's own checks passed (``make own-checks``).
-``signoff/pending`` lists no miss. The hand-off of that run was written whole
-and read back within tolerance (*Hand-off*, section Signed-off run).
+writes. Every other figure names the run record that it comes from.
 
 Placement
 =========
@@ -251,9 +244,19 @@ Each clock domain has its own reset pin, asserted asynchronously and released
 through a synchronizer inside the block. The resets have no timing relation to
 each other or to the clocks, and each may be asserted alone, also in
 mid-traffic (*Visor-EQ specification*, section Resets). A FIFO is cleared by a
-handshake between its two sides, so its pointers reach zero only while both of
-its clocks run. The chip must therefore keep ``dsp_clk`` and the AFE clocks
-running while a FIFO side leaves reset.
+handshake between its two sides. Each side's clear request, and the register
+bank's blocked flag, is a register OR that side's own reset, so a reset
+asserted while its clock is stopped still reaches the other side. The
+pointers reach zero only while both clocks of the FIFO run, so the chip must
+keep ``dsp_clk`` and the AFE clocks running while a FIFO side leaves reset.
+
+Any clock may stop and start again in operation. Accesses to ``dsp_clk``
+registers wait while ``dsp_clk`` is stopped, and the RX FIFO overflows if
+``dsp_clk`` stops while ``afe_rx_clk`` runs. Each register access carries a
+tag that the ``dsp_clk`` side returns beside its acknowledge. An answer whose
+tag differs belongs to an access from before an ``apb_presetn`` that the
+``dsp_clk`` side still held while ``dsp_clk`` was stopped, so the bank drops
+it and sends the new access again.
 
 Unused feedthrough ports
 ========================

@@ -175,8 +175,9 @@ defined value.
 Registers
 =========
 
-Every register is 32 bits. Unlisted bits read 0 and ignore writes. An access to
-an address that is not listed completes with ``apb_pslverr`` = 1.
+Every register is 32 bits. Unlisted bits read 0 and ignore writes. A write to a
+register of access R is ignored and completes without ``apb_pslverr``. An
+access to an address that is not listed completes with ``apb_pslverr`` = 1.
 
 Global registers
 ----------------
@@ -224,7 +225,8 @@ Port p's registers start at 0x0100 + 0x40 p.
        [3] ``cmd_err``, [7:4] locked, [11:8] frozen, [15:12] data mode (one bit
        a lane, pair A in the low bit), [16] ``deskew_valid``, [17]
        ``skew_err``, [18] ``apply_armed``, [19] capture busy in any lane,
-       [27:24] ``frame``, the current frame of pair A
+       [27:24] ``frame``, the current frame of pair A. ``deskew_valid`` stays
+       0 while ``skew_err`` is 1.
    * - 0x08
      - ``DSK_CTRL``
      - RW
@@ -232,8 +234,9 @@ Port p's registers start at 0x0100 + 0x40 p.
    * - 0x0C
      - ``DSK_DELAY``
      - RW
-     - manual delays of pairs A to D in [6:0], [14:8], [22:16], [30:24]
-       (0 to 96; larger values are taken as 96)
+     - manual delays of pairs A to D in [6:0], [14:8], [22:16], [30:24]. A
+       field reads back as written, and one above 96 is taken as 96 in
+       ``DSK_STATUS`` and the lanes.
    * - 0x10
      - ``DSK_STATUS``
      - R
@@ -329,6 +332,11 @@ Where requests meet
        answer
    * - APB access during ``apb_presetn``
      - not taken: ``apb_pready`` is 0
+   * - an access made after ``apb_presetn`` while an earlier access waits on
+       the dsp side (for example with ``dsp_clk`` stopped)
+     - the new access is performed and answered with its own result. The
+       earlier access may or may not have been performed, and a write lands
+       completely or not at all.
    * - APB access during ``afe_rx_rst_n`` or ``afe_tx_rst_n``
      - completes normally
    * - APB write to ``FIFO_STATUS`` or ``SEQ_STATUS`` in the cycle that sets a
@@ -344,7 +352,8 @@ Where requests meet
    * - several commands in one ``SEQ_CTRL`` write
      - ``RESTART``, ``START``, ``FREEZE``, ``ARM_DATA``, ``FORCE_DATA`` in this
        order, and only the first allowed acts; ``ARM_APPLY`` and ``CAPTURE`` act
-       beside it
+       beside it. Each command of the write that is not allowed in the state
+       before the write sets ``cmd_err``, also when a higher command acts.
    * - a command not allowed in the current state
      - ignored; sets ``cmd_err``
    * - ``SEQ_CTRL`` write in the cycle in which ``afe_rx_rst_n`` restarts the
@@ -433,7 +442,8 @@ pin sits.
      - in
      - 1, 1, 6, 32
      - west
-     - register request: a one-cycle pulse with its word address and data
+     - register request: a one-cycle pulse with its word address and data. A
+       request is not taken in the first cycle in which ``dsp_rst_n`` is 1.
    * - ``cfg_ack``, ``cfg_err``, ``cfg_rdata``
      - out
      - 1, 1, 32
@@ -454,7 +464,9 @@ pin sits.
      - in
      - 1, 1, 4
      - west
-     - freeze the DFE, or switch to data, at frame ``ctl_target``
+     - freeze the DFE, or switch to data, at frame ``ctl_target``. Both are
+       levels, held until the lane reports frozen or data mode, and
+       ``ctl_target`` is read while they are 1.
    * - ``ctl_force_data``
      - in
      - 1
@@ -479,7 +491,9 @@ pin sits.
      - out
      - 1
      - west
-     - one-cycle pulse when the marker symbol leaves the slicer, once locked
+     - one-cycle pulse when a marker symbol leaves the slicer. It pulses on
+       every marker symbol while the lane is locked; the first of them makes
+       the position valid.
    * - ``ctl_frame``
      - out
      - 4

@@ -100,9 +100,10 @@ valid pair::
     acc[n]  = sum over k = 0..7 of c_k * x[2n+1-k]
     y[n]    = acc[n] bits [21:8], wrapped to 14 bits
 
-Coefficients reset to ``c_2 = 1024`` and zero elsewhere. Firmware can write
-each coefficient (``FFE_TAP0`` to ``FFE_TAP7``), which loads the accumulator
-with the value in bits [19:8] and zero below.
+Coefficients reset to ``c_2 = 1024`` and zero elsewhere. After reset the sample
+history holds zeros. Firmware can write each coefficient (``FFE_TAP0`` to
+``FFE_TAP7``), which loads the accumulator with the value in bits [19:8] and
+zero below.
 
 Training slicer and auxiliary DFE
 ---------------------------------
@@ -115,9 +116,9 @@ no decision loop::
     z[n] = y[n] - sum over k = 1..N of 14 * d_k * t[n-k]   (wrapped to 14 bits)
     e[n] = z[n] - 896 * t[n]                                 (wrapped to 14 bits)
 
-Before the lane is locked, ``t[n]`` is taken as +1 in the sum; the DFE taps are
-zero then, so the sum is zero. The training-mode soft symbol is ``z[n]``
-wrapped to 12 bits. The decision used for acquisition is ``z[n] >= 0``.
+Before lock the lane's decisions stand in for ``t[n]``; the taps are zero then.
+The training-mode soft symbol is ``z[n]`` wrapped to 12 bits. The decision used
+for acquisition is ``z[n] >= 0``.
 
 Modulo slicer (data mode)
 -------------------------
@@ -168,10 +169,13 @@ on the samples alone and not on the cycle at which a command arrives:
      - from the first marker after lock up to, not including, the first symbol
        of the freeze frame
 
-``ffe_adapt_en`` and ``dfe_adapt_en`` are set before the sequencer starts.
-A change while the lane trains takes effect at an unspecified symbol.
-A coefficient written while the FFE adapts is used, but the symbol from which
-it applies is not specified.
+``ffe_adapt_en`` and ``dfe_adapt_en`` are set before the sequencer starts. A
+write of ``LANE_CTRL`` takes effect in a cycle between the write's request
+(``cfg_req``) and one cycle after its answer (``cfg_ack``). Every symbol that
+leaves the slicer from that cycle on uses the new steps and enables, and every
+earlier one the old. A symbol leaves the slicer in the cycle in which
+``ctl_marker`` would pulse for it. A coefficient written while the FFE adapts
+is used, but the symbol from which it applies is not specified.
 
 Training sequence
 -----------------
@@ -197,12 +201,13 @@ When its sequencer runs the lane (``ctl_run``), the lane loads the training
 decisions into the 12-bit state. From the 13th decision on, it compares each
 decision with the bit that the state predicts. A mismatch reloads the state
 from the last 12 decisions and clears the match count. After 64 consecutive
-matches the lane is locked and runs the generator on its own from then on. The
-position becomes valid, and ``ctl_marker`` pulses, on the first marker after
-lock, that is, on a marker symbol that comes after the symbol of the 64th
-match. Adaptation starts on that marker symbol. Lock is held until restart.
-Until the position is valid the frame flag is 0. Before lock the training error
-is taken against the lane's own decision, so it serves only the class.
+matches the lane is locked and runs the generator on its own from then on.
+``ctl_marker`` pulses on every marker symbol while the lane is locked; the
+first of them makes the position valid. That first marker comes after the
+symbol of the 64th match, and adaptation starts on it. Lock is held until
+restart. Until the position is valid the frame flag is 0. Before lock the
+training error is taken against the lane's own decision, so it serves only the
+class.
 
 Switch to data
 --------------
@@ -215,7 +220,8 @@ same frame. Firmware chooses a target at least one frame ahead of the lane that
 is furthest on; with skew at most 96 symbols, a target two frames ahead of
 ``SEQ_STATUS.frame`` always serves. The freeze of the DFE uses a target frame
 in the same way (``FREEZE``). A lane whose position is not yet valid waits for
-it before it looks for the target frame.
+it before it looks for the target frame. A lane whose position becomes valid on
+the first symbol of the target frame acts on that symbol.
 
 ``FORCE_DATA`` switches the lanes at once, with no lock, for a partner whose
 taps are already known. The switch point then depends on the cycle of the
@@ -246,14 +252,16 @@ from two counters, since the word itself has no spare bit.
 Deskew control
 --------------
 
-The deskew control of each port stamps the ``ctl_marker`` pulse of each of its
-lanes with a 12-bit count of valid symbols. North lanes see each stream two cycles later
-than south lanes (`Row offset`_), so their stamps are taken from a count that
-runs two cycles behind. With stamps ``S_L`` taken modulo 4096, the relative
-arrival of lane L against pair A is ``r_L = (S_L - S_A)`` wrapped to 12 bits.
-The delay is ``D_L = max(r) - r_L``. If the spread exceeds 96 symbols,
-``SEQ_STATUS.skew_err`` is set and the delays are left at 0. Firmware may set
-the delays by hand instead (``DSK_CTRL.manual``).
+The deskew control of each port stamps the first ``ctl_marker`` pulse of each
+of its lanes with a 12-bit count of valid symbols. North lanes see each stream
+two cycles later than south lanes (`Row offset`_), so their stamps are taken
+from a count that runs two cycles behind. With stamps ``S_L`` taken modulo
+4096, the relative arrival of lane L against pair A is ``r_L = (S_L - S_A)``
+wrapped to 12 bits. The delay is ``D_L = max(r) - r_L``. If the spread exceeds
+96 symbols, ``SEQ_STATUS.skew_err`` is set and the delays are left at 0.
+Firmware may set the delays by hand instead (``DSK_CTRL.manual``). The stamps
+and the computed delays are taken whatever ``DSK_CTRL.manual``; ``manual``
+chooses only the delays in force.
 
 Transmit path
 =============
@@ -428,12 +436,18 @@ access to them is passed by a four-phase request and acknowledge handshake
 through two-stage synchronizers. The address and data registers on the APB side
 have no reset and are held from request to acknowledge. After its own reset the
 ``dsp_clk`` side ignores a request until it has seen the request low once, so a
-request left over from before a reset is never executed. A lane register is
-reached over the lane's register bus, and the lane's answer is registered
-beside its column before the bank takes it, one cycle after the lane
-answered. ``apb_pready`` is
-driven from the APB side when the acknowledge arrives. Only ``ID`` lives in the
-APB domain.
+request left over from before a ``dsp_rst_n`` is never executed. The blocked
+flag that tells the APB side of this is that register OR the ``dsp_clk`` side's
+reset, so a reset asserted while ``dsp_clk`` is stopped still reaches the APB
+side. Each access carries a one-bit tag, the opposite of the tag that the
+``dsp_clk`` side last returned, and that side returns the tag of the access
+that it takes beside its acknowledge. An answer whose tag differs belongs to an
+access from before an ``apb_presetn``, still held on the ``dsp_clk`` side while
+``dsp_clk`` was stopped. The APB side drops it and sends the new access again.
+A lane register is reached over the lane's register bus, and the lane's answer
+is registered beside its column before the bank takes it, one cycle after the
+lane answered. ``apb_pready`` is driven from the APB side when the acknowledge
+arrives. Only ``ID`` lives in the APB domain.
 
 Every crossing is bounded in timing by ``set_max_delay -ignore_clock_latency``
 of at most 1.176 ns, with ``set_false_path -hold``.
@@ -448,16 +462,18 @@ use synchronous resets, because ASAP7 has no scan flop with an asynchronous
 reset. The top releases all eight lane resets on the same ``dsp_clk`` edge
 through an equal pipeline, so that the lanes start aligned.
 
-Where a reset must act on a domain that keeps running, it enters that domain
-as a level through an ordinary two-stage synchronizer, never as an
-asynchronous reset. An async FIFO is cleared as a whole when either side is in
-reset. A side in reset accepts no transfer from its first reset edge and sends a
-clear request to the other side, which answers with an acknowledge. Each side
-zeroes its pointers while the handshake shows both sides cleared, that is while
-the synchronized request of the other side or the returned acknowledge is
-present, so the pointers reach zero one handshake after the reset and only
-while both clocks run. The side that leaves reset first stays cleared until the
-other side's clear has gone.
+Where a reset must act on a domain that keeps running, it enters that domain as
+a level through an ordinary two-stage synchronizer, never as an asynchronous
+reset. An async FIFO is cleared as a whole when either side is in reset. A side
+in reset accepts no transfer from its first reset edge and sends a clear
+request to the other side, which answers with an acknowledge. The request is
+the side's request register OR its own reset, so a reset asserted while the
+side's clock is stopped still reaches the other side. Each side zeroes its
+pointers while the handshake shows both sides cleared, that is while the
+synchronized request of the other side or the returned acknowledge is present,
+so the pointers reach zero one handshake after the reset and only while both
+clocks run. The side that leaves reset first stays cleared until the other
+side's clear has gone.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -485,10 +501,12 @@ No port accepts a transfer while the logic behind it is in reset.
        the port has trained and switched to data again. Transmit and register
        access go on.
    * - ``afe_tx_rst_n``
-     - Clears both TX FIFOs. ``pcs_tx_ready`` is 0 while the clear lasts and for
-       16 more cycles, so that every symbol in flight drains. Every symbol taken
-       before ``pcs_tx_ready`` fell and not yet sent to the AFE is dropped.
-       ``afe_tx_data`` is midscale. Receive and register access go on.
+     - Clears both TX FIFOs. ``pcs_tx_ready`` is 0 from the @TXBOUND@th
+       ``dsp_clk`` edge after the assertion at the latest, and stays 0 while
+       the clear lasts and for 16 more cycles, so that every symbol in flight
+       drains. Every symbol taken before ``pcs_tx_ready`` fell and not yet sent
+       to the AFE is dropped. ``afe_tx_data`` is midscale. Receive and register
+       access go on.
    * - ``apb_presetn``
      - Resets the APB side of the register bank. ``apb_pready`` is 0 during the
        reset. A write that was in flight lands completely or not at all. dsp
@@ -496,9 +514,10 @@ No port accepts a transfer while the logic behind it is in reset.
 
 A sequencer restart (``RESTART``, or an ``afe_rx_rst_n``) is not a reset of the
 lanes. It clears only the receive training state (lock, position, DFE taps,
-data mode, deskew stamps and delays). The FFE coefficients and the whole
-transmit path, the precoder taps included, are untouched, so transmit credit
-stays exact through a restart. The FFE's sample history keeps flowing.
+data mode, deskew stamps and computed delays). ``DSK_CTRL`` and ``DSK_DELAY``
+keep their values. The FFE coefficients and the whole transmit path, the
+precoder taps included, are untouched, so transmit credit stays exact through a
+restart. The FFE's sample history keeps flowing.
 
 Startup sequencer
 =================
@@ -525,10 +544,12 @@ Each port has a sequencer with the states ``IDLE``, ``TRAIN``, ``FROZEN`` and
      - each lane switches to data at frame F; ``DATA`` when all four have
    * - ``FORCE_DATA``
      - any
-     - ``DATA`` at once; lanes switch on the next cycle
+     - ``DATA`` at once; lanes switch on the next cycle. Cancels a pending
+       ``FREEZE`` or ``ARM_DATA``.
    * - ``RESTART``
      - any
-     - lanes clear their training state; ``TRAIN``
+     - lanes clear their training state; ``TRAIN``. Cancels a pending
+       ``FREEZE`` or ``ARM_DATA``.
    * - ``ARM_APPLY``
      - any
      - arms the precoder apply for the port's next marked transfer
@@ -539,17 +560,21 @@ Each port has a sequencer with the states ``IDLE``, ``TRAIN``, ``FROZEN`` and
 A command that is not allowed in the current state is ignored and sets
 ``SEQ_STATUS.cmd_err``. Where one write holds several commands, the order is
 ``RESTART``, ``START``, ``FREEZE``, ``ARM_DATA``, ``FORCE_DATA``, and only the
-first that is allowed acts; ``ARM_APPLY`` and ``CAPTURE`` act beside them.
+first that is allowed acts; ``ARM_APPLY`` and ``CAPTURE`` act beside them. Each
+command of the write that is not allowed in the state before the write sets
+``cmd_err``, also when a higher command acts.
 
 Capture buffer
 ==============
 
 The capture buffer is the single-port ``fakeram_256x64``. A capture takes 768
 consecutive valid sample pairs from the lane's input register, starting with
-the first valid pair after ``ctl_capture_start``. Every three pairs form a
-word: bits 19:0 the first pair, 39:20 the second, 59:40 the third, and 63:60 a
-4-bit sequence tag equal to the word address modulo 16. The word is written on
-the cycle after its third pair, so writes take at most one cycle in three. The
+the first valid pair after ``ctl_capture_start``. A start while a capture runs
+begins it again with the first valid pair after the new start. Every three
+pairs form a word: bits 19:0 the first pair, 39:20 the second, 59:40 the third,
+and 63:60 a 4-bit sequence tag equal to the word address modulo 16. The word is
+written on the cycle after its third pair, so writes take at most one cycle in
+three. Busy clears, and done is set, on the edge that writes the last word. The
 top sends the start to north lanes two cycles after south lanes, so all eight
 lanes capture the same sample pairs.
 
