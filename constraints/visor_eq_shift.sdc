@@ -73,8 +73,8 @@ set rx_storage [registers_of afe_rx_clk *storage*]
 set_max_delay 1176 -ignore_clock_latency -from $rx_storage -to [get_clocks dsp_clk]
 set_false_path -hold -from $rx_storage -to [get_clocks dsp_clk]
 set access_registers [registers_of dsp_clk *u_bank_dsp.access_*]
-# The APB side holds address, direction and write data from request to acknowledge, and the dsp
-# side takes them only after the request has passed its synchronizer.
+# The APB side holds address, direction, write data and tag from request to acknowledge, and the
+# dsp side takes them only after the request has passed its synchronizer.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to $access_registers
 set_false_path -hold -from [get_clocks apb_clk] -to $access_registers
 
@@ -105,7 +105,8 @@ port_delay [at_mean_arrival apb_clk] {apb_p* scan_in[3] scan_out[3]}
 
 # apb_clk: crossings in
 set apb_first_stages [registers_of apb_clk *first_stage*]
-# the register handshake's acknowledge and the dsp side's reset flag enter through a two-stage synchronizer
+# the register handshake's acknowledge, the dsp side's reset flag and its access tag enter through
+# a two-stage synchronizer
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks {dsp_clk afe_rx_clk afe_tx_clk}] -to $apb_first_stages
 set_false_path -hold -from [get_clocks {dsp_clk afe_rx_clk afe_tx_clk}] -to $apb_first_stages
 set answer_registers [concat [registers_of apb_clk *u_bank_apb.apb_prdata*] [registers_of apb_clk *u_bank_apb.apb_pslverr*]]

@@ -89,15 +89,17 @@ reason = "Read pointer of each port's TX FIFO in Gray code, an afe_tx_clk regist
 # fifo clear handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.u_write_clear.request", "u_rx_fifo.u_write_clear.u_sync.data_out[0]", "u_rx_fifo.u_read_clear.request", "u_rx_fifo.u_read_clear.u_sync.data_out[0]"]
+from = ["u_rx_fifo.u_write_clear.request_held", "u_rx_fifo.u_write_clear.u_sync.data_out[0]", "u_rx_fifo.u_read_clear.request_held", "u_rx_fifo.u_read_clear.u_sync.data_out[0]"]
 to = ["u_rx_fifo.u_write_clear.u_sync.first_stage", "u_rx_fifo.u_read_clear.u_sync.first_stage"]
-reason = "Clear handshake of the RX FIFO. Each side sends its own clear request and returns the far request as its acknowledge, both single-bit levels through two stages of the other clock. Each side uses every bit on its own or ORed into its clear and zero, so the pair is never read as one value."
+gated_by = ["u_afe_rx_reset_sync.stages", "u_dsp_reset_sync.stages"]
+reason = "Clear handshake of the RX FIFO. Each side sends its own clear request and returns the far request as its acknowledge, both single-bit levels through two stages of the other clock. The request leaves as its register ORed with the sending side's synchronized reset, which is asserted without a clock edge, so a reset reaches the other side while its own clock is stopped; the register is set by the reset before the reset is released, so the level never drops between the two. Each side uses every bit on its own or ORed into its clear and zero, so the pair is never read as one value."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tx_dsp_clear.request", "u_tx_dsp_clear.u_sync.data_out[0]", "u_tx_afe_clear.request", "u_tx_afe_clear.u_sync.data_out[0]"]
+from = ["u_tx_dsp_clear.request_held", "u_tx_dsp_clear.u_sync.data_out[0]", "u_tx_afe_clear.request_held", "u_tx_afe_clear.u_sync.data_out[0]"]
 to = ["u_tx_dsp_clear.u_sync.first_stage", "u_tx_afe_clear.u_sync.first_stage"]
-reason = "Clear handshake shared by both TX FIFOs, built as the RX FIFO's. Request and returned acknowledge are single-bit levels through two stages of the other clock, and each side uses every bit on its own or ORed into its clear and zero."
+gated_by = ["u_afe_tx_reset_sync.stages", "u_dsp_reset_sync.stages"]
+reason = "Clear handshake shared by both TX FIFOs, built as the RX FIFO's. Request and returned acknowledge are single-bit levels through two stages of the other clock, the request ORed with the sending side's synchronized reset, and each side uses every bit on its own or ORed into its clear and zero."
 
 # rx overflow
 [[crossing]]
@@ -115,15 +117,16 @@ reason = "Request level of the four-phase register handshake, a register of the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bank_dsp.acknowledge", "u_bank_dsp.blocked"]
+from = ["u_bank_dsp.acknowledge", "u_bank_dsp.blocked_held", "u_bank_dsp.access_tag"]
 to = ["u_bank_apb.u_sync.first_stage"]
-reason = "Acknowledge level of the register handshake and the dsp side's blocked flag, which its reset sets until it has seen the request low. Each is a single-bit register of the dsp side with its own two apb_clk stages."
+gated_by = ["u_dsp_reset_sync.stages"]
+reason = "Acknowledge level of the register handshake, the dsp side's blocked flag and the tag of the access that the dsp side holds. Each is a single-bit register of the dsp side with its own two apb_clk stages. The blocked flag, which the dsp reset sets until the dsp side has seen the request low, leaves ORed with the synchronized dsp reset, so the APB side learns of a reset asserted while dsp_clk is stopped. The tag changes only when the dsp side takes an access, at least one dsp_clk cycle before it raises the acknowledge, and the APB side reads it as a level of its own: it follows it while no access waits, and compares it with the access's tag once the acknowledge has arrived."
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bank_apb.lane_space", "u_bank_apb.address", "u_bank_apb.write", "u_bank_apb.write_data"]
-to = ["u_bank_dsp.access_lane_space", "u_bank_dsp.access_address", "u_bank_dsp.access_write", "u_bank_dsp.access_data"]
-reason = "Address, direction and write data of a register access. The APB side loads them at least one apb_clk cycle before it raises the request and holds them until the acknowledge returns, and the dsp side takes them only on the edge at which it sees the synchronized request in IDLE. An APB reset drops the request a whole apb_clk cycle before these registers can load again."
+from = ["u_bank_apb.lane_space", "u_bank_apb.address", "u_bank_apb.write", "u_bank_apb.write_data", "u_bank_apb.tag"]
+to = ["u_bank_dsp.access_lane_space", "u_bank_dsp.access_address", "u_bank_dsp.access_write", "u_bank_dsp.access_data", "u_bank_dsp.access_tag"]
+reason = "Address, direction, write data and tag of a register access. The APB side loads them at least one apb_clk cycle before it raises the request and holds them until the acknowledge returns, and the dsp side takes them only on the edge at which it sees the synchronized request in IDLE. The tag also follows the dsp side's own tag while no access waits, when the request is low. An APB reset drops the request a whole apb_clk cycle before these registers can load again."
 
 [[crossing]]
 scheme = "qualified"
@@ -146,6 +149,14 @@ reason = "TX FIFO words of each port. afe_data takes a word only once the write 
 
 # resets, in func only: in shift test_mode passes each reset pin past its synchronizer, and that mode
 # only shifts the chains
+# synchronized resets sent to the other side of a FIFO clear or of the register handshake
+[[crossing]]
+scheme = "reset"
+from = ["u_afe_rx_reset_sync.stages[1]", "u_afe_tx_reset_sync.stages[1]", "u_dsp_reset_sync.stages[1]"]
+to = ["u_rx_fifo.u_read_clear.u_sync.first_stage", "u_rx_fifo.u_write_clear.u_sync.first_stage", "u_tx_dsp_clear.u_sync.first_stage", "u_tx_afe_clear.u_sync.first_stage", "u_bank_apb.u_sync.first_stage"]
+modes = ["func"]
+reason = "A side's synchronized reset, ORed into its clear request or the bank's blocked flag, reaches the other clock only through that flag's two-stage synchronizer. It is asserted without a clock edge, so the other side learns of the reset while this side's clock is stopped, and it is released on this side's clock only after the request or blocked register has been set, so the level that crosses never drops between the two. In shift test_mode passes each reset pin past its synchronizer, and that mode only shifts the chains."
+
 [[crossing]]
 scheme = "reset"
 from = ["dsp_rst_n"]

@@ -8,7 +8,7 @@ module register_bank_dsp (
   input  logic [31:0]  write_data,
   input  logic         tag,
   output logic         acknowledge,
-  output logic         answer_tag,
+  output logic         access_tag,
   output logic         blocked,
   output logic         response_error,
   output logic [31:0]  response_data,
@@ -70,9 +70,9 @@ module register_bank_dsp (
   // the tag held here, so an answer to an access from before an APB reset is told apart.
   always_ff @(posedge clock) begin
     if (!reset_n)
-      answer_tag <= 1'b0;
+      access_tag <= 1'b0;
     else if (state == IDLE && request_synced && !blocked_held)
-      answer_tag <= tag;
+      access_tag <= tag;
   end
 
   always_ff @(posedge clock) begin

@@ -374,7 +374,7 @@ module visor_eq (
     .write_data(bank_write_data),
     .tag(bank_tag),
     .acknowledge(bank_acknowledge),
-    .answer_tag(bank_answer_tag),
+    .access_tag(bank_answer_tag),
     .blocked(bank_blocked),
     .response_error(bank_error),
     .response_data(bank_data),
