@@ -102,9 +102,9 @@ $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 .PHONY: ci-flow
 ci-flow: eq_lane-checks
 
-# continuous integration: model self-check, sign-off of sources, bench and mutants on both levels,
+# continuous integration: model self-check, sign-off of sources, bench, coverage and mutants on both levels,
 # the partition through global placement with its checks, and the early constraint checks
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-early
 ci: ci-model ci-function ci-flow ci-early

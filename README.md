@@ -211,7 +211,7 @@ The test command is
     make ci
 
 It runs the reference model's and the scripts' self-checks, `signoff run --only
-lock,design,bench,mutants` on both levels, the partition through global
+lock,design,bench,coverage,mutants` on both levels, the partition through global
 placement with the flow's checks and the floorplan check, and `signoff run
 --early` on both levels.
 
