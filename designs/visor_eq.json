@@ -97,8 +97,8 @@
       "+test=tapchange",
       "+test=one_port",
       "+test=reset_dsp",
-      "+test=reset_afe_rx",
-      "+test=reset_afe_tx_apb",
+      "+test=reset_afe_rx +then=reset_stopped_clock",
+      "+test=reset_afe_tx_apb +then=presetn_waiting",
       "+test=capture",
       "+test=restart",
       "+test=registers"

@@ -195,8 +195,15 @@ module visor_eq_tb;
   // 624/626 ps high/low to keep their falling edges odd as well.
   int dsp_half_ps;
 
+  // A stop holds a clock low for whole periods from before its next rising
+  // edge, so its phase is kept.
+  bit dsp_stop;
+  bit afe_rx_stop;
+  bit afe_tx_stop;
+
   initial begin
     dsp_half_ps = 588;
+    dsp_stop = 0;
     dsp_clk = 1'b0;
     #1.000;
     forever begin
@@ -204,6 +211,9 @@ module visor_eq_tb;
       #(real'(dsp_half_ps) / 1000.0);
       dsp_clk = 1'b0;
       #(real'(dsp_half_ps) / 1000.0);
+      while (dsp_stop) begin
+        #(real'(2 * dsp_half_ps) / 1000.0);
+      end
     end
   end
 
@@ -217,6 +227,7 @@ module visor_eq_tb;
     afe_rx_pause = 0;
     afe_rx_pause_line = 0;
     afe_rx_paused = 0;
+    afe_rx_stop = 0;
     afe_rx_clk = 1'b0;
     #1.201;
     forever begin
@@ -224,7 +235,7 @@ module visor_eq_tb;
       #0.624;
       afe_rx_clk = 1'b0;
       #0.626;
-      while (afe_rx_pause && rx_line >= afe_rx_pause_line) begin
+      while (afe_rx_stop || (afe_rx_pause && rx_line >= afe_rx_pause_line)) begin
         afe_rx_paused = 1;
         #1.250;
       end
@@ -233,6 +244,7 @@ module visor_eq_tb;
   end
 
   initial begin
+    afe_tx_stop = 0;
     afe_tx_clk = 1'b0;
     #1.513;
     forever begin
@@ -240,6 +252,9 @@ module visor_eq_tb;
       #0.624;
       afe_tx_clk = 1'b0;
       #0.626;
+      while (afe_tx_stop) begin
+        #1.250;
+      end
     end
   end
 
@@ -2461,6 +2476,405 @@ module visor_eq_tb;
     minimum_checks = 2500;
   endtask
 
+  // resets and register accesses that meet a stopped clock
+
+  // dsp_clk edge after an AFE reset, asserted while its own clock is stopped,
+  // from which pcs_rx_valid (the specification's bound) and pcs_tx_ready are 0
+  localparam int RX_VALID_OFF_EDGE = 12;
+  localparam int TX_READY_OFF_EDGE = 3;
+  localparam int STOPPED_EDGES = 160;
+  localparam int PHASES = 6;
+  localparam int STOP_STEPS = 46;
+
+  int rx_off_latest;
+  int tx_off_latest;
+  logic [7:0] tap_value [8][16];
+
+  // all four resets together, which leaves the design as after power-up; the
+  // monitors do not follow stopped clocks, so they are switched off
+  task automatic reset_everything();
+    tx_driver.halt(0);
+    tx_driver.halt(1);
+    rx_monitor.suspend();
+    rx_monitor.enabled = 0;
+    tx_monitor.enabled = 0;
+    set_reset("apb", 1'b0);
+    set_reset("afe_rx", 1'b0);
+    set_reset("afe_tx", 1'b0);
+    set_reset("dsp", 1'b0);
+    #300;
+    set_reset("apb", 1'b1);
+    set_reset("afe_rx", 1'b1);
+    set_reset("afe_tx", 1'b1);
+    set_reset("dsp", 1'b1);
+    wait_dsp(64);
+    rx_driver.start();
+  endtask
+
+  // a falling edge of an AFE clock that lies phase_ps to phase_ps + 100 ps
+  // after a rising edge of dsp_clk, and 2 ps beyond it
+  task automatic afe_fall_at_phase(input bit transmit, input int phase_ps);
+    forever begin
+      real now;
+      real phase;
+      if (transmit) begin
+        @(negedge afe_tx_clk);
+      end else begin
+        @(negedge afe_rx_clk);
+      end
+      now = $realtime;
+      phase = now * 1000.0 - real'(rx_monitor.dsp_ps[rx_monitor.dsp_count]);
+      if (phase >= real'(phase_ps) && phase < real'(phase_ps) + 100.0) begin
+        break;
+      end
+    end
+    #0.002;
+  endtask
+
+  task automatic wait_valid(input string what);
+    int limit;
+    limit = 0;
+    while (pcs_rx_valid != 2'b11 && limit < 400) begin
+      @(negedge dsp_clk);
+      limit++;
+    end
+    if (pcs_rx_valid != 2'b11) begin
+      fail($sformatf("pcs_rx_valid is %b %s", pcs_rx_valid, what));
+    end
+  endtask
+
+  task automatic afe_rx_stopped(input int phase_ps);
+    int last_valid;
+    int ready_low;
+
+    command(0, FORCE_DATA);
+    command(1, FORCE_DATA);
+    wait_valid("in data mode before afe_rx_rst_n");
+
+    afe_fall_at_phase(0, phase_ps);
+    afe_rx_rst_n = 1'b0;
+    afe_rx_stop = 1;
+    last_valid = 0;
+    ready_low = 0;
+    /*verilator unroll_disable*/
+    for (int edge_number = 1; edge_number <= STOPPED_EDGES; edge_number++) begin
+      @(posedge dsp_clk);
+      @(negedge dsp_clk);
+      if (pcs_rx_valid != 2'b00) begin
+        last_valid = edge_number;
+      end
+      if (pcs_tx_ready != 2'b11) begin
+        ready_low++;
+      end
+    end
+    if (last_valid >= RX_VALID_OFF_EDGE) begin
+      fail($sformatf("pcs_rx_valid 1 on edge %0d of afe_rx_rst_n with afe_rx_clk stopped (phase %0d ps), 0 from edge %0d",
+                     last_valid, phase_ps, RX_VALID_OFF_EDGE));
+    end
+    rx_off_latest = last_valid + 1 > rx_off_latest ? last_valid + 1 : rx_off_latest;
+    if (ready_low > 0) begin
+      fail($sformatf("pcs_tx_ready fell in %0d cycles of afe_rx_rst_n", ready_low));
+    end
+    check(port_reg(0, SEQ_STATUS), seq_state(TRAIN, 0), SEQ_MASK, "port 0 in afe_rx_rst_n with afe_rx_clk stopped");
+    check(port_reg(1, SEQ_STATUS), seq_state(TRAIN, 0), SEQ_MASK, "port 1 in afe_rx_rst_n with afe_rx_clk stopped");
+
+    afe_rx_stop = 0;
+    wait_dsp(16);
+    set_reset("afe_rx", 1'b1);
+    wait_dsp(64);
+  endtask
+
+  task automatic afe_tx_stopped(input int phase_ps);
+    logic [1:0] ready_before;
+    int last_ready;
+    int late_transfers;
+    int last_transfer;
+    bit midscale_done;
+
+    afe_fall_at_phase(1, phase_ps);
+    afe_tx_rst_n = 1'b0;
+    afe_tx_stop = 1;
+    ready_before = pcs_tx_ready;
+    last_ready = 0;
+    late_transfers = 0;
+    last_transfer = 0;
+    /*verilator unroll_disable*/
+    for (int edge_number = 1; edge_number <= STOPPED_EDGES; edge_number++) begin
+      @(posedge dsp_clk);
+      if (edge_number > TX_READY_OFF_EDGE && (pcs_tx_valid & ready_before) != 2'b00) begin
+        late_transfers++;
+        last_transfer = edge_number;
+      end
+      @(negedge dsp_clk);
+      ready_before = pcs_tx_ready;
+      if (pcs_tx_ready != 2'b00) begin
+        last_ready = edge_number;
+      end
+    end
+    if (last_ready >= TX_READY_OFF_EDGE) begin
+      fail($sformatf("pcs_tx_ready 1 on edge %0d of afe_tx_rst_n with afe_tx_clk stopped (phase %0d ps), 0 from edge %0d",
+                     last_ready, phase_ps, TX_READY_OFF_EDGE));
+    end
+    if (late_transfers > 0) begin
+      fail($sformatf("%0d transfers taken after edge %0d of afe_tx_rst_n with afe_tx_clk stopped, the last on edge %0d",
+                     late_transfers, TX_READY_OFF_EDGE, last_transfer));
+    end
+    tx_off_latest = last_ready + 1 > tx_off_latest ? last_ready + 1 : tx_off_latest;
+
+    // no word taken before the reset may reach the AFE once its clock runs
+    midscale_done = 0;
+    fork
+      begin
+        afe_tx_stop = 0;
+        wait_dsp(20);
+        if (pcs_tx_ready != 2'b00) begin
+          fail($sformatf("pcs_tx_ready is %b in afe_tx_rst_n once afe_tx_clk runs again", pcs_tx_ready));
+        end
+        set_reset("afe_tx", 1'b1);
+        wait_ready("after afe_tx_rst_n with afe_tx_clk stopped");
+        wait_dsp(9);
+        midscale_done = 1;
+      end
+      begin
+        @(posedge afe_tx_clk);
+        while (!midscale_done) begin
+          @(negedge afe_tx_clk);
+          if (afe_tx_data != '0) begin
+            fail($sformatf("afe_tx_data %020h after afe_tx_rst_n with afe_tx_clk stopped, midscale expected",
+                           afe_tx_data));
+            break;
+          end
+        end
+      end
+    join
+    wait_dsp(64);
+  endtask
+
+  task automatic dsp_stopped(input int delay_ps, input int wait_ns);
+    logic [31:0] data;
+    logic error;
+    bit done;
+
+    tx_driver.gap_percent[0] = 0;
+    tx_driver.gap_percent[1] = 0;
+    command(0, FORCE_DATA);
+    command(1, FORCE_DATA);
+    wait_valid("in data mode before dsp_rst_n");
+    wait_dsp(100);
+
+    @(negedge dsp_clk);
+    dsp_stop = 1;
+    #(real'(delay_ps) / 1000.0);
+    dsp_rst_n = 1'b0;
+    #(real'(wait_ns));
+    fork
+      begin
+        apb.access(1'b0, FIFO_STATUS, 32'h0, data, error, done);
+        if (!done || !error || apb.response_waits > 4) begin
+          fail($sformatf("FIFO_STATUS read %0d ns into dsp_rst_n, dsp_clk stopped: done %0b pslverr %0b, %0d wait states",
+                         wait_ns, done, error, apb.response_waits));
+        end
+        apb.access(1'b0, ID, 32'h0, data, error, done);
+        if (!done || error || data !== ID_VALUE) begin
+          fail($sformatf("ID read with dsp_clk stopped in dsp_rst_n: done %0b pslverr %0b data %08h", done, error,
+                         data));
+        end
+        apb.access(1'b1, port_reg(1, DSK_DELAY), 32'h1111_1111, data, error, done);
+        if (!done || !error || apb.response_waits > 4) begin
+          fail($sformatf("DSK_DELAY write with dsp_clk stopped in dsp_rst_n: done %0b pslverr %0b after %0d wait states",
+                         done, error, apb.response_waits));
+        end
+        apb.access(1'b0, lane_reg(5, LANE_CTRL), 32'h0, data, error, done);
+        if (!done || !error || apb.response_waits > 4) begin
+          fail($sformatf("LANE_CTRL read with dsp_clk stopped in dsp_rst_n: done %0b pslverr %0b after %0d wait states",
+                         done, error, apb.response_waits));
+        end
+      end
+      begin
+        #400;
+        dsp_stop = 0;
+        @(posedge dsp_clk);
+        @(negedge dsp_clk);
+        if (pcs_tx_ready != 2'b00) begin
+          fail($sformatf("pcs_tx_ready is %b after the first dsp_clk edge in dsp_rst_n", pcs_tx_ready));
+        end
+        repeat (11) @(posedge dsp_clk);
+        @(negedge dsp_clk);
+        if (pcs_rx_valid != 2'b00) begin
+          fail($sformatf("pcs_rx_valid is %b on the twelfth dsp_clk edge in dsp_rst_n", pcs_rx_valid));
+        end
+      end
+    join
+
+    wait_dsp(20);
+    set_reset("dsp", 1'b1);
+    wait_ready("after dsp_rst_n with dsp_clk stopped");
+    check(FIFO_STATUS, 32'h0, 32'hffff_ffff, "FIFO_STATUS after dsp_rst_n with dsp_clk stopped");
+    check(port_reg(0, SEQ_STATUS), seq_state(IDLE, 0), SEQ_MASK, "port 0 after dsp_rst_n with dsp_clk stopped");
+    check(port_reg(1, SEQ_STATUS), seq_state(IDLE, 0), SEQ_MASK, "port 1 after dsp_rst_n with dsp_clk stopped");
+    tx_driver.gap_percent[0] = 88;
+    tx_driver.gap_percent[1] = 88;
+  endtask
+
+  // Each AFE reset is asserted on a falling edge of its own clock, which then
+  // stays low, at phases one sixth of a dsp_clk period apart. The neighbor
+  // offers about one cycle in eight, so only the reset can lower pcs_tx_ready.
+  task automatic test_reset_stopped_clock();
+    reset_everything();
+    tx_driver.run(0, 0, XFERS, 88);
+    tx_driver.run(1, 0, XFERS, 88);
+    wait_dsp(200);
+
+    rx_off_latest = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < PHASES; i++) begin
+      afe_rx_stopped(i * 2 * dsp_half_ps / PHASES);
+    end
+    info($sformatf("afe_rx_rst_n with afe_rx_clk stopped: pcs_rx_valid 0 from dsp_clk edge %0d at the latest",
+                   rx_off_latest));
+
+    tx_off_latest = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < PHASES; i++) begin
+      afe_tx_stopped(i * 2 * dsp_half_ps / PHASES);
+    end
+    info($sformatf("afe_tx_rst_n with afe_tx_clk stopped: pcs_tx_ready 0 from dsp_clk edge %0d at the latest",
+                   tx_off_latest));
+
+    dsp_stopped(2, 20);
+    dsp_stopped(500, 40);
+    dsp_stopped(1000, 60);
+    tx_driver.halt(0);
+    tx_driver.halt(1);
+  endtask
+
+  function automatic logic [31:0] tap_word(input logic [7:0] value);
+    return {{24{value[7]}}, value};
+  endfunction
+
+  // An access is cut by apb_presetn while dsp_clk is stopped, at step dsp_clk
+  // periods after it began, and a new access follows the reset: kind 0 a read
+  // after a read, 1 a write after a read, 2 a read of the tap that the cut
+  // write addressed.
+  task automatic presetn_trial(input int trial, input int kind, input int step);
+    int cut_lane;
+    int cut_tap;
+    int new_lane;
+    int new_tap;
+    logic [15:0] cut_address;
+    logic [15:0] new_address;
+    logic [7:0] written;
+    logic [31:0] cut_data;
+    logic cut_error;
+    bit cut_done;
+    logic [31:0] data;
+    logic error;
+    bit done;
+    logic [31:0] after;
+    string what;
+
+    cut_lane = trial % 8;
+    cut_tap = 1 + (5 * trial) % 16;
+    new_lane = kind == 2 ? cut_lane : 7 - trial % 8;
+    new_tap = kind == 2 ? cut_tap : 1 + (3 * trial + 7) % 16;
+    cut_address = lane_reg(cut_lane, PRE_TAP + 4 * (cut_tap - 1));
+    new_address = lane_reg(new_lane, PRE_TAP + 4 * (new_tap - 1));
+    written = tap_value[new_lane][new_tap-1] ^ 8'h80;
+    if (kind == 2) begin
+      what = $sformatf("trial %0d, dsp_clk stopped %0d cycles into the cut write of %08h to 0x%04h", trial, step + 1,
+                       tap_word(written), cut_address);
+    end else begin
+      what = $sformatf("trial %0d, dsp_clk stopped %0d cycles into the cut read of 0x%04h", trial, step + 1,
+                       cut_address);
+    end
+
+    // afe_rx_clk stops one cycle ahead of dsp_clk, so the RX FIFO cannot fill;
+    // the cut access must raise apb_psel, which an access that follows
+    // another at once keeps high
+    repeat (2) @(negedge apb_clk);
+    fork
+      begin
+        apb.access(kind == 2, cut_address, tap_word(written), cut_data, cut_error, cut_done);
+      end
+      begin
+        @(posedge apb_psel);
+        #(real'(step * 2 * dsp_half_ps) / 1000.0);
+        afe_rx_stop = 1;
+        #(real'(2 * dsp_half_ps) / 1000.0);
+        dsp_stop = 1;
+        #(real'(20 + 10 * (trial % 4)));
+        set_reset("apb", 1'b0);
+      end
+    join
+    if (cut_done && (cut_error || (kind != 2 && cut_data !== tap_word(tap_value[cut_lane][cut_tap-1])))) begin
+      fail($sformatf("%s: it completed before apb_presetn with pslverr %0b and data %08h", what, cut_error,
+                     cut_data));
+    end
+
+    repeat (2 + trial % 4) @(negedge apb_clk);
+    #0.002;
+    apb_presetn = 1'b1;
+    repeat (trial % 3) @(negedge apb_clk);
+    fork
+      begin
+        apb.access(kind == 1, new_address, kind == 1 ? tap_word(written) : 32'h0, data, error, done, 1);
+      end
+      begin
+        #(real'(30 + 10 * (trial % 6)));
+        dsp_stop = 0;
+        afe_rx_stop = 0;
+      end
+    join
+
+    if (!done || error) begin
+      fail($sformatf("%s: the access to 0x%04h after apb_presetn ended with done %0b pslverr %0b", what, new_address,
+                     done, error));
+    end
+    read(new_address, after);
+    if (kind == 0 && done && data !== tap_word(tap_value[new_lane][new_tap-1])) begin
+      fail($sformatf("%s: the read of 0x%04h after apb_presetn returned %08h, the tap holds %08h", what, new_address,
+                     data, after));
+    end
+    if (kind == 1 && done && after !== tap_word(written)) begin
+      fail($sformatf("%s: the write of %08h to 0x%04h after apb_presetn completed, the tap holds %08h", what,
+                     tap_word(written), new_address, after));
+    end
+    if (kind == 2 && done && (data !== after || (after !== tap_word(tap_value[cut_lane][cut_tap-1])
+                                                  && after !== tap_word(written)))) begin
+      fail($sformatf("%s: the read after apb_presetn returned %08h, the tap then held %08h, %08h before", what, data,
+                     after, tap_word(tap_value[cut_lane][cut_tap-1])));
+    end
+    tap_value[new_lane][new_tap-1] = after[7:0];
+  endtask
+
+  // Every precoder tap holds its own value, so that an answer given to the
+  // wrong access shows. Writes invert bit 7, which keeps the values apart.
+  task automatic test_presetn_waiting();
+    reset_everything();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 16; k++) begin
+        tap_value[l][k] = 8'(((16 * l + k) * 37 + 11) % 128);
+        write(lane_reg(l, PRE_TAP + 4 * k), tap_word(tap_value[l][k]));
+      end
+    end
+
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 3 * STOP_STEPS; trial++) begin
+      presetn_trial(trial, trial % 3, trial / 3);
+    end
+
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 8; l++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 16; k++) begin
+        check(lane_reg(l, PRE_TAP + 4 * k), tap_word(tap_value[l][k]), 32'hffff_ffff, "PRE_TAP at the end");
+      end
+    end
+    check(FIFO_STATUS, 32'h0, 32'hffff_ffff, "FIFO_STATUS at the end");
+  endtask
+
   // The common steps run here, and each test in a process of its own, which
   // keeps every generated coroutine small enough to compile quickly.
   bit test_started;
@@ -2472,6 +2886,29 @@ module visor_eq_tb;
         || name == "reset_afe_tx_apb" || name == "capture" || name == "restart" || name == "registers";
   endfunction
 
+  // The sign-off takes twelve runs at most, so a test of stopped clocks can
+  // also follow another test in its run (+then=NAME), once that test's own
+  // checks have ended.
+  bit stopped_started;
+  bit stopped_done;
+  string stopped_test;
+  string then_test;
+
+  function automatic bit stopped_clock_test(input string name);
+    return name == "reset_stopped_clock" || name == "presetn_waiting";
+  endfunction
+
+  task automatic run_stopped(input string name);
+    real now;
+    now = $realtime;
+    test = name;
+    info($sformatf("test %s", test));
+    watchdog_us = now / 1000.0 + 100.0;
+    stopped_test = name;
+    stopped_started = 1;
+    wait (stopped_done);
+  endtask
+
   initial begin
     string name;
     failures = 0;
@@ -2479,25 +2916,37 @@ module visor_eq_tb;
     minimum_checks = 0;
     test_started = 0;
     test_done = 0;
+    stopped_started = 0;
+    stopped_done = 0;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
-    info($sformatf("test %s", test));
-    if (!known_test(test)) begin
-      fail("unknown test");
-      finish_run();
+    if (!$value$plusargs("then=%s", then_test)) begin
+      then_test = "";
     end
-    watchdog_us = test == "capture" ? 700.0 : 150.0;
-    name = test == "startup_skew0" || test == "startup_skew96" || test == "startup_limits" || test == "tapchange"
-        ? test : "workload";
-    load_case(name);
-    power_up(test == "workload" ? 24 : 12);
-    test_started = 1;
-    wait (test_done);
-    final_checks();
-    finish_monitors(minimum_checks);
-    if (test == "workload") begin
-      report_figures();
+    if (stopped_clock_test(test) && then_test == "") begin
+      run_stopped(test);
+    end else begin
+      info($sformatf("test %s", test));
+      if (!known_test(test) || (then_test != "" && !stopped_clock_test(then_test))) begin
+        fail("unknown test");
+        finish_run();
+      end
+      watchdog_us = test == "capture" ? 700.0 : 150.0;
+      name = test == "startup_skew0" || test == "startup_skew96" || test == "startup_limits" || test == "tapchange"
+          ? test : "workload";
+      load_case(name);
+      power_up(test == "workload" ? 24 : 12);
+      test_started = 1;
+      wait (test_done);
+      final_checks();
+      finish_monitors(minimum_checks);
+      if (test == "workload") begin
+        report_figures();
+      end
+      if (then_test != "") begin
+        run_stopped(then_test);
+      end
     end
     finish_run();
   end
@@ -2591,6 +3040,22 @@ module visor_eq_tb;
     if (test == "registers") begin
       test_registers();
       test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (stopped_started);
+    if (stopped_test == "reset_stopped_clock") begin
+      test_reset_stopped_clock();
+      stopped_done = 1;
+    end
+  end
+
+  initial begin
+    wait (stopped_started);
+    if (stopped_test == "presetn_waiting") begin
+      test_presetn_waiting();
+      stopped_done = 1;
     end
   end
 
