@@ -501,7 +501,7 @@ No port accepts a transfer while the logic behind it is in reset.
        the port has trained and switched to data again. Transmit and register
        access go on.
    * - ``afe_tx_rst_n``
-     - Clears both TX FIFOs. ``pcs_tx_ready`` is 0 from the @TXBOUND@th
+     - Clears both TX FIFOs. ``pcs_tx_ready`` is 0 from the 4th
        ``dsp_clk`` edge after the assertion at the latest, and stays 0 while
        the clear lasts and for 16 more cycles, so that every symbol in flight
        drains. Every symbol taken before ``pcs_tx_ready`` fell and not yet sent

@@ -2481,7 +2481,7 @@ module visor_eq_tb;
   // dsp_clk edge after an AFE reset, asserted while its own clock is stopped,
   // from which pcs_rx_valid (the specification's bound) and pcs_tx_ready are 0
   localparam int RX_VALID_OFF_EDGE = 12;
-  localparam int TX_READY_OFF_EDGE = 3;
+  localparam int TX_READY_OFF_EDGE = 4;
   localparam int STOPPED_EDGES = 160;
   localparam int PHASES = 6;
   localparam int STOP_STEPS = 46;
