@@ -12,7 +12,9 @@
 #  - so does a net whose loads are all standard cells within twice near_distance of each other,
 #    with every repeater ahead of all its loads and the line ending at their centre;
 #  - any other pin (a lane's input, limited to 0.08 ns, or one load of several) gets one repeater
-#    for that pin alone, near_distance before it, so that the wire into the pin is short.
+#    for that pin alone, near_distance before it, so that the wire into the pin is short;
+#  - a tree buffer's input on a clock net gets one repeater halfway from the driver, and any other
+#    clock pin stops the stage.
 # Repeaters and their nets are named after prefix, which must start with a letter (the tool appends a number; without a name
 # the tool crashed). It returns the number of repeaters inserted. A report that it can't read stops the stage.
 
@@ -74,9 +76,7 @@ proc buffer_extracted_slew {margin_percent cell spacing_um near_distance_um min_
     }
     # names with brackets stand escaped in the database, so the objects come through the timer
     set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] eq "CLOCK"} {
-      error "buffer_extracted_slew: $pin_name is on clock net $net_name (slew $slew against $limit), which the tree stage must mend"
-    }
+    set clock_net [expr {[$db_net getSigType] eq "CLOCK"}]
     set drivers {}
     set loads {}
     foreach iterm [$db_net getITerms] {
@@ -128,7 +128,23 @@ proc buffer_extracted_slew {margin_percent cell spacing_um near_distance_um min_
     }
     set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
     set spaced [expr {([llength $loads] == 1 || $cluster) && $limit >= $min_spaced_limit}]
-    if {$spaced} {
+    if {$clock_net} {
+      # A tree buffer far from the others on its net: one repeater halfway to it takes the long
+      # branch off the driver. The top's dsp_clk tree of fb0b550 left a leaf 200 um east of its
+      # driver's other loads at 0.345 ns on the routed wires, and a driver of twice the size only
+      # brought it to 0.323 ns. The repeater's net stays a clock net.
+      if {![get_property [lindex [get_lib_cells */[[[$load_iterm getInst] getMaster] getName]] 0] is_buffer]} {
+        error "buffer_extracted_slew: $pin_name is on clock net $net_name (slew $slew against $limit) and is no tree buffer, which the tree stage must mend"
+      }
+      set x [expr {($dx + $lx) / 2.0 / double($dbu)}]
+      set y [expr {($dy + $ly) / 2.0 / double($dbu)}]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin_name] -location [list $x $y] \
+          -buffer_name ${prefix}_clock -net_name ${prefix}_clock_net
+      [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]] setSigType CLOCK
+      incr inserted
+      puts [format "slew repeaters: %s on clock net %s %.3f ns against %.3f ns, %.1f um from its driver, one repeater halfway" \
+        $pin_name $net_name [expr {$slew / 1000.0}] [expr {$limit / 1000.0}] $distance]
+    } elseif {$spaced} {
       if {[dict exists $done_nets $net_name]} {
         continue
       }
