@@ -345,8 +345,8 @@ the final databases, with a ``SHA256SUMS`` of every file and the hashes of the
 two databases in ``sources.txt``. ``make handoff-readback`` then times the top
 from its views alone (see `Read-back`_).
 
-The latest views in the record are those of the signed-off run (*Hand-off*,
-section Signed-off run).
+The latest views in the record are those of release 1.0's release run at
+``4f909d3`` (*Hand-off*, the second section Release run).
 
 .. list-table::
    :header-rows: 1

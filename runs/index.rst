@@ -497,3 +497,12 @@ names the commit whose RTL and scripts it ran.
      - 0
      - 0 (sign-off DRC passed)
      - 17,783 cells, 2,943.9 um2
+   * - `Top sign-off <top_signoff.rst>`_, crossing repair
+     - ``visor_eq``
+     - ``929a7ce``: detailed route with 372 markers; first ECO stage stopped on a clock net's slew, then running when the day ended; sign-off of the routed top before the ECO stages: SIGNOFF FAIL on routing, DRC, LVS shorts (markers above the keep-out's north-east corner), hold, slew and ``dsp_clk`` port skew; function checks pass; power 94.609 mW, own cells 5.567 mW
+     - +21.0
+     - 0
+     - -25.9
+     - 0
+     - 314 router markers, 45 DRC markers
+     - 17,484 cells, 2,901.6 um2

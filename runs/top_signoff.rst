@@ -701,3 +701,149 @@ release run, plus 31 for the sign-off.
 
 .. image:: visor_eq_route_1_1_eco.png
    :alt: Routed top of 2b39763 after both ECO stages: eight lanes, the south strip and the PLL keep-out
+
+Crossing repair
+===============
+
+Commit: ``929a7ce``. The RTL is that of ``bc3f416`` (the crossing repair of
+``fb0b550``, with the dsp side's tag register named ``access_tag`` so that
+the access registers' crossing bound covers it), and the flow is that of
+``b09472b`` with the ECO stage's repeater for a tree buffer of
+``929a7ce``. ``make signoff`` ran in a development checkout with ``build/``
+empty at the start. The lane, whose RTL did not change, gave SIGNOFF PASS
+with the figures of *Power closure, release 1.1* (11.13 mW, logic
+6.9574 mW, setup +39.7 ps, hold +12.1 ps). The top's stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis to placement
+     - 424 s
+     - 11,835 cells at synthesis
+   * - ``5_cts``
+     - 222 s
+     - RX FIFO clock arrivals 183.0 to 292.2 ps at SS on placement
+       parasitics, 79.6 ps from their mean (``2b39763``: 42.4 ps)
+   * - ``5_1_grt``
+     - 311 s
+     -
+   * - ``5_2_route``
+     - 3,843 s at 14 threads
+     - iterations 0 to 4, markers 1,562, 1,199, 454, 372 after iterations 1
+       to 4 (``2b39763``: 59 after iteration 4)
+   * - ``5_3_eco``
+     - 48 s, stopped
+     - ``buffer_extracted_slew: clkbuf_leaf_13_dsp_clk_regs_part3/A is on
+       clock net clknet_1_1_0_dsp_clk_regs (slew 345.01 against 320.00),
+       which the tree stage must mend``
+
+The tree buffer ``clkbuf_1_1_0_dsp_clk_regs`` (BUFx12, at (220.5, 24.3) um)
+drives 29 leaf buffers of the strip's ``dsp_clk`` registers, 28 of them
+between x = 194 and 291 um and one, ``clkbuf_leaf_13_dsp_clk_regs_part3``,
+at x = 421.1 um, 212 um from the driver. On the routed wires that input read
+0.345 ns at SS. A driver of BUFx16f or BUFx24 in its place gave 0.333 and
+0.323 ns, since the wire dominates. ``929a7ce`` lets the ECO stage put one
+repeater halfway between the driver and such a tree buffer, and keeps its
+net a clock net. The stage then ran again from the routed database:
+
+- repair: 43 slew buffers on 63 nets, 45 repeaters (the clock repeater among
+  them), 92 hold buffers, 332 touched nets;
+- before the repair, on the extracted wires: setup +40.1 ps at SS, hold
+  -42.1 ps at FF (TNS -278.2 ps);
+- marker steps: 2,656 after the incremental pass, then 842, 474, 409, 409,
+  409, 409, 366, 358, 309, 286, 283, 214, 208, 206, 176, each step about ten
+  minutes. The stage had not ended when the working day did, so neither
+  ECO stage has a result in this run.
+
+Sign-off before the ECO stages
+------------------------------
+
+To judge the repaired RTL on a layout, the final stage ran on a copy of the
+routed database (``5_2_route.odb`` as ``5_4_eco.odb``, ``flow/lib/finish.tcl``
+with its own output folder), and ``signoff run`` judged it with a copy of
+``signoff/visor_eq.toml`` that names that layout (so the pending rows, keyed
+``visor_eq``, did not apply)::
+
+    PASS  equiv        6 of 6 items passed, 117 s
+    PASS  bench        18 of 18 items passed, 128 s
+    PASS  crossings    20 of 20 items passed, 146 s
+    PASS  coverage     3 of 3 items passed, 150 s
+    PASS  rtl          7 of 7 items passed, 464 s
+    FAIL  lvs          6 of 7 items passed, 485 s
+        fail shorts: 19 shorts: VDD to VSS to _00400_ to _00402_, ...
+    FAIL  electrical   7 of 13 items passed, 784 s
+        fail slew/func/SS: 54 pins over; worst place4883/A 0.4844 ns (at most 0.32), ...
+    FAIL  slack        27 of 33 items passed, 784 s
+        fail hold/func/FF: -0.025872 ns (at least 0), pcs_tx_valid[1] to
+          g_tx[1].u_tx_credit.transfer$_DFF_P_/D; 17 of 9189 endpoints miss
+    PASS  gatesim      24 of 24 items passed, 814 s
+    FAIL  clocks       25 of 28 items passed, 1039 s
+        fail port_skew/func/SS/dsp_clk: 0.087488 ns (at most 0.058825),
+          g_tx[1].u_tx_credit.tx_ready$_DFF_P_/CLK at 0.6342, mean 0.5467; 2 of 39 port registers over
+    PASS  ir           2 of 2 items passed, 1102 s
+    FAIL  routing      4 of 26 items passed, 1751 s
+    PASS  mutants      2 of 2 items passed, 2036 s
+    FAIL  drc          3 of 9 items passed, 2396 s
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: ... cell_area_um2=2901.6 wire_length_um=2.8766e+05 power_mw=94.609
+      setup_slack_ns=0.020969 hold_slack_ns=-0.025872 ... top_logic_power_mw=5.5672
+
+The functional checks pass on this layout's netlist: bench (with the
+stopped-clock and ``apb_presetn`` tests), gate simulation, equivalence with
+the synthesized netlist and with the RTL, crossings, coverage and mutants.
+Both power goals hold (94.609 mW against 132, own cells 5.567 mW against
+6.0), and so do the grid, the static drop (0.81% VDD and 0.77% VSS against
+2%), placement and the constraint checks. What fails is what the ECO stages
+repair, and the markers:
+
+- Routing, DRC and LVS: 314 router markers in 21 rules, 313 of them within
+  (165, 35) to (180, 43) um, above the keep-out's north-east corner, where
+  the band above the keep-out is packed with FIFO registers and clock gates,
+  and one M2 wire against the keep-out's obstruction at (132.0, 12.9) um.
+  The DRC deck finds 45 of them in 6 rules and LVS 19 shorts. The
+  development build of ``2b39763`` left 59 markers after iteration 4, spread
+  along the keep-out's edge.
+- Hold (-25.9 ps at FF on ``pcs_tx_valid[1]``, 17 endpoints) and slew
+  (54 pins, worst 0.484 ns), which the ECO stages repair.
+- Port skew of ``dsp_clk`` at the north edge: ``g_tx[1].u_tx_credit.tx_ready``
+  sits 87.5 ps after the 39 port registers' mean at SS. ``afe_rx_clk``'s
+  port skew passes on this layout although its tree stage read 79.6 ps from
+  the mean on placement parasitics, so that figure does not predict the
+  sign-off's.
+
+.. image:: visor_eq_route_crossing.png
+   :alt: Routed top of 929a7ce before the ECO stages
+
+Flat timing on this layout and the lane of the same build (``make
+flat-timing`` in a scratch folder whose ``build/`` names these databases)::
+
+    mode   corner  setup WNS  setup TNS  hold WNS  hold TNS
+    func   slow         21.0        0.0      -2.3      -2.3
+    func   fast        211.1        0.0     -25.9     -96.3
+    shift  slow        768.6        0.0      -3.0      -7.3
+    shift  fast        966.2        0.0     -15.0     -28.9
+
+The own checks on the same layout: the scan shift of the top (12 chains,
+256 bits each, no wrong bit) and of the lane (one chain of 2,789 flops), the
+four-state simulations of both levels
+(654 and 192 cycles, no unknown control output), the lane's utilization
+(53.05%), the channels, the outline, the keep-out in the database and the
+GDS and the SLVT shares (0.27% lane, 1.36% top) passed. ``ir_sum.py`` did
+not run to a result: it ties the drop figures to the database named among
+the sign-off's inputs, and this sign-off's database lay outside ``build/``.
+The two checks' drops add to 1.09% on VDD and 1.08% on VSS (lane 0.29% and
+0.31%), against 3%, by hand. The output comparison with release 1.0 is
+described in *Output comparison with release 1.0*.
+
+Not run on this layout: the ECO stages to their end, the sign-off of the
+layout that ``make`` builds (which includes them), the hand-off and its
+read-back.
+
+Next: the band above the keep-out's north-east corner needs its placement
+density held down (a partial blockage or a halo on the keep-out's corner), so
+that the detailed route leaves few markers there, and the run must then go
+through both ECO stages, whose marker steps take about ten minutes each on
+this top.

@@ -23,12 +23,18 @@ figures.
 
 The checkout holds release 1.1 in progress: the same design at the same
 clocks, outline, latency and throughput, with its clocks gated to save power
-(see *Release 1.1: power*). It is not signed off yet. The top of `2b39763`,
-taken through both ECO stages in a development build, meets both power goals
-at its sign-off (94.698 mW in all, 5.655 mW in its own cells against 6.0), but
-that sign-off failed on a setup miss of 7.9 ps, the slew at two ECO repeaters
-and the port skew of `afe_rx_clk`, which `signoff/pending` lists (*Top
-sign-off*, section Release 1.1, development build).
+(see *Release 1.1: power*), and the repair of the top's crossings (see *RTL
+freeze*). It is not signed off. The lane of `929a7ce` gives SIGNOFF PASS. The
+top of `929a7ce` was routed, and its first ECO stage had not ended when the
+working day did, so no layout of the current design has been through both ECO
+stages. Its routed top, taken through the final stage without them, passes
+the function checks at sign-off (bench, gate simulation, equivalence,
+crossings, coverage, mutants) and both power goals (94.609 mW in all,
+5.567 mW in its own cells against 6.0), and fails on 314 router markers above
+the keep-out's north-east corner (routing, DRC and LVS shorts), on hold
+(-25.9 ps at FF) and slew, which the ECO stages repair, and on the port skew
+of `dsp_clk` (87.5 ps against 58.8 ps at SS). `signoff/pending` lists each
+of these items (*Top sign-off*, section Crossing repair).
 Runs and their records are in `runs/`.
 
 ## RTL freeze
@@ -40,7 +46,15 @@ equivalence run again: the transmit entry registered at the north edge
 through a `dsp_clk` reset (`6415a2b`, from the crossing review), and the lane
 answers registered beside each column (`8dba5fc`, from the global route's
 -243.8 ps). The last commit of release 1.0 that changed `rtl/` is `8dba5fc`;
-release 1.1's clock gating changed it in `1604ceb`.
+release 1.1's clock gating changed it in `1604ceb`, and the repair of the
+top's crossings in `fb0b550` and `bc3f416`: each FIFO clear request and the
+register bank's blocked flag carry their own side's reset as a level, so a
+reset asserted while its clock is stopped reaches the other side, and each
+register access carries a tag, so an answer to an access from before
+`apb_presetn` is refused (*Visor-EQ specification*, sections Resets and
+Clock-domain crossings). The bench's runs `reset_afe_rx` and
+`reset_afe_tx_apb` each go on with a test of these faults, which fails on the
+RTL before the repair.
 At 53% utilization the lane is 133.056 x 63.45 um (8,442.4 um2), and the die
 that it yields is 579.312 x 196.830 um (114,026.0 um2, 2.94:1).
 
@@ -112,8 +126,13 @@ register request fields, read answer and LMS steps, and the top's deskew
 control pipeline and column answer registers load only when they can change.
 The plan, its figures and its review are in `runs/power_plan.rst`,
 `runs/power_profile.rst` and the rows P1 to P10 of `doc/design_review.rst`.
-Every output of both levels equals release 1.0's in every cycle of every
-bench run (`make output-compare`).
+Every output of the lane equals release 1.0's in every cycle of every bench
+run, and so does every output of the top, except where the crossing repair
+moves the cycle at which an output answers a reset: `reset_dsp` differs from
+cycle 11,731, and the two runs that go on with the stopped-clock tests fail on
+release 1.0, so they are not compared (`make output-compare`, 28 of 36 of the
+top's comparisons equal on `5d35820`; *Output comparison with release 1.0*,
+section Reset runs after the crossing repair).
 
 | Figure, TT, workload run | Goal | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|---|
@@ -171,14 +190,29 @@ together, which cleared those two pins when the second ECO stage ran again,
 and repairs setup in the ECO stages with a 10 ps margin, which did not help:
 the stage rerouted the `scan_in[10]` path's long wire and missed by 32.3 ps.
 The skew stays open. The top's detailed route now ends after iteration 4 and the ECO
-stages' marker steps stop after six steps without fewer markers, so that a
-release run fits in about five hours; neither change has run through a whole
-build yet. A release run must start with
+stages' marker steps stop after six steps without fewer markers. In the run
+of `929a7ce` the detailed route took 64 minutes and left 372 markers, nearly
+all above the keep-out's north-east corner, and the first ECO stage's marker
+steps took about ten minutes each and still kept the count falling, from
+2,656 to 176 in 16 steps, so the patience did not end them. A release run must start with
 `signoff/pending` matching its outcome, since a pending row under which
 nothing fails fails the goals check. Release 1.1's own sign-off run from a
 clean checkout has not been made.
 
-Weak points found so far: the top's mutants leave two survivors in the new
+Weak points found so far: the band above the keep-out's north-east corner
+is packed so densely that the top's detailed route leaves its markers there;
+the RX FIFO's clock arrivals spread 79.6 ps from their mean at the tree stage
+of `929a7ce`, and the sign-off's port skew of `dsp_clk` failed there on
+`g_tx[1].u_tx_credit.tx_ready`; an access after `apb_presetn` can be performed
+twice if `dsp_clk` starts again within one `apb_clk` cycle of it, after a
+stop just after the earlier request was synchronized (*Visor-EQ interface*,
+the table of requests that meet); the APB side's tag follows the dsp side's
+while no access waits, and two hand-made mutants that remove that or its
+reset qualifier are seen by no bench run, since every access sets the tag
+when it starts; the stopped-clock tests go on at the end of the runs
+`reset_afe_rx` and `reset_afe_tx_apb`, because the sign-off takes at most 12
+bench runs, and they sweep six phases and whole `dsp_clk` periods only; the
+top's mutants leave two survivors in the new
 enables, `~scan_en` inverted in lane 2's deskew write enable (the top bench
 never reads lane 2's deskew ring, whose delay is 0 there; the lane bench does)
 and the read answer's mark inverted in lane 4 (it keeps an old answer on the
