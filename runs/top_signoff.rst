@@ -709,8 +709,13 @@ Commit: ``929a7ce``. The RTL is that of ``bc3f416`` (the crossing repair of
 ``fb0b550``, with the dsp side's tag register named ``access_tag`` so that
 the access registers' crossing bound covers it), and the flow is that of
 ``b09472b`` with the ECO stage's repeater for a tree buffer of
-``929a7ce``. ``make signoff`` ran in a development checkout with ``build/``
-empty at the start. The lane, whose RTL did not change, gave SIGNOFF PASS
+``929a7ce``. ``make signoff`` started at ``bc3f416`` in a development
+checkout with ``build/`` empty and ran to the first ECO stage. After the
+change of ``929a7ce`` that stage was started by hand with the committed
+scripts. The change also made ``make`` rebuild the lane's ECO stages, which
+gave the same databases, since the lane has no clock net over its limit, and
+the later files' times were then restored so that nothing before the top's
+ECO stage ran again. The lane, whose RTL did not change, gave SIGNOFF PASS
 with the figures of *Power closure, release 1.1* (11.13 mW, logic
 6.9574 mW, setup +39.7 ps, hold +12.1 ps). The top's stages:
 
