@@ -210,8 +210,11 @@ between the top of the keep-out and the south row carries lane 3's south pins
 and every east-west net of the strip that crosses the keep-out, 101 nets in
 the first routed top (*Top route*). With a strip of 45.36 um the band was
 10.36 um high and global routing overflowed there, so the strip is 49.68 um
-high and the band 14.68 um. The halo takes the lowest 1.08 um of the band, and
-no row stands in the lowest 2.16 um. In the committed floorplan the keep-out
+high and the band 14.68 um. The halo takes the lowest 1.08 um of the band,
+and no row stands in the band, so that it carries wires only. With rows there,
+the placer filled the band's east end to 92% with RX FIFO clock gates and
+their storage, and the detailed route left its markers within 15 um of the
+north-east corner (*Top sign-off*, section Crossing repair). In the committed floorplan the keep-out
 runs from (133.056, 0) to (178.092, 35) um, its east edge snapped to the
 sites, and the halo's obstruction on every routing layer from (131.976, 0) to
 (179.172, 36.08) um.
@@ -520,12 +523,13 @@ Path
 ----
 
 ``pcs_tx_sym[4L+3:4L]`` enters on the north edge above column L/2. Each port's
-credit logic (``g_tx[p].u_tx_credit``) registers a transfer beside the
-``pcs_tx_`` pins: ``transfer`` is the AND of ``pcs_tx_valid[p]`` and the
-register ``tx_ready``, which also drives ``pcs_tx_ready[p]``; ``transfer_mark``
-passes ``pcs_tx_mark[p]`` only while the port's sequencer has the apply armed;
-and ``transfer_sym`` holds the port's sixteen symbol bits. From these
-north-edge registers the transfer, the mark and the symbols go to the port's
+credit logic (``g_tx[p].u_tx_credit``) registers each transfer.
+``transfer_sym`` holds the port's sixteen symbol bits and ``transfer_mark``
+passes ``pcs_tx_mark[p]`` only while the port's sequencer has the apply armed,
+both beside the ``pcs_tx_`` pins. ``transfer`` is the AND of
+``pcs_tx_valid[p]`` and the register ``tx_ready``, which also drives
+``pcs_tx_ready[p]``, and the placer puts both in the strip beside the credit
+count. From these registers the transfer, the mark and the symbols go to the port's
 two north lanes as ``tx_sym_valid``, ``tx_sym_mark`` and ``tx_sym`` and as
 ``ft_txsym_in``, and the transfer goes on to the credit count and the
 sequencer in the strip, which have a whole cycle for it. N takes its symbol
@@ -779,7 +783,14 @@ split into leaves of at most 20 registers, behind a chain of
 ``BUFx4_ASAP7_75t_L`` buffers along the channel from the drop. The chain grows
 until the group's mean late arrival at SS is level with the lanes' registers
 on that drop. In *Top route, sixth* 96 registers stood above the strip, in
-seven groups (the tree stage's log, ``5_cts.log``).
+seven groups (the tree stage's log, ``5_cts.log``). Each port's ``tx_ready``
+and ``transfer`` registers take ``pcs_tx_valid[p]`` like the transmit
+registers above the strip, but the placer leaves them in the strip beside the
+credit count whose logic they share. They hang on the nearest drop in the
+same way, in a group of their own, so that every register of the ``pcs_tx_``
+ports sees the same kind of branch. On the strip's tree the ready register of
+port 1 came 87.5 ps after those registers' mean at SS in *Top sign-off*,
+section Crossing repair, against the 58.8 ps that the sign-off allows.
 
 The top's own trees are built of ``BUFx12_ASAP7_75t_L`` in clusters of 20
 registers. Two kinds of tree buffer drive a light load and become

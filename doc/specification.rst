@@ -406,8 +406,8 @@ word; the four lanes' valid bits are equal by construction. The read side
 ``afe_tx_data`` with the next word on each edge at which one is present, or
 with midscale (0) when the FIFO is empty.
 
-The transmit side is pulled. ``pcs_tx_ready[p]`` is a register beside the
-``pcs_tx_`` pins. The count of a port is the FIFO's fill as seen by the write
+The transmit side is pulled. ``pcs_tx_ready[p]`` comes straight from a
+register. The count of a port is the FIFO's fill as seen by the write
 side, plus the symbols in flight in the port's lanes and in the north-edge
 register, plus one if ``pcs_tx_valid[p]`` and ``pcs_tx_ready[p]`` are both 1 in
 the current cycle; the pin feeds the ready register directly.
@@ -806,6 +806,9 @@ which runs north to south.
        cells, no routing on any layer, no grid. A routing halo of 1.08 um
        surrounds it on every layer, and rows and pins stop 2.16 um from it,
        so that the router has room at its corners
+   * - band above the keep-out
+     - from the routing halo to the south row, over the keep-out's width plus
+       2.16 um on each side: wires only, since no row stands in it
 
 The outline is derived as follows (the figures are those of the first estimate;
 the run records give the values in use).
@@ -859,7 +862,9 @@ has four stages of ``BUFx24``. The
 strip's ``dsp_clk`` registers hang on a branch balanced to the lanes' internal
 insertion delay. Registers that stand above the strip, in the north margin or
 the channels, hang on the nearest drop through a delay chain balanced to the
-lanes, so that no branch of the strip's tree crosses a lane. A clock gate
+lanes, so that no branch of the strip's tree crosses a lane. Each port's
+ready and transfer registers, which take ``pcs_tx_valid``, hang on the nearest
+drop in the same way although they stand in the strip. A clock gate
 whose registers stand under several columns is cloned once for each further
 column, because a single gate spanning the strip gave its subtree eight
 levels, to which the tree builder delayed every other register. Its registers

@@ -193,6 +193,23 @@ foreach row [$block getRows] {
   }
 }
 result [expr {$rows == 0}] keepout_rows "$rows rows inside"
+
+# the band above the keep-out carries wires only
+set band_box [list $keepout_x1 $keepout_y2 $keepout_x2 [lindex [dict get $lane_boxes 3] 1]]
+set band_rows 0
+foreach row [$block getRows] {
+  if {[overlaps [box_of [$row getBBox]] $band_box]} {
+    incr band_rows
+  }
+}
+set band_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [[$inst getMaster] getType] ne "BLOCK" && [overlaps [box_of [$inst getBBox]] $band_box]} {
+    lappend band_cells [$inst getName]
+  }
+}
+result [expr {$band_rows == 0 && ![llength $band_cells]}] keepout_band_wires \
+  "$band_rows rows and [llength $band_cells] cells in the band [lrange $band_cells 0 4]"
 set pins 0
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {

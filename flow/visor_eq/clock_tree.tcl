@@ -124,6 +124,24 @@ foreach iterm [[[$block findBTerm dsp_clk] getNet] getITerms] {
 }
 puts "clock pins above the strip taken off the tree: [llength $north_sinks]"
 
+# transmit port registers in the strip
+# The ready and transfer registers of each port take pcs_tx_valid, and the placer leaves them in
+# the strip beside the credit count, whose logic they share. On the strip's tree the ready
+# register's clock came 87.5 ps after the port registers' mean at sign-off, against 58.8 ps,
+# while the port's other input registers hang on the drops. These hang on the nearest drop as
+# well, through a branch of their own. Fixed beside the pins instead, they left the credit
+# count's last gates in the strip, and pcs_tx_valid ran down to them and back (-223.9 ps of
+# setup at global route).
+set strip_port_sinks {}
+foreach iterm [[[$block findBTerm dsp_clk] getNet] getITerms] {
+  set name [string map {\\ {}} [[$iterm getInst] getName]]
+  if {[regexp {^g_tx\[\d+\]\.u_tx_credit\.(tx_ready|transfer)\$} $name]} {
+    lappend strip_port_sinks $iterm
+    $iterm disconnect
+  }
+}
+puts "transmit port registers in the strip taken off the tree: [llength $strip_port_sinks]"
+
 # leaf buffers behind the clock gates above the strip
 # The tree builder does not see these gates, since they left dsp_clk. One gate of 33 column answer
 # registers in the west margin drove them over 40 um on its own output and reached 0.41 ns of slew
@@ -602,7 +620,7 @@ set lane_latency [dict get [read $record] late_ps]
 close $record
 set north_row_top [lindex [bbox_um [lindex $lanes 0]] 3]
 set north_groups [dict create]
-foreach iterm $north_sinks {
+foreach iterm [concat $north_sinks $strip_port_sinks] {
   lassign [$iterm getAvgXY] found x y
   set best 0
   for {set column 1} {$column < 4} {incr column} {
@@ -611,6 +629,9 @@ foreach iterm $north_sinks {
     }
   }
   set region [expr {[microns $y] > $north_row_top ? "margin" : "channel"}]
+  if {[microns $y] < $strip_top} {
+    set region strip_port
+  }
   # A clock gate's registers come a gate and a leaf buffer later than the plain registers
   # beside it, 128 ps at SS in the west margin, so gates get a chain of their own.
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {

@@ -109,10 +109,13 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # that stood against it left the router no room at its north-east corner.
 set clear_x1 [snap_down [expr {$routing_x1 - $macro_halo}] $site_width]
 set clear_x2 [snap_up [expr {$routing_x2 + $macro_halo}] $site_width]
-set clear_y2 [expr {$routing_y2 + $macro_halo}]
 
-# tapcell cuts rows around macros only, so rows are cut at the keep-out here
-lassign [lmap value [list $clear_x1 0 $clear_x2 $clear_y2] { expr {round($value * $dbu)} }] cut_x1 cut_y1 cut_x2 cut_y2
+# The band between the keep-out and the south row carries wires only, so its rows are cut as
+# well. With rows there, the placer filled the band's east end to 92% with RX FIFO clock gates and
+# their storage, and the detailed route left 371 markers on M2 to M4 within 15 um of the corner,
+# where the strip's east-west nets leave the band.
+# tapcell cuts rows around macros only, so rows are cut at the keep-out and the band here
+lassign [lmap value [list $clear_x1 0 $clear_x2 $south_strip] { expr {round($value * $dbu)} }] cut_x1 cut_y1 cut_x2 cut_y2
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $cut_y2 || [$box yMax] <= $cut_y1 || [$box xMin] >= $cut_x2 || [$box xMax] <= $cut_x1} {
