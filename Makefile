@@ -193,14 +193,15 @@ output-compare:
 	exit $$status
 
 # parity error injection in the lane bench, which reaches into the deskew macro and so stays
-# outside the sign-off bench; LANE_RTL lets it run on another copy of the lane's RTL
+# outside the sign-off bench; LANE_RTL lets it run on another copy of the lane's RTL. The clock
+# gate's cell takes the model that the output comparison uses.
 PARITY_BUILD ?= build/lane_parity
 LANE_RTL ?= rtl/lane
 .PHONY: bench-parity-fault
 bench-parity-fault:
 	@mkdir -p $(PARITY_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 -DPARITY_FAULT \
-	  --Mdir $(PARITY_BUILD) --top-module eq_lane_tb -o lane_parity rtl/models/*.sv $(LANE_RTL)/*.sv \
+	  --Mdir $(PARITY_BUILD) --top-module eq_lane_tb -o lane_parity rtl/models/*.sv scripts/output_compare/icg_model.sv rtl/common/*.sv $(LANE_RTL)/*.sv \
 	  tb/deskew_fault.sv tb/lane_rx_model.sv tb/lane_tx_model.sv tb/eq_lane_tb.sv \
 	  > $(PARITY_BUILD)/build.log 2>&1 || (tail -20 $(PARITY_BUILD)/build.log; exit 1)
 	$(PARITY_BUILD)/lane_parity +test=deskew > $(PARITY_BUILD)/run.log 2>&1
