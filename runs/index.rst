@@ -506,3 +506,12 @@ names the commit whose RTL and scripts it ran.
      - 0
      - 314 router markers, 45 DRC markers
      - 17,484 cells, 2,901.6 um2
+   * - `Top with a wires-only band <top_band.rst>`_
+     - ``visor_eq``
+     - ``0020519`` by ``make`` through both ECO stages and sign-off: SIGNOFF OPEN (26 passed; hold, slew at ECO repeaters, ``afe_rx_clk`` port skew, clock slew of the column 0 channel leaves and record open); routing, DRC and LVS pass; power 94.73 mW, own cells 5.688 mW
+     - +37.2
+     - 0
+     - -18.6
+     - 0
+     - 0
+     - 17,595 cells, 2,930.9 um2

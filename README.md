@@ -24,17 +24,18 @@ figures.
 The checkout holds release 1.1 in progress: the same design at the same
 clocks, outline, latency and throughput, with its clocks gated to save power
 (see *Release 1.1: power*), and the repair of the top's crossings (see *RTL
-freeze*). It is not signed off. The lane of `929a7ce` gives SIGNOFF PASS. The
-top of `929a7ce` was routed, and its first ECO stage had not ended when the
-working day did, so no layout of the current design has been through both ECO
-stages. Its routed top, taken through the final stage without them, passes
-the function checks at sign-off (bench, gate simulation, equivalence,
-crossings, coverage, mutants) and both power goals (94.609 mW in all,
-5.567 mW in its own cells against 6.0), and fails on 314 router markers above
-the keep-out's north-east corner (routing, DRC and LVS shorts), on hold
-(-25.9 ps at FF) and slew, which the ECO stages repair, and on the port skew
-of `dsp_clk` (87.5 ps against 58.8 ps at SS). `signoff/pending` lists each
-of these items (*Top sign-off*, section Crossing repair).
+freeze*). It is not signed off. The lane gives SIGNOFF PASS. The top of
+`0020519`, built by `make` from its floorplan on (the lane's databases kept),
+went through detailed route (2 markers) and both ECO stages (0 markers), and
+its sign-off gives SIGNOFF OPEN: 26 checks pass, among them the function
+checks, routing, DRC, LVS, IR drop and both power goals (94.73 mW in all,
+5.688 mW in its own cells against 6.0), and four stay open. Hold misses by
+18.6 ps at FF at the `pcs_tx_sym` inputs, 11 pins at the second ECO stage's
+repeaters exceed the slew limit (0.396 ns against 0.32 ns), the port skew of
+`afe_rx_clk` is 70.6 ps against 62.5 ps, six clock pins of the column 0
+channel group reach 75.9 ps of slew at TT against 60 ps, and the record
+figures differ from release 1.0's. `signoff/pending` lists each item with its
+cause (*Top with a wires-only band*).
 Runs and their records are in `runs/`.
 
 ## RTL freeze
@@ -141,12 +142,12 @@ section Reset runs after the crossing repair).
 | lane clock network, flops, combinational | | 1.77, 3.63, 3.89 | 1.65, 2.34, 2.96 | power closure, lane at release 1.0's outline |
 | lane SRAMs, views and the specification's 3.2 mW | | 10.33 | 4.17 | power closure, lane at release 1.0's outline |
 | lane setup at SS, hold at FF | 0 or better | +43.5 ps, +8.0 ps | +39.7 ps, +12.1 ps | power closure, lane at release 1.0's outline |
-| `visor_eq` `power_mw` | at most 132 | 164.0 | 94.698 (94.686 before the ECO stages) | top sign-off, release 1.1, development build |
-| `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | 5.655 (5.644 before the ECO stages) | top sign-off, release 1.1, development build |
+| `visor_eq` `power_mw` | at most 132 | 164.0 | 94.73 | top with a wires-only band |
+| `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | 5.688 | top with a wires-only band |
 | top clock tree, flops, combinational, hold buffers | | 3.317, 2.110, 1.412, 0.240 | 2.562, 1.468, 1.387, 0.227 before the ECO stages | power profile, release 1.1 with light tree buffers, before ECO |
 | top setup at SS, hold at FF, extracted before ECO | 0 or better after ECO | +53.3 ps, -29.4 ps (release 1.0's first routed top) | +8.9 ps, -27.9 ps | power closure, second attempt: light tree buffers |
-| top setup at SS, hold at FF, sign-off | 0 or better | +75.4 ps, +0.6 ps | -7.9 ps, +5.2 ps | top sign-off, release 1.1, development build |
-| top port skew at SS, `afe_rx_clk` | at most 62.5 ps | within the limit | 67.8 ps | top sign-off, release 1.1, development build |
+| top setup at SS, hold at FF, sign-off | 0 or better | +75.4 ps, +0.6 ps | +37.2 ps, -18.6 ps | top with a wires-only band |
+| top port skew at SS, `afe_rx_clk` | at most 62.5 ps | within the limit | 70.6 ps | top with a wires-only band |
 
 Every power figure rests on the SRAM views (typical only, abstract) and on
 the workload's activity without cell delays, so each is an estimate. The lane
@@ -189,21 +190,31 @@ unbalanced). The flow after it spaces repeaters towards loads that stand
 together, which cleared those two pins when the second ECO stage ran again,
 and repairs setup in the ECO stages with a 10 ps margin, which did not help:
 the stage rerouted the `scan_in[10]` path's long wire and missed by 32.3 ps.
-The skew stays open. The top's detailed route now ends after iteration 4 and the ECO
-stages' marker steps stop after six steps without fewer markers. In the run
-of `929a7ce` the detailed route took 64 minutes and left 372 markers, nearly
-all above the keep-out's north-east corner, and the first ECO stage's marker
-steps took about ten minutes each and still kept the count falling, from
-2,656 to 176 in 16 steps, so the patience did not end them. A release run must start with
-`signoff/pending` matching its outcome, since a pending row under which
-nothing fails fails the goals check. Release 1.1's own sign-off run from a
-clean checkout has not been made.
+The skew stays open. The top's detailed route ends after iteration 4 and the
+ECO stages' marker steps stop after six steps without fewer markers. With rows
+in the band above the keep-out, the run of `929a7ce` left 372 markers there
+and its first ECO stage had not ended after 18 steps of about ten minutes.
+`0020519` cuts those rows: its detailed route took 43 minutes and left 2
+markers, and the two ECO stages took 29 and 37 minutes and left none. A release
+run must start with `signoff/pending` matching its outcome, since a pending
+row under which nothing fails fails the goals check. Release 1.1's own
+sign-off run from a clean checkout has not been made.
 
-Weak points found so far: the band above the keep-out's north-east corner
-is packed so densely that the top's detailed route leaves its markers there;
-the RX FIFO's clock arrivals spread 79.6 ps from their mean at the tree stage
-of `929a7ce`, and the sign-off's port skew of `dsp_clk` failed there on
-`g_tx[1].u_tx_credit.tx_ready`; an access after `apb_presetn` can be performed
+Weak points found so far: the leaf `clkbuf_leaf_4_afe_rx_clk` stands west
+of the keep-out and drives clock gates on both sides of it (63.6 fF at 70.4 ps
+of slew), so the RX FIFO words just east of the keep-out come up to 70.6 ps
+after the port registers' mean at SS and fail the port skew of `afe_rx_clk`; the clock tree
+stage cuts a group of registers above the strip into leaves along x alone, so
+the column 0 channel group's two leaves each span about 100 um of the west
+margin and fail the clock slew at TT; the north margin's delay chains are
+balanced to the lanes at SS and come about 60 ps after the mean register
+arrival at FF, so the `pcs_tx_sym` inputs need hold buffers, and the ECO
+stages repair hold against a reference register 11.5 ps later than the
+sign-off's; the second ECO stage's slew repeaters leave 11 inputs at up to
+0.396 ns; the port skew of `dsp_clk` passes with 53.4 ps against 58.8 ps, the
+transfer registers on their own drop branch now being the latest; flat timing
+in shift mode misses hold by 3.7 ps at SS and 6.4 ps at FF at `afe_rx_data`
+inputs, where the sign-off passes; an access after `apb_presetn` can be performed
 twice if `dsp_clk` starts again within one `apb_clk` cycle of it, after a
 stop just after the earlier request was synchronized (*Visor-EQ interface*,
 the table of requests that meet); the APB side's tag follows the dsp side's
@@ -220,18 +231,12 @@ lane's `cfg_rdata`, which the bank reads only behind an acknowledge); the
 lane's clock network fell less than its sinks, since every gate drives its
 registers through a leaf buffer of its own and four delay buffers lead the
 ungated registers; and the lane took 2,003 hold buffers against 1,141 (2,259
-at release 1.0's outline). At the top, the placement stage inserts 809 hold
-buffers (release 1.0: 120), the placer still fills the band above the keep-out
-with FIFO registers and clock gates although the band is meant for routing,
-the global route's repair judges the nets that it changes on placement
-estimates until the route afresh, the top's global route keeps no routing
-reserve on M4 to M7, and its detailed route took 154 minutes (rehearsal) and 201 minutes (`2b39763`),
-the last five of its ten iterations on one thread, and left 2 and 3
-violations for the ECO stages. Its setup margin on the extracted wires before
-ECO fell to +8.9 ps at `2b39763`. `make signoff` now runs the lane's
-sign-off beside the top's flow and the checks after the top's verdict four
-at a time, but the whole release run, at these stage times, still takes
-about six hours on 15 cores.
+at release 1.0's outline). At the top, the placement stage inserts 732 hold
+buffers (release 1.0: 120), the global route's repair judges the nets that it
+changes on placement estimates until the route afresh, and the top's global
+route keeps no routing reserve on M4 to M7. The top's stages of `0020519`
+took 2 h 2 min from floorplan to GDS on 15 cores, the detailed route and the
+ECO stages at 14 threads, and its sign-off 19 minutes.
 
 ## Building
 
