@@ -345,8 +345,10 @@ the final databases, with a ``SHA256SUMS`` of every file and the hashes of the
 two databases in ``sources.txt``. ``make handoff-readback`` then times the top
 from its views alone (see `Read-back`_).
 
-The latest views in the record are those of release 1.0's release run at
-``4f909d3`` (*Hand-off*, the second section Release run).
+The latest signed-off views in the record are those of release 1.0's
+release run at ``4f909d3`` (*Hand-off*, the second section Release run). The
+views of ``0020519``, whose top is not signed off, read back within 10 ps in 17
+of 18 comparisons (*Top with a wires-only band*, section Hand-off).
 
 .. list-table::
    :header-rows: 1

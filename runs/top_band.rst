@@ -222,8 +222,23 @@ output comparison with release 1.0 gives 28 of 36 of the top's comparisons
 equal and 9 of 9 of the lane's, as described in *Output comparison with
 release 1.0*.
 
-Not run: the hand-off and its read-back, and a release run from a clean
-checkout.
+Hand-off
+========
+
+``make handoff`` then wrote the views of both levels from these databases, and
+``make handoff-readback`` timed them in fresh sta sessions. 17 of its 18
+comparisons agree within 10 ps, the top's with flat timing to 0.3 ps at most.
+One fails::
+
+    FAIL eq_lane shift slow setup against its sign-off run: read-back +229.3 ps,
+      reference +241.5 ps, difference -12.2 ps (within 10)
+
+Both name the same path, from the lane's ``cfg_req`` input to the enable of
+the clock gate ``_42424_``. The cause was not looked into. In release 1.0's
+release run, before the lane's clocks were gated, the largest difference was
+1.0 ps.
+
+Not run: a release run from a clean checkout.
 
 Next
 ====

@@ -34,8 +34,12 @@ checks, routing, DRC, LVS, IR drop and both power goals (94.73 mW in all,
 repeaters exceed the slew limit (0.396 ns against 0.32 ns), the port skew of
 `afe_rx_clk` is 70.6 ps against 62.5 ps, six clock pins of the column 0
 channel group reach 75.9 ps of slew at TT against 60 ps, and the record
-figures differ from release 1.0's. `signoff/pending` lists each item with its
-cause (*Top with a wires-only band*).
+figures differ from release 1.0's. Flat timing of both levels gives setup
++37.2 ps and hold -18.5 ps at FF in the functional mode, and -3.7 and -6.4 ps
+of hold in shift mode. The scan shift, four-state, floorplan, SLVT and IR-sum
+checks pass, and the hand-off views read back within 10 ps in 17 of 18
+comparisons. `signoff/pending` lists each miss with its cause (*Top with a
+wires-only band*).
 Runs and their records are in `runs/`.
 
 ## RTL freeze
