@@ -96,7 +96,7 @@
       "+test=startup_limits",
       "+test=tapchange",
       "+test=one_port",
-      "+test=reset_dsp",
+      "+test=reset_dsp +then=presetn_performed_once",
       "+test=reset_afe_rx +then=reset_stopped_clock",
       "+test=reset_afe_tx_apb +then=presetn_waiting",
       "+test=capture",

@@ -11,10 +11,12 @@ module afe_rx_driver (
   logic [159:0] samples [LINES];
   int count;
   bit started;
+  bit rewind;
 
   initial begin
     count = 0;
     started = 0;
+    rewind = 0;
     line = -1;
     afe_rx_data = '0;
     for (int i = 0; i < LINES; i++) begin
@@ -32,13 +34,22 @@ module afe_rx_driver (
     started = 1;
   endtask
 
+  // the stream goes out again from line 0, on the next falling edge
+  task automatic restart();
+    started = 1;
+    rewind = 1;
+  endtask
+
   // Zeros before line 0 and after the last line; line keeps counting past
   // the end so that the receive monitor can tell the tail apart.
   always @(negedge afe_rx_clk) begin
+    int next_line;
     if (started) begin
-      line <= line + 1;
-      if (line + 1 >= 0 && line + 1 < count) begin
-        afe_rx_data <= samples[line + 1];
+      next_line = rewind ? 0 : line + 1;
+      rewind = 0;
+      line <= next_line;
+      if (next_line >= 0 && next_line < count) begin
+        afe_rx_data <= samples[next_line];
       end else begin
         afe_rx_data <= '0;
       end

@@ -2875,6 +2875,200 @@ module visor_eq_tb;
     check(FIFO_STATUS, 32'h0, 32'hffff_ffff, "FIFO_STATUS at the end");
   endtask
 
+  // dsp_clk stops on one of the first ONCE_STOPS rises after the cut access
+  // raised its request, and runs again on one of ONCE_RETURNS successive
+  // edges from the start of the new access's setup phase
+  localparam int ONCE_STOPS = 16;
+  localparam int ONCE_RETURNS = 52;
+  localparam int ONCE_WORDS = 64;
+
+  logic [31:0] captured_low [ONCE_WORDS + 1];
+  int once_misses [2];
+
+  // A read of SEQ_STATUS is cut by apb_presetn while dsp_clk is stopped, and
+  // the access that follows the reset leaves a trace when it is performed
+  // twice: kind 0 reads CAP_DATA_LO of lane 4, which moves CAP_ADDR on, and
+  // kind 1 writes ARM_APPLY to port 0, which sets cmd_err when it finds the
+  // apply already armed.
+  task automatic once_trial(input int kind, input int stop, input int step, input int index,
+                            output string outcome);
+    int word;
+    logic [15:0] new_address;
+    logic [31:0] cut_data;
+    logic cut_error;
+    bit cut_done;
+    logic [31:0] data;
+    logic error;
+    bit done;
+    logic [31:0] after;
+    string what;
+
+    word = index % ONCE_WORDS;
+    new_address = kind == 0 ? lane_reg(4, CAP_DATA_LO) : port_reg(0, SEQ_CTRL);
+    what = $sformatf("%s, dsp_clk stopped %0d rises after the cut request and back %0d periods into the new access",
+                     kind == 0 ? $sformatf("CAP_DATA_LO read of lane 4 word %0d", word) : "ARM_APPLY of port 0",
+                     stop, step);
+    if (kind == 0) begin
+      write(lane_reg(4, CAP_ADDR), 32'(word));
+    end
+
+    // the request rises on the second apb_clk edge of the cut read, and
+    // afe_rx_clk stops there, so the RX FIFO cannot fill
+    repeat (2) @(negedge apb_clk);
+    fork
+      begin
+        apb.access(1'b0, port_reg(1, SEQ_STATUS), 32'h0, cut_data, cut_error, cut_done);
+      end
+      begin
+        @(posedge apb_psel);
+        repeat (2) @(posedge apb_clk);
+        afe_rx_stop = 1;
+        repeat (stop) @(posedge dsp_clk);
+        dsp_stop = 1;
+        set_reset("apb", 1'b0);
+      end
+    join
+    if (cut_done && (cut_error || (cut_data & SEQ_MASK) !== 32'h0)) begin
+      fail($sformatf("%s: the cut read completed before apb_presetn with pslverr %0b and data %08h", what,
+                     cut_error, cut_data));
+    end
+
+    repeat (3) @(negedge apb_clk);
+    #0.002;
+    apb_presetn = 1'b1;
+    repeat (3) @(negedge apb_clk);
+    fork
+      begin
+        apb.access(kind == 1, new_address, kind == 1 ? ARM_APPLY : 32'h0, data, error, done, 1);
+      end
+      begin
+        #(real'(step * 2 * dsp_half_ps) / 1000.0);
+        dsp_stop = 0;
+        afe_rx_stop = 0;
+      end
+    join
+
+    if (kind == 0) begin
+      read(lane_reg(4, CAP_ADDR), after);
+      if (!done || error) begin
+        outcome = "e";
+      end else if (after == 32'(word + 2)) begin
+        outcome = "2";
+      end else if (after == 32'(word)) begin
+        outcome = "0";
+      end else if (after != 32'(word + 1) || data !== captured_low[word]) begin
+        outcome = "x";
+      end else begin
+        outcome = ".";
+      end
+      if (outcome != ".") begin
+        once_misses[0]++;
+        fail($sformatf("%s: done %0b pslverr %0b, read %08h (word %0d holds %08h, word %0d %08h), CAP_ADDR then %0d",
+                       what, done, error, data, word, captured_low[word], word + 1, captured_low[word + 1], after));
+      end
+    end else begin
+      int first;
+      read(port_reg(0, SEQ_STATUS), after);
+      if (!done || error) begin
+        outcome = "e";
+      end else if ((after & APPLY_ARMED) == 0) begin
+        outcome = "0";
+      end else if ((after & CMD_ERR) != 0) begin
+        outcome = "2";
+      end else begin
+        outcome = ".";
+      end
+      if (outcome != ".") begin
+        once_misses[1]++;
+        fail($sformatf("%s: done %0b pslverr %0b, SEQ_STATUS then %08h, apply_armed and no cmd_err expected",
+                       what, done, error, after));
+      end
+      if ((after & CMD_ERR) != 0) begin
+        write(port_reg(0, SEQ_STATUS), CMD_ERR);
+      end
+
+      // one marked transfer and the apply's own transfers leave the port free
+      // for the next ARM_APPLY
+      first = tx_driver.next[0];
+      if (first + TAPS + 8 >= XFERS) begin
+        fail("the transmit driver has no transfers left to clear the apply");
+        return;
+      end
+      tx_driver.extra_mark[0][first] = 1;
+      tx_driver.run(0, 0, first + TAPS + 8, 0);
+      wait_dsp(TAPS + 40);
+      tx_driver.halt(0);
+      if (tx_driver.next[0] < first + TAPS + 8) begin
+        fail($sformatf("%s: port 0 took %0d of %0d transfers after the trial", what, tx_driver.next[0] - first,
+                       TAPS + 8));
+      end
+    end
+  endtask
+
+  // The capture gives lane 4's buffer words of their own, and every trial
+  // sets CAP_ADDR first, so that a second read shows in the word returned
+  // and in CAP_ADDR.
+  task automatic test_presetn_performed_once();
+    string map [2][ONCE_STOPS];
+    int index;
+
+    reset_everything();
+    if (lines == 0) begin
+      load_case("workload");
+    end
+    rx_driver.restart();
+    repeat (2) @(negedge afe_rx_clk);
+    wait_line(200);
+    command(1, CAPTURE);
+    poll(port_reg(1, SEQ_STATUS), 32'h0, CAPTURE_BUSY, rx_line + 2000, "capture of port 1");
+    check(lane_reg(4, LANE_STATUS), LANE_CAPTURED, LANE_CAPTURING | LANE_CAPTURED, "lane 4 after the capture");
+    write(lane_reg(4, CAP_ADDR), 32'h0);
+    /*verilator unroll_disable*/
+    for (int a = 0; a <= ONCE_WORDS; a++) begin
+      read(lane_reg(4, CAP_DATA_LO), captured_low[a]);
+    end
+    /*verilator unroll_disable*/
+    for (int a = 0; a < ONCE_WORDS; a++) begin
+      if (captured_low[a] == captured_low[a + 1]) begin
+        fail($sformatf("lane 4 capture words %0d and %0d both read %08h", a, a + 1, captured_low[a]));
+      end
+    end
+
+    once_misses[0] = 0;
+    once_misses[1] = 0;
+    index = 0;
+    /*verilator unroll_disable*/
+    for (int stop = 0; stop < ONCE_STOPS; stop++) begin
+      map[0][stop] = "";
+      map[1][stop] = "";
+      /*verilator unroll_disable*/
+      for (int step = 0; step < ONCE_RETURNS; step++) begin
+        /*verilator unroll_disable*/
+        for (int kind = 0; kind < 2; kind++) begin
+          string outcome;
+          once_trial(kind, stop, step, index, outcome);
+          map[kind][stop] = {map[kind][stop], outcome};
+        end
+        index++;
+      end
+    end
+
+    // one line a stop, one mark a return: . once, 2 twice, 0 not performed,
+    // e pslverr or no completion, x another result
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 2; kind++) begin
+      /*verilator unroll_disable*/
+      for (int stop = 0; stop < ONCE_STOPS; stop++) begin
+        info($sformatf("%s, stop %2d: %s", kind == 0 ? "CAP_DATA_LO" : "ARM_APPLY", stop, map[kind][stop]));
+      end
+      info($sformatf("%s after apb_presetn: %0d of %0d trials not performed exactly once",
+                     kind == 0 ? "CAP_DATA_LO read" : "ARM_APPLY write", once_misses[kind],
+                     ONCE_STOPS * ONCE_RETURNS));
+    end
+    check(port_reg(0, SEQ_STATUS), 32'h0, CMD_ERR | APPLY_ARMED, "SEQ_STATUS of port 0 at the end");
+    check(FIFO_STATUS, 32'h0, 32'hffff_ffff, "FIFO_STATUS at the end");
+  endtask
+
   // The common steps run here, and each test in a process of its own, which
   // keeps every generated coroutine small enough to compile quickly.
   bit test_started;
@@ -2895,7 +3089,7 @@ module visor_eq_tb;
   string then_test;
 
   function automatic bit stopped_clock_test(input string name);
-    return name == "reset_stopped_clock" || name == "presetn_waiting";
+    return name == "reset_stopped_clock" || name == "presetn_waiting" || name == "presetn_performed_once";
   endfunction
 
   task automatic run_stopped(input string name);
@@ -2903,7 +3097,7 @@ module visor_eq_tb;
     now = $realtime;
     test = name;
     info($sformatf("test %s", test));
-    watchdog_us = now / 1000.0 + 100.0;
+    watchdog_us = now / 1000.0 + (name == "presetn_performed_once" ? 1000.0 : 100.0);
     stopped_test = name;
     stopped_started = 1;
     wait (stopped_done);
@@ -3055,6 +3249,14 @@ module visor_eq_tb;
     wait (stopped_started);
     if (stopped_test == "presetn_waiting") begin
       test_presetn_waiting();
+      stopped_done = 1;
+    end
+  end
+
+  initial begin
+    wait (stopped_started);
+    if (stopped_test == "presetn_performed_once") begin
+      test_presetn_performed_once();
       stopped_done = 1;
     end
   end
