@@ -117,16 +117,16 @@ reason = "Request level of the four-phase register handshake, a register of the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bank_dsp.acknowledge", "u_bank_dsp.blocked_held", "u_bank_dsp.access_tag"]
+from = ["u_bank_dsp.acknowledge", "u_bank_dsp.blocked_held", "u_bank_dsp.answer_tag"]
 to = ["u_bank_apb.u_sync.first_stage"]
 gated_by = ["u_dsp_reset_sync.stages"]
-reason = "Acknowledge level of the register handshake, the dsp side's blocked flag and the tag of the access that the dsp side holds. Each is a single-bit register of the dsp side with its own two apb_clk stages. The blocked flag, which the dsp reset sets until the dsp side has seen the request low, leaves ORed with the synchronized dsp reset, so the APB side learns of a reset asserted while dsp_clk is stopped. The tag changes only when the dsp side takes an access, at least one dsp_clk cycle before it raises the acknowledge, and the APB side reads it as a level of its own: it follows it while no access waits, and compares it with the access's tag once the acknowledge has arrived."
+reason = "Acknowledge level of the register handshake, the dsp side's blocked flag and the two-bit tag of the answer that the dsp side holds, each bit a register of the dsp side with its own two apb_clk stages. The blocked flag, which the dsp reset sets until the dsp side has seen the request low, leaves ORed with the synchronized dsp reset, so the APB side learns of a reset asserted while dsp_clk is stopped. The tag changes only when the dsp side performs an access, on the edge that loads the answer or earlier, and the APB side compares it with the access's tag once the acknowledge has arrived. Where it arrives a cycle after the acknowledge, the compare fails and the access is sent again, which the held answer serves. The APB side also picks each new access's tag apart from the synchronized tag of this cycle and of the cycle before, so a sample that mixes old and new bits on the edge of a change cannot hide the tag that the dsp side holds."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bank_apb.lane_space", "u_bank_apb.address", "u_bank_apb.write", "u_bank_apb.write_data", "u_bank_apb.tag"]
-to = ["u_bank_dsp.access_lane_space", "u_bank_dsp.access_address", "u_bank_dsp.access_write", "u_bank_dsp.access_data", "u_bank_dsp.access_tag"]
-reason = "Address, direction, write data and tag of a register access. The APB side loads them at least one apb_clk cycle before it raises the request and holds them until the acknowledge returns, and the dsp side takes them only on the edge at which it sees the synchronized request in IDLE. The tag also follows the dsp side's own tag while no access waits, when the request is low. An APB reset drops the request a whole apb_clk cycle before these registers can load again."
+to = ["u_bank_dsp.access_lane_space", "u_bank_dsp.access_address", "u_bank_dsp.access_write", "u_bank_dsp.access_data", "u_bank_dsp.access_tag", "u_bank_dsp.access_sample_lane_space", "u_bank_dsp.access_sample_address", "u_bank_dsp.access_sample_write", "u_bank_dsp.access_sample_data", "u_bank_dsp.access_sample_tag"]
+reason = "Address, direction, write data and tag of a register access. The APB side loads them at least one apb_clk cycle before it raises the request and holds them until the acknowledge returns. The dsp side samples them on every edge while it sees the synchronized request low, copies them on the edge at which it sees the request in IDLE, and performs the access only if the copy equals the sample of the edge before, else it copies again while the request stays. The APB side loads them at most once in two apb_clk cycles, so a copy taken on a loading edge is never used: this covers a request that an APB reset withdrew while dsp_clk was stopped. The tag also follows the dsp side's own tag while the dsp side is in reset and no access waits, when the dsp side takes nothing."
 
 [[crossing]]
 scheme = "qualified"

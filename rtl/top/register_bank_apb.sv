@@ -16,9 +16,9 @@ module register_bank_apb #(
   output logic [10:2] address,
   output logic        write,
   output logic [31:0] write_data,
-  output logic        tag,
+  output logic [1:0]  tag,
   input  logic        acknowledge,
-  input  logic        answer_tag,
+  input  logic [1:0]  answer_tag,
   input  logic        blocked,
   input  logic        response_error,
   input  logic [31:0] response_data
@@ -46,14 +46,16 @@ module register_bank_apb #(
   logic is_id;
   logic acknowledge_synced;
   logic blocked_synced;
-  logic answer_tag_synced;
+  logic [1:0] answer_tag_synced;
+  logic [1:0] answer_tag_before;
+  logic [1:0] next_tag;
   logic to_dsp;
   logic waiting;
   logic ready;
   logic [1:0] patience;
 
   synchronizer #(
-    .WIDTH(3)
+    .WIDTH(4)
   ) u_sync (
     .clock(apb_clock),
     .data_in({answer_tag, blocked, acknowledge}),
@@ -68,7 +70,7 @@ module register_bank_apb #(
 
   // access registers, held from request to acknowledge, have no reset
   always_ff @(posedge apb_clock) begin
-    if (start) begin
+    if (to_dsp && apb_reset_n) begin
       lane_space <= apb_paddr[12];
       address <= apb_paddr[10:2];
       write <= apb_pwrite;
@@ -76,14 +78,30 @@ module register_bank_apb #(
     end
   end
 
-  // Each access carries the opposite of the tag that the dsp side holds, and an answer with
-  // another tag belongs to an access from before an APB reset, which the dsp side may still
-  // hold while dsp_clk is stopped. The tag follows the dsp side's while no access waits, so
-  // it needs no reset of its own.
+  // The dsp side answers an access whose tag equals the tag of its held answer with that answer,
+  // so a new access must take neither. It avoids the tag loaded last, which the dsp side can still
+  // take on a request that an APB reset withdrew, and the dsp side's tag as synchronized in this
+  // cycle and the one before, since a tag that changes on the sampling edge can arrive as a mix
+  // of old and new bits.
+  always_ff @(posedge apb_clock) begin
+    answer_tag_before <= answer_tag_synced;
+  end
+
+  always_comb begin
+    if (tag + 2'd1 != answer_tag_synced && tag + 2'd1 != answer_tag_before)
+      next_tag = tag + 2'd1;
+    else if (tag + 2'd2 != answer_tag_synced && tag + 2'd2 != answer_tag_before)
+      next_tag = tag + 2'd2;
+    else
+      next_tag = tag + 2'd3;
+  end
+
+  // The tag outlives an APB reset. It follows the dsp side's while the dsp side is held in reset
+  // and no access waits, when nothing can be taken, so it needs no reset of its own.
   always_ff @(posedge apb_clock) begin
     if (to_dsp && apb_reset_n)
-      tag <= !answer_tag_synced;
-    else if (!waiting)
+      tag <= next_tag;
+    else if (!waiting && blocked_synced)
       tag <= answer_tag_synced;
   end
 

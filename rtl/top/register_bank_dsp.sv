@@ -6,9 +6,9 @@ module register_bank_dsp (
   input  logic [10:2]  address,
   input  logic         write,
   input  logic [31:0]  write_data,
-  input  logic         tag,
+  input  logic [1:0]   tag,
   output logic         acknowledge,
-  output logic         access_tag,
+  output logic [1:0]   answer_tag,
   output logic         blocked,
   output logic         response_error,
   output logic [31:0]  response_data,
@@ -65,22 +65,65 @@ module register_bank_dsp (
   logic [10:2] access_address;
   logic        access_write;
   logic [31:0] access_data;
+  logic [1:0]  access_tag;
+  logic        access_sample_lane_space;
+  logic [10:2] access_sample_address;
+  logic        access_sample_write;
+  logic [31:0] access_sample_data;
+  logic [1:0]  access_sample_tag;
+  logic        consistent;
+  logic        holding;
+  logic        held_again;
+  logic        perform;
 
-  // The tag goes back beside the acknowledge. The APB side gives each access the opposite of
-  // the tag held here, so an answer to an access from before an APB reset is told apart.
+  // A request can be one that an APB reset withdrew while dsp_clk was stopped, and the APB side
+  // can then load the next access on the very edge that copies it. The access registers are
+  // therefore sampled on every edge until the request arrives, and the copy counts only when it
+  // equals the sample of the edge before. The APB side loads them at most once in several
+  // dsp_clk cycles, so a mixed copy is taken again, at most twice.
   always_ff @(posedge clock) begin
-    if (!reset_n)
-      access_tag <= 1'b0;
-    else if (state == IDLE && request_synced && !blocked_held)
-      access_tag <= tag;
+    if ((state == IDLE || state == ANSWER) && !request_synced) begin
+      access_sample_lane_space <= lane_space;
+      access_sample_address <= address;
+      access_sample_write <= write;
+      access_sample_data <= write_data;
+      access_sample_tag <= tag;
+    end else if (state == EXECUTE && !consistent && request_synced) begin
+      access_sample_lane_space <= access_lane_space;
+      access_sample_address <= access_address;
+      access_sample_write <= access_write;
+      access_sample_data <= access_data;
+      access_sample_tag <= access_tag;
+    end
   end
 
   always_ff @(posedge clock) begin
-    if (state == IDLE && request_synced && !blocked_held) begin
+    if ((state == IDLE && request_synced && !blocked_held) || (state == EXECUTE && !consistent && request_synced)) begin
       access_lane_space <= lane_space;
       access_address <= address;
       access_write <= write;
       access_data <= write_data;
+      access_tag <= tag;
+    end
+  end
+
+  assign consistent = {access_lane_space, access_address, access_write, access_data, access_tag}
+                   == {access_sample_lane_space, access_sample_address, access_sample_write, access_sample_data, access_sample_tag};
+
+  // An access whose tag is that of the held answer has been performed already, and the APB side
+  // sent it again after it had dropped its request. It gets the held answer and is not performed
+  // twice.
+  assign held_again = holding && access_tag == answer_tag;
+  assign perform = state == EXECUTE && consistent && !held_again;
+
+  // the tag goes back beside the acknowledge
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      answer_tag <= 2'd0;
+      holding <= 1'b0;
+    end else if (perform) begin
+      answer_tag <= access_tag;
+      holding <= 1'b1;
     end
   end
 
@@ -114,7 +157,7 @@ module register_bank_dsp (
   logic [31:0]      local_data;
   logic             local_write;
 
-  assign local_write = state == EXECUTE && !is_lane && access_write;
+  assign local_write = perform && !is_lane && access_write;
 
   always_comb begin
     local_data = '0;
@@ -217,7 +260,13 @@ module register_bank_dsp (
             state <= EXECUTE;
         end
         EXECUTE: begin
-          if (!is_lane) begin
+          if (!consistent) begin
+            if (!request_synced)
+              state <= IDLE;
+          end else if (held_again) begin
+            acknowledge <= 1'b1;
+            state <= ANSWER;
+          end else if (!is_lane) begin
             response_error <= 1'b0;
             response_data <= access_write ? 32'd0 : local_data;
             acknowledge <= 1'b1;

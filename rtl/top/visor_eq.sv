@@ -322,9 +322,9 @@ module visor_eq (
   logic [10:2]  bank_address;
   logic         bank_write;
   logic [31:0]  bank_write_data;
-  logic         bank_tag;
+  logic [1:0]   bank_tag;
   logic         bank_acknowledge;
-  logic         bank_answer_tag;
+  logic [1:0]   bank_answer_tag;
   logic         bank_blocked;
   logic         bank_error;
   logic [31:0]  bank_data;
@@ -374,7 +374,7 @@ module visor_eq (
     .write_data(bank_write_data),
     .tag(bank_tag),
     .acknowledge(bank_acknowledge),
-    .access_tag(bank_answer_tag),
+    .answer_tag(bank_answer_tag),
     .blocked(bank_blocked),
     .response_error(bank_error),
     .response_data(bank_data),
