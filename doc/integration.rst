@@ -252,11 +252,9 @@ keep ``dsp_clk`` and the AFE clocks running while a FIFO side leaves reset.
 
 Any clock may stop and start again in operation. Accesses to ``dsp_clk``
 registers wait while ``dsp_clk`` is stopped, and the RX FIFO overflows if
-``dsp_clk`` stops while ``afe_rx_clk`` runs. Each register access carries a
-tag that the ``dsp_clk`` side returns beside its acknowledge. An answer whose
-tag differs belongs to an access from before an ``apb_presetn`` that the
-``dsp_clk`` side still held while ``dsp_clk`` was stopped, so the bank drops
-it and sends the new access again.
+``dsp_clk`` stops while ``afe_rx_clk`` runs. An access made after an
+``apb_presetn`` is performed once with its own result, wherever ``dsp_clk``
+stops and starts again (*Visor-EQ specification*, section APB to dsp_clk).
 
 Unused feedthrough ports
 ========================

@@ -334,14 +334,10 @@ Where requests meet
      - not taken: ``apb_pready`` is 0
    * - an access made after ``apb_presetn`` while an earlier access waits on
        the dsp side (for example with ``dsp_clk`` stopped)
-     - the new access is performed and answered with its own result. The
-       earlier access may or may not have been performed, and a write lands
-       completely or not at all. One window is left open: if ``dsp_clk``
-       stopped just after the earlier request had passed its synchronizer and
-       starts again within the ``apb_clk`` cycle between the new access's
-       setup phase and its request, the dsp side takes the new access on the
-       old request and again on the new one, so it is performed twice, and a
-       copy taken on the setup edge itself can mix fields of both accesses.
+     - the new access is performed exactly once and answered with its own
+       result, wherever ``dsp_clk`` stops and starts again. The earlier
+       access may or may not have been performed, and a write lands
+       completely or not at all.
    * - APB access during ``afe_rx_rst_n`` or ``afe_tx_rst_n``
      - completes normally
    * - APB write to ``FIFO_STATUS`` or ``SEQ_STATUS`` in the cycle that sets a

@@ -439,11 +439,32 @@ have no reset and are held from request to acknowledge. After its own reset the
 request left over from before a ``dsp_rst_n`` is never executed. The blocked
 flag that tells the APB side of this is that register OR the ``dsp_clk`` side's
 reset, so a reset asserted while ``dsp_clk`` is stopped still reaches the APB
-side. Each access carries a one-bit tag, the opposite of the tag that the
-``dsp_clk`` side last returned, and that side returns the tag of the access
-that it takes beside its acknowledge. An answer whose tag differs belongs to an
-access from before an ``apb_presetn``, still held on the ``dsp_clk`` side while
-``dsp_clk`` was stopped. The APB side drops it and sends the new access again.
+side.
+
+An ``apb_presetn`` drops the request while the ``dsp_clk`` side may hold the
+access, or, with ``dsp_clk`` stopped, still see the request in its
+synchronizer. Three rules keep every access performed once:
+
+* Each access carries a two-bit tag, which no reset clears. While the
+  ``dsp_clk`` side is in reset and no access waits, the tag follows the one
+  that the ``dsp_clk`` side returns, which its reset sets to 0. A new access takes
+  the next value after the tag of the access before it, skipping the tag that
+  the ``dsp_clk`` side returned as synchronized in this ``apb_clk`` cycle and
+  the one before.
+* The ``dsp_clk`` side samples the access registers on every edge while it
+  sees the request low, copies them on the edge at which it takes the request,
+  and uses the copy only if it equals the sample of the edge before, else it
+  copies again while the request stays. The APB side loads them at most once
+  in two ``apb_clk`` cycles, so a copy taken on a loading edge is never used.
+* The ``dsp_clk`` side keeps its last answer and returns the tag of the
+  performed access beside its acknowledge. An access whose tag equals that
+  tag is answered with the kept answer and not performed again. Its own reset
+  clears the kept answer.
+
+An answer whose tag differs from the waiting access's belongs to an earlier
+access. The APB side drops it, waits for the acknowledge to fall and sends the
+access again, and a resent access that the ``dsp_clk`` side has performed
+already gets the kept answer.
 A lane register is reached over the lane's register bus, and the lane's answer
 is registered beside its column before the bank takes it, one cycle after the
 lane answered. ``apb_pready`` is driven from the APB side when the acknowledge
