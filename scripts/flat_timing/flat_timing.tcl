@@ -40,10 +40,13 @@ foreach lane $lanes {
   read_spef -path $lane $lane_spef
 }
 
+# The clock gates are released before the constraints are read, since the input and output
+# delays count from the mean clock arrival of every register, the gated ones included, as the
+# sign-off counts it in both modes.
 set ::clock_tree_built 1
-read_sdc $sdc
 source scripts/flat_timing/clock_gates.tcl
 release_clock_gates $mode
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 # The lane's SRAM views are typical only, and the lane's own constraints give their delays a
 # wider derate, which holds here too.

@@ -25,8 +25,11 @@ foreach macro $macros {
 read_db $database
 read_spef $parasitics
 
-# the constraints as sign-off reads them on the routed block
+# the constraints as sign-off reads them on the routed block, with the clock gates released
+# first so that the mean arrival counts the gated registers in shift mode too
 set ::clock_tree_built 1
+source scripts/flat_timing/clock_gates.tcl
+release_clock_gates $mode
 read_sdc $source_sdc
 
 # The hand-off file sources nothing, so each mean-arrival call is replaced by the reference pin
