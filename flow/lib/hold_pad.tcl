@@ -3,6 +3,10 @@
 # the tree's mean arrival fail hold by up to the spread. Delay cells after the port's input
 # buffer serve all of them at once, where timing repair would buffer every register alone.
 foreach pattern $hold_pad_ports {
+  set pad_margin $hold_margin
+  if {[info exists hold_pad_extra] && [dict exists $hold_pad_extra $pattern]} {
+    set pad_margin [expr {$hold_margin + [dict get $hold_pad_extra $pattern]}]
+  }
   foreach port [get_ports $pattern] {
     set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
     set driver [lindex [[$bterm getNet] getITerms] 0]
@@ -17,7 +21,7 @@ foreach pattern $hold_pad_ports {
           set worst $slack
         }
       }
-      if {$worst eq "" || $worst >= $hold_margin} {
+      if {$worst eq "" || $worst >= $pad_margin} {
         break
       }
       set name hold_pad_[regsub -all {[^A-Za-z0-9]} [get_full_name $port] _]

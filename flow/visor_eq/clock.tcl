@@ -23,7 +23,26 @@ set cts_light_leaf_max 8
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_chain_max 24
 
-# delay cells behind the AFE sample inputs, at most hold_pad_max a port
-set hold_pad_ports {afe_rx_data*}
+# Spread of the RX FIFO words' clock gates at SS on global routes, and the delay of one delay buffer
+# at a gate's clock input, from the strip's chain steps at SS
+set rx_word_spread 30
+set rx_word_step 26
+
+# delay cells behind the AFE sample inputs and the transmit symbol inputs, at most hold_pad_max a
+# port
+set hold_pad_ports {afe_rx_data* pcs_tx_sym* pcs_tx_mark*}
+# The transmit symbol registers hang on the margin's delay chains, which are balanced to the lanes
+# at SS and arrive about 70 ps after the port registers' mean at FF. Their hold lost 33 ps from
+# the tree stage's estimate to the routed wires and 11.6 ps more to the sign-off's choice of the
+# mean's register, so the ECO stages left -18.6 ps at FF (0020519). Their inputs are padded to
+# 40 ps more than the repair margin, which their setup slack of about 0.5 ns at SS allows.
+set hold_pad_extra {pcs_tx_sym* 40 pcs_tx_mark* 40}
 set hold_pad_cell HB4xp67_ASAP7_75t_L
 set hold_pad_max 3
+
+# pcs_tx_valid starts the credit path to tx_ready, the top's tightest setup path, and also feeds
+# the transfer registers on short paths. A hold buffer that the tree stage put on the port's own
+# net (an HB4, 80.8 ps at SS) left -76.7 ps of setup at global route, where the same port's hold
+# slack was 91 ps or more at FF. Hold repair leaves that net alone and buffers the short paths'
+# own loads.
+set_dont_touch [get_nets pcs_tx_valid*]

@@ -126,7 +126,9 @@ puts "clock pins above the strip taken off the tree: [llength $north_sinks]"
 
 # transmit port registers in the strip
 # The ready and transfer registers of each port take pcs_tx_valid, and the placer leaves them in
-# the strip beside the credit count, whose logic they share. On the strip's tree the ready
+# the strip beside the credit count, whose logic they share. A symbol or mark register can land
+# there too: port 1's transfer_mark came 42.6 ps after the mean of the top's port registers at SS
+# on the strip's tree, at global route of the run that followed 0020519. On the strip's tree the ready
 # register's clock came 87.5 ps after the port registers' mean at sign-off, against 58.8 ps,
 # while the port's other input registers hang on the drops. These hang on the nearest drop as
 # well, through a branch of their own. Fixed beside the pins instead, they left the credit
@@ -135,7 +137,7 @@ puts "clock pins above the strip taken off the tree: [llength $north_sinks]"
 set strip_port_sinks {}
 foreach iterm [[[$block findBTerm dsp_clk] getNet] getITerms] {
   set name [string map {\\ {}} [[$iterm getInst] getName]]
-  if {[regexp {^g_tx\[\d+\]\.u_tx_credit\.(tx_ready|transfer)\$} $name]} {
+  if {[regexp {^g_tx\[\d+\]\.u_tx_credit\.(tx_ready|transfer|transfer_mark|transfer_sym\[\d+\])\$} $name]} {
     lappend strip_port_sinks $iterm
     $iterm disconnect
   }
@@ -297,6 +299,124 @@ foreach net [$block getNets] {
 }
 puts "leaf buffers moved off the keep-out: $moved"
 
+# nets on both sides of the keep-out
+# A tree buffer beside the keep-out can drive loads on both sides of it. One afe_rx_clk leaf west
+# of it drove six RX FIFO clock gates east of it round the keep-out's top, 63.6 fF, and those
+# gates came 100 ps after the tree's mean at FF (port skew 70.6 ps against 62.5 ps). The loads
+# on the far side from the buffer, below the keep-out's top, move to a copy of the buffer at
+# their centroid, fed from the same net, so that no load gains a stage. The copies are made in
+# one pass, so the nets above them are left as the tree builder made them.
+set far_copies 0
+set far_splits {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set crossing {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set west {}
+    set east {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$y >= [$box yMax]} {
+        continue
+      }
+      if {$x < [$box xMin]} {
+        lappend west $iterm
+      } elseif {$x > [$box xMax]} {
+        lappend east $iterm
+      }
+    }
+    if {[llength $west] && [llength $east]} {
+      lappend crossing [list $buffer [expr {2 * $buffer_x < [$box xMin] + [$box xMax] ? $east : $west}]]
+    }
+  }
+  foreach entry $crossing {
+    lassign $entry buffer far
+    set x_total 0
+    set y_total 0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found x y
+      incr x_total $x
+      incr y_total $y
+    }
+    set name [$buffer getName]_far
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block clknet_$name]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$x_total / [llength $far]}] [expr {$y_total / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    puts "[$buffer getName] across the keep-out: [llength $far] loads move to $name"
+    lappend far_splits [list $buffer $copy]
+    incr far_copies
+  }
+}
+puts "buffer copies beyond the keep-out: $far_copies"
+
+# The tree builder balanced the far loads with the wire round the keep-out, so their copy now
+# comes early: the RX FIFO gates east of the keep-out came 62 ps before the port registers' mean
+# at SS, at global route. Delay buffers join each copy's input until its loads' mean late arrival
+# at SS is within half a buffer's delay of the loads that stayed, or a copy 12 ps early or less
+# keeps none.
+proc load_arrival {net} {
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set late [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {$late ne ""} {
+      set total [expr {$total + $late}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+set_propagated_clock [all_clocks]
+foreach split $far_splits {
+  lassign $split buffer copy
+  set far_previous ""
+  for {set delay 0} {$delay <= $cts_chain_max} {incr delay} {
+    estimate_parasitics -placement
+    set near [load_arrival [[$buffer findITerm Y] getNet]]
+    set far [load_arrival [[$copy findITerm Y] getNet]]
+    if {$near eq "" || $far eq ""} {
+      break
+    }
+    puts [format "%s: loads %.1f ps against %.1f ps at SS with %d delay buffers" [$copy getName] $far $near $delay]
+    set difference [expr {$near - $far}]
+    if {$difference < 0 || ($far_previous eq "" && $difference < 12.0)
+        || ($far_previous ne "" && $difference < ($far_previous - $difference) / 2)} {
+      break
+    }
+    set far_previous $difference
+    lassign [$copy getLocation] x y
+    set input [[$copy findITerm A] getNet]
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect [clock_buffer [string map {clkbuf_ {}} [$copy getName]]_delay_$delay $cts_delay_buffer $input [microns $x] [microns $y]]
+  }
+}
+
 # wide leaves
 # The tree builder leaves some leaf nets long and thin: port registers along the die's edge and
 # the gated trees of the TX FIFOs, up to 145 um across. Such a leaf reached 160 ps of slew at
@@ -449,6 +569,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "light tree buffers: $light_leaves leaves of at most $cts_light_leaf_max registers, $light_roots clock gate roots"
+
+# the balance of the copies beyond the keep-out left placement parasitics, which insert_buffer
+# below must find current
+estimate_parasitics -placement
 
 # buffer beside each clock pin
 set core [$block getCoreArea]
@@ -658,16 +782,35 @@ dict for {group sinks} $north_groups {
   }
   set leaf [$block findInst clkbuf_${region}_$column]
 
-  # A group larger than a tree cluster hangs on buffers of its own, in runs along x. The
-  # channel group of column 0 had 55 registers on one leaf, which reached 90 ps at TT.
-  set parts [expr {([llength $sinks] + $cts_cluster_size - 1) / $cts_cluster_size}]
-  if {$parts > 1} {
+  # A group larger than a tree cluster, or wider than a leaf, hangs on buffers of its own. The
+  # margin groups stand in a row along the north edge and take runs along x. A channel group
+  # can hold a column of registers in the west margin and a few in the row channel beside it,
+  # so it is split in halves across its longer side, as the wide leaves are. Cut in runs along
+  # x alone, the channel group of column 0 gave two leaves of about 100 um each, which reached
+  # 75.9 ps of slew at TT against 60 ps.
+  if {[string match margin* $region]} {
     set ordered [lsort -command {apply {{a b} {
       expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
     }}} $sinks]
-    set size [expr {([llength $sinks] + $parts - 1) / $parts}]
-    for {set part 0} {$part < $parts} {incr part} {
-      set members [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set runs [expr {([llength $sinks] + $cts_cluster_size - 1) / $cts_cluster_size}]
+    set size [expr {([llength $sinks] + $runs - 1) / $runs}]
+    set parts {}
+    for {set part 0} {$part < $runs} {incr part} {
+      lappend parts [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    }
+  } else {
+    set parts {}
+    foreach part [split_loads $sinks $leaf_span] {
+      set runs [expr {([llength $part] + $cts_cluster_size - 1) / $cts_cluster_size}]
+      set size [expr {([llength $part] + $runs - 1) / $runs}]
+      for {set run 0} {$run < $runs} {incr run} {
+        lappend parts [lrange $part [expr {$run * $size}] [expr {($run + 1) * $size - 1}]]
+      }
+    }
+  }
+  if {[llength $parts] > 1} {
+    set index 0
+    foreach members $parts {
       set x_total 0
       set y_total 0
       foreach iterm $members {
@@ -675,12 +818,13 @@ dict for {group sinks} $north_groups {
         incr x_total $x
         incr y_total $y
       }
-      set part_net [clock_buffer ${region}_${column}_$part $cts_pin_buffer $leaf_net \
+      set part_net [clock_buffer ${region}_${column}_$index $cts_pin_buffer $leaf_net \
         [microns [expr {$x_total / [llength $members]}]] [microns [expr {$y_total / [llength $members]}]]]
       foreach iterm $members {
         $iterm disconnect
         $iterm connect $part_net
       }
+      incr index
     }
   }
   set path [list [lindex $drops $column] $channel_y [lindex $drops $column] $leaf_y $leaf_x $leaf_y]
@@ -746,6 +890,69 @@ while {1} {
     set name trunk_chain_[llength $trunk_chain]
     set trunk_chain [linsert $trunk_chain 0 [chain_buffer $name $cts_delay_buffer $pin_net $head]]
   }
+}
+
+# RX FIFO words on global routes
+# The RX FIFO words are the port registers of afe_rx_data, and the tree reaches them through
+# some 85 clock gates and gate clones. The tree builder's placement estimate takes no wire round
+# the keep-out, and global routes do. At global route of the first run with the copies above, the
+# gates' mean arrivals spread from 60 ps before to 71 ps after the words' mean at SS, against a
+# port skew limit of 62.5 ps. The die is routed globally here, and every gate whose words come
+# more than rx_word_spread before those of the latest gate takes delay buffers at its clock input.
+# A second round on new global routes takes the legalized buffers' wires into account: one round
+# left a spread of 88 ps at the global route stage.
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+set word_delays 0
+for {set round 0} {$round < 2} {incr round} {
+  detailed_placement
+  pin_access
+  global_route -congestion_iterations 100
+  estimate_parasitics -global_routing
+  set word_gates [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match u_rx_fifo.storage* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set gate ""
+    while {$gate eq ""} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set gate $driver
+      } elseif {[$driver findITerm A] ne "NULL"} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        error "no clock gate ahead of [$inst getName]"
+      }
+    }
+    dict lappend word_gates [$gate getName] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  set gate_means [dict map {gate arrivals} $word_gates {
+    expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}
+  }]
+  set latest [tcl::mathfunc::max {*}[dict values $gate_means]]
+  set earliest [tcl::mathfunc::min {*}[dict values $gate_means]]
+  set added 0
+  dict for {gate mean} $gate_means {
+    set count [expr {int(ceil(($latest - $rx_word_spread - $mean) / $rx_word_step))}]
+    if {$count < 1} {
+      continue
+    }
+    set inst [$block findInst $gate]
+    lassign [$inst getLocation] x y
+    set clock_pin [$inst findITerm CLK]
+    for {set index 0} {$index < $count} {incr index} {
+      set input [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect [clock_buffer ${gate}_word_delay_${round}_$index $cts_delay_buffer $input [microns $x] [microns $y]]
+      incr added
+    }
+  }
+  incr word_delays $added
+  puts [format "RX FIFO words, round %d: %d clock gates from %.1f to %.1f ps at SS, %d delay buffers" \
+    $round [dict size $gate_means] $earliest $latest $added]
 }
 
 # delay cells behind the AFE sample inputs
