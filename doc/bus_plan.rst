@@ -603,12 +603,15 @@ Segments
      - +78.5
 
 The segment from the ``pcs_tx_`` pins into the north-edge registers lies in
-the top alone. Those registers are clocked after the ports' mean reference,
-where the inputs' minimum delay of 0 counts. After the ECO stage's hold repair
-on the routed wires (*Top route, sixth*), the segment meets hold at every
-corner in *Top sign-off, fifth*, since the top's worst hold at FF there is
-+0.6 ps on another path. Its setup lies above the top's worst of +75.4 ps at
-SS.
+the top alone. Those registers hang on delay chains balanced to the lanes at
+SS, which come about 70 ps after the ports' mean reference at FF, where the
+inputs' minimum delay of 0 counts. The tree stage therefore puts up to three
+delay cells (``HB4xp67_ASAP7_75t_L``) behind each ``pcs_tx_sym`` and
+``pcs_tx_mark`` input, until its hold slack on placement estimates is 40 ps
+above the repair margin, as it does behind the ``afe_rx_data`` inputs with no
+extra margin. ``pcs_tx_valid`` also starts the credit path to ``tx_ready``,
+the top's tightest setup path, so hold repair leaves its port net alone and
+buffers the short paths at their own loads.
 
 Register bus
 ============
@@ -791,7 +794,17 @@ credit count whose logic they share. They hang on the nearest drop in the
 same way, in a group of their own, so that every register of the ``pcs_tx_``
 ports sees the same kind of branch. On the strip's tree the ready register of
 port 1 came 87.5 ps after those registers' mean at SS in *Top sign-off*,
-section Crossing repair, against the 58.8 ps that the sign-off allows.
+section Crossing repair, against the 58.8 ps that the sign-off allows. The
+symbol and mark registers of a port join that group when the placer leaves
+them in the strip too.
+
+A margin group stands in a row along the north edge and is cut into runs of
+at most 20 registers along x. A channel group can hold a column of registers
+in the west margin and a few in the row channel beside it, so it is split in
+halves across its longer side until each part spans at most 30 um, and each
+part gets a leaf of its own. Cut along x alone, the channel group of column 0
+gave two leaves of about 100 um each and 75.9 ps of clock slew at TT (*Top
+with a wires-only band*).
 
 The top's own trees are built of ``BUFx12_ASAP7_75t_L`` in clusters of 20
 registers. Two kinds of tree buffer drive a light load and become
@@ -820,6 +833,20 @@ trial in its log. In *Top route, sixth* the balance took one strip delay
 buffer and three trunk delay buffers, for mean arrivals of 606.3 ps (strip)
 and 603.7 ps (lane registers) at SS. In *Top sign-off, fifth* the worst clock
 slew at TT was 45.6 ps and the port skew 33.6 ps at SS.
+
+The tree builder's estimate of the wires takes no way round the keep-out. A
+tree buffer whose loads stand below the keep-out's top on both sides of it
+keeps those on its own side, and the others move to a copy of the buffer at
+their centroid, fed from the same net. Delay buffers join a copy's input while
+its loads come more than half a buffer's delay before those that stayed, on
+placement estimates. The RX FIFO words, the port registers of
+``afe_rx_data``, are then balanced on global routes: the tree stage routes
+the die globally, takes the mean arrival at SS of the words behind each of the
+RX FIFO's clock gates and gate clones, and puts delay buffers
+(``BUFx4_ASAP7_75t_L``) at the clock input of every gate whose words come more
+than 30 ps before those of the latest gate. A second round on new global
+routes follows. The log of the tree stage gives the gates' spread and the
+buffers of each round.
 
 Detour round the PLL keep-out
 =============================

@@ -215,7 +215,7 @@ counts from the clock pin and is the reference of every port budget.
    * - ``afe_rx_clk``
      - 1.25 ns
      - south
-     - trees in the strip
+     - trees in the strip, the RX FIFO's clock gates balanced on global routes
    * - ``afe_tx_clk``
      - 1.25 ns
      - south
