@@ -107,8 +107,10 @@ module register_bank_dsp (
     end
   end
 
-  assign consistent = {access_lane_space, access_address, access_write, access_data, access_tag}
-                   == {access_sample_lane_space, access_sample_address, access_sample_write, access_sample_data, access_sample_tag};
+  // A read leaves its data field unused, and PWDATA need not be driven in a read.
+  assign consistent = {access_lane_space, access_address, access_write, access_tag}
+                      == {access_sample_lane_space, access_sample_address, access_sample_write, access_sample_tag}
+                   && (!access_write || access_data == access_sample_data);
 
   // An access whose tag is that of the held answer has been performed already, and the APB side
   // sent it again after it had dropped its request. It gets the held answer and is not performed
