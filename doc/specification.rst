@@ -453,8 +453,9 @@ synchronizer. Three rules keep every access performed once:
   the one before.
 * The ``dsp_clk`` side samples the access registers on every edge while it
   sees the request low, copies them on the edge at which it takes the request,
-  and uses the copy only if it equals the sample of the edge before, else it
-  copies again while the request stays. The APB side loads them at most once
+  and uses the copy only if it equals the sample of the edge before (a
+  read's data field aside, which the read leaves unused), else it copies
+  again while the request stays. The APB side loads them at most once
   in two ``apb_clk`` cycles, so a copy taken on a loading edge is never used.
 * The ``dsp_clk`` side keeps its last answer and returns the tag of the
   performed access beside its acknowledge. An access whose tag equals that

@@ -126,7 +126,7 @@ reason = "Acknowledge level of the register handshake, the dsp side's blocked fl
 scheme = "qualified"
 from = ["u_bank_apb.lane_space", "u_bank_apb.address", "u_bank_apb.write", "u_bank_apb.write_data", "u_bank_apb.tag"]
 to = ["u_bank_dsp.access_lane_space", "u_bank_dsp.access_address", "u_bank_dsp.access_write", "u_bank_dsp.access_data", "u_bank_dsp.access_tag", "u_bank_dsp.access_sample_lane_space", "u_bank_dsp.access_sample_address", "u_bank_dsp.access_sample_write", "u_bank_dsp.access_sample_data", "u_bank_dsp.access_sample_tag"]
-reason = "Address, direction, write data and tag of a register access. The APB side loads them at least one apb_clk cycle before it raises the request and holds them until the acknowledge returns. The dsp side samples them on every edge while it sees the synchronized request low, copies them on the edge at which it sees the request in IDLE, and performs the access only if the copy equals the sample of the edge before, else it copies again while the request stays. The APB side loads them at most once in two apb_clk cycles, so a copy taken on a loading edge is never used: this covers a request that an APB reset withdrew while dsp_clk was stopped. The tag also follows the dsp side's own tag while the dsp side is in reset and no access waits, when the dsp side takes nothing."
+reason = "Address, direction, write data and tag of a register access. The APB side loads them at least one apb_clk cycle before it raises the request and holds them until the acknowledge returns. The dsp side samples them on every edge while it sees the synchronized request low, copies them on the edge at which it sees the request in IDLE, and performs the access only if the copy equals the sample of the edge before (a read's unused data field aside), else it copies again while the request stays. The APB side loads them at most once in two apb_clk cycles, so a copy taken on a loading edge is never used: this covers a request that an APB reset withdrew while dsp_clk was stopped. The tag also follows the dsp side's own tag while the dsp side is in reset and no access waits, when the dsp side takes nothing."
 
 [[crossing]]
 scheme = "qualified"

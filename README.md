@@ -59,7 +59,14 @@ register access carries a tag, so an answer to an access from before
 `apb_presetn` is refused (*Visor-EQ specification*, sections Resets and
 Clock-domain crossings). The bench's runs `reset_afe_rx` and
 `reset_afe_tx_apb` each go on with a test of these faults, which fails on the
-RTL before the repair.
+RTL before the repair. The register handshake was mended once more in
+`f81837b`, so that an access after `apb_presetn` is performed exactly once:
+the dsp side uses a copy of the access only when it equals the sample of the
+edge before, it answers an access that carries the tag of its kept answer
+with that answer, and the two-bit tag survives an APB reset (*Visor-EQ
+specification*, section APB to dsp_clk). The run `reset_dsp` goes on with
+`presetn_performed_once`, which found 16 of 832 reads and 26 of 832 commands
+performed twice on the RTL before `f81837b` and none after it.
 At 53% utilization the lane is 133.056 x 63.45 um (8,442.4 um2), and the die
 that it yields is 579.312 x 196.830 um (114,026.0 um2, 2.94:1).
 
