@@ -423,7 +423,9 @@ foreach split $far_splits {
 # global route. Its registers are split in halves across their longer side until each part spans
 # at most leaf_span um, and every part but the one nearest the buffer gets a copy of the buffer,
 # fed from the same net, so that no register gains a stage. A buffer that stands more than half
-# that span from its own part moves to it, since the net above it runs on the clock layers.
+# that span from its own part moves to it, since the net above it runs on the clock layers. A
+# buffer with a single register moves so too: a wire repeater that the tree builder put near the
+# root drove data_mode[0] alone over a long wire, 186 ps of slew at TT at global route.
 set leaf_span 30.0
 proc split_loads {loads span} {
   set xs {}
@@ -466,7 +468,7 @@ foreach net [$block getNets] {
     }
     lappend loads $iterm
   }
-  if {[llength $loads] < 2} {
+  if {![llength $loads]} {
     continue
   }
   set parts [split_loads $loads $leaf_span]
@@ -523,6 +525,49 @@ foreach net [$block getNets] {
   }
 }
 puts "wide leaves: $copies buffer copies, $moved_to_part buffers moved to their registers"
+
+# registers on branch nets
+# The tree builder can hang a register straight on a net that also drives tree buffers, and a
+# register far from that net's buffer then takes a long wire of the branch alone: data_mode[0]
+# reached 186 ps of slew at TT at global route behind a wire repeater that timing repair put on
+# that wire. Such a register, more than half a leaf span from the buffer, gets a leaf buffer of
+# its own beside it, fed from the same net.
+set branch_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffers 0
+  set far {}
+  lassign [[$driver getInst] getLocation] buffer_x buffer_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "A"} {
+      incr buffers
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > round($leaf_span / 2 * $micron)} {
+      lappend far $iterm
+    }
+  }
+  if {!$buffers} {
+    continue
+  }
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    $iterm disconnect
+    $iterm connect [clock_buffer branch_leaf_$branch_leaves $cts_pin_buffer $net [microns $x] [microns $y]]
+    incr branch_leaves
+  }
+}
+puts "leaf buffers for registers on branch nets: $branch_leaves"
 
 # light tree buffers
 # The tree builder gives every stage a BUFx12, the buffer that its trunk levels need. Below each
