@@ -39,7 +39,12 @@ figures differ from release 1.0's. Flat timing of both levels gives setup
 of hold in shift mode. The scan shift, four-state, floorplan, SLVT and IR-sum
 checks pass, and the hand-off views read back within 10 ps in 17 of 18
 comparisons. `signoff/pending` lists each miss with its cause (*Top with a
-wires-only band*).
+wires-only band*). That layout carries the RTL of `bc3f416`. The register
+handshake mended in `f81837b` and `791eeb7` and the tree stage of `642c6ee`
+and after have been taken through synthesis, placement, the tree stage and
+global route only, at which the RX FIFO words of `afe_rx_clk` spread 19.9 ps
+from their mean at SS; the layout figures above are still those of
+`0020519`.
 Runs and their records are in `runs/`.
 
 ## RTL freeze
@@ -66,7 +71,9 @@ edge before, it answers an access that carries the tag of its kept answer
 with that answer, and the two-bit tag survives an APB reset (*Visor-EQ
 specification*, section APB to dsp_clk). The run `reset_dsp` goes on with
 `presetn_performed_once`, which found 16 of 832 reads and 26 of 832 commands
-performed twice on the RTL before `f81837b` and none after it.
+performed twice on the RTL before `f81837b` and none after it. In `791eeb7` a
+read's copy is judged without its data field, since the four-state run, which
+leaves PWDATA undriven in a read, found the first access never answered.
 At 53% utilization the lane is 133.056 x 63.45 um (8,442.4 um2), and the die
 that it yields is 579.312 x 196.830 um (114,026.0 um2, 2.94:1).
 
@@ -225,16 +232,15 @@ sign-off's; the second ECO stage's slew repeaters leave 11 inputs at up to
 0.396 ns; the port skew of `dsp_clk` passes with 53.4 ps against 58.8 ps, the
 transfer registers on their own drop branch now being the latest; flat timing
 in shift mode misses hold by 3.7 ps at SS and 6.4 ps at FF at `afe_rx_data`
-inputs, where the sign-off passes; an access after `apb_presetn` can be performed
-twice if `dsp_clk` starts again within one `apb_clk` cycle of it, after a
-stop just after the earlier request was synchronized (*Visor-EQ interface*,
-the table of requests that meet); the APB side's tag follows the dsp side's
-while no access waits, and two hand-made mutants that remove that or its
-reset qualifier are seen by no bench run, since every access sets the tag
-when it starts; the stopped-clock tests go on at the end of the runs
-`reset_afe_rx` and `reset_afe_tx_apb`, because the sign-off takes at most 12
-bench runs, and they sweep six phases and whole `dsp_clk` periods only; the
-top's mutants leave two survivors in the new
+inputs, where the sign-off passes; the APB side picks a new access's tag
+apart from the dsp side's tag as synchronized in this and the last cycle, a
+rule that only a sample mixing old and new bits needs, so the mutant that
+drops one half of it survives every bench run (`register_bank_apb.sv`, the
+compare with `answer_tag_synced` stuck at 1), and no RTL simulation shows a
+copy taken on a loading edge; the stopped-clock tests go on at the end of the
+runs `reset_dsp`, `reset_afe_rx` and `reset_afe_tx_apb`, because the sign-off
+takes at most 12 bench runs, and they sweep six phases and whole `dsp_clk`
+periods only; the top's mutants leave two survivors in the new
 enables, `~scan_en` inverted in lane 2's deskew write enable (the top bench
 never reads lane 2's deskew ring, whose delay is 0 there; the lane bench does)
 and the read answer's mark inverted in lane 4 (it keeps an old answer on the
