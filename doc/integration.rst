@@ -345,8 +345,9 @@ from its views alone (see `Read-back`_).
 
 The latest signed-off views in the record are those of release 1.0's
 release run at ``4f909d3`` (*Hand-off*, the second section Release run). The
-views of ``0020519``, whose top is not signed off, read back within 10 ps in 17
-of 18 comparisons (*Top with a wires-only band*, section Hand-off).
+views of ``5c66266``, whose top is not signed off, read back within 10 ps in
+all 18 comparisons (*Top with the register handshake mended*, section
+Hand-off).
 
 .. list-table::
    :header-rows: 1

@@ -515,3 +515,12 @@ names the commit whose RTL and scripts it ran.
      - 0
      - 0
      - 17,595 cells, 2,930.9 um2
+   * - `Top with the register handshake mended <top_once.rst>`_
+     - ``visor_eq``
+     - ``5c66266`` (RTL of ``791eeb7``) by ``make`` from synthesis through both ECO stages and sign-off: hold, ``afe_rx_clk`` port skew (56.3 ps) and clock slew (34.9 ps) pass, and so do flat timing in both modes and all 18 read-back comparisons; open: the top's own power 6.575 mW against 6.0, ``pcs_tx_valid`` without port buffers, slew at ECO repeaters, record; power 95.62 mW
+     - +16.3
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 18,347 cells, 3,028.1 um2

@@ -23,28 +23,25 @@ figures.
 
 The checkout holds release 1.1 in progress: the same design at the same
 clocks, outline, latency and throughput, with its clocks gated to save power
-(see *Release 1.1: power*), and the repair of the top's crossings (see *RTL
-freeze*). It is not signed off. The lane gives SIGNOFF PASS. The top of
-`0020519`, built by `make` from its floorplan on (the lane's databases kept),
-went through detailed route (2 markers) and both ECO stages (0 markers), and
-its sign-off gives SIGNOFF OPEN: 26 checks pass, among them the function
-checks, routing, DRC, LVS, IR drop and both power goals (94.73 mW in all,
-5.688 mW in its own cells against 6.0), and four stay open. Hold misses by
-18.6 ps at FF at the `pcs_tx_sym` inputs, 11 pins at the second ECO stage's
-repeaters exceed the slew limit (0.396 ns against 0.32 ns), the port skew of
-`afe_rx_clk` is 70.6 ps against 62.5 ps, six clock pins of the column 0
-channel group reach 75.9 ps of slew at TT against 60 ps, and the record
-figures differ from release 1.0's. Flat timing of both levels gives setup
-+37.2 ps and hold -18.5 ps at FF in the functional mode, and -3.7 and -6.4 ps
-of hold in shift mode. The scan shift, four-state, floorplan, SLVT and IR-sum
-checks pass, and the hand-off views read back within 10 ps in 17 of 18
-comparisons. `signoff/pending` lists each miss with its cause (*Top with a
-wires-only band*). That layout carries the RTL of `bc3f416`. The register
-handshake mended in `f81837b` and `791eeb7` and the tree stage of `642c6ee`
-and after have been taken through synthesis, placement, the tree stage and
-global route only, at which the RX FIFO words of `afe_rx_clk` spread 19.9 ps
-from their mean at SS; the layout figures above are still those of
-`0020519`.
+(see *Release 1.1: power*), the repair of the top's crossings, and the
+register handshake that performs every access after `apb_presetn` once (see
+*RTL freeze*). It is not signed off. The lane gives SIGNOFF PASS. The top of
+`5c66266`, with the RTL of `791eeb7`, built by `make` from synthesis on (the
+lane's databases kept), went through detailed route (10 markers) and both ECO
+stages (0 markers). Its sign-off passes 25 checks, among them the function
+checks, crossings, routing, DRC, LVS and IR drop, with setup +16.3 ps at SS,
+hold +5.3 ps at FF, the port skew of `afe_rx_clk` at 56.3 ps against 62.5 ps
+and the clock slew at TT at 34.9 ps against 60 ps. Four stay open, each listed
+in `signoff/pending` with its cause: the top's own cells draw 6.575 mW against
+the goal of 6.0 mW (95.62 mW in all), 0.867 mW of it in the clock buffers that
+the tree stage adds for skew and slew; `pcs_tx_valid[0]` and `[1]` have no
+input buffer; 10 to 14 pins at the second ECO stage's repeaters exceed the
+slew limit (0.356 ns against 0.32 ns at FF); and the record figures differ
+from release 1.0's. Flat timing of both levels meets setup and hold in both
+modes (+15.9 ps of setup at SS, +5.3 ps of hold at FF), the scan shift,
+four-state, floorplan, SLVT and IR-sum checks pass, and the hand-off views
+read back within 10 ps in all 18 comparisons (*Top with the register
+handshake mended*).
 Runs and their records are in `runs/`.
 
 ## RTL freeze
@@ -160,12 +157,12 @@ section Reset runs after the crossing repair).
 | lane clock network, flops, combinational | | 1.77, 3.63, 3.89 | 1.65, 2.34, 2.96 | power closure, lane at release 1.0's outline |
 | lane SRAMs, views and the specification's 3.2 mW | | 10.33 | 4.17 | power closure, lane at release 1.0's outline |
 | lane setup at SS, hold at FF | 0 or better | +43.5 ps, +8.0 ps | +39.7 ps, +12.1 ps | power closure, lane at release 1.0's outline |
-| `visor_eq` `power_mw` | at most 132 | 164.0 | 94.73 | top with a wires-only band |
-| `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | 5.688 | top with a wires-only band |
+| `visor_eq` `power_mw` | at most 132 | 164.0 | 95.62 | top with the register handshake mended |
+| `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | 6.575, over the goal (5.688 in *Top with a wires-only band*) | top with the register handshake mended |
 | top clock tree, flops, combinational, hold buffers | | 3.317, 2.110, 1.412, 0.240 | 2.562, 1.468, 1.387, 0.227 before the ECO stages | power profile, release 1.1 with light tree buffers, before ECO |
 | top setup at SS, hold at FF, extracted before ECO | 0 or better after ECO | +53.3 ps, -29.4 ps (release 1.0's first routed top) | +8.9 ps, -27.9 ps | power closure, second attempt: light tree buffers |
-| top setup at SS, hold at FF, sign-off | 0 or better | +75.4 ps, +0.6 ps | +37.2 ps, -18.6 ps | top with a wires-only band |
-| top port skew at SS, `afe_rx_clk` | at most 62.5 ps | within the limit | 70.6 ps | top with a wires-only band |
+| top setup at SS, hold at FF, sign-off | 0 or better | +75.4 ps, +0.6 ps | +16.3 ps, +5.3 ps | top with the register handshake mended |
+| top port skew at SS, `afe_rx_clk` | at most 62.5 ps | within the limit | 56.3 ps | top with the register handshake mended |
 
 Every power figure rests on the SRAM views (typical only, abstract) and on
 the workload's activity without cell delays, so each is an estimate. The lane
@@ -213,26 +210,26 @@ ECO stages' marker steps stop after six steps without fewer markers. With rows
 in the band above the keep-out, the run of `929a7ce` left 372 markers there
 and its first ECO stage had not ended after 18 steps of about ten minutes.
 `0020519` cuts those rows: its detailed route took 43 minutes and left 2
-markers, and the two ECO stages took 29 and 37 minutes and left none. A release
+markers, and the two ECO stages took 29 and 37 minutes and left none. The tree
+stage of `642c6ee` to `5c66266` splits clock nets across the keep-out,
+balances the RX FIFO's clock gates on global routes, splits the channel
+groups by span and gives far registers leaf buffers of their own, which
+cleared the port skew of `afe_rx_clk`, the clock slew and the hold at FF, but
+its 229 new clock buffers took the top's own power from 5.688 to 6.575 mW
+(*Top with the register handshake mended*). A release
 run must start with `signoff/pending` matching its outcome, since a pending
 row under which nothing fails fails the goals check. Release 1.1's own
 sign-off run from a clean checkout has not been made.
 
-Weak points found so far: the leaf `clkbuf_leaf_4_afe_rx_clk` stands west
-of the keep-out and drives clock gates on both sides of it (63.6 fF at 70.4 ps
-of slew), so the RX FIFO words just east of the keep-out come up to 70.6 ps
-after the port registers' mean at SS and fail the port skew of `afe_rx_clk`; the clock tree
-stage cuts a group of registers above the strip into leaves along x alone, so
-the column 0 channel group's two leaves each span about 100 um of the west
-margin and fail the clock slew at TT; the north margin's delay chains are
-balanced to the lanes at SS and come about 60 ps after the mean register
-arrival at FF, so the `pcs_tx_sym` inputs need hold buffers, and the ECO
-stages repair hold against a reference register 11.5 ps later than the
-sign-off's; the second ECO stage's slew repeaters leave 11 inputs at up to
-0.396 ns; the port skew of `dsp_clk` passes with 53.4 ps against 58.8 ps, the
-transfer registers on their own drop branch now being the latest; flat timing
-in shift mode misses hold by 3.7 ps at SS and 6.4 ps at FF at `afe_rx_data`
-inputs, where the sign-off passes; the APB side picks a new access's tag
+Weak points found so far: the tree stage's clock buffers for skew and slew
+draw 0.867 mW and put the top's own power over its goal; `set_dont_touch` on
+the `pcs_tx_valid` nets, which keeps hold repair off the credit path to
+`tx_ready`, stands in settings that every stage reads, so those ports lost
+their input buffers; that credit path runs from the north pins to the strip
+and back and read -130.8 ps at global route and +16.3 ps at sign-off; the
+port skews of `afe_rx_clk` (56.3 ps, the clear synchronizer's register the
+earliest) and `afe_tx_clk` (54.7 ps) pass by less than 8 ps; the second ECO
+stage's slew repeaters leave 10 to 14 inputs at up to 0.356 ns; the APB side picks a new access's tag
 apart from the dsp side's tag as synchronized in this and the last cycle, a
 rule that only a sample mixing old and new bits needs, so the mutant that
 drops one half of it survives every bench run (`register_bank_apb.sv`, the
@@ -248,12 +245,12 @@ lane's `cfg_rdata`, which the bank reads only behind an acknowledge); the
 lane's clock network fell less than its sinks, since every gate drives its
 registers through a leaf buffer of its own and four delay buffers lead the
 ungated registers; and the lane took 2,003 hold buffers against 1,141 (2,259
-at release 1.0's outline). At the top, the placement stage inserts 732 hold
+at release 1.0's outline). At the top, the placement stage inserts 708 hold
 buffers (release 1.0: 120), the global route's repair judges the nets that it
 changes on placement estimates until the route afresh, and the top's global
-route keeps no routing reserve on M4 to M7. The top's stages of `0020519`
-took 2 h 2 min from floorplan to GDS on 15 cores, the detailed route and the
-ECO stages at 14 threads, and its sign-off 19 minutes.
+route keeps no routing reserve on M4 to M7. The top's stages of `5c66266`
+took 2 h 3 min from synthesis to GDS on 15 cores, the detailed route and the
+ECO stages at 14 threads, and its sign-off 20 minutes.
 
 ## Building
 
