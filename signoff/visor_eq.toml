@@ -117,16 +117,16 @@ reason = "Request level of the four-phase register handshake, a register of the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bank_dsp.acknowledge", "u_bank_dsp.blocked_held", "u_bank_dsp.answer_tag"]
+from = ["u_bank_dsp.acknowledge", "u_bank_dsp.blocked_held"]
 to = ["u_bank_apb.u_sync.first_stage"]
 gated_by = ["u_dsp_reset_sync.stages"]
-reason = "Acknowledge level of the register handshake, the dsp side's blocked flag and the two-bit tag of the answer that the dsp side holds, each bit a register of the dsp side with its own two apb_clk stages. The blocked flag, which the dsp reset sets until the dsp side has seen the request low, leaves ORed with the synchronized dsp reset, so the APB side learns of a reset asserted while dsp_clk is stopped. The tag changes only when the dsp side performs an access, on the edge that loads the answer or earlier, and the APB side compares it with the access's tag once the acknowledge has arrived. Where it arrives a cycle after the acknowledge, the compare fails and the access is sent again, which the held answer serves. The APB side also picks each new access's tag apart from the synchronized tag of this cycle and of the cycle before, so a sample that mixes old and new bits on the edge of a change cannot hide the tag that the dsp side holds."
+reason = "Acknowledge level of the register handshake and the dsp side's blocked flag, each a register of the dsp side with its own two apb_clk stages. The blocked flag, which the dsp reset sets until the dsp side has seen the request low, leaves ORed with the synchronized dsp reset, so the APB side learns of a reset asserted while dsp_clk is stopped."
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bank_apb.lane_space", "u_bank_apb.address", "u_bank_apb.write", "u_bank_apb.write_data", "u_bank_apb.tag"]
-to = ["u_bank_dsp.access_lane_space", "u_bank_dsp.access_address", "u_bank_dsp.access_write", "u_bank_dsp.access_data", "u_bank_dsp.access_tag", "u_bank_dsp.access_sample_lane_space", "u_bank_dsp.access_sample_address", "u_bank_dsp.access_sample_write", "u_bank_dsp.access_sample_data", "u_bank_dsp.access_sample_tag"]
-reason = "Address, direction, write data and tag of a register access. The APB side loads them at least one apb_clk cycle before it raises the request and holds them until the acknowledge returns. The dsp side samples them on every edge while it sees the synchronized request low, copies them on the edge at which it sees the request in IDLE, and performs the access only if the copy equals the sample of the edge before (a read's unused data field aside), else it copies again while the request stays. The APB side loads them at most once in two apb_clk cycles, so a copy taken on a loading edge is never used: this covers a request that an APB reset withdrew while dsp_clk was stopped. The tag also follows the dsp side's own tag while the dsp side is in reset and no access waits, when the dsp side takes nothing."
+from = ["u_bank_apb.lane_space", "u_bank_apb.address", "u_bank_apb.write", "u_bank_apb.write_data"]
+to = ["u_bank_dsp.access_lane_space", "u_bank_dsp.access_address", "u_bank_dsp.access_write", "u_bank_dsp.access_data"]
+reason = "Address, direction and write data of a register access. The APB side loads them on the edge that raises the request, only once the acknowledge of the request before has been seen low, and holds them until the acknowledge of this request has been seen low. The request has no APB reset, so a request is never withdrawn before its acknowledge and the registers never change while the dsp side may copy them. The dsp side copies them on the edge at which it sees the synchronized request in IDLE, on the second dsp_clk edge after the synchronizer's first stage has taken the request."
 
 [[crossing]]
 scheme = "qualified"

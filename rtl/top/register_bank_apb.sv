@@ -16,9 +16,7 @@ module register_bank_apb #(
   output logic [10:2] address,
   output logic        write,
   output logic [31:0] write_data,
-  output logic [1:0]  tag,
   input  logic        acknowledge,
-  input  logic [1:0]  answer_tag,
   input  logic        blocked,
   input  logic        response_error,
   input  logic [31:0] response_data
@@ -46,31 +44,36 @@ module register_bank_apb #(
   logic is_id;
   logic acknowledge_synced;
   logic blocked_synced;
-  logic [1:0] answer_tag_synced;
-  logic [1:0] answer_tag_before;
-  logic [1:0] next_tag;
-  logic to_dsp;
   logic waiting;
+  logic sent;
+  logic load;
   logic ready;
   logic [1:0] patience;
 
   synchronizer #(
-    .WIDTH(4)
+    .WIDTH(2)
   ) u_sync (
     .clock(apb_clock),
-    .data_in({answer_tag, blocked, acknowledge}),
-    .data_out({answer_tag_synced, blocked_synced, acknowledge_synced})
+    .data_in({blocked, acknowledge}),
+    .data_out({blocked_synced, acknowledge_synced})
   );
 
   // an access starts in its setup phase, or in its access phase when the
   // setup fell into the last cycles of a reset
   assign start = apb_psel && !waiting && (!apb_penable || !ready);
   assign is_id = apb_paddr[15:2] == 14'd0;
-  assign to_dsp = start && listed(apb_paddr) && !is_id;
+
+  // An access for the dsp side is loaded into the access registers once the handshake before it
+  // has ended: request low and the acknowledge seen low. The bus holds it stable in its access
+  // phase. The request rises on the same edge, and the dsp side copies the registers two of its
+  // edges after it first sees the request, so they have settled; they stay unchanged until the
+  // acknowledge of that request has been seen low again. The load depends on registers alone, not
+  // on the reset, so an APB reset asserted near the edge cannot part the request from the access.
+  assign load = waiting && !sent && !request && !acknowledge_synced && !blocked_synced;
 
   // access registers, held from request to acknowledge, have no reset
   always_ff @(posedge apb_clock) begin
-    if (to_dsp && apb_reset_n) begin
+    if (load) begin
       lane_space <= apb_paddr[12];
       address <= apb_paddr[10:2];
       write <= apb_pwrite;
@@ -78,31 +81,17 @@ module register_bank_apb #(
     end
   end
 
-  // The dsp side answers an access whose tag equals the tag of its held answer with that answer,
-  // so a new access must take neither. It avoids the tag loaded last, which the dsp side can still
-  // take on a request that an APB reset withdrew, and the dsp side's tag as synchronized in this
-  // cycle and the one before, since a tag that changes on the sampling edge can arrive as a mix
-  // of old and new bits.
+  // The request has no APB reset: a request under way when apb_presetn comes runs its four-phase
+  // handshake to the end, whenever dsp_clk runs, and its answer is dropped. The dsp side thus
+  // never sees a request fall before its acknowledge, and the access registers never change while
+  // it may copy them. The request falls when the acknowledge arrives, and while the dsp side is
+  // blocked, which holds no access and takes none; that also clears it at power-up, when the dsp
+  // reset is asserted.
   always_ff @(posedge apb_clock) begin
-    answer_tag_before <= answer_tag_synced;
-  end
-
-  always_comb begin
-    if (tag + 2'd1 != answer_tag_synced && tag + 2'd1 != answer_tag_before)
-      next_tag = tag + 2'd1;
-    else if (tag + 2'd2 != answer_tag_synced && tag + 2'd2 != answer_tag_before)
-      next_tag = tag + 2'd2;
-    else
-      next_tag = tag + 2'd3;
-  end
-
-  // The tag outlives an APB reset. It follows the dsp side's while the dsp side is held in reset
-  // and no access waits, when nothing can be taken, so it needs no reset of its own.
-  always_ff @(posedge apb_clock) begin
-    if (to_dsp && apb_reset_n)
-      tag <= next_tag;
-    else if (!waiting && blocked_synced)
-      tag <= answer_tag_synced;
+    if (load)
+      request <= 1'b1;
+    else if (acknowledge_synced || (blocked_synced && (!waiting || patience == '0)))
+      request <= 1'b0;
   end
 
   // a dsp side found in reset answers with an error once it has stayed so for
@@ -110,8 +99,8 @@ module register_bank_apb #(
   // refused on a stale view
   always_ff @(posedge apb_clock) begin
     if (!apb_reset_n) begin
-      request <= 1'b0;
       waiting <= 1'b0;
+      sent <= 1'b0;
       patience <= '0;
       ready <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -119,6 +108,8 @@ module register_bank_apb #(
     end else begin
       ready <= 1'b0;
       apb_pslverr <= 1'b0;
+      if (load)
+        sent <= 1'b1;
       if (start) begin
         apb_prdata <= '0;
         if (!listed(apb_paddr)) begin
@@ -132,25 +123,21 @@ module register_bank_apb #(
           patience <= 2'd3;
         end
       end else if (waiting) begin
-        if (blocked_synced) begin
+        if (sent && request && acknowledge_synced) begin
+          waiting <= 1'b0;
+          sent <= 1'b0;
+          ready <= 1'b1;
+          apb_pslverr <= response_error;
+          apb_prdata <= write ? 32'd0 : response_data;
+        end else if (blocked_synced) begin
           if (patience == '0) begin
-            request <= 1'b0;
             waiting <= 1'b0;
+            sent <= 1'b0;
             ready <= 1'b1;
             apb_pslverr <= 1'b1;
           end else begin
             patience <= patience - 2'd1;
           end
-        end else if (request && acknowledge_synced && answer_tag_synced != tag) begin
-          request <= 1'b0;
-        end else if (request && acknowledge_synced) begin
-          request <= 1'b0;
-          waiting <= 1'b0;
-          ready <= 1'b1;
-          apb_pslverr <= response_error;
-          apb_prdata <= write ? 32'd0 : response_data;
-        end else if (!request && !acknowledge_synced) begin
-          request <= 1'b1;
         end
       end
     end

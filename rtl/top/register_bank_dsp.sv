@@ -6,9 +6,7 @@ module register_bank_dsp (
   input  logic [10:2]  address,
   input  logic         write,
   input  logic [31:0]  write_data,
-  input  logic [1:0]   tag,
   output logic         acknowledge,
-  output logic [1:0]   answer_tag,
   output logic         blocked,
   output logic         response_error,
   output logic [31:0]  response_data,
@@ -65,67 +63,21 @@ module register_bank_dsp (
   logic [10:2] access_address;
   logic        access_write;
   logic [31:0] access_data;
-  logic [1:0]  access_tag;
-  logic        access_sample_lane_space;
-  logic [10:2] access_sample_address;
-  logic        access_sample_write;
-  logic [31:0] access_sample_data;
-  logic [1:0]  access_sample_tag;
-  logic        consistent;
-  logic        holding;
-  logic        held_again;
+  logic        take;
   logic        perform;
 
-  // A request can be one that an APB reset withdrew while dsp_clk was stopped, and the APB side
-  // can then load the next access on the very edge that copies it. The access registers are
-  // therefore sampled on every edge until the request arrives, and the copy counts only when it
-  // equals the sample of the edge before. The APB side loads them at most once in several
-  // dsp_clk cycles, so a mixed copy is taken again, at most twice.
-  always_ff @(posedge clock) begin
-    if ((state == IDLE || state == ANSWER) && !request_synced) begin
-      access_sample_lane_space <= lane_space;
-      access_sample_address <= address;
-      access_sample_write <= write;
-      access_sample_data <= write_data;
-      access_sample_tag <= tag;
-    end else if (state == EXECUTE && !consistent && request_synced) begin
-      access_sample_lane_space <= access_lane_space;
-      access_sample_address <= access_address;
-      access_sample_write <= access_write;
-      access_sample_data <= access_data;
-      access_sample_tag <= access_tag;
-    end
-  end
+  // The APB side loads the access registers an apb_clk edge before it raises the request and
+  // holds them until it has seen the acknowledge fall, and an APB reset does not withdraw a
+  // request, so the registers are settled whenever the request is seen here.
+  assign take = state == IDLE && request_synced && !blocked_held;
+  assign perform = state == EXECUTE;
 
   always_ff @(posedge clock) begin
-    if ((state == IDLE && request_synced && !blocked_held) || (state == EXECUTE && !consistent && request_synced)) begin
+    if (take) begin
       access_lane_space <= lane_space;
       access_address <= address;
       access_write <= write;
       access_data <= write_data;
-      access_tag <= tag;
-    end
-  end
-
-  // A read leaves its data field unused, and PWDATA need not be driven in a read.
-  assign consistent = {access_lane_space, access_address, access_write, access_tag}
-                      == {access_sample_lane_space, access_sample_address, access_sample_write, access_sample_tag}
-                   && (!access_write || access_data == access_sample_data);
-
-  // An access whose tag is that of the held answer has been performed already, and the APB side
-  // sent it again after it had dropped its request. It gets the held answer and is not performed
-  // twice.
-  assign held_again = holding && access_tag == answer_tag;
-  assign perform = state == EXECUTE && consistent && !held_again;
-
-  // the tag goes back beside the acknowledge
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      answer_tag <= 2'd0;
-      holding <= 1'b0;
-    end else if (perform) begin
-      answer_tag <= access_tag;
-      holding <= 1'b1;
     end
   end
 
@@ -258,17 +210,11 @@ module register_bank_dsp (
       cfg_req <= '0;
       case (state)
         IDLE: begin
-          if (request_synced && !blocked_held)
+          if (take)
             state <= EXECUTE;
         end
         EXECUTE: begin
-          if (!consistent) begin
-            if (!request_synced)
-              state <= IDLE;
-          end else if (held_again) begin
-            acknowledge <= 1'b1;
-            state <= ANSWER;
-          end else if (!is_lane) begin
+          if (!is_lane) begin
             response_error <= 1'b0;
             response_data <= access_write ? 32'd0 : local_data;
             acknowledge <= 1'b1;

@@ -322,9 +322,7 @@ module visor_eq (
   logic [10:2]  bank_address;
   logic         bank_write;
   logic [31:0]  bank_write_data;
-  logic [1:0]   bank_tag;
   logic         bank_acknowledge;
-  logic [1:0]   bank_answer_tag;
   logic         bank_blocked;
   logic         bank_error;
   logic [31:0]  bank_data;
@@ -356,9 +354,7 @@ module visor_eq (
     .address(bank_address),
     .write(bank_write),
     .write_data(bank_write_data),
-    .tag(bank_tag),
     .acknowledge(bank_acknowledge),
-    .answer_tag(bank_answer_tag),
     .blocked(bank_blocked),
     .response_error(bank_error),
     .response_data(bank_data)
@@ -372,9 +368,7 @@ module visor_eq (
     .address(bank_address),
     .write(bank_write),
     .write_data(bank_write_data),
-    .tag(bank_tag),
     .acknowledge(bank_acknowledge),
-    .answer_tag(bank_answer_tag),
     .blocked(bank_blocked),
     .response_error(bank_error),
     .response_data(bank_data),
