@@ -67,9 +67,9 @@ module register_bank_apb #(
   // has ended: request low and the acknowledge seen low. The bus holds it stable in its access
   // phase. The request rises on the same edge, and the dsp side copies the registers two of its
   // edges after it first sees the request, so they have settled; they stay unchanged until the
-  // acknowledge of that request has been seen low again. The load depends on registers alone, not
-  // on the reset, so an APB reset asserted near the edge cannot part the request from the access.
-  assign load = waiting && !sent && !request && !acknowledge_synced && !blocked_synced;
+  // acknowledge of that request has been seen low again. A reset asserted before the edge stops
+  // the load, since the master may change the bus with it.
+  assign load = waiting && apb_reset_n && !sent && !request && !acknowledge_synced && !blocked_synced;
 
   // access registers, held from request to acknowledge, have no reset
   always_ff @(posedge apb_clock) begin
