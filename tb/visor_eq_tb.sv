@@ -2882,15 +2882,19 @@ module visor_eq_tb;
   localparam int ONCE_RETURNS = 52;
   localparam int ONCE_WORDS = 64;
 
+  // further reads cut while dsp_clk stays stopped
+  localparam int ONCE_MORE_CUTS = 2;
+  localparam int ONCE_CUT_WAIT = 4;
+  localparam int ONCE_RETURN_STRIDE = 4;
+
   logic [31:0] captured_low [ONCE_WORDS + 1];
-  int once_misses [2];
 
   // A read of SEQ_STATUS is cut by apb_presetn while dsp_clk is stopped, and
   // the access that follows the reset leaves a trace when it is performed
   // twice: kind 0 reads CAP_DATA_LO of lane 4, which moves CAP_ADDR on, and
   // kind 1 writes ARM_APPLY to port 0, which sets cmd_err when it finds the
   // apply already armed.
-  task automatic once_trial(input int kind, input int stop, input int step, input int index,
+  task automatic once_trial(input int kind, input int more_cuts, input int stop, input int step, input int index,
                             output string outcome);
     int word;
     logic [15:0] new_address;
@@ -2908,6 +2912,9 @@ module visor_eq_tb;
     what = $sformatf("%s, dsp_clk stopped %0d rises after the cut request and back %0d periods into the new access",
                      kind == 0 ? $sformatf("CAP_DATA_LO read of lane 4 word %0d", word) : "ARM_APPLY of port 0",
                      stop, step);
+    if (more_cuts > 0) begin
+      what = $sformatf("%s, %0d more reads cut", what, more_cuts);
+    end
     if (kind == 0) begin
       write(lane_reg(4, CAP_ADDR), 32'(word));
     end
@@ -2937,6 +2944,29 @@ module visor_eq_tb;
     #0.002;
     apb_presetn = 1'b1;
     repeat (3) @(negedge apb_clk);
+
+    // more cut reads, ports 0 and 1 in turn
+    /*verilator unroll_disable*/
+    for (int cut = 0; cut < more_cuts; cut++) begin
+      fork
+        begin
+          apb.access(1'b0, port_reg(cut % 2, SEQ_STATUS), 32'h0, cut_data, cut_error, cut_done, 1);
+        end
+        begin
+          repeat (ONCE_CUT_WAIT - 1) @(negedge apb_clk);
+          set_reset("apb", 1'b0);
+        end
+      join
+      if (cut_done && (cut_error || (cut_data & SEQ_MASK) !== 32'h0)) begin
+        fail($sformatf("%s: cut read %0d of port %0d completed with dsp_clk stopped, pslverr %0b and data %08h",
+                       what, cut + 2, cut % 2, cut_error, cut_data));
+      end
+      repeat (3) @(negedge apb_clk);
+      #0.002;
+      apb_presetn = 1'b1;
+      repeat (3) @(negedge apb_clk);
+    end
+
     fork
       begin
         apb.access(kind == 1, new_address, kind == 1 ? ARM_APPLY : 32'h0, data, error, done, 1);
@@ -2962,7 +2992,6 @@ module visor_eq_tb;
         outcome = ".";
       end
       if (outcome != ".") begin
-        once_misses[0]++;
         fail($sformatf("%s: done %0b pslverr %0b, read %08h (word %0d holds %08h, word %0d %08h), CAP_ADDR then %0d",
                        what, done, error, data, word, captured_low[word], word + 1, captured_low[word + 1], after));
       end
@@ -2979,7 +3008,6 @@ module visor_eq_tb;
         outcome = ".";
       end
       if (outcome != ".") begin
-        once_misses[1]++;
         fail($sformatf("%s: done %0b pslverr %0b, SEQ_STATUS then %08h, apply_armed and no cmd_err expected",
                        what, done, error, after));
       end
@@ -3009,7 +3037,8 @@ module visor_eq_tb;
   // sets CAP_ADDR first, so that a second read shows in the word returned
   // and in CAP_ADDR.
   task automatic test_presetn_performed_once();
-    string map [2][ONCE_STOPS];
+    string map [2][ONCE_MORE_CUTS + 1][ONCE_STOPS];
+    int misses [2][ONCE_MORE_CUTS + 1];
     int index;
 
     reset_everything();
@@ -3034,36 +3063,68 @@ module visor_eq_tb;
       end
     end
 
-    once_misses[0] = 0;
-    once_misses[1] = 0;
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 2; kind++) begin
+      /*verilator unroll_disable*/
+      for (int more_cuts = 0; more_cuts <= ONCE_MORE_CUTS; more_cuts++) begin
+        misses[kind][more_cuts] = 0;
+        /*verilator unroll_disable*/
+        for (int stop = 0; stop < ONCE_STOPS; stop++) begin
+          map[kind][more_cuts][stop] = "";
+        end
+      end
+    end
+
+    // with more cut reads only CAP_DATA_LO runs, on every fourth return,
+    // offset by the stop, so that the stops together take every return
     index = 0;
     /*verilator unroll_disable*/
     for (int stop = 0; stop < ONCE_STOPS; stop++) begin
-      map[0][stop] = "";
-      map[1][stop] = "";
       /*verilator unroll_disable*/
       for (int step = 0; step < ONCE_RETURNS; step++) begin
         /*verilator unroll_disable*/
-        for (int kind = 0; kind < 2; kind++) begin
-          string outcome;
-          once_trial(kind, stop, step, index, outcome);
-          map[kind][stop] = {map[kind][stop], outcome};
+        for (int more_cuts = 0; more_cuts <= ONCE_MORE_CUTS; more_cuts++) begin
+          /*verilator unroll_disable*/
+          for (int kind = 0; kind < 2; kind++) begin
+            string outcome;
+            if (more_cuts > 0 && (kind != 0 || step % ONCE_RETURN_STRIDE != stop % ONCE_RETURN_STRIDE)) begin
+              continue;
+            end
+            once_trial(kind, more_cuts, stop, step, index, outcome);
+            while (map[kind][more_cuts][stop].len() < step) begin
+              map[kind][more_cuts][stop] = {map[kind][more_cuts][stop], " "};
+            end
+            map[kind][more_cuts][stop] = {map[kind][more_cuts][stop], outcome};
+            if (outcome != ".") begin
+              misses[kind][more_cuts]++;
+            end
+            if (kind == 0) begin
+              index++;
+            end
+          end
         end
-        index++;
       end
     end
 
     // one line a stop, one mark a return: . once, 2 twice, 0 not performed,
-    // e pslverr or no completion, x another result
+    // e pslverr or no completion, x another result, blank not run
     /*verilator unroll_disable*/
     for (int kind = 0; kind < 2; kind++) begin
       /*verilator unroll_disable*/
-      for (int stop = 0; stop < ONCE_STOPS; stop++) begin
-        info($sformatf("%s, stop %2d: %s", kind == 0 ? "CAP_DATA_LO" : "ARM_APPLY", stop, map[kind][stop]));
+      for (int more_cuts = 0; more_cuts <= ONCE_MORE_CUTS; more_cuts++) begin
+        int trials;
+        if (kind != 0 && more_cuts > 0) begin
+          continue;
+        end
+        /*verilator unroll_disable*/
+        for (int stop = 0; stop < ONCE_STOPS; stop++) begin
+          info($sformatf("%s, %0d more cut, stop %2d: %s", kind == 0 ? "CAP_DATA_LO" : "ARM_APPLY", more_cuts, stop,
+                         map[kind][more_cuts][stop]));
+        end
+        trials = more_cuts == 0 ? ONCE_STOPS * ONCE_RETURNS : ONCE_STOPS * ONCE_RETURNS / ONCE_RETURN_STRIDE;
+        info($sformatf("%s after apb_presetn and %0d more cut reads: %0d of %0d trials not performed exactly once",
+                       kind == 0 ? "CAP_DATA_LO read" : "ARM_APPLY write", more_cuts, misses[kind][more_cuts], trials));
       end
-      info($sformatf("%s after apb_presetn: %0d of %0d trials not performed exactly once",
-                     kind == 0 ? "CAP_DATA_LO read" : "ARM_APPLY write", once_misses[kind],
-                     ONCE_STOPS * ONCE_RETURNS));
     end
     check(port_reg(0, SEQ_STATUS), 32'h0, CMD_ERR | APPLY_ARMED, "SEQ_STATUS of port 0 at the end");
     check(FIFO_STATUS, 32'h0, 32'hffff_ffff, "FIFO_STATUS at the end");
