@@ -17,16 +17,19 @@ set cts_extra {}
 
 # light loads of the tree: gate roots and leaves of at most cts_light_leaf_max registers
 set cts_light_buffer BUFx4_ASAP7_75t_L
-set cts_light_leaf_max 8
+set cts_light_leaf_max 10
 
 # the strip's delay chain, which brings its registers level with the lanes' registers
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_chain_max 24
 
 # Spread of the RX FIFO words' clock gates at SS on global routes, and the delay of one delay buffer
-# at a gate's clock input, from the strip's chain steps at SS
-set rx_word_spread 30
+# at a gate's clock input, from the strip's chain steps at SS. A BUFx2 gives about a BUFx4's delay
+# there for half its internal energy.
+set rx_word_spread 40
 set rx_word_step 26
+set rx_word_buffer BUFx2_ASAP7_75t_L
+set tx_port_spread 40
 
 # delay cells behind the AFE sample inputs and the transmit symbol inputs, at most hold_pad_max a
 # port
@@ -44,5 +47,23 @@ set hold_pad_max 3
 # the transfer registers on short paths. A hold buffer that the tree stage put on the port's own
 # net (an HB4, 80.8 ps at SS) left -76.7 ps of setup at global route, where the same port's hold
 # slack was 91 ps or more at FF. Hold repair leaves that net alone and buffers the short paths'
-# own loads.
-set_dont_touch [get_nets pcs_tx_valid*]
+# own loads. The net kept is the one behind the port's input buffer, from the tree stage on: the
+# placement stage buffers the port and repairs the net as it does any other.
+proc keep_port_nets {pattern} {
+  set db_block [ord::get_db_block]
+  if {$db_block eq "NULL" || [$db_block findNet clknet_strip] eq "NULL"} {
+    return
+  }
+  foreach bterm [$db_block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    set loads [expr {[$bterm getNet] eq "NULL" ? {} : [[$bterm getNet] getITerms]}]
+    set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+    if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      error "port [$bterm getName] should drive its input buffer alone"
+    }
+    set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
+  }
+}
+keep_port_nets pcs_tx_valid*

@@ -531,7 +531,8 @@ puts "wide leaves: $copies buffer copies, $moved_to_part buffers moved to their 
 # register far from that net's buffer then takes a long wire of the branch alone: data_mode[0]
 # reached 186 ps of slew at TT at global route behind a wire repeater that timing repair put on
 # that wire. Such a register, more than half a leaf span from the buffer, gets a leaf buffer of
-# its own beside it, fed from the same net.
+# its own beside it, fed from the same net. A BUFx4 drives the one pin, as a light leaf does: as
+# BUFx12s, the 68 such leaves of 5c66266 drew 0.463 mW of the top's 6.575 mW.
 set branch_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -563,7 +564,7 @@ foreach net [$block getNets] {
   foreach iterm $far {
     lassign [$iterm getAvgXY] found x y
     $iterm disconnect
-    $iterm connect [clock_buffer branch_leaf_$branch_leaves $cts_pin_buffer $net [microns $x] [microns $y]]
+    $iterm connect [clock_buffer branch_leaf_$branch_leaves $cts_light_buffer $net [microns $x] [microns $y]]
     incr branch_leaves
   }
 }
@@ -578,7 +579,7 @@ puts "leaf buffers for registers on branch nets: $branch_leaves"
 # gate roots held 0.19 mW and the 530 leaves of at most eight registers 0.61 mW of the 2.64 mW of
 # clock power. Both kinds drive a light load, so they become BUFx4; the strip's balance below and
 # the tree stage's repair then read the new delays. With leaves of up to twelve registers the
-# worst register clock slew at SS rose from 41 to 58 ps (limit 60 ps at TT), so the bound is eight.
+# worst register clock slew at SS rose from 41 to 58 ps (limit 60 ps at TT), and the bound is ten.
 set light_leaves 0
 set light_roots 0
 set light_master [[ord::get_db] findMaster $cts_light_buffer]
@@ -614,6 +615,22 @@ foreach inst [$block getInsts] {
   }
 }
 puts "light tree buffers: $light_leaves leaves of at most $cts_light_leaf_max registers, $light_roots clock gate roots"
+
+# The tree builder balances its branches with chains of BUFx12 delay buffers, 49 of them in
+# 5c66266 (0.38 mW). A link that drives one pin becomes a BUFx4. Each is some 5 ps slower at SS,
+# which moves the afe_rx_clk chain to the reset synchronizers of the RX FIFO clear, 54 ps early
+# on the words at global route, level with them (global routes of 5c66266, BUFx4 in place).
+set light_links 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]] || [[$inst getMaster] getName] ne $cts_buffers} {
+    continue
+  }
+  if {[llength [[[$inst findITerm Y] getNet] getITerms]] == 2} {
+    $inst swapMaster $light_master
+    incr light_links
+  }
+}
+puts "light delay chain links: $light_links"
 
 # the balance of the copies beyond the keep-out left placement parasitics, which insert_buffer
 # below must find current
@@ -937,7 +954,7 @@ while {1} {
   }
 }
 
-# RX FIFO words on global routes
+# port registers on global routes
 # The RX FIFO words are the port registers of afe_rx_data, and the tree reaches them through
 # some 85 clock gates and gate clones. The tree builder's placement estimate takes no wire round
 # the keep-out, and global routes do. At global route of the first run with the copies above, the
@@ -945,59 +962,67 @@ while {1} {
 # port skew limit of 62.5 ps. The die is routed globally here, and every gate whose words come
 # more than rx_word_spread before those of the latest gate takes delay buffers at its clock input.
 # A second round on new global routes takes the legalized buffers' wires into account: one round
-# left a spread of 88 ps at the global route stage.
+# left a spread of 88 ps at the global route stage. The afe_tx_data registers are balanced the
+# same way at their leaf buffers' inputs: port 0's, across the keep-out, came 90 ps after port 1's
+# at SS at global route (trial of c5a8ce5's tree), against 66 ps in 5c66266.
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-set word_delays 0
 for {set round 0} {$round < 2} {incr round} {
   detailed_placement
   pin_access
   global_route -congestion_iterations 100
   estimate_parasitics -global_routing
-  set word_gates [dict create]
+  set word_points [dict create]
+  set tx_points [dict create]
   foreach inst [$block getInsts] {
-    if {![string match u_rx_fifo.storage* [$inst getName]]} {
-      continue
+    set name [$inst getName]
+    if {[string match u_rx_fifo.storage* $name]} {
+      set net [[$inst findITerm CLK] getNet]
+      set gate ""
+      while {$gate eq ""} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+          set gate $driver
+        } elseif {[$driver findITerm A] ne "NULL"} {
+          set net [[$driver findITerm A] getNet]
+        } else {
+          error "no clock gate ahead of $name"
+        }
+      }
+      dict lappend word_points [$gate getName]/CLK [get_property [get_pins $name/CLK] arrival_max_rise]
+    } elseif {[string match g_tx*.u_tx_fifo.afe_data* $name]} {
+      set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+      set leaf_pin [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
+      dict lappend tx_points [$leaf getName]/$leaf_pin [get_property [get_pins $name/CLK] arrival_max_rise]
     }
-    set net [[$inst findITerm CLK] getNet]
-    set gate ""
-    while {$gate eq ""} {
-      set driver [[$net getFirstOutput] getInst]
-      if {[string match ICG* [[$driver getMaster] getName]]} {
-        set gate $driver
-      } elseif {[$driver findITerm A] ne "NULL"} {
-        set net [[$driver findITerm A] getNet]
-      } else {
-        error "no clock gate ahead of [$inst getName]"
+  }
+  foreach {kind points spread} [list words $word_points $rx_word_spread afe_tx_data $tx_points $tx_port_spread] {
+    set means [dict map {point arrivals} $points {
+      expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}
+    }]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    set added 0
+    dict for {point mean} $means {
+      set count [expr {int(ceil(($latest - $spread - $mean) / $rx_word_step))}]
+      if {$count < 1} {
+        continue
+      }
+      lassign [split $point /] inst_name pin_name
+      set inst [$block findInst $inst_name]
+      lassign [$inst getLocation] x y
+      set pin [$inst findITerm $pin_name]
+      for {set index 0} {$index < $count} {incr index} {
+        set input [$pin getNet]
+        $pin disconnect
+        $pin connect [clock_buffer ${inst_name}_port_delay_${round}_$index $rx_word_buffer $input [microns $x] [microns $y]]
+        incr added
       }
     }
-    dict lappend word_gates [$gate getName] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    puts [format "%s, round %d: %d points from %.1f to %.1f ps at SS, %d delay buffers" \
+      $kind $round [dict size $means] $earliest $latest $added]
   }
-  set gate_means [dict map {gate arrivals} $word_gates {
-    expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}
-  }]
-  set latest [tcl::mathfunc::max {*}[dict values $gate_means]]
-  set earliest [tcl::mathfunc::min {*}[dict values $gate_means]]
-  set added 0
-  dict for {gate mean} $gate_means {
-    set count [expr {int(ceil(($latest - $rx_word_spread - $mean) / $rx_word_step))}]
-    if {$count < 1} {
-      continue
-    }
-    set inst [$block findInst $gate]
-    lassign [$inst getLocation] x y
-    set clock_pin [$inst findITerm CLK]
-    for {set index 0} {$index < $count} {incr index} {
-      set input [$clock_pin getNet]
-      $clock_pin disconnect
-      $clock_pin connect [clock_buffer ${gate}_word_delay_${round}_$index $cts_delay_buffer $input [microns $x] [microns $y]]
-      incr added
-    }
-  }
-  incr word_delays $added
-  puts [format "RX FIFO words, round %d: %d clock gates from %.1f to %.1f ps at SS, %d delay buffers" \
-    $round [dict size $gate_means] $earliest $latest $added]
 }
 
 # delay cells behind the AFE sample inputs
@@ -1006,6 +1031,7 @@ for {set round 0} {$round < 2} {incr round} {
 # serve all of its storage registers at once.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+keep_port_nets pcs_tx_valid*
 estimate_parasitics -placement
 source flow/lib/hold_pad.tcl
 
