@@ -622,9 +622,8 @@ Path
 APB enters on the west edge beside the strip. The APB side of the register
 bank (``u_bank_apb``, ``apb_clk``) holds the access in registers without reset
 and raises ``request``. The ``dsp_clk`` side (``u_bank_dsp``) passes the
-request through a two-stage synchronizer, samples the held access into its
-``access_sample_*`` registers and copies it into its ``access_*`` registers,
-all under a crossing bound of 1176 ps. A lane access then
+request through a two-stage synchronizer and copies the held access into its
+``access_*`` registers, under a crossing bound of 1176 ps. A lane access then
 loads ``cfg_req[L]`` for the addressed lane and ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata``, which all eight lanes share. The lane reads only bits 11:0 of
 ``cfg_wdata``. Its answer returns on ``cfg_ack``, ``cfg_err`` and

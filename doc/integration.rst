@@ -253,8 +253,9 @@ keep ``dsp_clk`` and the AFE clocks running while a FIFO side leaves reset.
 Any clock may stop and start again in operation. Accesses to ``dsp_clk``
 registers wait while ``dsp_clk`` is stopped, and the RX FIFO overflows if
 ``dsp_clk`` stops while ``afe_rx_clk`` runs. An access made after an
-``apb_presetn`` is performed once with its own result, wherever ``dsp_clk``
-stops and starts again (*Visor-EQ specification*, section APB to dsp_clk).
+``apb_presetn`` waits for the handshake of any access that the reset cut,
+which ``dsp_clk`` must run to end, and is then performed once with its own
+result (*Visor-EQ specification*, section APB to dsp_clk).
 
 Unused feedthrough ports
 ========================

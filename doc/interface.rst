@@ -335,9 +335,10 @@ Where requests meet
    * - an access made after ``apb_presetn`` while an earlier access waits on
        the dsp side (for example with ``dsp_clk`` stopped)
      - the new access is performed exactly once and answered with its own
-       result, wherever ``dsp_clk`` stops and starts again. The earlier
-       access may or may not have been performed, and a write lands
-       completely or not at all.
+       result, after any number of resets and wherever ``dsp_clk`` stops and
+       starts again. An earlier access whose request was up is performed once
+       when ``dsp_clk`` runs, and its answer is dropped; one that had not
+       raised its request is not performed.
    * - APB access during ``afe_rx_rst_n`` or ``afe_tx_rst_n``
      - completes normally
    * - APB write to ``FIFO_STATUS`` or ``SEQ_STATUS`` in the cycle that sets a

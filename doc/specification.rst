@@ -441,31 +441,16 @@ flag that tells the APB side of this is that register OR the ``dsp_clk`` side's
 reset, so a reset asserted while ``dsp_clk`` is stopped still reaches the APB
 side.
 
-An ``apb_presetn`` drops the request while the ``dsp_clk`` side may hold the
-access, or, with ``dsp_clk`` stopped, still see the request in its
-synchronizer. Three rules keep every access performed once:
+``apb_presetn`` does not reset the request register. A request that is up
+when the APB side is reset runs its handshake to the end whenever ``dsp_clk``
+runs, the ``dsp_clk`` side performs that access once, and the APB side drops
+its answer. A new access waits until that acknowledge has been seen low, and
+is then loaded into the access registers on the edge that raises its request.
+The registers therefore never change while the ``dsp_clk`` side can copy them,
+and every acknowledge belongs to the request that is up. The request falls
+when the acknowledge arrives, or when the blocked flag is seen, which also
+clears it at power-up while ``dsp_rst_n`` is asserted.
 
-* Each access carries a two-bit tag, which no reset clears. While the
-  ``dsp_clk`` side is in reset and no access waits, the tag follows the one
-  that the ``dsp_clk`` side returns, which its reset sets to 0. A new access takes
-  the next value after the tag of the access before it, skipping the tag that
-  the ``dsp_clk`` side returned as synchronized in this ``apb_clk`` cycle and
-  the one before.
-* The ``dsp_clk`` side samples the access registers on every edge while it
-  sees the request low, copies them on the edge at which it takes the request,
-  and uses the copy only if it equals the sample of the edge before (a
-  read's data field aside, which the read leaves unused), else it copies
-  again while the request stays. The APB side loads them at most once
-  in two ``apb_clk`` cycles, so a copy taken on a loading edge is never used.
-* The ``dsp_clk`` side keeps its last answer and returns the tag of the
-  performed access beside its acknowledge. An access whose tag equals that
-  tag is answered with the kept answer and not performed again. Its own reset
-  clears the kept answer.
-
-An answer whose tag differs from the waiting access's belongs to an earlier
-access. The APB side drops it, waits for the acknowledge to fall and sends the
-access again, and a resent access that the ``dsp_clk`` side has performed
-already gets the kept answer.
 A lane register is reached over the lane's register bus, and the lane's answer
 is registered beside its column before the bank takes it, one cycle after the
 lane answered. ``apb_pready`` is driven from the APB side when the acknowledge
@@ -676,8 +661,7 @@ low and holds while it is high, so an enable that is 1 in a cycle gives the
 rising edge at the end of that cycle to the group, and the first edge after a
 gated stretch is the one that ends the cycle in which the enable rose. Every
 gate takes ``scan_en`` as its test enable. A gated register keeps its value,
-and no output of either level differs in any cycle, valid or not, from
-release 1.0.
+so the gating changes no output of either level in any cycle, valid or not.
 
 Synthesis gates every group of at least eight flops that shares a load
 condition in the RTL. A group's enable is its load condition OR its
