@@ -524,3 +524,12 @@ names the commit whose RTL and scripts it ran.
      - 0
      - 0
      - 18,347 cells, 3,028.1 um2
+   * - `Top with the handshake run to the end <top_handshake_end.rst>`_
+     - ``visor_eq``
+     - ``71136bf`` (RTL of ``c5a8ce5``) by ``make`` from synthesis through both ECO stages and sign-off: the top's own power (5.864 mW), the port buffers, hold, port skews and clock slew (33.4 ps) pass, and so do all 18 read-back comparisons; open: setup -45.2 ps on ``pcs_tx_valid[0]`` to ``tx_ready``, slew at ECO repeaters, one M2 marker, record; power 94.91 mW
+     - -45.2
+     - -45.2
+     - +4.9
+     - 0
+     - 1
+     - 18,633 cells, 3,002.2 um2

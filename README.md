@@ -24,24 +24,27 @@ figures.
 The checkout holds release 1.1 in progress: the same design at the same
 clocks, outline, latency and throughput, with its clocks gated to save power
 (see *Release 1.1: power*), the repair of the top's crossings, and the
-register handshake that performs every access after `apb_presetn` once (see
+register handshake that runs a request cut by `apb_presetn` to its end (see
 *RTL freeze*). It is not signed off. The lane gives SIGNOFF PASS. The top of
-`5c66266`, with the RTL of `791eeb7`, built by `make` from synthesis on (the
-lane's databases kept), went through detailed route (10 markers) and both ECO
-stages (0 markers). Its sign-off passes 25 checks, among them the function
-checks, crossings, routing, DRC, LVS and IR drop, with setup +16.3 ps at SS,
-hold +5.3 ps at FF, the port skew of `afe_rx_clk` at 56.3 ps against 62.5 ps
-and the clock slew at TT at 34.9 ps against 60 ps. Four stay open, each listed
-in `signoff/pending` with its cause: the top's own cells draw 6.575 mW against
-the goal of 6.0 mW (95.62 mW in all), 0.867 mW of it in the clock buffers that
-the tree stage adds for skew and slew; `pcs_tx_valid[0]` and `[1]` have no
-input buffer; 10 to 14 pins at the second ECO stage's repeaters exceed the
-slew limit (0.356 ns against 0.32 ns at FF); and the record figures differ
-from release 1.0's. Flat timing of both levels meets setup and hold in both
-modes (+15.9 ps of setup at SS, +5.3 ps of hold at FF), the scan shift,
-four-state, floorplan, SLVT and IR-sum checks pass, and the hand-off views
-read back within 10 ps in all 18 comparisons (*Top with the register
-handshake mended*).
+`71136bf`, with the RTL of `c5a8ce5`, built by `make` from synthesis on (the
+lane's databases kept), went through detailed route (26 markers) and both ECO
+stages (1 marker). Its sign-off passes 25 checks, among them the function
+checks, crossings, DRC, LVS, IR drop, the power goal (the top's own cells
+5.864 mW against 6.0 mW, 94.91 mW in all), the port buffers and the clocks:
+hold +4.9 ps at FF, port skews at SS of 33.0 ps (`afe_rx_clk`), 52.2 ps
+(`afe_tx_clk`, limit 62.5 ps) and 53.8 ps (`dsp_clk`, limit 58.8 ps), and
+clock slew at TT 33.4 ps against 60 ps. Four stay open, each listed in
+`signoff/pending` with its cause: setup at SS misses by 45.2 ps on the one
+path from `pcs_tx_valid[0]` to `tx_ready`, behind a hold buffer that the ECO
+put on the port net ahead of its input buffer; 12 to 13 pins at the second
+ECO stage's repeaters exceed the slew limit (0.450 ns against 0.32 ns at FF);
+one M2 spacing marker against an obstruction is left from the second ECO
+stage's route; and the record figures differ from release 1.0's. Flat timing
+of both levels meets hold in both modes (+4.9 ps at FF) and setup in shift
+mode, and misses setup in the functional mode at SS by 45.5 ps on the same
+path. The scan shift, four-state, floorplan, SLVT and IR-sum checks pass, and
+the hand-off views read back within 10 ps in all 18 comparisons (*Top with
+the handshake run to the end*).
 Runs and their records are in `runs/`.
 
 ## RTL freeze
@@ -56,21 +59,18 @@ answers registered beside each column (`8dba5fc`, from the global route's
 release 1.1's clock gating changed it in `1604ceb`, and the repair of the
 top's crossings in `fb0b550` and `bc3f416`: each FIFO clear request and the
 register bank's blocked flag carry their own side's reset as a level, so a
-reset asserted while its clock is stopped reaches the other side, and each
-register access carries a tag, so an answer to an access from before
-`apb_presetn` is refused (*Visor-EQ specification*, sections Resets and
-Clock-domain crossings). The bench's runs `reset_afe_rx` and
-`reset_afe_tx_apb` each go on with a test of these faults, which fails on the
-RTL before the repair. The register handshake was mended once more in
-`f81837b`, so that an access after `apb_presetn` is performed exactly once:
-the dsp side uses a copy of the access only when it equals the sample of the
-edge before, it answers an access that carries the tag of its kept answer
-with that answer, and the two-bit tag survives an APB reset (*Visor-EQ
-specification*, section APB to dsp_clk). The run `reset_dsp` goes on with
-`presetn_performed_once`, which found 16 of 832 reads and 26 of 832 commands
-performed twice on the RTL before `f81837b` and none after it. In `791eeb7` a
-read's copy is judged without its data field, since the four-state run, which
-leaves PWDATA undriven in a read, found the first access never answered.
+reset asserted while its clock is stopped reaches the other side (*Visor-EQ
+specification*, sections Resets and Clock-domain crossings). The bench's runs
+`reset_afe_rx` and `reset_afe_tx_apb` each go on with a test of these faults,
+which fails on the RTL before the repair. The register handshake took its
+present form in `9552ff1` and `c5a8ce5`: `apb_presetn` does not reset the
+request, so an access that the reset cuts runs its handshake to the end and
+the next access waits for it (*Visor-EQ specification*, section APB to
+dsp_clk). The run `reset_dsp` goes on with `presetn_performed_once`, which
+cuts one to three accesses by `apb_presetn` while `dsp_clk` is stopped and
+then checks that a `CAP_DATA_LO` read or an `ARM_APPLY` is performed exactly
+once. On the RTL of `049e821` it finds 13 of 208 reads after three cuts never
+performed, and none on the present RTL.
 At 53% utilization the lane is 133.056 x 63.45 um (8,442.4 um2), and the die
 that it yields is 579.312 x 196.830 um (114,026.0 um2, 2.94:1).
 
@@ -143,11 +143,11 @@ control pipeline and column answer registers load only when they can change.
 The plan, its figures and its review are in `runs/power_plan.rst`,
 `runs/power_profile.rst` and the rows P1 to P10 of `doc/design_review.rst`.
 Every output of the lane equals release 1.0's in every cycle of every bench
-run, and so does every output of the top, except where the crossing repair
-moves the cycle at which an output answers a reset: `reset_dsp` differs from
-cycle 11,731, and the two runs that go on with the stopped-clock tests fail on
-release 1.0, so they are not compared (`make output-compare`, 28 of 36 of the
-top's comparisons equal on `5d35820`; *Output comparison with release 1.0*,
+run, and so does every output of the top in the nine runs that do not test
+resets. The three runs that go on with the stopped-clock tests (`reset_dsp`,
+`reset_afe_rx`, `reset_afe_tx_apb`) fail on release 1.0, so they are not
+compared (`make output-compare`, 27 of 36 of the top's comparisons and 9 of 9
+of the lane's equal on `f8eb3bd`; *Output comparison with release 1.0*,
 section Reset runs after the crossing repair).
 
 | Figure, TT, workload run | Goal | Release 1.0 | Release 1.1 | Run |
@@ -157,12 +157,12 @@ section Reset runs after the crossing repair).
 | lane clock network, flops, combinational | | 1.77, 3.63, 3.89 | 1.65, 2.34, 2.96 | power closure, lane at release 1.0's outline |
 | lane SRAMs, views and the specification's 3.2 mW | | 10.33 | 4.17 | power closure, lane at release 1.0's outline |
 | lane setup at SS, hold at FF | 0 or better | +43.5 ps, +8.0 ps | +39.7 ps, +12.1 ps | power closure, lane at release 1.0's outline |
-| `visor_eq` `power_mw` | at most 132 | 164.0 | 95.62 | top with the register handshake mended |
-| `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | 6.575, over the goal (5.688 in *Top with a wires-only band*) | top with the register handshake mended |
+| `visor_eq` `power_mw` | at most 132 | 164.0 | 94.91 | top with the handshake run to the end |
+| `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | 5.864 | top with the handshake run to the end |
 | top clock tree, flops, combinational, hold buffers | | 3.317, 2.110, 1.412, 0.240 | 2.562, 1.468, 1.387, 0.227 before the ECO stages | power profile, release 1.1 with light tree buffers, before ECO |
 | top setup at SS, hold at FF, extracted before ECO | 0 or better after ECO | +53.3 ps, -29.4 ps (release 1.0's first routed top) | +8.9 ps, -27.9 ps | power closure, second attempt: light tree buffers |
-| top setup at SS, hold at FF, sign-off | 0 or better | +75.4 ps, +0.6 ps | +16.3 ps, +5.3 ps | top with the register handshake mended |
-| top port skew at SS, `afe_rx_clk` | at most 62.5 ps | within the limit | 56.3 ps | top with the register handshake mended |
+| top setup at SS, hold at FF, sign-off | 0 or better | +75.4 ps, +0.6 ps | -45.2 ps (one path), +4.9 ps | top with the handshake run to the end |
+| top port skew at SS, `afe_rx_clk` | at most 62.5 ps | within the limit | 33.0 ps | top with the handshake run to the end |
 
 Every power figure rests on the SRAM views (typical only, abstract) and on
 the workload's activity without cell delays, so each is an estimate. The lane
@@ -216,25 +216,31 @@ balances the RX FIFO's clock gates on global routes, splits the channel
 groups by span and gives far registers leaf buffers of their own, which
 cleared the port skew of `afe_rx_clk`, the clock slew and the hold at FF, but
 its 229 new clock buffers took the top's own power from 5.688 to 6.575 mW
-(*Top with the register handshake mended*). A release
+(*Top with the register handshake mended*). `71136bf` makes the branch leaves,
+the tree builder's single-load delay links and the leaves of up to ten
+registers BUFx4s and the port delays BUFx2s, and balances `afe_tx_data` as
+well, which brought the top's own power to 5.864 mW (*Top with the handshake
+run to the end*). No ECO script or metal patch became unused: the ECO stages
+are the flow's own scripted stages. A release
 run must start with `signoff/pending` matching its outcome, since a pending
 row under which nothing fails fails the goals check. Release 1.1's own
 sign-off run from a clean checkout has not been made.
 
-Weak points found so far: the tree stage's clock buffers for skew and slew
-draw 0.867 mW and put the top's own power over its goal; `set_dont_touch` on
-the `pcs_tx_valid` nets, which keeps hold repair off the credit path to
-`tx_ready`, stands in settings that every stage reads, so those ports lost
-their input buffers; that credit path runs from the north pins to the strip
-and back and read -130.8 ps at global route and +16.3 ps at sign-off; the
-port skews of `afe_rx_clk` (56.3 ps, the clear synchronizer's register the
-earliest) and `afe_tx_clk` (54.7 ps) pass by less than 8 ps; the second ECO
-stage's slew repeaters leave 10 to 14 inputs at up to 0.356 ns; the APB side picks a new access's tag
-apart from the dsp side's tag as synchronized in this and the last cycle, a
-rule that only a sample mixing old and new bits needs, so the mutant that
-drops one half of it survives every bench run (`register_bank_apb.sv`, the
-compare with `answer_tag_synced` stuck at 1), and no RTL simulation shows a
-copy taken on a loading edge; the stopped-clock tests go on at the end of the
+Weak points found so far: the flow keeps hold repair off the `pcs_tx_valid`
+net behind each input buffer only, so the ECO's hold repair put a buffer on
+the port net ahead of it (22 ps), and the credit path to `tx_ready` runs from
+the north pins to the strip through three ECO slew repeaters and misses setup
+by 45.2 ps at sign-off; the top's own power meets its goal by 0.136 mW; the
+port skews of `dsp_clk` (53.8 ps against 58.8 ps, `transfer_sym[14]` the
+earliest) and `afe_tx_clk` (52.2 ps against 62.5 ps) pass by less than 11 ps;
+the second ECO stage's slew repeaters leave 12 to 13 inputs at up to
+0.450 ns, and its route one M2 marker; the first ECO stage's marker steps
+took 64 minutes for the last 39 markers; an
+`apb_presetn` that falls within the setup window of the `apb_clk` edge that
+loads an access can leave the request and the access registers apart, as it
+can any register with a synchronous reset, and no simulation covers that
+window; an access cut by `apb_presetn` after its request rose waits for
+`dsp_clk`, and so does every later access to a `dsp_clk` register; the stopped-clock tests go on at the end of the
 runs `reset_dsp`, `reset_afe_rx` and `reset_afe_tx_apb`, because the sign-off
 takes at most 12 bench runs, and they sweep six phases and whole `dsp_clk`
 periods only; the top's mutants leave two survivors in the new
@@ -245,12 +251,12 @@ lane's `cfg_rdata`, which the bank reads only behind an acknowledge); the
 lane's clock network fell less than its sinks, since every gate drives its
 registers through a leaf buffer of its own and four delay buffers lead the
 ungated registers; and the lane took 2,003 hold buffers against 1,141 (2,259
-at release 1.0's outline). At the top, the placement stage inserts 708 hold
+at release 1.0's outline). At the top, the placement stage inserts 733 hold
 buffers (release 1.0: 120), the global route's repair judges the nets that it
 changes on placement estimates until the route afresh, and the top's global
-route keeps no routing reserve on M4 to M7. The top's stages of `5c66266`
-took 2 h 3 min from synthesis to GDS on 15 cores, the detailed route and the
-ECO stages at 14 threads, and its sign-off 20 minutes.
+route keeps no routing reserve on M4 to M7. The top's stages of `71136bf`
+took 2 h 42 min from floorplan to GDS on 15 cores, the detailed route and the
+ECO stages at 14 threads, and its sign-off 22 minutes.
 
 ## Building
 
