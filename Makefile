@@ -28,7 +28,7 @@ include $(wildcard flow/*/block.mk)
 define stage_rule
 build/$(1)/$(2).odb: $(3) build/$(1)/$(4) $(LIB_TCL) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $($(1)_SDC) $(5)
 	@mkdir -p build/$(1)/logs
-	BLOCK=$(1) $(TIME) -a -o build/$(1)/logs/times.txt -f "$(2) %e s" $(OPENROAD) -no_init -exit $(3) 2>&1 | tee build/$(1)/logs/$(2).log
+	BLOCK=$(1) STAGE_INPUT=$(basename $(4)) $(TIME) -a -o build/$(1)/logs/times.txt -f "$(2) %e s" $(OPENROAD) -no_init -exit $(3) 2>&1 | tee build/$(1)/logs/$(2).log
 endef
 
 define block_rules
@@ -47,7 +47,7 @@ $(call stage_rule,$(1),5_1_grt,flow/lib/route_global.tcl,5_cts.odb,flow/lib/rout
 $(call stage_rule,$(1),5_2_route,flow/lib/route_detail.tcl,5_1_grt.odb,)
 $(call stage_rule,$(1),5_3_eco,flow/lib/route_eco.tcl,5_2_route.odb,flow/lib/slew_buffer.tcl)
 $(call stage_rule,$(1),5_4_eco,flow/lib/route_eco_second.tcl,5_3_eco.odb,flow/lib/route_eco.tcl flow/lib/slew_buffer.tcl)
-$(call stage_rule,$(1),6_final,flow/lib/finish.tcl,5_4_eco.odb,)
+$(call stage_rule,$(1),6_final,flow/lib/finish.tcl,$(if $($(1)_ECO_THIRD),5_5_eco.odb,5_4_eco.odb),)
 
 build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/6_final.spef build/$(1)/6_final.v: build/$(1)/6_final.odb ;
 
@@ -98,6 +98,11 @@ $(1)-clean:
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+# A block that sets NAME_ECO_THIRD has edits of its own on its routed database (flow/NAME/eco_third.tcl),
+# which a third ECO stage makes and routes before the final stage.
+$(foreach block,$(BLOCKS),$(if $($(block)_ECO_THIRD),$(eval $(call stage_rule,$(block),5_5_eco,flow/lib/route_eco_third.tcl,5_4_eco.odb,\
+  flow/lib/route_eco.tcl flow/lib/eco_edit.tcl flow/$(block)/eco_third.tcl))))
 
 .PHONY: ci-flow
 ci-flow: eq_lane-checks

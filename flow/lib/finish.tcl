@@ -1,6 +1,7 @@
 source flow/lib/init.tcl
 set ::clock_tree_built 1
-load_stage 5_4_eco
+# the last ECO stage's database, which make names
+load_stage $::env(STAGE_INPUT)
 
 # fill cells close every row
 filler_placement $fill_cells

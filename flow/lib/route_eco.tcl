@@ -76,7 +76,7 @@ set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 
@@ -84,30 +84,40 @@ foreach inst [[ord::get_db_block] getInsts] {
 # locked, detailed placement moves only the new cells, and the incremental global route's pin
 # access, which crashed at the top's global route stage once repaired cells had moved, stands.
 global_route -start_incremental
-if {![info exists eco_slew_margin]} {
-  set eco_slew_margin 0
+# A stage that names eco_edits makes the block's own edits in that file of the block's folder
+# in place of the repair.
+if {[info exists eco_edits]} {
+  source $block_dir/$eco_edits
+} else {
+  if {![info exists eco_slew_margin]} {
+    set eco_slew_margin 0
+  }
+  repair_electrical -slew_margin $eco_slew_margin
+  # repair_design judges its buffering on its own estimate of each wire and leaves some nets over
+  # their limit on the routed wires; a block that names a repeater cell gets repeaters on those
+  # nets from their extracted slew (flow/lib/slew_buffer.tcl).
+  if {[info exists eco_slew_repeater]} {
+    source flow/lib/slew_buffer.tcl
+    lassign $eco_slew_repeater cell spacing near spaced_limit
+    # names must start with a letter: write_verilog leaves a name such as 5_4_eco_slew_net1 as it is
+    set repeaters [buffer_extracted_slew $eco_slew_margin $cell $spacing $near $spaced_limit \
+      eco_[string map {_eco {}} $eco_stage]]
+    puts "slew repeaters inserted: $repeaters"
+  }
+  if {![info exists eco_setup_margin]} {
+    set eco_setup_margin $setup_margin
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 }
-repair_electrical -slew_margin $eco_slew_margin
-# repair_design judges its buffering on its own estimate of each wire and leaves some nets over
-# their limit on the routed wires; a block that names a repeater cell gets repeaters on those
-# nets from their extracted slew (flow/lib/slew_buffer.tcl).
-if {[info exists eco_slew_repeater]} {
-  source flow/lib/slew_buffer.tcl
-  lassign $eco_slew_repeater cell spacing near spaced_limit
-  # names must start with a letter: write_verilog leaves a name such as 5_4_eco_slew_net1 as it is
-  set repeaters [buffer_extracted_slew $eco_slew_margin $cell $spacing $near $spaced_limit \
-    eco_[string map {_eco {}} $eco_stage]]
-  puts "slew repeaters inserted: $repeaters"
-}
-if {![info exists eco_setup_margin]} {
-  set eco_setup_margin $setup_margin
-}
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+# cells that the edits removed are gone from the database
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # The wires of every net whose pins changed or moved are taken up and routed again.

@@ -35,3 +35,6 @@ visor_eq_FOUR_STATE_INPUTS := build/eq_lane/1_synth.v
 visor_eq_FOUR_STATE_ARGS := --block-netlist eq_lane=build/eq_lane/1_synth.v
 build/visor_eq/6_final.odb: build/eq_lane/6_final.gds
 build/visor_eq/5_cts.odb: flow/lib/hold_pad.tcl
+
+# edits of the top's own on its routed database, in a third ECO stage (flow/visor_eq/eco_third.tcl)
+visor_eq_ECO_THIRD := 1
