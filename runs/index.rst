@@ -533,3 +533,12 @@ names the commit whose RTL and scripts it ran.
      - 0
      - 1
      - 18,633 cells, 3,002.2 um2
+   * - `Top with a third ECO stage <top_eco_third.rst>`_
+     - ``visor_eq``
+     - ``d8b5073`` (RTL of ``c5a8ce5``): the layout of ``71136bf`` through a third ECO stage of the top's own edits and sign-off: setup, hold, slew, routing, the top's own power (5.863 mW), the port buffers, port skews and clock slew (33.4 ps) pass; open: record; power 94.91 mW
+     - +70.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 18,633 cells, 3,002.2 um2

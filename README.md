@@ -26,25 +26,25 @@ clocks, outline, latency and throughput, with its clocks gated to save power
 (see *Release 1.1: power*), the repair of the top's crossings, and the
 register handshake that runs a request cut by `apb_presetn` to its end (see
 *RTL freeze*). It is not signed off. The lane gives SIGNOFF PASS. The top of
-`71136bf`, with the RTL of `c5a8ce5`, built by `make` from synthesis on (the
-lane's databases kept), went through detailed route (26 markers) and both ECO
-stages (1 marker). Its sign-off passes 25 checks, among them the function
-checks, crossings, DRC, LVS, IR drop, the power goal (the top's own cells
-5.864 mW against 6.0 mW, 94.91 mW in all), the port buffers and the clocks:
-hold +4.9 ps at FF, port skews at SS of 33.0 ps (`afe_rx_clk`), 52.2 ps
-(`afe_tx_clk`, limit 62.5 ps) and 53.8 ps (`dsp_clk`, limit 58.8 ps), and
-clock slew at TT 33.4 ps against 60 ps. Four stay open, each listed in
-`signoff/pending` with its cause: setup at SS misses by 45.2 ps on the one
-path from `pcs_tx_valid[0]` to `tx_ready`, behind a hold buffer that the ECO
-put on the port net ahead of its input buffer; 12 to 13 pins at the second
-ECO stage's repeaters exceed the slew limit (0.450 ns against 0.32 ns at FF);
-one M2 spacing marker against an obstruction is left from the second ECO
-stage's route; and the record figures differ from release 1.0's. Flat timing
-of both levels meets hold in both modes (+4.9 ps at FF) and setup in shift
-mode, and misses setup in the functional mode at SS by 45.5 ps on the same
-path. The scan shift, four-state, floorplan, SLVT and IR-sum checks pass, and
-the hand-off views read back within 10 ps in all 18 comparisons (*Top with
-the handshake run to the end*).
+`d8b5073`, with the RTL of `c5a8ce5`, is the layout of `71136bf` (built by
+`make` from synthesis on, the lane's databases kept) through its detailed
+route and both ECO stages, and then a third ECO stage of the top's own
+edits on the routed database: the credit path of port 0 rebuffered down the
+column channel that its wires used, one repeater pair for twelve scan-enable
+repeaters west of the keep-out, and one buffer moved clear of the keep-out's
+obstruction (*Top with a third ECO stage*). Its sign-off passes 29 checks and
+leaves only the record open (SIGNOFF OPEN), whose figures differ from release
+1.0's in `runs/signoff.csv` and stay listed in `signoff/pending` until a
+release run rewrites them: setup +70.8 ps at SS, hold +5.0 ps at FF, no signal slew over
+its limit, no routing marker, DRC, LVS, IR drop, the power goal (the top's
+own cells 5.863 mW against 6.0 mW, 94.91 mW in all), the port buffers and
+the clocks (port skews at SS of 32.9 ps for `afe_rx_clk`, 52.0 ps for
+`afe_tx_clk` against 62.5 ps and 53.9 ps for `dsp_clk` against 58.8 ps; clock
+slew at TT 33.4 ps against 60 ps). Flat timing of both levels meets every
+target in both modes (setup +39.7 ps at SS, hold +5.0 ps at FF), and the scan
+shift, floorplan, SLVT and IR-sum checks pass. The hand-off views read back
+within 10 ps in all 18 comparisons, the largest difference 8.7 ps (*Top with
+a third ECO stage*).
 Runs and their records are in `runs/`.
 
 ## RTL freeze
@@ -157,12 +157,12 @@ section Reset runs after the crossing repair).
 | lane clock network, flops, combinational | | 1.77, 3.63, 3.89 | 1.65, 2.34, 2.96 | power closure, lane at release 1.0's outline |
 | lane SRAMs, views and the specification's 3.2 mW | | 10.33 | 4.17 | power closure, lane at release 1.0's outline |
 | lane setup at SS, hold at FF | 0 or better | +43.5 ps, +8.0 ps | +39.7 ps, +12.1 ps | power closure, lane at release 1.0's outline |
-| `visor_eq` `power_mw` | at most 132 | 164.0 | 94.91 | top with the handshake run to the end |
-| `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | 5.864 | top with the handshake run to the end |
+| `visor_eq` `power_mw` | at most 132 | 164.0 | 94.91 | top with a third ECO stage |
+| `visor_eq` `top_logic_power_mw` | at most 6.0 | 7.08 | 5.863 | top with a third ECO stage |
 | top clock tree, flops, combinational, hold buffers | | 3.317, 2.110, 1.412, 0.240 | 2.562, 1.468, 1.387, 0.227 before the ECO stages | power profile, release 1.1 with light tree buffers, before ECO |
 | top setup at SS, hold at FF, extracted before ECO | 0 or better after ECO | +53.3 ps, -29.4 ps (release 1.0's first routed top) | +8.9 ps, -27.9 ps | power closure, second attempt: light tree buffers |
-| top setup at SS, hold at FF, sign-off | 0 or better | +75.4 ps, +0.6 ps | -45.2 ps (one path), +4.9 ps | top with the handshake run to the end |
-| top port skew at SS, `afe_rx_clk` | at most 62.5 ps | within the limit | 33.0 ps | top with the handshake run to the end |
+| top setup at SS, hold at FF, sign-off | 0 or better | +75.4 ps, +0.6 ps | +70.8 ps, +5.0 ps | top with a third ECO stage |
+| top port skew at SS, `afe_rx_clk` | at most 62.5 ps | within the limit | 32.9 ps | top with a third ECO stage |
 
 Every power figure rests on the SRAM views (typical only, abstract) and on
 the workload's activity without cell delays, so each is an estimate. The lane
@@ -220,21 +220,33 @@ its 229 new clock buffers took the top's own power from 5.688 to 6.575 mW
 the tree builder's single-load delay links and the leaves of up to ten
 registers BUFx4s and the port delays BUFx2s, and balances `afe_tx_data` as
 well, which brought the top's own power to 5.864 mW (*Top with the handshake
-run to the end*). No ECO script or metal patch became unused: the ECO stages
-are the flow's own scripted stages. A release
+run to the end*). Its sign-off missed setup by 45.2 ps on the credit path of
+port 0, whose buffers stood over lanes 2 and 3 so that their wires ran to the
+column channel and back, and kept twelve ECO repeaters over the slew limit
+and one M2 marker. `d8b5073` adds a third ECO stage of the top's own edits,
+named cell by cell, on that routed database, which met all three (*Top with
+a third ECO stage*). No ECO script or metal patch became unused: the ECO
+stages are the flow's own scripted stages, and the third stage's edits stop
+it when a cell that they name is missing or otherwise. A release
 run must start with `signoff/pending` matching its outcome, since a pending
 row under which nothing fails fails the goals check. Release 1.1's own
 sign-off run from a clean checkout has not been made.
 
-Weak points found so far: the flow keeps hold repair off the `pcs_tx_valid`
-net behind each input buffer only, so the ECO's hold repair put a buffer on
-the port net ahead of it (22 ps), and the credit path to `tx_ready` runs from
-the north pins to the strip through three ECO slew repeaters and misses setup
-by 45.2 ps at sign-off; the top's own power meets its goal by 0.136 mW; the
-port skews of `dsp_clk` (53.8 ps against 58.8 ps, `transfer_sym[14]` the
-earliest) and `afe_tx_clk` (52.2 ps against 62.5 ps) pass by less than 11 ps;
-the second ECO stage's slew repeaters leave 12 to 13 inputs at up to
-0.450 ns, and its route one M2 marker; the first ECO stage's marker steps
+Weak points found so far: the third ECO stage's edits name the cells of one
+routed database, so any change upstream of it stops that stage until its
+edits are written again for the new database; the flow keeps hold repair off
+the `pcs_tx_valid` net behind each input buffer only, so the ECO's hold
+repair put a buffer on port 0's net ahead of it (22 ps), which stays; the
+flow's own repair places buffers on nets that cross the lane rows on the
+straight line over the lanes, where their wires cannot run, and puts one slew
+repeater in for each pin of loads that stand together; the top's own power
+meets its goal by 0.137 mW; the port skews of `dsp_clk` (53.9 ps against
+58.8 ps, `transfer_sym[14]` the earliest) and `afe_tx_clk` (52.0 ps against
+62.5 ps) pass by less than 11 ps; the worst signal slew at SS is 0.313 ns
+against 0.32 ns; the top's functional setup at SS reads back 8.7 ps from
+flat timing, against a tolerance of 10 ps, since the input delay of the
+`scan_in[10]` path hangs on a mean-arrival reference register that the two
+sessions resolve apart; the first ECO stage's marker steps
 took 64 minutes for the last 39 markers; an
 `apb_presetn` that falls within the setup window of the `apb_clk` edge that
 loads an access can leave the request and the access registers apart, as it
@@ -256,7 +268,8 @@ buffers (release 1.0: 120), the global route's repair judges the nets that it
 changes on placement estimates until the route afresh, and the top's global
 route keeps no routing reserve on M4 to M7. The top's stages of `71136bf`
 took 2 h 42 min from floorplan to GDS on 15 cores, the detailed route and the
-ECO stages at 14 threads, and its sign-off 22 minutes.
+ECO stages at 14 threads, the third ECO stage of `d8b5073` 34 to 47 minutes,
+and the sign-off 22 minutes.
 
 ## Building
 
